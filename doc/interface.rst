@@ -603,7 +603,10 @@ The fabric domain sees the core out of reset three ``clk_fabric`` edges after
 the core reset ends; until then transfers end with ERROR.
 
 In ``test_mode`` each reset is taken from its pin and the macros' enables are
-held low.
+held low. Scan test is stuck-at only: ``scan_en`` changes with both clocks
+stopped, and must be settled 8.5 ns (one core period) before the next clock
+edge, whether that edge shifts or captures. In functional operation
+``scan_en`` and ``test_mode`` are held low.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -169,9 +169,13 @@ clean:
 	$(BUILD)/views $(BUILD)/check $(BUILD)/equivalence
 
 # function checks of the sign-off command, each with its own output folder
-.PHONY: function model proof ci
+.PHONY: function coverage model proof ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+
+# line and branch coverage of the bench on the RTL, in CI from RTL freeze
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff_coverage
 
 # protocol models and the PN increment proof run outside CI
 model:
@@ -182,4 +186,4 @@ proof:
 	cd formal && sby -f -d ../$(BUILD)/formal/pn_increment pn_increment.sby step
 
 # landing checks
-ci: function place check-floorplan equivalence early
+ci: function coverage place check-floorplan equivalence early

@@ -4,13 +4,15 @@ include $(TOOLS)/tools.mk
 BUILD ?= build
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC := constraints/shendi_bef_func.sdc
+# the layout stages' constraints, which read the functional ones
+SDC_FLOW := constraints/shendi_bef_flow.sdc
 SIGNOFF_CONFIG := signoff/shendi_bef.toml
 PICTURE := doc/units/flow_placement.jpg
 LAYOUT_PICTURE := doc/units/flow_layout.png
 PYTHON_EXE ?= python3
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan pins scan grid place cts repair groute route antenna fill final gds views \
+.PHONY: all synth floorplan pins scan grid place cts repair groute route eco antenna fill final gds views \
 	equivalence equivalence-synth early check-floorplan checks check-scan check-reset check-clocks check-top-metal \
 	check-feed-points signoff picture layout-picture clean FORCE
 .DELETE_ON_ERROR:
@@ -47,7 +49,8 @@ cts_inputs := $(BUILD)/place/place.odb flow/corners.tcl flow/cts.tcl flow/buffer
 repair_inputs := $(BUILD)/cts/cts.odb flow/corners.tcl flow/repair.tcl
 groute_inputs := $(BUILD)/repair/repair.odb flow/corners.tcl flow/groute.tcl $(LAYOUT_HOOKS)
 route_inputs := $(BUILD)/groute/groute.odb flow/corners.tcl flow/route.tcl
-antenna_inputs := $(BUILD)/route/route.odb flow/corners.tcl flow/antenna.tcl
+eco_inputs := $(BUILD)/route/route.odb flow/corners.tcl flow/eco.tcl $(LAYOUT_HOOKS)
+antenna_inputs := $(BUILD)/eco/eco.odb flow/corners.tcl flow/antenna.tcl
 fill_inputs := $(BUILD)/antenna/antenna.odb flow/corners.tcl flow/fill.tcl
 final_inputs := $(BUILD)/fill/fill.odb flow/corners.tcl flow/final.tcl
 
@@ -60,14 +63,14 @@ define layout_stage
 $(1): $(BUILD)/$(1)/$(1).odb
 
 $(BUILD)/$(1)/inputs.sha: $$(firstword $$($(1)_inputs)) FORCE
-	$$(call stamp,$$@,$$($(1)_inputs) $(SDC_FUNC),$$(TOOL_VERSIONS))
+	$$(call stamp,$$@,$$($(1)_inputs) $(SDC_FUNC) $(SDC_FLOW) flow/via_resistance.tcl,$$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
 	STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$$(firstword $$($(1)_inputs)) NETLIST=$(BUILD)/synth/shendi_bef.v \
-	SDC=$(SDC_FUNC) $$(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+	SDC=$(SDC_FLOW) $$(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 	@grep -E "^$(1):" $(BUILD)/$(1)/$(1).log || true
 endef
-$(foreach stage,floorplan pins scan grid place cts repair groute route antenna fill final,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan pins scan grid place cts repair groute route eco antenna fill final,$(eval $(call layout_stage,$(stage))))
 
 # hand-off views
 FINAL := $(BUILD)/final
@@ -158,14 +161,16 @@ check-feed-points: $(FINAL)/final.odb flow/feed_points.tcl
 	@grep -E "^check" $(CHECK)/feed_points.log
 
 # every stage from synthesis on, then the sign-off command and the own checks
+# (SIGNOFF_ARGS="-j 6 --record" for the run that the runs table records)
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) all
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) -k checks || status=1; exit $$status
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) -k checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/scan $(BUILD)/grid $(BUILD)/place \
-	$(BUILD)/cts $(BUILD)/repair $(BUILD)/groute $(BUILD)/route $(BUILD)/antenna $(BUILD)/fill $(BUILD)/final \
+	$(BUILD)/cts $(BUILD)/repair $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/antenna $(BUILD)/fill $(BUILD)/final \
 	$(BUILD)/views $(BUILD)/check $(BUILD)/equivalence
 
 # function checks of the sign-off command, each with its own output folder

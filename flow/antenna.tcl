@@ -2,7 +2,7 @@ source [file dirname [info script]]/corners.tcl
 
 set ::clock_tree_built 1
 load_stage $::env(STAGE_IN)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # The router cures what it can at the end of its run. Nets still over a ratio
 # get diodes and are routed again, twice at most.

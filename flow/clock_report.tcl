@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_db $::env(STAGE_IN)
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+read_wires $::env(SPEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0

@@ -1,3 +1,4 @@
+set flow_dir [file dirname [info script]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set rc_rules $platform/IHP_rcx_patterns.rules
@@ -43,6 +44,7 @@ proc read_constraints {{sdc ""}} {
     set missing [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.$} $messages]
     if {$missing} { error "constraints: $missing objects of $sdc not found" }
     source $::platform/setRC.tcl
+    source $::flow_dir/via_resistance.tcl
 }
 
 proc load_stage {odb} {
@@ -54,6 +56,28 @@ proc load_stage {odb} {
 proc save_stage {name} {
     write_db $::stage_dir/$name.odb
     write_def $::stage_dir/$name.def
+}
+
+# longest unbuffered wire in um
+# Sign-off reads the slew at the far end of a long wire up to twice the
+# layout's estimate (3.2 ns against 1.6 ns on one 1.5 mm net), so repair cuts
+# every unrouted net longer than this.
+set max_wire_length 800
+
+# extracted wires of each corner
+# Sign-off reads the extracted capacitance 12% higher at the slow corner and
+# 12% lower at the fast one, so each corner reads its own copy of the file.
+set wire_capacitance(slow) 1.12
+set wire_capacitance(fast) 0.88
+proc read_wires {spef} {
+    foreach corner $::corners {
+        set scale $::wire_capacitance($corner)
+        set copy $::stage_dir/[file rootname [file tail $spef]]_$corner.spef
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+        if {[catch {exec grep -m1 -x "\\*C_UNIT $scale PF" $copy}]} { error "read_wires: no capacitance unit in $spef" }
+        read_spef -corner $corner $copy
+        file delete $copy
+    }
 }
 
 # hold margins of repair

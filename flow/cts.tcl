@@ -4,7 +4,7 @@ source [file dirname [info script]]/clock_checks.tcl
 
 load_stage $::env(STAGE_IN)
 set block [ord::get_db_block]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # scan enable and reset trees
 # Placement repair leaves these nets as strings of buffers, each buffer taking
@@ -25,7 +25,7 @@ detailed_placement
 # The cells' fanout limit of 8 holds on clock nets too, so leaf clusters take
 # eight sinks at most. The tool layer may add options of its own builder.
 proc build_clock_trees {} {
-    clock_tree_synthesis -sink_clustering_size 8
+    clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 }
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 estimate_parasitics -placement
@@ -47,7 +47,7 @@ estimate_parasitics -placement
 # the mean of its capture flops at both corners. The lead covers what routing
 # and extraction move the arrivals against these estimates, up to 0.1 ns.
 set memory_lead 0.15
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
     set late {}
     foreach corner $corners {
         foreach row [memory_clock_rows $corner] {

@@ -11,7 +11,7 @@ write_verilog -remove_cells {sg13g2_fill_*} $stage_dir/shendi_bef.v
 
 extract_parasitics -ext_model_file $rc_rules
 write_spef $stage_dir/shendi_bef.spef
-read_spef $stage_dir/shendi_bef.spef
+read_wires $stage_dir/shendi_bef.spef
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $stage_dir/setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $stage_dir/hold.rpt

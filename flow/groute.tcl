@@ -2,7 +2,7 @@ source [file dirname [info script]]/corners.tcl
 
 set ::clock_tree_built 1
 load_stage $::env(STAGE_IN)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 memory_hold_margin
 
 # capacity left to detailed routing
@@ -26,7 +26,7 @@ report_slacks placed_routes
 
 # repairs on the global routes
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length $::max_wire_length -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_antennas sg13g2_antennanp -ratio_margin 20

@@ -2,12 +2,12 @@ source [file dirname [info script]]/corners.tcl
 
 set ::clock_tree_built 1
 load_stage $::env(STAGE_IN)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 memory_hold_margin
 estimate_parasitics -placement
 
 # slew, load and fanout, then setup and hold at both corners
-repair_design
+repair_design -max_wire_length $::max_wire_length
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

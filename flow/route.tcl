@@ -2,7 +2,7 @@ source [file dirname [info script]]/corners.tcl
 
 set ::clock_tree_built 1
 load_stage $::env(STAGE_IN)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 read_guides [file rootname $::env(STAGE_IN)].guide
 
 proc route_violations {} {
@@ -27,7 +27,7 @@ if {$violations} {
 proc repair_routed {round} {
     extract_parasitics -ext_model_file $::rc_rules
     write_spef $::stage_dir/routed.spef
-    read_spef $::stage_dir/routed.spef
+    read_wires $::stage_dir/routed.spef
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $::stage_dir/limits_$round.rpt
     report_slacks $round
     memory_hold_margin

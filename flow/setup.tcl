@@ -1,3 +1,4 @@
+set flow_dir [file dirname [info script]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -29,6 +30,7 @@ proc read_constraints {} {
     set missing [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.$} $messages]
     if {$missing} { error "constraints: $missing objects of $::env(SDC) not found" }
     source $::platform/setRC.tcl
+    source $::flow_dir/via_resistance.tcl
 }
 
 proc load_stage {odb} {

@@ -17,7 +17,7 @@ if {[info exists ::env(MODE_SDC)]} {
     read_db $::env(STAGE_IN)
     read_constraints
     set_propagated_clock [all_clocks]
-    read_spef $::env(SPEF)
+    read_wires $::env(SPEF)
 }
 
 # The constraints read here have no set_driving_cell, because the timing model

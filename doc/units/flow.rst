@@ -2,7 +2,7 @@ Layout flow and constraints
 ===========================
 
 Shendi-BEF is laid out as one flat level on IHP SG13G2. The layout takes the
-synthesized netlist through twelve stages, each of which reads the database of
+synthesized netlist through thirteen stages, each of which reads the database of
 the stage before and writes its own database and DEF under
 ``build/<stage>/``:
 
@@ -41,6 +41,10 @@ the stage before and writes its own database and DEF under
    * - route
      - ``flow/route.tcl``
      - detailed route, repair on extracted wires
+   * - eco
+     - ``flow/eco.tcl``
+     - setup, hold, slew and load repaired on the routed wires, changed nets
+       routed again
    * - antenna
      - ``flow/antenna.tcl``
      - antenna check, diodes and rerouting where needed
@@ -53,7 +57,11 @@ the stage before and writes its own database and DEF under
 
 The stages after placement read the cells and memories at two corners
 (``flow/corners.tcl``): slow (1.08 V, 125 C) and fast (1.32 V, -40 C, the
-memories' fast views at -55 C, the only ones the kit has).
+memories' fast views at -55 C, the only ones the kit has). Every stage takes
+the kit's via resistance (20 ohms a cut on Via1 to Via4, 4 and 2.2 ohms on
+the top vias, ``flow/via_resistance.tcl``) in place of the platform's 2 ohms.
+Extracted wires are read as sign-off reads them, with the capacitance 12%
+higher at the slow corner and 12% lower at the fast one (``read_wires``).
 
 ``make`` runs every stage and writes the hand-off views. A stage runs again
 only when the content of its inputs changes (scripts, constraints, the
@@ -301,11 +309,19 @@ There are two modes, each with its own file.
    * - func
      - ``constraints/shendi_bef_func.sdc``
      - ``clk_core`` 8.5 ns, ``clk_fabric`` 16.667 ns
-     - ``test_mode`` = 0
+     - ``test_mode`` = 0, ``scan_en`` = 0
    * - shift
      - ``constraints/shendi_bef_shift.sdc``
      - both 40 ns
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``scan_en`` = 1, ``test_mode`` = 1, both resets = 1
+
+The layout stages read ``constraints/shendi_bef_flow.sdc``, which reads the
+functional file and then frees ``scan_en``, so that repair also times the
+shift paths into the scan inputs (their hold above all). In that file
+``scan_en`` has no input delay and a maximum delay of one core period, which
+keeps its buffer tree short, and every net's slew is held to 1 ns: sign-off
+reads the slew at the far end of a long wire up to twice the layout's
+estimate (3.2 ns against 1.6 ns on one 1.5 mm net).
 
 Both modes have a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold
 and derates of 5% early and late on cells and nets. Every input is driven by
@@ -351,12 +367,16 @@ In shift every port has 10 ns on the clock of its domain: the AHB ports,
      - func
      - ``test_mode`` is low in functional operation. Holding it removes the
        reset bypass, so each raw reset reaches its synchronizer only.
+   * - ``set_case_analysis 0 scan_en``
+     - func
+     - ``scan_en`` is low in functional operation. In test it changes only
+       with the clocks stopped (stuck-at scan, no at-speed capture), so it
+       starts no path at speed. It keeps the scan ports' input budget, unused.
    * - ``set_max_delay 8.5 -ignore_clock_latency`` and ``set_false_path
-       -hold`` from ``rst_core_n``, ``rst_fabric_n``, ``scan_en``
+       -hold`` from ``rst_core_n``, ``rst_fabric_n``
      - func
      - The resets assert at any time and are released through their reset
-       synchronizers. ``scan_en`` changes only with the clocks stopped. The
-       bound keeps their buffer trees short.
+       synchronizers. The bound keeps their buffer trees short.
    * - ``set_max_delay 8.5 -ignore_clock_latency`` and ``set_false_path
        -hold`` between ``clk_core`` and ``clk_fabric``, both ways
      - func, shift
@@ -395,7 +415,8 @@ signal get a tree of their own behind one inverter. Every input and output
 port that switches then gets a buffer. ``test_mode`` gets none, because the
 constraints hold it in every mode.
 
-One tree is built for each clock. The cells' fanout limit of 8 holds on clock
+One tree is built for each clock, of ``sg13g2_buf_4``, ``_8`` and ``_16``,
+and routed on Metal4 and Metal5. The cells' fanout limit of 8 holds on clock
 nets too, so a leaf cluster takes eight sinks at most. The tree builder is
 held to a skew of 0.15 ns (set in the tool layer), so that it does not move
 registers off the mean arrival on purpose. The constraints are then read
@@ -455,7 +476,8 @@ still have free tracks are counted in the log and left to detailed routing.
 The stage writes its DEF and reports before it stops, and make then removes
 its database.
 
-Detailed routing uses Metal2 to Metal5. A few long nets come out well over
+Detailed routing uses Metal2 to Metal5, clock nets Metal4 and Metal5. Before
+detailed routing, repair cuts every net longer than 800 um. A few long nets come out well over
 their estimated load, so the route stage extracts the wires and repairs slew,
 load and hold twice, routing again only the nets that changed. The repairs of
 slew and load on the global routes and on the routed wires keep 20% of each
@@ -464,6 +486,15 @@ sign-off reads the slow corner with more resistance than the flow's
 extraction. The stage fails on any violation that the router leaves, and
 stops before the first extraction if the first route is not clean, because
 extraction refuses a layout with shorts.
+
+The eco stage works on the routed database. It extracts the wires, and
+while a setup or hold path misses or a pin is over a slew, load or fanout
+limit, it repairs, routes the changed nets again and extracts afresh, three
+rounds at most. A round is the tool layer's routed repair (``tools/``), which
+keeps 0.4 ns of setup in hand because its own extraction takes no corner's
+scale, or else plain repair with 0.05 ns in hand. Slews are held to 2.0 ns in
+this stage, 80% of the cells' limit, because a long wire's slew is mended only
+by a buffer on the wire, not by a larger driver.
 
 The antenna stage checks every net against the technology LEF's antenna
 rules, gives the nets still over a ratio a diode and routes them again, twice

@@ -3,8 +3,18 @@
 # The tree builder spends skew on data paths unless -max_skew bounds it, which
 # would move the registers at the ports off the mean arrival that the port
 # budgets count from.
+#
+# Left to itself it also picks sg13g2_buf_1 and _2 and inverters, and strings
+# them as delays to balance branches; their delay grows more from the fast to
+# the slow corner than the rest of the tree, so such branches came out 0.4 ns
+# late at the slow corner alone. The tree is built of sg13g2_buf_4 to _16.
+#
+# Clock nets below the root get no non-default rule, which leaves tracks free
+# in the crowded middle of the die; on its own it did not change the routed
+# skew.
 proc build_clock_trees {} {
-    clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+    clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+        -apply_ndr root_only
 }
 
 # The global router finishes even where edges keep more wires than free
@@ -26,4 +36,12 @@ proc route_globally {args} {
     regexp {GRT-9012\][^\n]* (\d+) gcell edges short of free tracks} $messages -> overflow
     puts "groute: overflow on $overflow gcell edges, $edges edges over the adjusted capacity by $tracks tracks"
     return $overflow
+}
+
+# Routed repair of laypnr: it extracts, repairs, routes and extracts again
+# in each round, and takes back a round that loses.
+proc repair_routed_wires {} {
+    repair_routed_timing -rounds 1 -setup_margin $::routed_margin -hold_margin $::hold_margin \
+        -extract_args [list -ext_model_file $::rc_rules] -design_args {-slew_margin 20 -cap_margin 20} \
+        -route_args [list -output_drc $::stage_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5]
 }

@@ -175,3 +175,58 @@ and macros over the core, fill left out.
      - 0
      - router 0
      -
+   * - run A, ``scan_en`` held in func
+     - Timing closed after routing
+     - final, GDS and views
+     - flow +0.162 on ``clk_core``; sign-off +0.121
+     - flow 0
+     - flow +0.087, sign-off +0.082
+     - 0
+     - router 0; sign-off 13 pins over the slew limit
+     - 61.9%
+   * - run B, slews held to 1 ns in the layout
+     - Timing closed after routing
+     - final, GDS and views
+     - flow +0.105 (recovery); sign-off recovery -0.153
+     - flow 0
+     - flow +0.081
+     - 0
+     - router 0; sign-off 1 pin over the slew limit
+     - 63.1%
+   * - run C, nets cut at 800 um, tree of buf_4 to buf_16
+     - Timing closed after routing
+     - final, GDS and views
+     - flow +0.179; sign-off -0.214
+     - flow 0
+     - flow +0.080
+     - 0
+     - router 0; sign-off 7 pins over the slew limit, 1 over the load limit
+     - 63.1%
+   * - run D, kit via resistance
+     - Timing closed after routing
+     - final, GDS and views
+     - flow +0.326; sign-off -0.245
+     - flow 0
+     - flow +0.073
+     - 0
+     - router 0; sign-off 3 pins over the slew limit
+     - 62.7%
+   * - run E, corner-scaled wires
+     - Timing closed after routing
+     - final, GDS and views
+     - flow +0.033; sign-off +0.136
+     - flow 0
+     - flow +0.071, sign-off +0.071
+     - 0
+     - router 0; sign-off electrical clean; 30 BIST port registers over
+       the port skew
+     - 62.5%
+   * - run F, clock nets on Metal4 and Metal5
+     - Timing closed after routing
+     - final, GDS and views
+     - flow +0.062; sign-off +0.188
+     - flow 0
+     - flow +0.057, sign-off +0.077
+     - 0
+     - router 0; sign-off 3 pins over the slew limit, clocks clean
+     - 62.6%

@@ -9,16 +9,16 @@ shendi_bef,bench_payload_gbps_384,1.285
 shendi_bef,bench_payload_gbps_64,1.197
 shendi_bef,bench_tx_latency_cycles,24
 shendi_bef,bench_tx_latency_cycles_f89,25
-shendi_bef,cell_area_um2,2.1239e+06
-shendi_bef,core_area_um2,5.15992e+06
-shendi_bef,die_area_um2,5.25304e+06
-shendi_bef,excepted_endpoints,35721
-shendi_bef,exceptions,15
-shendi_bef,hold_slack_ns,0.042503
+shendi_bef,cell_area_um2,2.11138e+06
+shendi_bef,core_area_um2,5.16081e+06
+shendi_bef,die_area_um2,5.25394e+06
+shendi_bef,excepted_endpoints,343
+shendi_bef,exceptions,16
+shendi_bef,hold_slack_ns,0.073474
 shendi_bef,max_delays_ns,8.5
 shendi_bef,period_ns,8.5
-shendi_bef,power_mw,83.005
-shendi_bef,setup_slack_ns,-1.08703
-shendi_bef,synth_cells,96482
-shendi_bef,timed_endpoints,96434
-shendi_bef,wire_length_um,1.10813e+07
+shendi_bef,power_mw,79.7456
+shendi_bef,setup_slack_ns,0.185459
+shendi_bef,synth_cells,96458
+shendi_bef,timed_endpoints,78833
+shendi_bef,wire_length_um,1.163e+07

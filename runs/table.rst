@@ -230,3 +230,12 @@ and macros over the core, fill left out.
      - 0
      - router 0; sign-off 3 pins over the slew limit, clocks clean
      - 62.6%
+   * - sign-off run of the frozen RTL, 96,458 cells
+     - Whole sign-off run of the frozen RTL
+     - final, GDS and views; sign-off run whole
+     - flow +0.104; sign-off +0.185 (36 of 36)
+     - flow 0; sign-off 0
+     - flow +0.057; sign-off +0.073
+     - 0
+     - router 0; sign-off DRC 3 of 3, no marker
+     - 62.65%

@@ -89,7 +89,15 @@ and ``xfer_rdata[3]``. The same netlist's placed copy is proved equal to the
 RTL by the equivalence tool (registers free, ``scan_en`` at 0), and
 sign-off's equiv check of the final against the synthesized netlist passes.
 The check ran for 75 minutes inside the whole run; no run of it alone was
-made, so the cause is not known. The synthesis tool's notes say that the
+made, so the cause is not known. Every register without a partner is a bit
+of an unpacked array of vectors (``age``, ``age_group`` and ``group_slots``
+in the TX ingress; ``promised``, ``fq_line``, ``cf_line``, ``first_line``,
+``last_line``, ``nx_line`` and ``part_count`` in the splitter), named such as
+``u_tx.u_ingress.age[0][0]`` in the netlist, and the differing registers
+include the register file's unpacked ``line_enable [8]`` and the splitter's
+``pair_value [4]`` and the registers that they feed (``line_member`` and
+``forced_set`` in the RX path). How the check names and orders the elements
+of unpacked arrays is the first thing to look at. The synthesis tool's notes say that the
 check cannot follow registers that it joins and advise listing such modules
 under ``[[retimed]]``; that is not applied, since the registers named above
 include plain configuration registers, which points to something else first.

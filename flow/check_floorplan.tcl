@@ -39,15 +39,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline
-set aspect [expr {$core_width / $core_height}]
-verdict outline [expr {abs($aspect - 1.5) < 0.02}] [format "core %.1f x %.1f um, %.3f:1, long side west to east" \
-    $core_width $core_height $aspect]
+# outline: die and core fixed at the frozen RTL's, 1.5:1
+set die_box [format "%.2f x %.2f" [microns [expr {[$die xMax] - [$die xMin]}]] [microns [expr {[$die yMax] - [$die yMin]}]]]
+set core_box [format "%.2f x %.2f" $core_width $core_height]
+verdict outline [expr {$die_box eq "2800.64 x 1875.98" && $core_box eq "2780.64 x 1855.98"}] \
+    "die $die_box um, core $core_box um ([format %.3f [expr {$core_width / $core_height}]]:1), long side west to east"
 
-# utilization: 53% at synthesis, room left after scan and repair
+# utilization: about 53% at synthesis, room left after scan and repair
 set synth_area [lindex [regexp -inline {area\s+([\d.]+)} [read [open $::env(SYNTH_AREA)]]] 1]
 set start [expr {$synth_area / ($core_width * $core_height)}]
-verdict utilization_start [expr {abs($start - 0.53) < 0.01}] [format "synthesized cells and macros %.1f%% of the core" [expr {100 * $start}]]
+verdict utilization_start [expr {$start <= 0.54}] [format "synthesized cells and macros %.1f%% of the core, plan 53%%, at most 54%%" [expr {100 * $start}]]
 set placed [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 verdict utilization_placed [expr {$placed < 0.70}] [format "placed cells and macros %.1f%% of the core" [expr {100 * $placed}]]
 
@@ -203,15 +204,21 @@ foreach net [$block getNets] {
 verdict layers [expr {![llength $layers_wrong] && ![llength $extra] && [llength $supply_layers]}] \
     "signal pins on Metal2 to Metal5[join [lmap t [lrange $layers_wrong 0 4] {string cat "; " $t}] {}], supply wires on [lsort $supply_layers]"
 
-# scan: every flop a scan flop, nine chains from scan_in to scan_out
+# scan: every flop a scan flop but the spares, nine chains from scan_in to scan_out
 set plain {}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match sg13g2_df* $master]} { incr spare_flops }
+        continue
+    }
     if {[string match sg13g2_sdf* $master]} { incr scan_flops; continue }
     if {[string match sg13g2_df* $master]} { lappend plain [$inst getName] }
 }
-verdict scan_flops [expr {![llength $plain] && $scan_flops}] "$scan_flops scan flops, [llength $plain] plain flops"
+verdict scan_flops [expr {![llength $plain] && $scan_flops}] \
+    "$scan_flops scan flops, [llength $plain] plain flops[join [lmap t [lrange $plain 0 4] {string cat " " $t}] {}], $spare_flops spare flops outside the chains"
 
 # loads of a net, through the buffers and inverter pairs of placement and repair
 proc loads {net} {

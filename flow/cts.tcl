@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/channel.tcl
 source [file dirname [info script]]/buffer_tree.tcl
 source [file dirname [info script]]/clock_checks.tcl
 
@@ -19,6 +20,7 @@ foreach net [reset_roots] {
 # a buffer at every port that switches
 # test_mode is left out, because the constraints hold it in every mode.
 buffer_ports -inputs -outputs
+fence_channel
 detailed_placement
 
 # clock trees
@@ -30,6 +32,7 @@ proc build_clock_trees {} {
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 estimate_parasitics -placement
 build_clock_trees
+fence_channel
 detailed_placement
 
 # constraints again with the tree in place
@@ -59,6 +62,7 @@ for {set round 0} {$round < 5} {incr round} {
     foreach memory $late {
         if {![advance_memory_clock [$block findInst $memory] 8]} { puts "cts: no tree net with room for $memory" }
     }
+    fence_channel
     detailed_placement
     estimate_parasitics -placement
 }

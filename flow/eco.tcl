@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/channel.tcl
 
 # Engineering change on the routed database: setup, slew, load and hold
 # repair on extracted wires, with only the nets that change routed again.
@@ -23,6 +24,7 @@ proc repair_round {} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin
+    fence_channel
     detailed_placement
     check_placement
     global_route -end_incremental

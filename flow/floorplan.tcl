@@ -7,7 +7,17 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core size from the synthesized area
+# outline
+# The die is fixed at the outline of the frozen RTL (53% at synthesis, 1.5:1),
+# so that a later netlist keeps the pins, grid and macro places.
+set site_width 0.48
+set row_height 3.78
+set sites 5793
+set rows 491
+set core_space 10.0
+initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space $core_space
+
+# starting utilization against the plan's 53%
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -19,17 +29,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.53
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set site_width 0.48
-set row_height 3.78
-set sites [expr {int(ceil(sqrt($core_area * $aspect) / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
-set core_space 10.0
-initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space $core_space
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites)" \
-    $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites]
+set core_area [expr {$sites * $site_width * $rows * $row_height}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites), %.1f%% at synthesis (plan 53%%)" \
+    $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # tracks
 # The kit's default pitches miss the cells' grid, so every signal layer gets

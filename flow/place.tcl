@@ -1,10 +1,19 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan_chains.tcl
+source [file dirname [info script]]/spare_cells.tcl
+source [file dirname [info script]]/channel.tcl
 
 load_stage $::env(STAGE_IN)
 set block [ord::get_db_block]
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# spare cells, fixed before placement
+set cell_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} { incr cell_count }
+}
+place_spare_cells $block $cell_count
 
 # first placement, then the scan chains by location
 global_placement -timing_driven -density 0.6
@@ -14,11 +23,13 @@ stitch_scan_chains $block
 global_placement -incremental -timing_driven -density 0.6
 estimate_parasitics -placement
 repair_design
+fence_channel
 detailed_placement
 
 # legalizing moves cells, so repair once more from the legal places
 estimate_parasitics -placement
 repair_design
+fence_channel
 detailed_placement
 check_placement
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/channel.tcl
 
 set ::clock_tree_built 1
 load_stage $::env(STAGE_IN)
@@ -10,6 +11,7 @@ estimate_parasitics -placement
 repair_design -max_wire_length $::max_wire_length
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+fence_channel
 detailed_placement
 check_placement
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/channel.tcl
 
 set ::clock_tree_built 1
 load_stage $::env(STAGE_IN)
@@ -34,6 +35,7 @@ proc repair_routed {round} {
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -hold -hold_margin $::hold_margin
+    fence_channel
     detailed_placement
     check_placement
     global_route -end_incremental

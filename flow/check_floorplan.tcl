@@ -204,21 +204,16 @@ foreach net [$block getNets] {
 verdict layers [expr {![llength $layers_wrong] && ![llength $extra] && [llength $supply_layers]}] \
     "signal pins on Metal2 to Metal5[join [lmap t [lrange $layers_wrong 0 4] {string cat "; " $t}] {}], supply wires on [lsort $supply_layers]"
 
-# scan: every flop a scan flop but the spares, nine chains from scan_in to scan_out
+# scan: every flop a scan flop, nine chains from scan_in to scan_out
 set plain {}
 set scan_flops 0
-set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
-        if {[string match sg13g2_df* $master]} { incr spare_flops }
-        continue
-    }
     if {[string match sg13g2_sdf* $master]} { incr scan_flops; continue }
     if {[string match sg13g2_df* $master]} { lappend plain [$inst getName] }
 }
 verdict scan_flops [expr {![llength $plain] && $scan_flops}] \
-    "$scan_flops scan flops, [llength $plain] plain flops[join [lmap t [lrange $plain 0 4] {string cat " " $t}] {}], $spare_flops spare flops outside the chains"
+    "$scan_flops scan flops, [llength $plain] plain flops[join [lmap t [lrange $plain 0 4] {string cat " " $t}] {}]"
 
 # loads of a net, through the buffers and inverter pairs of placement and repair
 proc loads {net} {

@@ -1,14 +1,14 @@
 # spare cells for metal-only changes
-# Each cluster holds two rows: gates and a tie cell in the first, flops in the
-# second. Every input is tied low, the flops are held in reset, and no output
-# is connected. Clusters sit on a square lattice over the logic, clear of the
-# macros, their halos, the key channel and the blocked gap and mouths.
+# Each cluster is one row of gates and a tie cell that holds every input low.
+# No output is connected. Clusters sit on a square lattice over the logic,
+# clear of the macros, their halos, the key channel and the blocked gap and
+# mouths. Spare flops are left out: with its clock tied, a flop is an
+# unclocked register, which the constraint checks refuse.
 set spare_gates {
     nand2 sg13g2_nand2_2 nand2 sg13g2_nand2_2 nor2 sg13g2_nor2_2 nor2 sg13g2_nor2_2
     inv sg13g2_inv_4 inv sg13g2_inv_4 buf sg13g2_buf_4 buf sg13g2_buf_4
     mux2 sg13g2_mux2_2 xor2 sg13g2_xor2_1 tie sg13g2_tielo
 }
-set spare_flops {flop sg13g2_dfrbpq_2 flop sg13g2_dfrbpq_2}
 
 proc spare_row_at {block y} {
     foreach row [$block getRows] {
@@ -69,15 +69,13 @@ proc spare_sites {block pitch width row_height} {
     for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
         for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
             set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
-            set first [spare_row_at $block $row_y]
-            set second [spare_row_at $block [expr {$row_y + $row_height}]]
-            if {$first eq "" || $second eq ""} continue
+            set row [spare_row_at $block $row_y]
+            if {$row eq ""} continue
             set x1 [expr {$x + $width}]
-            if {$x1 > [[$first getBBox] xMax] || $x1 > [[$second getBBox] xMax]} continue
-            if {$x < [[$first getBBox] xMin] || $x < [[$second getBBox] xMin]} continue
+            if {$x < [[$row getBBox] xMin] || $x1 > [[$row getBBox] xMax]} continue
             if {![spare_free $block [expr {$x - $margin}] [expr {$row_y - $margin}] [expr {$x1 + $margin}] \
-                    [expr {$row_y + 2 * $row_height + $margin}]]} continue
-            lappend sites [list $x $first $second]
+                    [expr {$row_y + $row_height + $margin}]]} continue
+            lappend sites [list $x $row]
         }
     }
     return $sites
@@ -87,9 +85,9 @@ proc spare_sites {block pitch width row_height} {
 # cells asks for.
 proc place_spare_cells {block cell_count} {
     set dbu [$block getDbUnitsPerMicron]
-    set per_cluster [expr {([llength $::spare_gates] + [llength $::spare_flops]) / 2}]
+    set per_cluster [expr {[llength $::spare_gates] / 2}]
     set clusters [expr {int(ceil(0.01 * $cell_count / $per_cluster))}]
-    set width [expr {max([spare_width $block $::spare_gates], [spare_width $block $::spare_flops])}]
+    set width [spare_width $block $::spare_gates]
     set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 
     set free_area 0.0
@@ -104,11 +102,10 @@ proc place_spare_cells {block cell_count} {
 
     set index 0
     foreach site $sites {
-        lassign $site x first second
+        lassign $site x row
         set prefix spare_$index
         set tie_net [odb::dbNet_create $block ${prefix}_tie]
-        spare_row_cells $block $first $x $prefix $::spare_gates $tie_net
-        spare_row_cells $block $second $x $prefix $::spare_flops $tie_net
+        spare_row_cells $block $row $x $prefix $::spare_gates $tie_net
         incr index
     }
     global_connect

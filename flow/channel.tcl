@@ -74,33 +74,32 @@ proc in_box {inst box} {
     expr {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]}
 }
 
-# The channel is fenced for the banks' repeaters. Cells of other nets that
-# repair or the tree leave in it are moved out by the next legalization,
-# because their wires would leave by the channel's ends at several times
-# their length.
-proc fence_channel {} {
+# Legalization with the channel fenced for the bank cells. Cells of other
+# nets that repair or the tree leave in it are moved out, because their wires
+# would leave by the channel's ends at several times their length. The fence
+# stands only while cells are legalized: repair places its new cells legally
+# at once, and would push the banks' own repeaters out of a standing fence.
+proc legalize_outside_channel {} {
     set block [ord::get_db_block]
-    set region [$block findRegion key_channel]
-    if {$region eq "NULL"} {
-        set region [odb::dbRegion_create $block key_channel]
-        $region setRegionType EXCLUSIVE
-        set box [channel_box]
-        odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        odb::dbGroup_create $region key_channel
-    }
-    set group [$block findGroup key_channel]
     set box [channel_box]
+    set region [odb::dbRegion_create $block key_channel]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set group [odb::dbGroup_create $region key_channel]
     set cells [bank_cells]
     set members 0
     set strangers 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE"} continue
-        set member [expr {[$inst getGroup] ne "NULL"}]
-        if {!$member && [in_box $inst $box] && [dict exists $cells [$inst getName]]} {
+        if {[[$inst getMaster] getType] ne "CORE" || ![in_box $inst $box]} continue
+        if {[dict exists $cells [$inst getName]]} {
             $group addInst $inst
-            set member 1
+            incr members
+        } else {
+            incr strangers
         }
-        if {$member} { incr members } elseif {[in_box $inst $box]} { incr strangers }
     }
-    puts "channel: $members bank repeaters fenced, $strangers other cells to move out"
+    puts "channel: $members bank cells kept, $strangers other cells moved out"
+    detailed_placement
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
 }

@@ -20,8 +20,7 @@ foreach net [reset_roots] {
 # a buffer at every port that switches
 # test_mode is left out, because the constraints hold it in every mode.
 buffer_ports -inputs -outputs
-fence_channel
-detailed_placement
+legalize_outside_channel
 
 # clock trees
 # The cells' fanout limit of 8 holds on clock nets too, so leaf clusters take
@@ -32,8 +31,7 @@ proc build_clock_trees {} {
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 estimate_parasitics -placement
 build_clock_trees
-fence_channel
-detailed_placement
+legalize_outside_channel
 
 # constraints again with the tree in place
 # The port budgets now count from the mean arrival of each clock's registers.
@@ -62,8 +60,7 @@ for {set round 0} {$round < 5} {incr round} {
     foreach memory $late {
         if {![advance_memory_clock [$block findInst $memory] 8]} { puts "cts: no tree net with room for $memory" }
     }
-    fence_channel
-    detailed_placement
+    legalize_outside_channel
     estimate_parasitics -placement
 }
 foreach corner $corners {

@@ -31,8 +31,7 @@ repair_design -max_wire_length $::max_wire_length -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_antennas sg13g2_antennanp -ratio_margin 20
-fence_channel
-detailed_placement
+legalize_outside_channel
 check_placement
 incr overflow [route_globally -end_incremental -congestion_report_file $stage_dir/congestion.rpt]
 

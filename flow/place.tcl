@@ -23,14 +23,12 @@ stitch_scan_chains $block
 global_placement -incremental -timing_driven -density 0.6
 estimate_parasitics -placement
 repair_design
-fence_channel
-detailed_placement
+legalize_outside_channel
 
 # legalizing moves cells, so repair once more from the legal places
 estimate_parasitics -placement
 repair_design
-fence_channel
-detailed_placement
+legalize_outside_channel
 check_placement
 
 # placed timing at the slow corner

@@ -11,8 +11,7 @@ estimate_parasitics -placement
 repair_design -max_wire_length $::max_wire_length
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-fence_channel
-detailed_placement
+legalize_outside_channel
 check_placement
 
 estimate_parasitics -placement

@@ -35,8 +35,7 @@ proc repair_routed {round} {
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -hold -hold_margin $::hold_margin
-    fence_channel
-    detailed_placement
+    legalize_outside_channel
     check_placement
     global_route -end_incremental
     detailed_route -output_drc $::stage_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1

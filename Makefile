@@ -43,14 +43,14 @@ floorplan_inputs := $(BUILD)/synth/shendi_bef.v flow/setup.tcl flow/floorplan.tc
 pins_inputs := $(BUILD)/floorplan/floorplan.odb flow/setup.tcl flow/pins.tcl flow/pin_order.tcl
 scan_inputs := $(BUILD)/pins/pins.odb flow/setup.tcl flow/scan.tcl
 grid_inputs := $(BUILD)/scan/scan.odb flow/setup.tcl flow/grid.tcl
-place_inputs := $(BUILD)/grid/grid.odb flow/setup.tcl flow/place.tcl flow/scan_chains.tcl flow/spare_cells.tcl flow/channel.tcl
-cts_inputs := $(BUILD)/place/place.odb flow/corners.tcl flow/channel.tcl flow/cts.tcl flow/buffer_tree.tcl flow/clock_checks.tcl \
+place_inputs := $(BUILD)/grid/grid.odb flow/setup.tcl flow/place.tcl flow/scan_chains.tcl flow/spare_cells.tcl
+cts_inputs := $(BUILD)/place/place.odb flow/corners.tcl flow/cts.tcl flow/buffer_tree.tcl flow/clock_checks.tcl \
 	$(LAYOUT_HOOKS)
-repair_inputs := $(BUILD)/cts/cts.odb flow/corners.tcl flow/channel.tcl flow/repair.tcl
-groute_inputs := $(BUILD)/repair/repair.odb flow/corners.tcl flow/channel.tcl flow/groute.tcl $(LAYOUT_HOOKS)
-route_inputs := $(BUILD)/groute/groute.odb flow/corners.tcl flow/channel.tcl flow/route.tcl
-eco_inputs := $(BUILD)/route/route.odb flow/corners.tcl flow/channel.tcl flow/eco.tcl $(LAYOUT_HOOKS)
-antenna_inputs := $(BUILD)/eco/eco.odb flow/corners.tcl flow/channel.tcl flow/antenna.tcl
+repair_inputs := $(BUILD)/cts/cts.odb flow/corners.tcl flow/repair.tcl
+groute_inputs := $(BUILD)/repair/repair.odb flow/corners.tcl flow/groute.tcl $(LAYOUT_HOOKS)
+route_inputs := $(BUILD)/groute/groute.odb flow/corners.tcl flow/route.tcl
+eco_inputs := $(BUILD)/route/route.odb flow/corners.tcl flow/eco.tcl $(LAYOUT_HOOKS)
+antenna_inputs := $(BUILD)/eco/eco.odb flow/corners.tcl flow/antenna.tcl
 fill_inputs := $(BUILD)/antenna/antenna.odb flow/corners.tcl flow/fill.tcl
 final_inputs := $(BUILD)/fill/fill.odb flow/corners.tcl flow/final.tcl
 

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/channel.tcl
 
 set ::clock_tree_built 1
 load_stage $::env(STAGE_IN)
@@ -10,7 +9,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set violations [check_antennas -report_file $stage_dir/antenna.rpt]
 for {set round 0} {$violations && $round < 2} {incr round} {
     repair_antennas sg13g2_antennanp
-    legalize_outside_channel
+    detailed_placement
     check_placement
     detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
     set violations [check_antennas -report_file $stage_dir/antenna.rpt]

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/channel.tcl
 source [file dirname [info script]]/buffer_tree.tcl
 source [file dirname [info script]]/clock_checks.tcl
 
@@ -20,7 +19,7 @@ foreach net [reset_roots] {
 # a buffer at every port that switches
 # test_mode is left out, because the constraints hold it in every mode.
 buffer_ports -inputs -outputs
-legalize_outside_channel
+detailed_placement
 
 # clock trees
 # The cells' fanout limit of 8 holds on clock nets too, so leaf clusters take
@@ -31,7 +30,7 @@ proc build_clock_trees {} {
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 estimate_parasitics -placement
 build_clock_trees
-legalize_outside_channel
+detailed_placement
 
 # constraints again with the tree in place
 # The port budgets now count from the mean arrival of each clock's registers.
@@ -60,7 +59,7 @@ for {set round 0} {$round < 5} {incr round} {
     foreach memory $late {
         if {![advance_memory_clock [$block findInst $memory] 8]} { puts "cts: no tree net with room for $memory" }
     }
-    legalize_outside_channel
+    detailed_placement
     estimate_parasitics -placement
 }
 foreach corner $corners {

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/channel.tcl
 
 # Engineering change on the routed database: setup, slew, load and hold
 # repair on extracted wires, with only the nets that change routed again.
@@ -24,7 +23,7 @@ proc repair_round {} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin
-    legalize_outside_channel
+    detailed_placement
     check_placement
     global_route -end_incremental
     detailed_route -output_drc $::stage_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1

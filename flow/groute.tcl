@@ -1,5 +1,4 @@
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/channel.tcl
 
 set ::clock_tree_built 1
 load_stage $::env(STAGE_IN)
@@ -31,7 +30,7 @@ repair_design -max_wire_length $::max_wire_length -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_antennas sg13g2_antennanp -ratio_margin 20
-legalize_outside_channel
+detailed_placement
 check_placement
 incr overflow [route_globally -end_incremental -congestion_report_file $stage_dir/congestion.rpt]
 

@@ -1,7 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan_chains.tcl
 source [file dirname [info script]]/spare_cells.tcl
-source [file dirname [info script]]/channel.tcl
 
 load_stage $::env(STAGE_IN)
 set block [ord::get_db_block]
@@ -23,12 +22,12 @@ stitch_scan_chains $block
 global_placement -incremental -timing_driven -density 0.6
 estimate_parasitics -placement
 repair_design
-legalize_outside_channel
+detailed_placement
 
 # legalizing moves cells, so repair once more from the legal places
 estimate_parasitics -placement
 repair_design
-legalize_outside_channel
+detailed_placement
 check_placement
 
 # placed timing at the slow corner

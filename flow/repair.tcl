@@ -1,5 +1,4 @@
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/channel.tcl
 
 set ::clock_tree_built 1
 load_stage $::env(STAGE_IN)
@@ -11,7 +10,7 @@ estimate_parasitics -placement
 repair_design -max_wire_length $::max_wire_length
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-legalize_outside_channel
+detailed_placement
 check_placement
 
 estimate_parasitics -placement

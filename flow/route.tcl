@@ -1,5 +1,4 @@
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/channel.tcl
 
 set ::clock_tree_built 1
 load_stage $::env(STAGE_IN)
@@ -35,7 +34,7 @@ proc repair_routed {round} {
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -hold -hold_margin $::hold_margin
-    legalize_outside_channel
+    detailed_placement
     check_placement
     global_route -end_incremental
     detailed_route -output_drc $::stage_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1

@@ -73,26 +73,30 @@ exactly.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist. The area of the standard cells
-and of the ten macros is taken at 53% utilization, in a rectangle of 1.5:1
-whose long side runs west to east, and rounded up to whole rows (3.78 um) and
-sites (0.48 um). The die has a margin of 10 um round the core.
+The outline is fixed. It was derived once, from the synthesis of the RTL at
+its freeze: the area of the standard cells and of the ten macros taken at 53%
+utilization, in a rectangle of 1.5:1 whose long side runs west to east,
+rounded up to whole rows (3.78 um) and sites (0.48 um), with a margin of
+10 um round the core. A later netlist keeps this outline, its pins, grid and
+macro places, and the floorplan check prints its starting utilization beside
+the 53% of the plan.
 
-.. list-table:: Core size at the current synthesis
+.. list-table:: Outline
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - standard cells, synthesized
-     - 1,677,890 um2
+   * - standard cells at the freeze's synthesis
+     - 1,609,168 um2 (96,458 cells)
    * - macros
      - 1,122,078 um2
-   * - core at 53%
-     - 2,815.20 x 1,878.66 um (497 rows of 5,865 sites)
+   * - core
+     - 2,780.64 x 1,855.98 um (491 rows of 5,793 sites), 52.9% at synthesis
+   * - die
+     - 2,800.64 x 1,875.98 um, 5,253,981 um2
 
-The plan's figure of 0.8 mm2 of cells gives a core of about 2,330 x 1,550 um
-by the same rule. The macro arrangement below is placed relative to the core
-edges and its centre, so it holds at either size.
+The macro arrangement below is placed relative to the core edges and its
+centre.
 
 Macros are found by their master and, for the banked memories, by the bank
 number in the instance name (``rk0`` to ``rk3``, ``rb0`` to ``rb3``). No macro
@@ -202,7 +206,32 @@ and of the placements that were tried.
      - the only way through the island to the north and south
 
 The key channel is a soft placement blockage, which global placement keeps
-out of and repair may still fill with buffers. The others are hard.
+out of and repair may still fill with buffers. The others are hard. Fencing
+the channel for the banks' own cells at every legalization was tried and is
+not used: the cells it moved out left buffered long wires unbalanced, and
+the global route's worst setup slack fell from -1.287 to -3.189 ns (run
+record "Key channel fence and spare cells").
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare gates for metal-only changes: clusters of two
+``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_4``, two
+``sg13g2_buf_4``, one ``sg13g2_mux2_2`` and one ``sg13g2_xor2_1``, with an
+``sg13g2_tielo`` that holds every input low. NAND and NOR gates with
+inverters build any small function, the buffers mend a slew or a hold path,
+and the mux and XOR cover a changed select or parity with one cell each. The
+clusters make about 1% of the synthesized cells (89 clusters of 11 cells for
+96,458) and sit on a square lattice over the logic, fixed before placement,
+clear of the macros and their halos, the key channel, its mouths and the gap.
+Their outputs are unconnected and none is in a scan chain. Sign-off's
+structure check finds nothing to list on them (7 of 7 items passed on a
+placed netlist with the spares), and an allowance that matches no finding
+fails that check, so the spares have no entry under the structure
+allowances. Spare flops are
+left out: with its clock tied low a flop is an unclocked register, which the
+constraints check refuses, and clocking it from the tree would add sinks to
+``clk_core`` for no function.
 
 Pins
 ----

@@ -9,13 +9,17 @@ set dbu [$block getDbUnitsPerMicron]
 
 # outline
 # The die is fixed at the outline of the frozen RTL (53% at synthesis, 1.5:1),
-# so that a later netlist keeps the pins, grid and macro places.
+# so that a later netlist keeps the pins, grid and macro places. Its origin is
+# at 0,0 because the abstract view counts its size from there, and the core
+# starts on the first site and row past 10 um.
 set site_width 0.48
 set row_height 3.78
 set sites 5793
 set rows 491
-set core_space 10.0
-initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space $core_space
+set core_x0 [expr {ceil(10.0 / $site_width) * $site_width}]
+set core_y0 [expr {ceil(10.0 / $row_height) * $row_height}]
+initialize_floorplan -site CoreSite -die_area {0 0 2800.64 1875.98} -core_area [list $core_x0 $core_y0 \
+    [expr {$core_x0 + $sites * $site_width}] [expr {$core_y0 + $rows * $row_height}]]
 
 # starting utilization against the plan's 53%
 set cell_area 0.0

@@ -492,67 +492,79 @@ def check_liberty(args):
                              ('Liberty pins that are no port', extra))
         report('liberty_arcs %s' % corner, good, detail)
 
-    if 'slow' not in libraries:
-        return
-    insertion = dict(args.insertion)
+    insertion = {tuple(key.split('/', 1)): value for key, value in args.insertion}
     for path in args.clock_log:
         text = read_text('liberty_insertion', path)
-        for clock, value in re.findall(r'^check insertion .*?(\w+) mean ([\d.]+) ns', text or '', re.M):
-            insertion.setdefault(clock, float(value))
-    check_budgets(libraries['slow'], ports, insertion, args)
+        for corner, clock, value in re.findall(r'^check insertion \w+ (\w+): \w+,? (\w+) mean ([\d.]+) ns',
+                                               text or '', re.M):
+            insertion.setdefault((corner, clock), float(value))
+    print('budgets: setup is the largest setup_rising and hold the largest hold_rising value with the clock and '
+          'data slews from 0 to %.2f ns; clock to output is the largest (setup) or smallest (hold) rising_edge '
+          'cell_rise or cell_fall with the clock slew from 0 to %.2f ns at the port load of the constraints; the '
+          'arcs count from the clock port, and the mean insertion delay of the clock at the corner moves them to '
+          'the mean arrival at the registers, from which the budgets count' % (args.slew, args.slew))
+    for corner, check in (('slow', 'setup'), ('fast', 'hold')):
+        if corner in libraries:
+            check_budgets(libraries[corner], corner, check, ports, insertion, args)
+
+    # the interrupt is a core-domain level that the receiver synchronizes
+    pin = libraries['slow']['pins'].get('ahb_irq') if 'slow' in libraries else None
+    timed = [g for g in arcs(pin) if g[2].get('timing_type') == 'rising_edge'] if pin else []
+    if not timed:
+        report('budget ahb_irq', False, 'no clock to output arc in the slow model')
+    else:
+        related = {g[2].get('related_pin') for g in timed}
+        report('budget ahb_irq', related == {'clk_core'},
+               'timed from %s, a level synchronized by its receiver, outside the bus budget' % ', '.join(related))
+
+
+def port_figure(pin, kind, check, direction, load, templates, slew):
+    values = []
+    for arc in arcs(pin):
+        if arc[2].get('timing_type') != kind:
+            continue
+        for group_table in arc[3]:
+            if not re.match(r'(rise|fall)_constraint|cell_(rise|fall)', group_table[0]):
+                continue
+            first, second, rows = table(group_table, templates)
+            if direction == 'in':
+                values.append(worst_in(first, second, rows, slew, y_most=slew))
+            elif check == 'setup':
+                values.append(worst_in(first, second, rows, slew, y_fixed=load))
+            else:
+                values.append(-worst_in(first, second, [[-v for v in row] for row in rows], slew, y_fixed=load))
+    if not values:
+        return None
+    return min(values) if (check, direction) == ('hold', 'out') else max(values)
 
 
 # The arcs count from the clock port and the budgets from the mean arrival at
-# the registers, so the mean insertion delay is added to setup and taken off
-# clock to output.
-def check_budgets(library, ports, insertion, args):
+# the registers, so the mean insertion delay is added to setup and hold and
+# taken off clock to output.
+def check_budgets(library, corner, check, ports, insertion, args):
     pins = library['pins']
-    templates = library['templates']
-    slew, loads = args.slew, dict(args.load)
-    print('budgets: setup is the largest setup_rising value (rise and fall tables) with the clock and data slews '
-          'from 0 to %.2f ns; clock to output is the largest rising_edge cell_rise or cell_fall with the clock slew '
-          'from 0 to %.2f ns at the port load of the constraints; both count from the clock port, and the mean '
-          'insertion delay of the clock moves them to the mean arrival at the registers, from which the budgets '
-          'count' % (slew, slew))
+    earliest = (check, 'out') == ('hold', 'out')
     for group, pattern, budget, clock in BUDGETS:
         period = args.period[clock]
-        limit = period - budget - args.uncertainty
         members = sorted(n for n in ports if re.match(pattern, n))
-        for direction, kinds in (('in', ('setup_rising',)), ('out', ('rising_edge',))):
-            name = 'budget %s_%s' % (group, direction)
-            if clock not in insertion:
-                report(name, False, 'no mean insertion delay of %s given' % clock)
+        for direction in ('in', 'out'):
+            name = 'budget %s_%s %s' % (group, direction, check)
+            if (corner, clock) not in insertion:
+                report(name, False, 'no mean insertion delay of %s at the %s corner given' % (clock, corner))
                 continue
-            worst, worst_pin, bad = None, None, []
-            count = 0
+            kind = '%s_rising' % check if direction == 'in' else 'rising_edge'
+            worst, worst_pin, bad, count = None, None, [], 0
             for port in members:
                 pin = pins.get(port)
-                if pin is None or port in NO_ARC:
-                    continue
-                if (pin[2].get('direction') == 'input') != (direction == 'in'):
+                if pin is None or port in NO_ARC or (pin[2].get('direction') == 'input') != (direction == 'in'):
                     continue
                 count += 1
-                timed = [g for g in arcs(pin) if g[2].get('timing_type') in kinds]
-                other = {g[2].get('related_pin') for g in timed} - {clock}
-                if not timed or other:
-                    bad.append('%s %s' % (port, 'no arc' if not timed else 'related to ' + listed(other)))
-                    continue
-                value = None
-                for arc in timed:
-                    for group_table in arc[3]:
-                        if not re.match(r'(rise|fall)_constraint|cell_(rise|fall)', group_table[0]):
-                            continue
-                        first, second, rows = table(group_table, templates)
-                        if direction == 'in':
-                            figure = worst_in(first, second, rows, slew, y_most=slew)
-                        else:
-                            load = next((v for p, v in loads.items() if re.match(p, port)), args.default_load)
-                            figure = worst_in(first, second, rows, slew, y_fixed=load)
-                        value = figure if value is None else max(value, figure)
-                if value is None:
-                    bad.append('%s no table' % port)
-                    continue
-                if worst is None or value > worst:
+                other = {g[2].get('related_pin') for g in arcs(pin) if g[2].get('timing_type') == kind} - {clock}
+                load = next((v for p, v in args.load if re.match(p, port)), args.default_load)
+                value = port_figure(pin, kind, check, direction, load, library['templates'], args.slew)
+                if value is None or other:
+                    bad.append('%s %s' % (port, 'no %s arc' % kind if value is None else 'related to ' + listed(other)))
+                elif worst is None or (value < worst if earliest else value > worst):
                     worst, worst_pin = value, port
             if not count:
                 report(name, False, 'no %sput port matched %s' % (direction, pattern))
@@ -560,24 +572,25 @@ def check_budgets(library, ports, insertion, args):
             if bad:
                 report(name, False, '%d ports not timed against %s: %s' % (len(bad), clock, listed(bad, 3)))
                 continue
-            if direction == 'in':
-                used = worst + insertion[clock]
-                how = 'setup %.3f + insertion %.3f' % (worst, insertion[clock])
+            late = insertion[(corner, clock)]
+            if check == 'setup':
+                limit = period - budget - args.uncertainty
+                used = worst + late if direction == 'in' else worst - late
+                how = 'setup %.3f + insertion %.3f' if direction == 'in' else 'clock to output %.3f - insertion %.3f'
+                good = used <= limit
+                bound = 'at most %.3f - %.2f - %.2f = %.3f ns' % (period, budget, args.uncertainty, limit)
+            elif direction == 'in':
+                used = worst - late
+                how = 'hold %.3f - insertion %.3f'
+                good = used <= -args.hold_uncertainty
+                bound = 'at most 0 - %.2f = %.3f ns' % (args.hold_uncertainty, -args.hold_uncertainty)
             else:
-                used = worst - insertion[clock]
-                how = 'clock to output %.3f - insertion %.3f' % (worst, insertion[clock])
-            report(name, used <= limit, '%d ports, worst %s: %s = %.3f ns, limit %.3f - %.2f - %.2f = %.3f ns (%s)' % (
-                count, worst_pin, how, used, period, budget, args.uncertainty, limit, clock))
-
-    # the interrupt is a core-domain level that the receiver synchronizes
-    pin = pins.get('ahb_irq')
-    timed = [g for g in arcs(pin) if g[2].get('timing_type') == 'rising_edge'] if pin else []
-    if not timed:
-        report('budget ahb_irq', False, 'no clock to output arc')
-    else:
-        related = {g[2].get('related_pin') for g in timed}
-        report('budget ahb_irq', related == {'clk_core'},
-               'timed from %s, a level synchronized by its receiver, outside the bus budget' % ', '.join(related))
+                used = worst - late
+                how = 'earliest clock to output %.3f - insertion %.3f'
+                good = used >= args.hold_uncertainty
+                bound = 'at least 0 + %.2f = %.3f ns' % (args.hold_uncertainty, args.hold_uncertainty)
+            report(name, good, '%d ports, worst %s: %s = %.3f ns, %s (%s, %s)' % (
+                count, worst_pin, how % (worst, late), used, bound, clock, corner))
 
 
 # pin order
@@ -693,10 +706,12 @@ def main():
     liberty.add_argument('fast')
     liberty.add_argument('def_file', metavar='def')
     liberty.add_argument('--cell', default='shendi_bef')
-    liberty.add_argument('--insertion', type=pair, action='append', default=[], help='CLOCK=NS, mean insertion')
+    liberty.add_argument('--insertion', type=pair, action='append', default=[],
+                         help='CORNER/CLOCK=NS, mean insertion delay')
     liberty.add_argument('--clock-log', action='append', default=[], help='clock check log with the mean insertion')
     liberty.add_argument('--period', type=pair, action='append', default=[('clk_core', 8.5), ('clk_fabric', 16.667)])
     liberty.add_argument('--uncertainty', type=float, default=0.25)
+    liberty.add_argument('--hold-uncertainty', type=float, default=0.05)
     liberty.add_argument('--slew', type=float, default=0.33)
     liberty.add_argument('--load', type=pair, action='append',
                          default=[('line_tx_data', 0.02), ('line_tx_valid', 0.02), ('line_rx_ready', 0.02),

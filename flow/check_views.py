@@ -274,8 +274,8 @@ def check_lef(args):
     for layer in args.blocked:
         boxes = macro['obs'].get(layer, [])
         report('lef_obstruction %s' % layer, bool(boxes) and covers(boxes, die),
-               '%d boxes cover the die' % len(boxes) if boxes and covers(boxes, die)
-               else '%d boxes, the die is not covered' % len(boxes))
+               'the die is covered (%d rectangles)' % len(boxes) if boxes and covers(boxes, die)
+               else 'the die is not covered (%d rectangles)' % len(boxes))
     for layer in args.free:
         pins = [n for n, p in macro['pins'].items() if any(s[0] == layer for s in p['shapes'])]
         boxes = macro['obs'].get(layer, [])

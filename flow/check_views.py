@@ -376,7 +376,7 @@ def liberty_groups(text):
 
 
 def numbers(text):
-    return [float(v) for v in re.findall(r'-?[\d.]+(?:[eE]-?\d+)?', text)]
+    return [float(v) for v in re.findall(r'[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?', text)]
 
 
 def table(group, templates):
@@ -561,7 +561,11 @@ def check_budgets(library, corner, check, ports, insertion, args):
                 count += 1
                 other = {g[2].get('related_pin') for g in arcs(pin) if g[2].get('timing_type') == kind} - {clock}
                 load = next((v for p, v in args.load if re.match(p, port)), args.default_load)
-                value = port_figure(pin, kind, check, direction, load, library['templates'], args.slew)
+                try:
+                    value = port_figure(pin, kind, check, direction, load, library['templates'], args.slew)
+                except ValueError as error:
+                    bad.append('%s %s' % (port, error))
+                    continue
                 if value is None or other:
                     bad.append('%s %s' % (port, 'no %s arc' % kind if value is None else 'related to ' + listed(other)))
                 elif worst is None or (value < worst if earliest else value > worst):

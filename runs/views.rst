@@ -1,7 +1,7 @@
 Checks of the hand-off views
 ============================
 
-``flow/check_views.py`` as of commit ``68f873a`` was run on the views and the
+``flow/check_views.py`` as of commit ``f73e168`` was run on the views and the
 final DEF of the whole sign-off run of commit ``84e7bc0``, that is on the
 ``build/views/`` and ``build/final/`` of that clean clone, with the mean
 insertion delays read from the same run's own clock check logs
@@ -159,6 +159,11 @@ folder outside the project.
        0.1 ns earlier
      - exit 1, ``budget line_out hold: FAIL ... earliest clock to output
        1.140 - insertion 1.135 = 0.005 ns, at least 0 + 0.05 = 0.050 ns``
+   * - ``liberty``
+     - slow model with one value left out of a clock to output table of
+       ``ahb_hreadyout``
+     - exit 1, ``budget ahb_out setup: FAIL 1 ports not timed against
+       clk_fabric: ahb_hreadyout table template_2 has 27 values for 7 x 4``
    * - ``liberty``
      - a clock log path that does not exist
      - exit 1, ``liberty_insertion: FAIL cannot read nowhere.log`` and every

@@ -282,7 +282,7 @@ carry 10 fF, and the line and BIST outputs 20 fF.
      - ``clk_core``
      - 4.25 ns
      - 3.845 (4.000), -0.615 (-0.050)
-     - 3.349 (4.000), 0.679 (0.050)
+     - 3.349 (4.000), 0.679 (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
@@ -311,7 +311,8 @@ clock check of the sign-off run: ``clk_core`` 2.522 ns slow and 1.135 ns fast,
 budget and the 0.25 ns setup uncertainty, and the hold limits keep the 0.05 ns
 hold uncertainty. The line inputs fit with 2 ps to spare at these slews, so
 the chip should drive them with slews well under 0.33 ns. The BIST read data
-rests on the kit's memory timing models.
+figures are estimates, because they rest on the kit's memory timing models,
+whose fast views are at -55 C.
 
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the
 receiver must synchronize. It is not held to the bus budget. In the functional

@@ -137,7 +137,7 @@ layout-picture: $(FINAL)/shendi_bef.gds
 
 # own checks of the final layout
 CHECK := $(BUILD)/check
-checks: check-scan check-reset check-clocks check-top-metal check-feed-points
+checks: check-scan check-reset check-clocks check-top-metal check-feed-points check-views
 
 check-scan: $(FINAL)/shendi_bef.v flow/sim_checks.py flow/scan_shift_tb.sv
 	SIMULATOR="$(SIMULATOR)" python3 flow/sim_checks.py scan $(CHECK)/scan $<
@@ -161,6 +161,39 @@ check-feed-points: $(FINAL)/final.odb flow/feed_points.tcl
 	STAGE_IN=$< FEED_POINTS=$(CHECK)/feed_points.toml $(LAYOUT) flow/feed_points.tcl > $(CHECK)/feed_points.log 2>&1 \
 	|| { grep -E "^check|rror" $(CHECK)/feed_points.log; exit 1; }
 	@grep -E "^check" $(CHECK)/feed_points.log
+
+# checks of the hand-off views
+.PHONY: check-views check-lef check-liberty check-pin-order integration-pins
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO_LEFS := $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+	RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+check-views: check-lef check-liberty check-pin-order
+
+check-lef: $(VIEWS)/shendi_bef.lef $(FINAL)/shendi_bef.def flow/check_views.py
+	python3 flow/check_views.py lef $< $(FINAL)/shendi_bef.def \
+	--cell-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+
+# The budgets count from the mean clock arrival at the registers, which the
+# clock report logs. These logs are made whatever its verdict, which
+# check-clocks gives.
+$(CHECK)/views_clocks_%.log: $(FINAL)/final.odb flow/clock_report.tcl flow/clock_checks.tcl
+	@mkdir -p $(CHECK)
+	-MODE=func CORNERS=$* STAGE_DIR=$(CHECK) STAGE_IN=$< SPEF=$(FINAL)/shendi_bef.spef \
+	SDC=constraints/shendi_bef_func.sdc $(LAYOUT) flow/clock_report.tcl > $@ 2>&1
+
+check-liberty: $(VIEWS)/shendi_bef_slow.lib $(VIEWS)/shendi_bef_fast.lib $(FINAL)/shendi_bef.def \
+		$(CHECK)/views_clocks_slow.log $(CHECK)/views_clocks_fast.log flow/check_views.py
+	python3 flow/check_views.py liberty $(VIEWS)/shendi_bef_slow.lib $(VIEWS)/shendi_bef_fast.lib \
+	$(FINAL)/shendi_bef.def --clock-log $(CHECK)/views_clocks_slow.log --clock-log $(CHECK)/views_clocks_fast.log
+
+check-pin-order: $(VIEWS)/pin_order.csv $(FINAL)/shendi_bef.def flow/check_views.py
+	python3 flow/check_views.py pin-order $< $(FINAL)/shendi_bef.def
+
+# pin tables of the integration notes, from the pin order view of this build
+PIN_TABLE_RUN ?= build of commit $(shell git rev-parse --short HEAD)
+integration-pins: $(VIEWS)/pin_order.csv flow/pin_tables.py
+	python3 flow/pin_tables.py $< doc/integration_pins.rst "$(PIN_TABLE_RUN)"
 
 # every stage from synthesis on, then the sign-off command and the own checks
 # (SIGNOFF_ARGS="-j 6 --record" for the run that the runs table records)

@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan pins scan grid place cts repair groute route eco antenna fill final gds views \
 	equivalence equivalence-synth early check-floorplan checks check-scan check-reset check-clocks check-top-metal \
-	check-feed-points signoff picture layout-picture clean FORCE
+	check-feed-points signoff picture layout-picture unit-sizes unit-table clean FORCE
 .DELETE_ON_ERROR:
 
 # A stage is redone only when the content of its inputs changes: each stage
@@ -37,6 +37,40 @@ $(BUILD)/synth/shendi_bef.v: $(BUILD)/synth/inputs.sha
 	python3 flow/cell_counts.py $@ > $(@D)/counts.rpt
 	@grep -E "^(area|worst slack)" $(@D)/synth.log
 	@cat $(@D)/counts.rpt
+
+# unit sizes
+# Each unit is synthesized alone, and the rest of the block with the units as
+# black boxes. The flops are counted in the block's own synthesis.
+UNITS_DIR := $(BUILD)/units
+UNIT_PLAN := flow/unit_plan.csv
+UNITS := $(shell awk -F, 'NR > 1 && $$1 != "others" {print $$1}' $(UNIT_PLAN))
+# the AHB slave runs on clk_fabric
+unit_sdc = $(if $(filter ahb_slave,$(1)),constraints/unit_fabric.sdc,constraints/unit_core.sdc)
+
+# no more than two syntheses at once, whatever -j says
+unit-sizes:
+	$(MAKE) -j2 $(UNITS_DIR)/sizes.csv
+
+define unit_run
+$(UNITS_DIR)/$(1)/inputs.sha: FORCE
+	$$(call stamp,$$@,$(RTL_FILES) $(2) $(TOOLS)/unit_synth.tcl,$$(TOOL_VERSIONS) $(3))
+
+$(UNITS_DIR)/$(1)/$(4).v: $(UNITS_DIR)/$(1)/inputs.sha
+	$$(UNIT_SYNTHESIS) $(4) $$(@D) $(2) "$(3)" $(RTL_FILES) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+endef
+$(foreach unit,$(UNITS),$(eval $(call unit_run,$(unit),$(call unit_sdc,$(unit)),,$(unit))))
+$(eval $(call unit_run,others,$(SDC_FUNC),$(UNITS),shendi_bef))
+
+$(UNITS_DIR)/sizes.csv: $(foreach unit,$(UNITS),$(UNITS_DIR)/$(unit)/$(unit).v) $(UNITS_DIR)/others/shendi_bef.v \
+		$(BUILD)/synth/shendi_bef.v $(UNIT_PLAN) flow/unit_sizes.py
+	python3 flow/unit_sizes.py $(UNIT_PLAN) $(UNITS_DIR) $(BUILD)/synth > $@
+
+# unit size table of the plan, from the unit sizes of this build
+UNIT_TABLE_RUN ?= commit $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- rtl constraints tools),\
+	 with changes not committed)
+unit-table: unit-sizes
+	python3 flow/unit_table.py $(UNITS_DIR)/sizes.csv $(UNIT_PLAN) flow/unit_state.csv doc/unit_sizes.rst \
+	"$(UNIT_TABLE_RUN)"
 
 # layout stages, each from the database of the one before
 floorplan_inputs := $(BUILD)/synth/shendi_bef.v flow/setup.tcl flow/floorplan.tcl

@@ -374,8 +374,16 @@ recorded in the runs table). The GHASH digit only adds cells above 16 (19, 22,
 26 and 32 bits cost 967, 1,875, 3,069 and 4,785 more cells in the unit's own
 synthesis), so it stays at 16, the smallest legal width, and the planned size
 is corrected: the block as built is well over 31,000 cells. Most of the excess
-lies in the per-group and per-line tables of the TX ingress, the RX buffer and
-the resequencer; these are the first target of further reduction.
+lies in per-group and per-line state and the logic over it, and that state is
+the first target of further reduction.
+
+Each unit below was synthesized on its own with the block's libraries and
+register rules, and the rest of the block with the units as black boxes. The
+sum of these runs is within about one percent of the block's own synthesis,
+which can optimize across units, so the split can be read as the block's. The
+last column names the registers and arrays that make each unit's excess.
+
+.. include:: unit_sizes.rst
 
 Unit reference
 --------------

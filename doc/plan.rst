@@ -348,6 +348,8 @@ channel's ends. Opening the island into two columns 80 um apart lets the
 buses of each half turn out through the gap and cut the overflow to 22 edges
 on the same netlist; a taller channel cut it to 223 and cost 79 um of the
 band's height. The run record on splitting the key island has the figures.
+The gap is now 140 um, because the nets that cross the island filled the
+80 um gap to about 160% of its routing capacity and were routed round it.
 
 The channel is kept free of logic, and the gap and the channel's mouths
 beyond the island's ends are free of cells. The macros block Metal2 to Metal4,

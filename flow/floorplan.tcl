@@ -135,7 +135,7 @@ set channel [expr {ceil($channel / $row_height) * $row_height}]
 # The island's two columns stand island_gap um apart, so that the channel also
 # opens to the logic at its middle. At the first placement this cut the global
 # route's overflow from 2,523 gcell edges to 22.
-set island_gap 80.0
+set island_gap 140.0
 set band_middle [expr {($core_y0 + $core_y1) / 2}]
 set island_width [expr {[macro_width rk0] + $island_gap + [macro_width rk1]}]
 set island_x [expr {($core_x0 + $core_x1 - $island_width) / 2}]

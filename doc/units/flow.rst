@@ -120,11 +120,11 @@ each other across the key channel.
      - MX
      - north
    * - key island, upper row, centred in the band
-     - ``rk0``, 80 um gap, ``rk1``
+     - ``rk0``, 140 um gap, ``rk1``
      - R0
      - south, into the channel
    * - key island, lower row
-     - ``rk2``, 80 um gap, ``rk3``, below ``rk0`` and ``rk1``
+     - ``rk2``, 140 um gap, ``rk3``, below ``rk0`` and ``rk1``
      - MX
      - north, into the channel
 
@@ -148,7 +148,7 @@ half of the nets at each end and 60% of those tracks usable, the channel is
    450 x 0.42 um / (2 x 0.6) = 157.5 um, rounded up to 42 rows = 158.76 um
 
 The west column (``rk0`` over ``rk2``) and the east column (``rk1`` over
-``rk3``) stand 80 um apart, so that the channel also opens to the logic above
+``rk3``) stand 140 um apart, so that the channel also opens to the logic above
 and below at its middle. The gap was set by the global route of the first
 placement:
 
@@ -174,6 +174,17 @@ placement:
 A gap of 40 um leaves 20 um between the halos and becomes a neck of its own.
 Nearly every congested gcell lay in the island's band. The north row had none
 in any run and the south row at most 9, none with the 80 um gap.
+
+The gap was later widened to 140 um. With 80 um, the global route of the
+frozen RTL's layout filled the gap's upright edges beside the banks to about
+160% of their adjusted capacity (2,245 wires on 1,400 tracks in a 50 um band),
+and nets that cross the island were routed round it: the worst path at global
+route (``mbist_sel[0]`` to ``u_mbist.mb_men[5]``, -1.230 ns) had a buffer
+north of the island driving 0.577 pF to loads south of it. With 140 um on the
+same netlist the global route met setup (+0.076 ns), the eco stage had nothing
+to mend, and the ``clk_core`` registers came 0.337 ns off their mean at the
+slow corner against 0.497 ns (run record "Island gap widened, spare cells and
+a fixed outline").
 
 The channel holds no logic. The macros block Metal2 to Metal4 over their
 whole area, so a wire can leave the channel only by its ends or the gap, while

@@ -89,10 +89,11 @@ fill_inputs := $(BUILD)/antenna/antenna.odb flow/corners.tcl flow/fill.tcl
 final_inputs := $(BUILD)/fill/fill.odb flow/corners.tcl flow/final.tcl
 
 # Detailed routing starts only from a global route whose worst setup and hold
-# slack (ns) reach this. The route and eco stages recover the few paths that
-# miss there: -1.287 ns (TNS -3.07 ns) at global route became +0.104 ns after
-# the eco stage on the layout of the frozen RTL.
-LEAST_SLACK ?= -1.5
+# slack (ns) reach this. The routed eco stage is meant to mend a few paths,
+# not a design that misses: with the 140 um island gap the global route of
+# the frozen RTL met setup (+0.076 ns) and the eco stage found nothing to
+# mend, while the -1.287 ns that the 80 um gap gave took three routed rounds.
+LEAST_SLACK ?= -0.5
 export LEAST_SLACK
 
 define layout_stage

@@ -28,7 +28,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top shendi_bef {*}$rtl_files
+# Bits of unpacked arrays are named as Yosys with slang names them, which is
+# how sign-off's RTL check reads the RTL: an array that is no memory counts its
+# bits over the whole array (age[21] for age[0][0] of logic [2:0] age [8]), a
+# memory by row and bit. By element (the default, age[0][0]), no such register
+# paired by name, and line_enable[0] paired with the RTL's line_enable[7].
+read_rtl -top shendi_bef -arrays bits {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages

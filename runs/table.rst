@@ -239,3 +239,12 @@ and macros over the core, fill left out.
      - 0
      - router 0; sign-off DRC 3 of 3, no marker
      - 62.65%
+   * - synthesis naming array bits as the RTL check, 95,791 cells
+     - Sign-off RTL check: names of the bits of unpacked arrays
+     - synthesis; floorplan for the RTL check
+     - -1.79, ideal clocks; +0.19 estimated
+     - -509.7, ideal clocks
+     -
+     -
+     -
+     - 1,602,433 um2 of cells

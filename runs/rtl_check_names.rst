@@ -54,41 +54,27 @@ The earlier record read the 746 as registers of the RTL without a partner and
 the 684 as such registers of the netlist; they are 374 and 372 registers
 without a partner and 684 unmatched ones.
 
-How the check pairs registers
------------------------------
+How each side names the bits
+----------------------------
 
-From the command's own source (``checks/equivalence.py`` and ``induction.py``
-under ``/opt/signoff``, read only) and ``signoff help logic``:
-
-- The RTL is read by Yosys with ``read_slang`` and with ``read_verilog``
-  (``read.ys`` in each folder of ``build/signoff/shendi_bef/rtl/``). The
-  JSON that the script writes is deleted after reading; running the same
-  ``read.ys`` with another output path gives it. ``read_verilog`` stops at
-  ``rtl/aes_round.sv:12`` (``syntax error, unexpected '{'``, the ``return``
-  of a concatenation), so on this design only ``read_slang`` counts.
-- A flip-flop of the netlist pairs with a register of the RTL whose net has
-  its instance name less the ``$_DFF..`` suffix, or one of the names of its
-  Q net. Registers left over are paired by behaviour: a search from the reset
-  state for classes of registers that stay equal, limited to 30 minutes.
-- If that reading does not prove every point, the check reads the RTL again
-  optimised by Yosys (state machines recoded), once pairing by name and once
-  pairing by behaviour alone, and takes one of these only if it proves every
-  point. Otherwise the first reading's points are reported.
-
-In Yosys with slang, an unpacked array that is no memory becomes one vector
-whose bits count over the whole array with element 0 at the top: of
-``logic [2:0] age [8]``, element 0 is ``age[21]`` to ``age[23]``, and of
-``logic line_enable [8]``, element 0 is ``line_enable[7]``. A memory (an
-array without reset written at a run-time index) is named by row and bit,
-``slot_data[0][0]``. Synthesis named every unpacked array by element
-(``age[0][0]``, ``line_enable[0]``: ``read_rtl -arrays words``, the
-default).
+The check reads the RTL with Yosys and ``read_slang`` (its read script is
+``read.ys`` in each folder under ``build/signoff/shendi_bef/rtl/``;
+``read_verilog`` stops at ``rtl/aes_round.sv:12`` with ``syntax error,
+unexpected '{'``). ``signoff help logic`` says that it compares register by
+register and that flip-flops should keep their names. In Yosys with slang an
+unpacked array that is no memory becomes one vector whose bits count over
+the whole array with element 0 at the top: of ``logic [2:0] age [8]``,
+element 0 is ``age[21]`` to ``age[23]``, and of ``logic line_enable [8]``,
+element 0 is ``line_enable[7]``. Yosys's log of the RTL shows it: ``Adding
+EN signal on $driver$line_enable[0] ($adff) ... (D = \cfg_bit, Q =
+\line_enable [7])``. A memory (an array without reset written at a run-time
+index) is named by row and bit (``slot_data[0][0]``). Synthesis named every
+unpacked array by element (``age[0][0]``, ``line_enable[0]``), its default.
 
 The small case
 --------------
 
-In ``/var/cache/shendi_build/rtlchk_scratch/small`` (not part of the
-project): ``rtl/tiny.sv``, one module with
+``tests/rtl_names`` holds a small design, ``rtl/tiny.sv``, with
 
 - ``logic [2:0] age [8]``, reset whole, shifted and written at a run-time
   index, as in ``tx_ingress``;
@@ -98,109 +84,34 @@ project): ``rtl/tiny.sv``, one module with
 - registers in a generate loop, ``g_group[g].number``, as in the splitter;
 - writes that wait for a 16-bit key, so that random inputs seldom reach
   them, as the design's registers wait for a bus transfer or a frame;
-- the function ``xtime`` of ``aes_round.sv`` (so that ``read_verilog`` stops,
-  as on the design), a data register without reset, a three-state machine,
-  a memory without reset (``slot_data``) and a pipeline of words at
+- the function ``xtime`` of ``aes_round.sv`` (so that only ``read_slang``
+  reads it, as on the design), a data register without reset, a three-state
+  machine, a memory without reset (``slot_data``) and a pipeline of words at
   constant indexes without reset (``read_sel``, as in ``mbist_bus``).
 
-``tools/synth.tcl`` there is the project's script with the top renamed and
-the array naming as a parameter: same Liberty files, memory list, LEF,
-dont_use list, ``-same_polarity``, register policy ``keep`` and
-``set_keep_registers``. ``tools/def.tcl`` floorplans and places the netlist
-in laypnr and writes the DEF; ``signoff/tiny.toml`` and
-``signoff/tiny.limits.toml`` follow ``signoff/shendi_bef.toml`` (include,
-design, files, platform, one mode). ``run_case.sh NAMING`` does all three
-and runs ``signoff run signoff/tiny.toml --only rtl``; ``so_NAMING/`` holds
-the check's folder. ``probe_NAMING.txt`` lists how each attempt paired the
-registers (``../probe/so_probe.py``, which runs the command unchanged and
-prints the comparison's state after each proof), and ``names_table.txt``
-the names on each side.
-
-How each side names the bits (``names_table.txt``; the RTL side from the
-check's own ``read.ys``):
+``tools/rtl_names_case.sh BUILD NAMING`` synthesizes it with the block's
+synthesis settings and the naming of array bits given (``words``, the
+default, or ``bits``), places it (``flow/netlist_def.tcl``) and runs
+``signoff run signoff/tiny.toml --only rtl`` from ``tests/rtl_names``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Source bit
-     - RTL, as the check reads it
-     - Netlist, by element (before)
-     - Netlist, ``-arrays bits`` (after)
-   * - ``age`` element 0, bit 0
-     - ``age[21]`` (= ``head[0]``)
-     - ``age[0][0]``
-     - ``head[0]`` (the bit drives an output)
-   * - ``age`` element 7, bit 0
-     - ``age[0]``
-     - ``age[7][0]``
-     - ``age[0]``
-   * - ``line_enable`` element 0
-     - ``line_enable[7]``
-     - ``line_enable[0]``
-     - ``line_enable[7]``
-   * - ``end_abort[0]``
-     - ``end_abort[0]`` = ``abort_out[0]``
-     - ``end_abort[0]``
-     - ``abort_out[0]``
-   * - ``g_group[0].number[0]``
-     - the same
-     - the same
-     - the same
-   * - ``slot_data`` row 0, bit 0 (memory)
-     - ``slot_data[0][0]``
-     - ``slot_data[0][0]``
-     - ``slot_data[0][0]``
-   * - ``read_sel`` row 1, bit 0
-     - ``read_sel[1][0]``
-     - ``read_sel[1][0]``
-     - ``read_sel[0][4]``
-
-That element 0 of ``line_enable`` is the RTL's ``line_enable[7]`` is also in
-Yosys's own log of the RTL: ``Adding EN signal on $driver$line_enable[0]
-($adff) ... (D = \cfg_bit, Q = \line_enable [7])``.
-
-Results, as the small case grew:
-
-.. list-table::
-   :header-rows: 1
-
-   * - RTL of the small case
-     - By element (as before)
-     - ``-arrays bits``
-   * - arrays, vector, generate loop (``rtl_open/tiny.sv``)
-     - PASS: ``read_verilog`` reads it and names the arrays by element too
-     - not run
-   * - with ``xtime``, so that only ``read_slang`` reads it
-     - PASS: the first reading fails on ``line_enable`` and
-       ``line_member``, the optimised reading paired by behaviour alone
-       proves all
-     - not run
-   * - with the state machine, data register, memory and ``read_sel``
-       (``rtl/tiny.sv``)
+   * - Naming
+     - RTL check
+   * - ``words``, by element (as before)
      - FAIL, registers: ``16 of 130 registers' next states differ from the
-       RTL``; ``points.txt``: ``differs registers line_enable[0]`` to
+       RTL: line_enable[0], line_enable[1], line_enable[2], line_enable[3],
+       line_enable[4] and 11 more``; ``points.txt``: ``line_enable[0]`` to
        ``[7]`` and ``line_member[0]`` to ``[7]``
-     - PASS, 130 of 130 registers proved; ``points.txt`` empty
+   * - ``bits``
+     - PASS, 5 of 5 items, 130 of 130 registers' next states proved
 
-In the failing run the first reading paired ``line_enable[0]`` of the
-netlist with the RTL's ``line_enable[0]``, which is element 7, so these and
-``line_member``, which reads them, differ. ``age`` found its partners by
-behaviour in the search (``age[1][0]`` with ``age[18]`` and so on), which on
-the whole design did not happen: there all 372 such bits stayed without a
-partner, and what reads them is unmatched. The optimised reading recodes the
-state machine, and paired by behaviour alone it leaves every register
-without a partner, so it is not taken. With ``-arrays bits`` every register
-pairs by name in the first reading except ``read_sel``, whose rows synthesis
-joins as Yosys's memory passes would (``read_sel[0][4]`` for row 1), while
-the check's reading keeps them apart; the search pairs those 8 by behaviour,
-and every point is proved. ``-arrays registers`` also passed, but names the
-memory's bits by count (``slot_data[0]``), which the RTL names by row and
-bit, so 24 more registers had to be paired by behaviour.
-
-The command is not shown wrong by the small case: it proves what it pairs,
-and its report follows from the names. It does report registers whose names
-mean other bits in the two designs as differing, and its pairing by
-behaviour did not reach the whole design's arrays.
+With names by element, the netlist's ``line_enable[0]`` stands for the RTL's
+element 0, whose bit the check's reading calls ``line_enable[7]``, so these
+registers and ``line_member``, which reads them, are reported as differing.
+The command is not shown wrong by the small case: its report follows from
+the names, as ``signoff help logic`` leads one to expect.
 
 Diagnosis
 ---------
@@ -223,8 +134,8 @@ Fix
 ---
 
 ``tools/synth.tcl`` reads the RTL with ``read_rtl -arrays bits`` (commit
-``b22b107``), the naming that gatesyn documents as that of Yosys with slang
-(``--names slang``). Function is unchanged; only names change: 2,875
+``b22b107``), the naming that the synthesis tool documents as that of Yosys
+with slang. Function is unchanged; only names change: 2,875
 flip-flop instances were renamed, among them registers that drive a
 module's output port, which now take the port's name
 (``u_crypto.u_key_expand.done`` is ``u_crypto.u_key_expand.inst_done``), as
@@ -265,8 +176,8 @@ Figures after
      - 8 (``u_mbist.read_sel`` rows 1 and 2)
 
 The last row compares the flip-flops' instance names (less the ``$_DFF..``
-suffix) and Q-net names with the names of the flip-flops' nets in the JSON of
-the check's ``read_slang`` script, run alone on the frozen RTL.
+suffix) and Q-net names with the register names that Yosys with
+``read_slang`` gives the frozen RTL.
 
 ``make equivalence-synth``: ``Verdict: EQUIVALENT (exit 0)``, registers
 free, ``scan_en`` at 0, 10 boxes compared at their pins, in about 10

@@ -28,6 +28,25 @@ proc build_clock_trees {} {
     clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 }
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
+# The tree is kept out of the key channel while it is built. A tree cell
+# there reaches its loads only by the channel's ends or the island gap, so
+# its routed wire came out several times its estimate and the registers
+# round the island late. The channel's own cells stand fixed meanwhile.
+set channel [lindex [lmap blockage [$block getBlockages] {
+    expr {[$blockage isSoft] ? [$blockage getBBox] : [continue]}
+}] 0]
+set channel_cells {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$box xMin] < [$channel xMin] || [$box xMax] > [$channel xMax]} continue
+    if {[$box yMin] < [$channel yMin] || [$box yMax] > [$channel yMax]} continue
+    $inst setPlacementStatus FIRM
+    lappend channel_cells $inst
+}
+set wall [odb::dbBlockage_create $block [$channel xMin] [$channel yMin] [$channel xMax] [$channel yMax]]
+
 estimate_parasitics -placement
 build_clock_trees
 detailed_placement
@@ -62,6 +81,9 @@ for {set round 0} {$round < 5} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+odb::dbBlockage_destroy $wall
+foreach inst $channel_cells { $inst setPlacementStatus PLACED }
+
 foreach corner $corners {
     foreach row [memory_clock_rows $corner] {
         lassign $row memory port latency least mean count

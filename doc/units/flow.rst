@@ -221,7 +221,7 @@ out of and repair may still fill with buffers. The others are hard. Fencing
 the channel for the banks' own cells at every legalization was tried and is
 not used: the cells it moved out left buffered long wires unbalanced, and
 the global route's worst setup slack fell from -1.287 to -3.189 ns (run
-record "Key channel fence and spare cells").
+record "Island gap widened, spare cells and a fixed outline").
 
 Spare cells
 ~~~~~~~~~~~
@@ -459,7 +459,12 @@ One tree is built for each clock, of ``sg13g2_buf_4``, ``_8`` and ``_16``,
 and routed on Metal4 and Metal5. The cells' fanout limit of 8 holds on clock
 nets too, so a leaf cluster takes eight sinks at most. The tree builder is
 held to a skew of 0.15 ns (set in the tool layer), so that it does not move
-registers off the mean arrival on purpose. The constraints are then read
+registers off the mean arrival on purpose. While the trees are built, the
+key channel is walled off by a hard blockage and its own cells stand fixed,
+so that no tree cell stands there: from the channel a tree net reaches its
+loads only by the channel's ends or the gap, several times its estimated
+length, and the registers round the island came out late. The wall is
+removed after the memory clock rounds below. The constraints are then read
 again with ``clock_tree_built`` set, and the port delays count from the mean
 arrival at each clock's registers.
 
@@ -469,7 +474,7 @@ the flops that its read data reaches. The tree balances a memory's clock pins
 with the flops around them, so after the tree every memory port whose clock
 leads the mean arrival at its capture flops by less than 0.15 ns, at either
 corner, is hung from a buffer of its own (``sg13g2_buf_8``) on the first tree
-net nearer the root that has fewer than eight loads. Up to three rounds are
+net nearer the root that has fewer than eight loads. Up to five rounds are
 made, one level further each round. The lead covers what routing and
 extraction move the arrivals against the placement estimates: on one routed
 layout of the full RTL the capture flops of ``rk0`` came out 137 ps earlier at

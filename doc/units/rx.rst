@@ -430,8 +430,9 @@ ahead, so that the next page of the list is known before it is needed.
 Checker
 -------
 
-Frames leave the frame queue in order. The tag-pass stage takes one, and the
-release stage takes it from there, so at most two frames are in ``rx_check``.
+Frames leave the frame queue in order. The tag-pass stage takes one, parks
+it with its verdict in the checked stage, and the release stage takes it from
+there, so at most three frames are in ``rx_check``.
 
 1. Header. A frame with the drop flag goes to the release at once, counted
    invalid if it is overlong and silent otherwise. Any other frame is read by
@@ -458,8 +459,20 @@ release stage takes it from there, so at most two frames are in ``rx_check``.
    its pages. At the end the released frame is counted and the reserve is
    returned if the frame owned it.
 
-The tag pass of frame k + 1 runs while frame k is released. The verdict of
-frame k + 1 is handed on only when the release of frame k has ended.
+The tag pass of frame k + 1 runs while frame k is released. Its verdict, with
+the group, AN, salt, PN, payload length and buffer position that the release
+needs, is parked in the checked stage as soon as the stage is free or is
+being emptied, and the tag pass is free for frame k + 2 while frame k is
+still released. The release takes the checked frame as soon as it is idle,
+so a frame parked while the release is idle starts one cycle later than when
+the tag pass handed it on directly. The verdict
+events (invalid, tag failure, replay) leave when the frame is parked; the
+released event and the return of the reserve at the end of the release, as
+before. A checked frame that passed keeps its bit of ``rx_assoc_busy`` while
+it waits in the checked stage. The stage was added for the sustained rate
+(run record "Engine idle cycles of the sustained phase"): with the tag pass
+held until the release ended, a long frame after a short one was hashed
+while the release had nothing to issue.
 
 Bank ports
 ----------

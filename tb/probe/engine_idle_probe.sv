@@ -58,6 +58,7 @@ module engine_idle_probe;
   bit was_open;
   longint gh_tx;
   longint gh_rx;
+  longint idle_gh [3];
   longint t_states [16];
   longint r_states [4];
   longint late_tx [TX_N];
@@ -198,6 +199,7 @@ module engine_idle_probe;
         held_nx = NX_NONE;
         gh_tx = 0;
         gh_rx = 0;
+        foreach (idle_gh[i]) idle_gh[i] = 0;
         foreach (t_states[i]) t_states[i] = 0;
         foreach (r_states[i]) r_states[i] = 0;
         foreach (late_tx[i]) late_tx[i] = 0;
@@ -235,6 +237,8 @@ module engine_idle_probe;
       if (slot_missed)
         slots_missed++;
       if (!busy) begin
+        idle_gh[!shendi_bef_tb.dut.u_crypto.u_ghash.busy ? 0
+                : shendi_bef_tb.dut.u_crypto.u_ghash.active_context == 4'd8 ? 2 : 1]++;
         idle++;
         by[held_tx][held_rx]++;
         if (held_rx == RX_NEXT)
@@ -300,6 +304,8 @@ module engine_idle_probe;
         $display("      idle%s RX next frame, TX held by %-24s %6d", w, TX_NAME[t], next_tx[t]);
     $display("    GHASH busy%s: TX %0d, RX %0d cycles; tag pass idle %0d, waiting for the release %0d; release idle %0d",
              w, gh_tx, gh_rx, t_states[0], t_states[12], r_states[0]);
+    $display("    engine idle%s with GHASH idle %0d, multiplying for TX %0d, for RX %0d", w, idle_gh[0], idle_gh[1],
+             idle_gh[2]);
   endfunction
 
 endmodule

@@ -253,10 +253,10 @@ first. While the release has nothing to issue and the tag pass of the next
 frame shares GHASH with TX (one multiply each in turn), TX gets a multiply
 every 16 cycles and can keep the engine busy only 10 cycles in 16: in the
 workload's sustained phase nearly all idle cycles of the engine are of this
-kind (run record "Engine idle cycles of the sustained phase"). The checked
-stage of the RX checker lets the tag pass run a frame further ahead of the
-release; what remains is the time that frames take to complete in the
-buffer, whose pool the partial frames of every group hold.
+kind (run record "Engine idle cycles of the sustained phase"). The two
+checked stages of the RX checker let the tag pass run up to two frames
+further ahead of the release; what remains is the time that frames take to
+complete in the buffer, whose pool the partial frames of every group hold.
 
 TX path
 -------
@@ -291,10 +291,10 @@ one or the loss timer expires, and queues complete frames for the checker.
 Frames are checked one at a time in the order in which they complete. At a
 tag match the PN is compared with the highest accepted and written back in one
 read-modify-write before the next frame is checked; a frame that passes is
-decrypted on release. A checked frame waits with its verdict in a checked
-stage between the tag pass and the release, so that the tag pass can take the
-next frame while the release still runs: up to three frames are in the
-checker, one released, one checked and one in its tag pass. The exact rules, each with the model-checking result
+decrypted on release. Checked frames wait with their verdicts in two checked
+stages between the tag pass and the release, so that the tag pass can take
+the next frames while the release still runs: up to four frames are in the
+checker, one released, two checked and one in its tag pass. The exact rules, each with the model-checking result
 that forced it, are in the protocol chapter below.
 
 Eight KB hold fewer than five maximum secure frames (26 pages each), so with

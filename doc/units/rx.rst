@@ -431,8 +431,9 @@ Checker
 -------
 
 Frames leave the frame queue in order. The tag-pass stage takes one, parks
-it with its verdict in the checked stage, and the release stage takes it from
-there, so at most three frames are in ``rx_check``.
+it with its verdict in the first of two checked stages, from which it moves
+to the second, and the release stage takes it from there, so at most four
+frames are in ``rx_check``.
 
 1. Header. A frame with the drop flag goes to the release at once, counted
    invalid if it is overlong and silent otherwise. Any other frame is read by
@@ -461,15 +462,17 @@ there, so at most three frames are in ``rx_check``.
 
 The tag pass of frame k + 1 runs while frame k is released. Its verdict, with
 the group, AN, salt, PN, payload length and buffer position that the release
-needs, is parked in the checked stage as soon as the stage is free or is
-being emptied, and the tag pass is free for frame k + 2 while frame k is
-still released. The release takes the checked frame as soon as it is idle,
-so a frame parked while the release is idle starts one cycle later than when
-the tag pass handed it on directly. The verdict
+needs, is parked in the first checked stage (p) as soon as it is free or
+being emptied, moves on to the second (c) in the same way, and the release
+takes it from c as soon as the release is idle. The tag pass is thus free
+for frames k + 2 and k + 3 while frame k is still released. Each stage is a
+register set of its own behind its own clock gate. A frame that finds every
+stage empty and the release idle starts its release two cycles later than
+when the tag pass handed it on directly. The verdict
 events (invalid, tag failure, replay) leave when the frame is parked; the
 released event and the return of the reserve at the end of the release, as
 before. A checked frame that passed keeps its bit of ``rx_assoc_busy`` while
-it waits in the checked stage. The stage was added for the sustained rate
+it waits in a checked stage. The stages were added for the sustained rate
 (run record "Engine idle cycles of the sustained phase"): with the tag pass
 held until the release ended, a long frame after a short one was hashed
 while the release had nothing to issue.

@@ -207,13 +207,13 @@ them one at a time, so a group's frames are checked in SN order.
    as they are read.
 
 A full frame queue stalls the resequencer. This can't deadlock, because the
-checker empties the queue without needing pages. At most three frames are in
-``rx_check`` at once: one in release, one checked and waiting for the release
-to end, and the next one in its header check, tag pass or replay update, or
-waiting for the checked stage to empty. (The Murphi pipeline model still has
-the two stages without the checked one between them; the checked stage holds
-no page that the frame would not hold in the tag-pass stage, and frames leave
-it in order.) A frame marked drop in the frame queue, and every frame that fails a
+checker empties the queue without needing pages. At most four frames are in
+``rx_check`` at once: one in release, two checked and waiting in order for
+the release to end, and the next one in its header check, tag pass or replay
+update, or waiting for a checked stage to empty. (The Murphi pipeline model
+still has the two passes without the checked stages between them; a checked
+stage holds no page that the frame would not hold waiting in the tag-pass
+stage, and frames leave the stages in order.) A frame marked drop in the frame queue, and every frame that fails a
 check, has its bytes consumed without being read or sent.
 
 Freeing pages

@@ -21,22 +21,46 @@ were made again.
      - Change
      - Reason
      - Runs made again
-   * - none
-     -
-     -
-     -
+   * - ``bb5c51b``
+     - ``rx_check``: a checked stage between the tag pass and the release;
+       the tag pass parks a checked frame there and takes the next one, the
+       release takes it when idle; verdict events at the park;
+       ``rx_assoc_busy`` also for a passed frame in the stage
+     - goal ``bench_cycles_per_block`` (``signoff/pending``): the engine
+       idled mostly while the release waited for a frame still in its tag
+       pass, which could not start before the release had ended; 11.288 to
+       11.154 (``workload`` seed 1; 11.251 to 11.140 over seeds 1 to 5).
+       Run record "Engine idle cycles of the sustained phase"
+     - ``signoff run --only design,bench`` (15 of 15), ``--only coverage``
+       (99.466% lines, 98.384% branches); ``workload`` seeds 1 to 5,
+       ``backpressure`` seeds 1 to 10 (Verilator)
+   * - ``b6f0c17``
+     - ``rx_check``: a second checked stage (p, then c), each its own
+       registers behind its own clock gate
+     - same goal: with one stage the tag pass still waited for the release
+       in 1,672 cycles of the window; 11.154 to 10.933 (seed 1; 11.009 over
+       seeds 1 to 5); TX latency 24 and 25 (F = 89) unchanged
+     - ``signoff run --only design,bench`` (15 of 15), ``--only coverage``
+       (99.468% lines, 98.389% branches), ``--only bench,mutants``
+       (29 of 30 caught, 15 of 20 in control logic); ``workload`` seeds 1 to 5, ``backpressure`` seeds
+       1 to 25, six other runs at seeds 2 and 3 (Verilator)
 
 Open items that would need such a change, each listed where it is judged:
 
-- The sustained rate is 11.29 cycles a block against the goal of 10.0. The
-  engine completes a block every 10 cycles when it has work, and idles about
-  11% of the sustained phase, mostly while the RX release waits for its next
-  frame (sign-off goal ``bench_cycles_per_block``, in ``signoff/pending``).
+- The sustained rate is 10.93 cycles a block against the goal of 10.0
+  (11.29 at the freeze). The engine idles 8.4% of the sustained phase, nearly
+  all while the RX release waits for a frame in its tag pass and TX's blocks
+  wait for GHASH, which alternates between TX and the tag pass; the tag pass
+  is idle 48% of the phase for want of a complete frame (sign-off goal
+  ``bench_cycles_per_block``, in ``signoff/pending``; run record "Engine idle
+  cycles of the sustained phase").
 - Four frames of 1,626 bytes in assembly at once at F = 64 on two lines need
   up to 124 pages of the 116 in the RX buffer (found by reasoning, no test
   reaches it).
-- The RX backpressure run passes at seeds 1 to 10; the stall it tests depends
-  on timing, and intermediate RTL stalled at some seeds.
+- The RX backpressure run passed at seeds 1 to 10 at the freeze; the stall it
+  tests depends on timing, and intermediate RTL stalled at some seeds. The
+  frozen RTL stalls at seeds 13 and 14, the RTL of ``b6f0c17`` at seed 8 (of 1
+  to 25), each in the loopback phase (the pool limit above).
 - With F >= 75 and back-to-back short frames the TX early-tag GHASH priority
   (``tx_gh_urgent``) is high most of the time, so RX gets few GHASH
   multiplies.

@@ -1,0 +1,254 @@
+Engine idle cycles of the sustained phase
+=========================================
+
+Goal ``bench_cycles_per_block`` <= 10.0 (``+test=workload``, 30,000-cycle
+sustained window). The frozen RTL measured 11.288 cycles a block and
+1.303 Gb/s. A block takes exactly 10 cycles, so 10.0 means an engine that
+starts a block in every slot; 11.288 means it computes no round in 11.4% of
+the window.
+
+How the idle cycles were counted
+--------------------------------
+
+The probe ``tb/probe/engine_idle_probe.sv`` (commits ``88a441c``,
+``f0d8ef8``; ``tb/probe/README.rst``) is bound into the bench in a Verilator
+build of its own and prints, after the ``FIGURE`` lines of each window, the
+cycles with ``busy`` low in ``aes_engine`` by cause. It reaches inside the
+design, which the sign-off bench may not do: the design check
+``bench/inside`` fails on a hierarchical reference in
+``tb/shendi_bef_tb.sv`` (tried: "1 places where the bench reaches inside the
+design"), and the gate-level runs read the bench on flattened netlists. So
+the bench itself only gained the window flag and name that the probe follows,
+and the lines appear in the probe's build, not in the sign-off reading. The
+causes, charged at the unused slot (TX read at phase 6, the last cycle from
+which a TX pick reaches the slot) or in each cycle of an idle wait:
+
+- no job in either direction;
+- RX release waiting for its next frame (with the tag-pass state of that
+  frame, and what held TX back from the slot);
+- set-up or key reads, GHASH busy, TX FIFO or line partition full (charged
+  only when RX has no work, so that TX alone holds the slot);
+- any other.
+
+Cause
+-----
+
+Every idle cycle of the frozen RTL but 10 is of one kind: the RX release has
+issued all blocks of its frame and the next frame is still in its tag pass,
+hashing (3,396 of 3,424 cycles), while TX cannot fill the slot because its
+ciphertext blocks wait for GHASH (3,068) or a cut-through first fragment
+holds ordinary units back (346). RX releases a frame only after its tag
+pass has hashed all of it, and the tag pass shares GHASH with TX one
+multiply each in turn (interface, "Where requests meet"). While RX has no
+keystream job, TX therefore gets one multiply in 16 cycles and keeps the
+engine busy 10 cycles in 16; during the engine's idle cycles GHASH is idle
+only 12 cycles of 2,511 (run of ``b6f0c17``).
+
+Two things put the release out of work. First, the checker handed a frame
+from the tag pass to the release only when the release had ended, so the tag
+pass of frame k + 2 could not start before the release of frame k had ended:
+a long frame after short ones was hashed while the release had nothing to
+issue (tag pass waiting for the release in 6,496 cycles of the window).
+Second, frames reach the checker late: the tag pass finds no complete frame
+in 9,137 cycles (30%), since the pool is held by the partial frames of every
+group and frames complete as releases free pages (``doc/units/rx.rst``, RX
+rate; RX lines held back in 213,794 of the 240,008 line-cycles).
+
+Change
+------
+
+The first cause was removed in the RX checker: a checked stage between the
+tag pass and the release (``bb5c51b``), then a second one (``b6f0c17``). The
+tag pass parks the frame with its verdict, group, AN, salt, PN, length and
+buffer position and takes the next frame; the release takes the oldest
+checked frame when it is idle. Frames stay in order, verdict events leave at
+the park, ``rx_assoc_busy`` covers a passed frame in either stage, and a
+frame that finds the checker empty starts its release two cycles later than
+before. Engine, GHASH and arbitration are unchanged. With two stages the tag
+pass waits for the release in 24 cycles of the window; the second cause is
+what remains.
+
+Figures
+-------
+
+``workload``, seed 1, Verilator 5.046 with the probe, period 8.5 ns. Before
+is the RTL of ``bc5b9d1`` (the frozen RTL) with the bench and probe of
+``f0d8ef8``; the bench change does not move any figure (11.288 both ways).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Before (``bc5b9d1``)
+     - One stage (``bb5c51b``)
+     - Two stages (``b6f0c17``)
+   * - ``cycles_per_block``
+     - 11.288
+     - 11.154
+     - 10.933
+   * - ``payload_gbps``
+     - 1.303
+     - 1.320
+     - 1.344
+   * - blocks in the window, of them TX
+     - 2,657.8, 1,737.0
+     - 2,689.6, 1,736.6
+     - 2,744.0, 1,705.0
+   * - ``tx_latency_cycles``, ``tx_latency_cycles_f89``
+     - 24, 25
+     - 24, 25
+     - 24, 25
+   * - engine idle cycles (share of the window)
+     - 3,424 (11.4%)
+     - 3,090 (10.3%)
+     - 2,511 (8.4%)
+   * - no job in either direction
+     - 0
+     - 0
+     - 0
+   * - RX release waiting for its next frame
+     - 3,414
+     - 3,004
+     - 2,461
+   * - of these, next frame in its tag pass hashing
+     - 3,396
+     - 2,990
+     - 2,451
+   * - of these, TX held by blocks waiting for GHASH
+     - 3,068
+     - 2,540
+     - 2,170
+   * - of these, TX held by the cut-through rules
+     - 346
+     - 464
+     - 291
+   * - set-up or key reads
+     - 0
+     - 0
+     - 0
+   * - GHASH busy (RX without work)
+     - 0
+     - 0
+     - 0
+   * - TX FIFO or line partition full
+     - 0
+     - 0
+     - 0
+   * - any other (TX pick pipeline or cut-through rules with no RX work)
+     - 10
+     - 86
+     - 50
+   * - GHASH busy for TX, for RX (cycles)
+     - 14,160, 7,272
+     - 14,176, 7,504
+     - 13,966, 8,224
+   * - tag pass idle for want of a frame; waiting for the release
+     - 9,137; 6,496
+     - 13,946; 1,672
+     - 14,308; 24
+   * - release idle
+     - 10,893
+     - 10,564
+     - 8,575
+   * - ``cycles_per_block_64``, ``_384``, ``_1600`` (9,000 cycles each)
+     - 11.390, 11.237, 10.736
+     - 10.624, 10.905, 10.780
+     - 11.214, 11.167, 10.806
+
+The 9,000-cycle phases move by up to 0.5 from seed to seed. ``workload`` at
+seeds 1 to 5 (``cycles_per_block`` of the 30,000-cycle window; means of the
+phases over the five seeds):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 8 8 8
+
+   * - RTL
+     - Seeds 1 to 5
+     - Mean
+     - Mean 64, 384
+     - Mean 1,600
+   * - before
+     - 11.288, 11.474, 11.135, 11.321, 11.039
+     - 11.251
+     - 11.18, 11.09
+     - 10.81
+   * - one stage
+     - 11.154, 11.355, 10.971, 11.360, 10.862
+     - 11.140
+     - 11.08, 10.76
+     - 10.74
+   * - two stages
+     - 10.933, 11.355, 10.759, 11.238, 10.761
+     - 11.009
+     - 11.04, 10.85
+     - 10.75
+
+Other attempts
+--------------
+
+GHASH priority (not committed). On top of the one-stage RTL, GHASH took TX
+first whenever RX had no keystream job waiting (``rx_job_valid`` low),
+instead of alternating. ``workload`` seed 1 gave 10.101 cycles a block,
+1.457 Gb/s, 323 idle cycles, with RX down to 699 blocks and TX up to 2,271
+(phases 10.796, 10.291, 10.023). This confirms the cause, but it breaks the
+rule "GHASH multiplies alternate likewise" of the interface document and
+takes RX's share of GHASH while its release waits, so it was not kept; it
+also stays above 10.0.
+
+Not tried: keystream for the release issued during the tag pass (the
+release holds two blocks, so at most two blocks a frame move into the idle
+slots), and a page grant that favours the frame that completes next (the
+second cause; a change to the buffer protocol that the Murphi models check).
+
+Runs made again
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Run
+     - Result
+   * - ``b6f0c17``
+     - ``signoff run signoff/shendi_bef.toml --only design,bench -j 4``
+     - design 14 of 14, bench 15 of 15; cycles_per_block 10.933,
+       payload_gbps 1.344, tx_latency 24, f89 25
+   * - ``b6f0c17``
+     - ``signoff run ... --only coverage -j 4``
+     - 99.468% of lines, 98.389% of branches
+   * - ``b6f0c17``
+     - ``signoff run ... --only bench,mutants -j 8``
+     - 29 of 30 caught, 15 of 20 in control logic
+   * - ``b6f0c17``
+     - ``rx_eight_groups``, ``line_loss``, ``keys``, ``resets``,
+       ``ready_high``, ``tx_lines`` at seeds 2 and 3, ``workload`` at seeds
+       2 to 5, Verilator
+     - all pass (as the frozen RTL)
+   * - ``bb5c51b`` (same files as committed)
+     - ``signoff run ... --only design,bench -j 4``; ``--only coverage``
+     - 14 of 14, 15 of 15, cycles_per_block 11.154; 99.466% of lines,
+       98.384% of branches
+   * - ``bc5b9d1``, ``bb5c51b``, ``b6f0c17``
+     - ``backpressure`` at seeds 1 to 10 (and 11 to 25 for the first and
+       last), Verilator
+     - before: stalls at seeds 13 and 14 of 1 to 25; one stage: stalls at
+       seeds 4 and 10 of 1 to 10; two stages: stalls at seed 8 of 1 to 25.
+       Each stall is the loopback phase with no port moving for 10,000
+       cycles, the known limit of the pool (open items of
+       ``runs/rtl_changes.rst``): the frozen RTL has it too, at other seeds
+       than the 1 to 10 tried before
+
+Open
+----
+
+- 10.0 is not reached: 10.933 at seed 1 and 11.01 on average over five
+  seeds. The rest is the second cause above, frames that complete late in
+  the pool, while the arbitration rules hand GHASH alternately to TX and to
+  the tag pass.
+- The Murphi pipeline model still has the checker's two passes without the
+  checked stages.
+- The checked stages add 2 x 123 data flops, 6 control flops and two clock
+  gates to ``rx_check``; synthesis, layout and the whole sign-off run were
+  not repeated.

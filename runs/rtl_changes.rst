@@ -29,21 +29,22 @@ were made again.
      - goal ``bench_cycles_per_block`` (``signoff/pending``): the engine
        idled mostly while the release waited for a frame still in its tag
        pass, which could not start before the release had ended; 11.288 to
-       11.154 (``workload`` seed 1; 11.251 to 11.140 over seeds 1 to 5).
+       11.154 (``workload`` seed 1; 11.205 to 11.067 over seeds 1 to 10).
        Run record "Engine idle cycles of the sustained phase"
      - ``signoff run --only design,bench`` (15 of 15), ``--only coverage``
-       (99.466% lines, 98.384% branches); ``workload`` seeds 1 to 5,
+       (99.466% lines, 98.384% branches); ``workload`` seeds 1 to 10,
        ``backpressure`` seeds 1 to 10 (Verilator)
    * - ``b6f0c17``
      - ``rx_check``: a second checked stage (p, then c), each its own
        registers behind its own clock gate
      - same goal: with one stage the tag pass still waited for the release
-       in 1,672 cycles of the window; 11.154 to 10.933 (seed 1; 11.009 over
-       seeds 1 to 5); TX latency 24 and 25 (F = 89) unchanged
+       in 1,672 cycles of the window; 11.154 to 10.933 (seed 1; 10.976 over
+       seeds 1 to 10); TX latency 24 and 25 (F = 89) unchanged
      - ``signoff run --only design,bench`` (15 of 15), ``--only coverage``
        (99.468% lines, 98.389% branches), ``--only bench,mutants``
-       (29 of 30 caught, 15 of 20 in control logic); ``workload`` seeds 1 to 5, ``backpressure`` seeds
-       1 to 25, six other runs at seeds 2 and 3 (Verilator)
+       (29 of 30 caught, 15 of 20 in control logic); ``workload`` seeds 1
+       to 10, ``backpressure`` seeds 1 to 25, six other runs at seeds 2 and
+       3 (Verilator)
 
 Open items that would need such a change, each listed where it is judged:
 

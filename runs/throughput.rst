@@ -156,34 +156,43 @@ is the RTL of ``bc5b9d1`` (the frozen RTL) with the bench and probe of
      - 10.624, 10.905, 10.780
      - 11.214, 11.167, 10.806
 
-The 9,000-cycle phases move by up to 0.5 from seed to seed. ``workload`` at
-seeds 1 to 5 (``cycles_per_block`` of the 30,000-cycle window; means of the
-phases over the five seeds):
+The 9,000-cycle phases move by up to 0.5 from seed to seed, the window by
+up to 0.4. ``workload`` at seeds 1 to 10 (``cycles_per_block`` of the
+30,000-cycle window; phases as means over seeds 1 to 5):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 46 8 8 8
+   :widths: 22 50 8 12 8
 
    * - RTL
-     - Seeds 1 to 5
+     - Seeds 1 to 10
      - Mean
-     - Mean 64, 384
-     - Mean 1,600
+     - Phases 64, 384
+     - Phase 1,600
    * - before
-     - 11.288, 11.474, 11.135, 11.321, 11.039
-     - 11.251
+     - 11.288, 11.474, 11.135, 11.321, 11.039, 11.006, 10.962, 11.381,
+       11.177, 11.270
+     - 11.205
      - 11.18, 11.09
      - 10.81
    * - one stage
-     - 11.154, 11.355, 10.971, 11.360, 10.862
-     - 11.140
+     - 11.154, 11.355, 10.971, 11.360, 10.862, 11.061, 11.054, 10.860,
+       10.796, 11.199
+     - 11.067
      - 11.08, 10.76
      - 10.74
    * - two stages
-     - 10.933, 11.355, 10.759, 11.238, 10.761
-     - 11.009
+     - 10.933, 11.355, 10.759, 11.238, 10.761, 11.028, 11.054, 10.537,
+       10.924, 11.174
+     - 10.976
      - 11.04, 10.85
      - 10.75
+   * - two stages and keystream issued ahead (not committed, below)
+     - 10.611, 11.574, 11.381, 11.177, 10.684, 11.128, 10.999, 11.034,
+       10.519, 11.021
+     - 11.013
+     -
+     -
 
 Other attempts
 --------------
@@ -197,9 +206,18 @@ rule "GHASH multiplies alternate likewise" of the interface document and
 takes RX's share of GHASH while its release waits, so it was not kept; it
 also stays above 10.0.
 
-Not tried: keystream for the release issued during the tag pass (the
-release holds two blocks, so at most two blocks a frame move into the idle
-slots), and a page grant that favours the frame that completes next (the
+Keystream issued ahead (not committed). On top of the two stages, the idle
+release issued the first two keystream blocks (counters 2 and 3) of the
+frame in its tag pass, once its tag mask job had gone and while both checked
+stages were empty, into its two keystream entries; a frame that then failed
+waited for them and dropped them as it parked. All eleven runs passed at
+seed 1, but ``workload`` over seeds 1 to 10 gave 11.013 against 10.976
+without it (10.611 at seed 1, 11.381 against 10.759 at seed 3): two blocks
+a frame are too few against tag passes of up to 102 multiplies, and the
+shift of RX blocks moves the buffer's timing by more than they gain. It was
+taken out again.
+
+Not tried: a page grant that favours the frame that completes next (the
 second cause; a change to the buffer protocol that the Murphi models check).
 
 Runs made again
@@ -224,7 +242,8 @@ Runs made again
    * - ``b6f0c17``
      - ``rx_eight_groups``, ``line_loss``, ``keys``, ``resets``,
        ``ready_high``, ``tx_lines`` at seeds 2 and 3, ``workload`` at seeds
-       2 to 5, Verilator
+       2 to 10 (and the before and one-stage RTL at seeds 2 to 10),
+       Verilator
      - all pass (as the frozen RTL)
    * - ``bb5c51b`` (same files as committed)
      - ``signoff run ... --only design,bench -j 4``; ``--only coverage``
@@ -243,8 +262,8 @@ Runs made again
 Open
 ----
 
-- 10.0 is not reached: 10.933 at seed 1 and 11.01 on average over five
-  seeds. The rest is the second cause above, frames that complete late in
+- 10.0 is not reached: 10.933 at seed 1 and 10.98 on average over ten
+  seeds (11.21 before). The rest is the second cause above, frames that complete late in
   the pool, while the arbitration rules hand GHASH alternately to TX and to
   the tag pass.
 - The Murphi pipeline model still has the checker's two passes without the

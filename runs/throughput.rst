@@ -269,5 +269,11 @@ Open
 - The Murphi pipeline model still has the checker's two passes without the
   checked stages.
 - The checked stages add 2 x 123 data flops, 6 control flops and two clock
-  gates to ``rx_check``; synthesis, layout and the whole sign-off run were
-  not repeated.
+  gates to ``rx_check``. ``make synth`` on ``b6f0c17``: 96,720 standard
+  cells (92,303 without buffers), 17,532 flops, and FLOW-040's layout
+  estimate meets 8.5 ns with 0.26 ns to spare; the same synthesis of the
+  frozen RTL gives 96,458 (91,920), 17,280 flops and 0.23 ns. No path of
+  ``rx_check`` is among the latest (TX line encoder and splitter, as
+  before). The cells without buffers now exceed the 92,000 of the limits
+  file by 303 (the size check allows 1.5 times). Layout and the whole
+  sign-off run were not repeated.

@@ -274,6 +274,7 @@ Open
   estimate meets 8.5 ns with 0.26 ns to spare; the same synthesis of the
   frozen RTL gives 96,458 (91,920), 17,280 flops and 0.23 ns. No path of
   ``rx_check`` is among the latest (TX line encoder and splitter, as
-  before). The cells without buffers now exceed the 92,000 of the limits
-  file by 303 (the size check allows 1.5 times). Layout and the whole
-  sign-off run were not repeated.
+  before). ``signoff run --only size`` passes with 92,301 logic cells
+  (buffers and ties aside) against 92,000 planned and at most 138,000, so
+  the logic cells now exceed the planned figure of the limits file by 301.
+  Layout and the whole sign-off run were not repeated.

@@ -3,7 +3,7 @@ Sign-off RTL check: names of the bits of unpacked arrays
 
 The sign-off command's RTL check failed on the final layout of the whole run
 of ``84e7bc0`` (the record "Whole sign-off run of the frozen RTL") with
-``825 of 16912 registers' next states differ from the RTL``, while eqcheck
+``825 of 16912 registers' next states differ from the RTL``, while the equivalence tool
 proved the netlist equal to the RTL. The cause is how synthesis named the
 bits of unpacked arrays. Synthesis now names them as the check reads the RTL
 (commit ``b22b107``, ``read_rtl -arrays bits`` in ``tools/synth.tcl``). The

@@ -11,7 +11,7 @@ How the idle cycles were counted
 --------------------------------
 
 The probe ``tb/probe/engine_idle_probe.sv`` (commits ``88a441c``,
-``f0d8ef8``; ``tb/probe/README.rst``) is bound into the bench in a Verilator
+``f0d8ef8``; the probe's own README) is bound into the bench in a Verilator
 build of its own and prints, after the ``FIGURE`` lines of each window, the
 cycles with ``busy`` low in ``aes_engine`` by cause. It reaches inside the
 design, which the sign-off bench may not do: the design check
@@ -256,7 +256,7 @@ Runs made again
        seeds 4 and 10 of 1 to 10; two stages: stalls at seed 8 of 1 to 25.
        Each stall is the loopback phase with no port moving for 10,000
        cycles, the known limit of the pool (open items of
-       ``runs/rtl_changes.rst``): the frozen RTL has it too, at other seeds
+       "RTL changes after freeze"): the frozen RTL has it too, at other seeds
        than the 1 to 10 tried before
 
 Open

@@ -88,7 +88,8 @@
       "+test=ready_high",
       "+test=bist",
       "+test=backpressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=checked_stages"
     ]
   },
   "spec": "doc/interface.rst",

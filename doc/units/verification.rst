@@ -298,7 +298,7 @@ Test plan
        and RX lines, both directions loaded for 11,000 cycles, with key
        installs on two idle associations; then after a core reset 32 frames
        of TX looped back to RX under equal keys, gated at 70%
-     - 3, 9
+     - 3, 9, 25
    * - ``registers``
      - reset values, fields, refused sizes, addresses and values, writes to
        read-only registers, a transfer with ``ahb_hsel`` low, key commands
@@ -308,19 +308,34 @@ Test plan
        cycle of its ERROR response (Registers); two fragments on each line in
        no group, counted exactly (RX path)
      - 7, 8
+   * - ``checked_stages``
+     - one-line groups 1 to 3 and a two-line group 0; with ``host_rx_tready``
+       low, seven frames of groups 1 and 2 sent one at a time, so that they
+       complete in that order: AN 0 and AN 1 on group 1, a replayed copy of
+       the first frame and a changed ciphertext byte among them; the order
+       of groups on ``host_rx`` must be the order of completion (RX path,
+       Where requests meet); an install on group 1 and a retire on group 2,
+       each with three passed frames held, must stay busy until
+       ``host_rx_tready`` rises, and a frame under the old key sent
+       meanwhile is invalid (Key commands); 16 frames on four groups held
+       for 20,000 cycles with ``RX_LOSS_TIMER`` = 3,000, with no fragment
+       lost; a core reset with six frames held, after which none of them
+       comes out
+     - 23, 24
 
 Run time
 --------
 
 Sign-off repeats every run for gate-level simulation and mutants, so the
-eleven runs are held to 40 s together, with 30 s as the aim. Phases that
+twelve runs are held to 40 s together, with 30 s as the aim. Phases that
 repeat the same stimulus are kept short: the ``rx_eight_groups`` lines send a
 byte every 4 cycles, ``ready_high`` loads the block for 15,000 cycles, the
 ``resets`` traffic runs 1,500 cycles before each reset with 384-byte frames,
 and a drain ends 100 quiet cycles after the traffic. The workload's windows
 are not shortened. The times are CPU seconds of the binary built as in
 ``tb/README.rst``, one run at a time with seed 1, on the RTL of the results
-below.
+below, except ``checked_stages``, which was timed on the RTL with the checked
+stages of the RX checker.
 
 .. list-table::
    :header-rows: 1
@@ -374,9 +389,13 @@ below.
      - 6,518
      - 0.3
      -
+   * - ``checked_stages``
+     - 48,100
+     - 4.9
+     - hold of 20,000 cycles, drain of the held frames
    * - total
-     - 498,596
-     - 23.3
+     - 546,700
+     - 28.2
      -
 
 Times vary by up to a third from one measurement to the next with the load of
@@ -472,9 +491,13 @@ octets) is accepted.
    * - ``bist``
      - PASS with seeds 1 to 3
    * - ``backpressure``
-     - PASS with seeds 1 to 10
+     - PASS with seeds 1 to 10; on the RTL with the two checked stages of the
+       RX checker, FAIL at seed 8 of 1 to 16 (design review row 25)
    * - ``registers``
      - PASS with seeds 1 to 3
+   * - ``checked_stages``
+     - PASS with seeds 1 to 6 on the RTL with the two checked stages, and
+       with seed 1 in the project's simulator
 
 .. list-table::
    :header-rows: 1

@@ -335,7 +335,9 @@ queued fragment (the head) of each member line:
 
 The loss timer of a group counts cycles in which the group has a frame in
 assembly or a queued fragment and makes no progress, except while the buffer
-holds one of its lines back for want of a page. It expires after
+holds one of its lines back for want of a page, or while the group's next
+fragment waits for a fragment record or for room behind the complete frames
+that wait for the check. It expires after
 ``RX_LOSS_TIMER`` cycles. A frame that grows past 26 fragments or 1,626 bytes
 is dropped and counted in ``RX_INVALID_DROPS``.
 
@@ -353,6 +355,15 @@ is dropped and counted in ``RX_REPLAY_DROPS``. A frame that passes is decrypted
 and released on ``host_rx`` as one whole frame (payload only, ``tdest`` = its
 group), and counted in ``RX_FRAMES``. ``host_rx_tvalid`` may fall between the
 beats of a frame. Frames are never interleaved on ``host_rx``.
+
+At most four complete frames are in check or release at once: the frame being
+released, two checked frames waiting for it, and one in its header check,
+tag pass or replay update. Later frames wait until one of these has left.
+While ``host_rx_tready`` is low, the check therefore runs up to three frames
+ahead of ``host_rx``. Their drops are counted before the frames ahead of them
+are released, and a key command waits for those of them that passed (Key
+commands), while a frame of the association whose header check comes after
+the command is dropped as invalid.
 
 Buffer pages and ready
 ~~~~~~~~~~~~~~~~~~~~~~

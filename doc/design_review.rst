@@ -3,9 +3,11 @@ Design review
 
 The review of the plan worked concrete cases through it from the
 requirements and the plan alone, and reports only faults that a case shows.
-A second review of the fixed plan added five cases (rows 18 to 22). Every row
-below is fixed in the plan or in the specification, except row 16, which has
-no fix within the requirements.
+A second review of the fixed plan added five cases (rows 18 to 22). The review
+of the RX checker's two checked stages added rows 23 to 26. Every row below is
+fixed in the plan or in the specification, except row 16, which has no fix
+within the requirements, and row 25, which stays open with the buffer's pool
+limit.
 
 Runs that cover the rows
 ------------------------
@@ -51,6 +53,11 @@ verification section of the unit documents gives the stimulus of each run.
        then TX looped back to RX
    * - ``registers``
      - register access, error responses and counters
+   * - ``checked_stages``
+     - frames held behind ``host_rx_tready`` in every stage of the checker:
+       release order across groups, AN 1, a replayed copy and a bad tag, an
+       install and a retire that wait for the held frames, a long hold with a
+       short loss timer, and a core reset
 
 Findings
 --------
@@ -225,3 +232,58 @@ Findings
      - Each line is charged its fragment bytes over its weight, and the next
        fragment goes to the usable line with the least charge.
      - tx_lines, latency_f89
+   * - 23
+     - With ``host_rx_tready`` low and three complete frames of one
+       association held, an install or retire on it releases all three under
+       the old key on the RTL with the checked stages, and the RTL before them
+       released two and dropped the third as invalid. The interface said only
+       that the command waits for frames in check or release, so which held
+       frames survive could not be predicted from it.
+     - medium
+     - The interface gives the depth of the check (four frames: one released,
+       two checked, one in its header check, tag pass or replay update) and
+       says that a frame whose header check comes after the command is
+       dropped as invalid.
+     - checked_stages (passes, and fails on the RTL before the stages)
+   * - 24
+     - ``host_rx_tready`` low for 20,000 cycles with ``RX_LOSS_TIMER`` at
+       3,000: the resequencer also stops a group's loss timer while its next
+       fragment waits for a record or a frame queue entry, so no fragment is
+       lost. The interface named only the wait for a page, so a bench written
+       from it had to accept losses there.
+     - low
+     - The interface names both waits.
+     - checked_stages
+   * - 25
+     - ``backpressure`` at seed 8 stalls in its loopback phase: 30 of 32
+       frames released, groups 0 to 3 each with a frame in assembly and one
+       line held for want of a page, their TX lines waiting on those lines,
+       and no port moving for 10,000 cycles. The RTL before the checked
+       stages passes seed 8 and stalls at seeds 13 and 14 of 1 to 16. The
+       checker and its frame queue are empty at the stall, with the reserve
+       owned by group 2 still assembling, so the stages only move the timing
+       at which the pool runs out.
+     - medium
+     - None in the checker. This is the open pool limit of the buffer under a
+       looped-back far end, and the run stays in with seed 8 failing.
+     - backpressure, seed 8 (fails)
+   * - 26
+     - Review of the two checked stages of ``rx_check``. Read against the
+       plan, the RX unit and protocol chapters and the interface: release
+       order within and across groups, replay compare and PN update order
+       with frames ahead, install, retire and AN 1 between tag pass and
+       release, verdicts of frames ahead of a held release, the reserve flag
+       and page freeing, core reset with frames in the stages,
+       ``host_rx_tready`` low, counters and interrupts. No fault was found in
+       the stages themselves. Frames leave the tag pass, both stages and the
+       release in order with their fields copied whole, a passed frame keeps
+       its ``rx_assoc_busy`` bit in every stage, each verdict event leaves
+       once at the park, and only a frame that finds the checker empty
+       starts its release two cycles later.
+     - none
+     - None needed. The Murphi pipeline model was not extended for the
+       stages.
+     - checked_stages seeds 1 to 6 (fails on a copy without the stages'
+       ``rx_assoc_busy`` bits), every other run at seed 1 (``workload``
+       10.933 cycles a block), the runs but ``workload`` and
+       ``backpressure`` at seeds 2 and 3, backpressure at seeds 1 to 16

@@ -16,9 +16,9 @@ $(BUILD)/%.c: %.m | $(BUILD)
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
-# a model that runs past five minutes fails like one that finds an error
+# a model that runs past twenty minutes fails like one that finds an error
 $(BUILD)/%.log: $(BUILD)/%
-	timeout 300 $< > $@.tmp 2>&1 || { grep -v "states explored" $@.tmp | tail -40; exit 1; }
+	timeout 1200 $< > $@.tmp 2>&1 || { grep -v "states explored" $@.tmp | tail -40; exit 1; }
 	mv $@.tmp $@
 	grep -A4 "^Status" $@
 

@@ -7,6 +7,7 @@ const
   WIRE_DEPTH: 2;
   FIFO_DEPTH: 2;
   QUEUE_DEPTH: 3;
+  STAGES: 2;
   PAGES: 3;
   RESERVE: 2;
   FAULTS: 2;
@@ -29,6 +30,7 @@ type
   wire_index: 0..WIRE_DEPTH-1;
   fifo_index: 0..FIFO_DEPTH-1;
   queue_index: 0..QUEUE_DEPTH-1;
+  stage_index: 0..STAGES-1;
   part_t: 0..1;
 
   fragment: record
@@ -74,13 +76,21 @@ type
     epoch: epoch_t;
   end;
 
-  check_state: enum { IDLE, WAIT_REPLAY, PASSED };
+  check_state: enum { IDLE, WAIT_REPLAY, PASSED, FAILED };
 
+  checked_frame: record
+    pass: boolean;
+    frame: held_frame;
+  end;
+
+  -- stage 0 is the oldest checked frame (c), stage 1 the one behind it (p)
   checker_t: record
     state: check_state;
     frame: held_frame;
+    checked_count: 0..STAGES;
+    checked: array [stage_index] of checked_frame;
     releasing: boolean;
-    release: held_frame;
+    release: checked_frame;
   end;
 
   replay_message: record
@@ -175,7 +185,10 @@ begin
     if q < queue_count then n := n + queue[q].count; endif;
   endfor;
   if checker.state != IDLE then n := n + checker.frame.count; endif;
-  if checker.releasing then n := n + checker.release.count; endif;
+  for s: stage_index do
+    if s < checker.checked_count then n := n + checker.checked[s].frame.count; endif;
+  endfor;
+  if checker.releasing then n := n + checker.release.frame.count; endif;
   return n;
 end;
 
@@ -207,7 +220,12 @@ begin
     if q < queue_count then n := n + frame_reserve(queue[q]); endif;
   endfor;
   if checker.state != IDLE then n := n + frame_reserve(checker.frame); endif;
-  if checker.releasing then n := n + frame_reserve(checker.release); endif;
+  for s: stage_index do
+    if s < checker.checked_count then
+      n := n + frame_reserve(checker.checked[s].frame);
+    endif;
+  endfor;
+  if checker.releasing then n := n + frame_reserve(checker.release.frame); endif;
   return n;
 end;
 
@@ -315,8 +333,10 @@ begin
   queue_count := 0;
   checker.state := IDLE;
   clear_frame(checker.frame);
+  undefine checker.checked;
+  checker.checked_count := 0;
   checker.releasing := false;
-  clear_frame(checker.release);
+  undefine checker.release;
   undefine replay_request;
   replay_request.full := false;
   undefine replay_response;
@@ -630,7 +650,8 @@ ruleset g: group_t do
   end;
 endruleset;
 
--- checker: header check and tag pass, taken as one step
+-- checker: header check and tag pass, taken as one step; a failed frame
+-- keeps its pages until the release consumes it
 procedure check_frame(frame: held_frame);
 var good: boolean;
 var f: held_frame;
@@ -643,14 +664,14 @@ begin
               & f.part[p].frame = f.part[0].frame & f.part[p].start = (p = 0);
     endif;
   endfor;
+  checker.frame := f;
   if good then
-    checker.frame := f;
     checker.state := WAIT_REPLAY;
     replay_request.full := true;
     replay_request.group := f.group;
     replay_request.pn := f.part[0].frame + 1;
   else
-    free_frame(f);
+    checker.state := FAILED;
   endif;
 end;
 
@@ -664,6 +685,16 @@ begin
   undefine queue[queue_count - 1];
   queue_count := queue_count - 1;
   return f;
+end;
+
+procedure park(pass: boolean);
+begin
+  assert checker.checked_count < STAGES "checked stages overflow";
+  checker.checked[checker.checked_count].pass := pass;
+  checker.checked[checker.checked_count].frame := checker.frame;
+  checker.checked_count := checker.checked_count + 1;
+  clear_frame(checker.frame);
+  checker.state := IDLE;
 end;
 
 rule "check frame"
@@ -702,8 +733,7 @@ begin
   if replay_response.ok then
     checker.state := PASSED;
   else
-    free_frame(checker.frame);
-    checker.state := IDLE;
+    checker.state := FAILED;
   endif;
   undefine replay_response;
   replay_response.full := false;
@@ -711,49 +741,65 @@ end;
 
 -- without the ordering rule the next tag pass may start before the response
 rule "next frame overlaps the replay update"
-  !REPLAY_BEFORE_NEXT & checker.state = WAIT_REPLAY & !checker.releasing
-  & queue_count > 0 & !replay_request.full
+  !REPLAY_BEFORE_NEXT & checker.state = WAIT_REPLAY
+  & checker.checked_count < STAGES & queue_count > 0 & !replay_request.full
 ==>
 begin
-  checker.release := checker.frame;
-  checker.releasing := true;
-  clear_frame(checker.frame);
-  checker.state := IDLE;
+  park(true);
   check_frame(pop_queue());
 end;
 
-rule "release starts"
-  checker.state = PASSED & !checker.releasing
+-- the move from the first checked stage to the second takes no step of its
+-- own, as it never waits for anything but the release
+rule "park checked frame"
+  (checker.state = PASSED | checker.state = FAILED)
+  & checker.checked_count < STAGES
 ==>
 begin
-  checker.release := checker.frame;
-  checker.releasing := true;
-  clear_frame(checker.frame);
-  checker.state := IDLE;
+  park(checker.state = PASSED);
 end;
 
--- host output: one whole frame, checked against what was sent
+rule "release starts"
+  checker.checked_count > 0 & !checker.releasing
+==>
+begin
+  checker.release := checker.checked[0];
+  for s: stage_index do
+    if s + 1 < checker.checked_count then
+      checker.checked[s] := checker.checked[s + 1];
+    endif;
+  endfor;
+  undefine checker.checked[checker.checked_count - 1];
+  checker.checked_count := checker.checked_count - 1;
+  checker.releasing := true;
+end;
+
+-- host output: one whole frame, checked against what was sent; a failed
+-- frame is consumed without output
 rule "release ends"
   checker.releasing
 ==>
 var g: group_t;
+var f: held_frame;
 begin
-  g := checker.release.group;
-  assert checker.release.count = 2 "released frame incomplete";
-  assert checker.release.part[0].frame = checker.release.part[1].frame
-         & checker.release.part[0].start & checker.release.part[1].last
-         "released bytes differ from a sent frame";
-  assert !checker.release.part[0].forged & !checker.release.part[1].forged
-         "forged frame released";
-  assert checker.release.part[0].epoch = key_epoch "frame of an old key released";
-  assert !released[g].any | checker.release.part[0].frame + 1 > released[g].pn
-         "replayed or reordered PN released";
-  assert !released[g].any | checker.release.part[0].frame > released[g].frame
-         "frame released out of order or twice";
-  released[g].any := true;
-  released[g].frame := checker.release.part[0].frame;
-  released[g].pn := checker.release.part[0].frame + 1;
-  free_frame(checker.release);
+  f := checker.release.frame;
+  if checker.release.pass then
+    g := f.group;
+    assert f.count = 2 "released frame incomplete";
+    assert f.part[0].frame = f.part[1].frame & f.part[0].start & f.part[1].last
+           "released bytes differ from a sent frame";
+    assert !f.part[0].forged & !f.part[1].forged "forged frame released";
+    assert f.part[0].epoch = key_epoch "frame of an old key released";
+    assert !released[g].any | f.part[0].frame + 1 > released[g].pn
+           "replayed or reordered PN released";
+    assert !released[g].any | f.part[0].frame > released[g].frame
+           "frame released out of order or twice";
+    released[g].any := true;
+    released[g].frame := f.part[0].frame;
+    released[g].pn := f.part[0].frame + 1;
+  endif;
+  free_frame(checker.release.frame);
+  undefine checker.release;
   checker.releasing := false;
 end;
 
@@ -761,13 +807,77 @@ rule "idle"
   forall g: group_t do sender[g].next_frame = FRAMES & sender[g].part = 0
   endforall
   & forall l: line_t do wire[l].count = 0 & fifo[l].count = 0 endforall
-  & queue_count = 0 & checker.state = IDLE & !checker.releasing
+  & queue_count = 0 & checker.state = IDLE & checker.checked_count = 0
+  & !checker.releasing
 ==>
 begin
   assert faults + resets = 0
          -> forall g: group_t do released[g].any
                                  & released[g].frame = FRAMES - 1 endforall
          "frame lost on lossless lines";
+end;
+
+-- passed frames of a group held in the checker, oldest first, by PN
+function passed_in_order(older: checked_frame; younger: checked_frame): boolean;
+begin
+  if older.pass & younger.pass then
+    if older.frame.group = younger.frame.group then
+      return older.frame.part[0].frame < younger.frame.part[0].frame;
+    endif;
+  endif;
+  return true;
+end;
+
+function checker_in_order(): boolean;
+var tag: checked_frame;
+begin
+  for s: stage_index do
+    if s < checker.checked_count then
+      if checker.releasing then
+        if !passed_in_order(checker.release, checker.checked[s]) then return false; endif;
+      endif;
+      for t: stage_index do
+        if s < t & t < checker.checked_count then
+          if !passed_in_order(checker.checked[s], checker.checked[t]) then return false; endif;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  if checker.state = PASSED then
+    tag.pass := true;
+    tag.frame := checker.frame;
+    for s: stage_index do
+      if s < checker.checked_count then
+        if !passed_in_order(checker.checked[s], tag) then return false; endif;
+      endif;
+    endfor;
+    if checker.releasing then
+      if !passed_in_order(checker.release, tag) then return false; endif;
+    endif;
+  endif;
+  return true;
+end;
+
+function owner_holds(f: held_frame): boolean;
+begin
+  if frame_reserve(f) = 0 then return true; endif;
+  return owner.valid & owner.group = f.group;
+end;
+
+function checker_reserve_owned(): boolean;
+begin
+  if checker.state != IDLE then
+    if !owner_holds(checker.frame) then return false; endif;
+  endif;
+  for s: stage_index do
+    if s < checker.checked_count then
+      if !owner_holds(checker.checked[s].frame) then return false; endif;
+    endif;
+  endfor;
+  if checker.releasing then
+    if !owner_holds(checker.release.frame) then return false; endif;
+  endif;
+  return true;
 end;
 
 invariant "every page in one place"
@@ -787,6 +897,12 @@ invariant "reserve used by one group at a time"
 
 invariant "sequence range covers the fragments in flight"
   forall g: group_t do span(g) * 2 + 1 <= SNMOD endforall;
+
+invariant "checked frames leave in tag-pass order"
+  checker_in_order();
+
+invariant "reserve pages in the checker belong to the owner group"
+  checker_reserve_owned();
 
 liveness "buffer drains"
   free_pages = PAGES & queue_count = 0

@@ -10,6 +10,7 @@ const
   SCRIPT: 3;
   PARTS: 3;
   QUEUE_DEPTH: 2;
+  STAGES: 2;
   FRAMES: 3;
   UNITS: 5;
   SCENARIOS: 5;
@@ -35,6 +36,7 @@ type
   part_index: 0..PARTS-1;
   fifo_index: 0..FIFO_DEPTH-1;
   queue_index: 0..QUEUE_DEPTH-1;
+  stage_index: 0..STAGES-1;
   scenario_t: 0..SCENARIOS-1;
 
   spec: record
@@ -101,6 +103,13 @@ type
     offset: offset_t;
   end;
 
+  -- a frame with its verdict between the tag pass and the release
+  checked_stage: record
+    valid: boolean;
+    pass: boolean;
+    frame: frame_entry;
+  end;
+
   replay_step: enum { NONE, READ, WRITE, ANSWERED };
   action: enum { WAIT, DROP, SAME, NEW, RESERVED };
 
@@ -119,8 +128,9 @@ var
   tag_good: boolean;
   replay: replay_step;
   replay_ok: boolean;
-  waiting: boolean;
-  waiting_frame: frame_entry;
+  tag_done: boolean;
+  tag_pass: boolean;
+  checked: array [stage_index] of checked_stage;
   release: pass_state;
   highest: array [group_t] of 0..FRAMES;
   owner_valid: boolean;
@@ -360,6 +370,12 @@ begin
   p.busy := false;
 end;
 
+procedure clear_stage(var c: checked_stage);
+begin
+  undefine c;
+  c.valid := false;
+end;
+
 procedure reset_receiver();
 begin
   for p: page_t do
@@ -395,8 +411,9 @@ begin
   tag_good := false;
   replay := NONE;
   replay_ok := false;
-  waiting := false;
-  clear_frame(waiting_frame);
+  tag_done := false;
+  tag_pass := false;
+  for c: stage_index do clear_stage(checked[c]); endfor;
   clear_pass(release);
   owner_valid := false;
   undefine owner_group;
@@ -653,7 +670,8 @@ begin
   return forall l: line_t do line[l].position = script_length(scenario, l)
                               & line[l].count = 0 endforall
          & forall g: group_t do assembly[g].count = 0 endforall
-         & queue_count = 0 & !tag.busy & replay = NONE & !waiting
+         & queue_count = 0 & !tag.busy & replay = NONE
+         & forall c: stage_index do !checked[c].valid endforall
          & !release.busy;
 end;
 
@@ -668,6 +686,9 @@ ruleset v0: boolean; v1: boolean; v2: boolean; host_ready: boolean;
   var act: array [line_t] of action;
   var claim: array [line_t] of sn_t;
   var valid: array [line_t] of boolean;
+  var handoff: boolean;
+  var move: boolean;
+  var park: boolean;
   begin
     if reset then
       reset_done := true;
@@ -712,7 +733,7 @@ ruleset v0: boolean; v1: boolean; v2: boolean; host_ready: boolean;
         endif;
       endif;
 
-      -- replay read-modify-write, then hand over to the release
+      -- replay read-modify-write
       if replay = WRITE then
         g := tag.frame.group;
         replay_ok := pn_of(scenario, tag.frame.part[0].frame) > highest[g];
@@ -723,35 +744,50 @@ ruleset v0: boolean; v1: boolean; v2: boolean; host_ready: boolean;
       elsif replay = READ then
         replay := WRITE;
       endif;
-      if replay = ANSWERED & !waiting then
-        if replay_ok then
-          waiting := true;
-          waiting_frame := tag.frame;
-        else
-          consume_frame(tag.frame);
-        endif;
+      if replay = ANSWERED then
+        tag_done := true;
+        tag_pass := replay_ok;
         replay := NONE;
-        clear_pass(tag);
-      endif;
-      if waiting & !release.busy then
-        release.busy := true;
-        release.frame := waiting_frame;
-        release.part := 0;
-        release.done := 0;
-        waiting := false;
-        clear_frame(waiting_frame);
       endif;
 
-      -- tag pass
-      if tag.busy & replay = NONE then
+      -- checked stages, stage 1 (p) behind stage 0 (c)
+      handoff := checked[0].valid & !release.busy;
+      move := checked[1].valid & (!checked[0].valid | handoff);
+      park := tag.busy & tag_done & (!checked[1].valid | move);
+      if handoff then
+        if checked[0].pass then
+          release.busy := true;
+          release.frame := checked[0].frame;
+          release.part := 0;
+          release.done := 0;
+        else
+          -- a failed frame is consumed in one cycle, not read through
+          consume_frame(checked[0].frame);
+        endif;
+        clear_stage(checked[0]);
+      endif;
+      if move then
+        checked[0] := checked[1];
+        clear_stage(checked[1]);
+      endif;
+      if park then
+        checked[1].valid := true;
+        checked[1].pass := tag_pass;
+        checked[1].frame := tag.frame;
+        clear_pass(tag);
+        tag_done := false;
+        tag_pass := false;
+      endif;
+
+      -- tag pass; dropped and short frames go straight to the checked stages
+      if tag.busy & !tag_done & replay = NONE then
         read_unit(tag, false);
         if !tag.busy then
           tag.busy := true;
           if tag_good & !forged(scenario, tag.frame.part[0].frame) then
             replay := READ;
           else
-            consume_frame(tag.frame);
-            clear_pass(tag);
+            tag_done := true;
           endif;
         endif;
       elsif !tag.busy & replay = NONE & queue_count > 0 then
@@ -761,13 +797,13 @@ ruleset v0: boolean; v1: boolean; v2: boolean; host_ready: boolean;
         endfor;
         undefine queue[queue_count - 1];
         queue_count := queue_count - 1;
+        tag.busy := true;
+        tag.frame := f;
+        tag.part := 0;
+        tag.done := 0;
         if f.drop | f.count < 2 then
-          consume_frame(f);
+          tag_done := true;
         else
-          tag.busy := true;
-          tag.frame := f;
-          tag.part := 0;
-          tag.done := 0;
           tag_good := true;
         endif;
       endif;
@@ -792,6 +828,98 @@ begin
          "frame lost on lossless lines";
 end;
 
+function fragment_stored(d: descriptor): boolean;
+var p: page_t;
+var o: offset_t;
+begin
+  p := d.page;
+  o := d.offset;
+  for u: 0..SLOTS-1 do
+    if u < d.length then
+      if o = SLOTS then
+        if !page_used[p] then return false; endif;
+        p := page[p].next;
+        o := 0;
+      endif;
+      if !page_used[p] then return false; endif;
+      if isundefined(page[p].data[o].frame) then return false; endif;
+      if page[p].data[o].frame != d.frame then return false; endif;
+      if page[p].data[o].unit != d.unit + u then return false; endif;
+      o := o + 1;
+    endif;
+  endfor;
+  return true;
+end;
+
+function frame_stored(f: frame_entry): boolean;
+begin
+  for i: part_index do
+    if i < f.count then
+      if !fragment_stored(f.part[i]) then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- every reserve page that a frame's bytes lie on is counted for its owner
+function frame_reserve_owned(f: frame_entry): boolean;
+var p: page_t;
+var o: offset_t;
+begin
+  for i: part_index do
+    if i < f.count then
+      p := f.part[i].page;
+      o := f.part[i].offset;
+      for u: 0..SLOTS-1 do
+        if u < f.part[i].length then
+          if o = SLOTS then
+            p := page[p].next;
+            o := 0;
+          endif;
+          if page[p].reserve then
+            if !owner_valid then return false; endif;
+            if owner_group != f.group then return false; endif;
+          endif;
+          o := o + 1;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  return true;
+end;
+
+function pass_before(older: frame_entry; younger: frame_entry): boolean;
+begin
+  if older.group != younger.group then return true; endif;
+  return pn_of(scenario, older.part[0].frame) < pn_of(scenario, younger.part[0].frame);
+end;
+
+-- passed frames of a group, from the release back to the tag pass
+function checker_in_order(): boolean;
+begin
+  for c: stage_index do
+    if checked[c].valid & checked[c].pass then
+      if release.busy then
+        if !pass_before(release.frame, checked[c].frame) then return false; endif;
+      endif;
+      for d: stage_index do
+        if c < d then
+          if checked[d].valid & checked[d].pass then
+            if !pass_before(checked[c].frame, checked[d].frame) then return false; endif;
+          endif;
+        endif;
+      endfor;
+      if tag.busy & tag_done & tag_pass then
+        if !pass_before(checked[c].frame, tag.frame) then return false; endif;
+      endif;
+    endif;
+  endfor;
+  if release.busy & tag.busy & tag_done & tag_pass then
+    if !pass_before(release.frame, tag.frame) then return false; endif;
+  endif;
+  return true;
+end;
+
 invariant "free count matches the page table"
   free_count = (PAGES - (page_used[0] ? 1 : 0) - (page_used[1] ? 1 : 0)
                 - (page_used[2] ? 1 : 0) - (page_used[3] ? 1 : 0)
@@ -805,6 +933,20 @@ invariant "page owned by its writer only"
 invariant "one group on the reserve"
   forall p: page_t do
     (page_used[p] & page[p].reserve) -> owner_valid & group_of(page[p].line) = owner_group
+  endforall;
+
+invariant "frames in the checker keep their pages"
+  forall c: stage_index do
+    checked[c].valid -> frame_stored(checked[c].frame)
+  endforall
+  & (tag.busy -> frame_stored(tag.frame));
+
+invariant "checked frames leave in tag-pass order"
+  checker_in_order();
+
+invariant "reserve pages of checked frames count for the owner"
+  forall c: stage_index do
+    checked[c].valid -> frame_reserve_owned(checked[c].frame)
   endforall;
 
 liveness "every frame completes or is dropped"

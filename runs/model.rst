@@ -19,18 +19,20 @@ Final runs
      - Time
      - Result
    * - ``rx_messages``
-     - 3,566,943
-     - 15,895,179
-     - 166 s
+     - 6,259,284
+     - 28,712,666
+     - 338 s
      - no error, liveness proved
    * - ``rx_pipeline``
-     - 190,176
-     - 7,134,308
-     - 127 s
+     - 326,415
+     - 12,535,204
+     - 262 s
      - no error, liveness proved
 
-``make -C murphi model`` took 5 min 6 s in all, generation and compilation
-included.
+These are the models with the two checked stages of ``rx_check`` (see Checked
+stages below). ``make -C murphi model`` took 11 min 43 s in all, generation
+and compilation included, on a machine that other jobs shared (load average
+about 11 on 15 cores).
 
 Size checked
 ------------
@@ -58,6 +60,9 @@ Both models have two groups: group 0 on lines 0 and 1, group 1 on line 2.
    * - descriptor FIFO
      - 2 per line
      - 2 per line
+   * - checker
+     - check (one step), replay update, two checked stages, release
+     - tag pass unit by unit, replay update, checked stages p and c, release
    * - faults
      - any two of: loss, duplicate on either line, forged data, a replayed
        copy of an accepted frame, a core reset with a new key
@@ -170,39 +175,134 @@ Bench test: the replay run's copy of a frame sent right behind its original,
 with ``host_rx_tready`` low so that the original waits for release. Expected:
 the copy is dropped and counted in ``RX_REPLAY_DROPS``.
 
+Checked stages
+--------------
+
+The RTL now parks each frame, with its verdict, in checked stage p after its
+tag pass. The frame moves on to c and the release takes it from there, so the
+tag pass can run up to two frames ahead of the release. Both models were
+brought to this structure. Before the change neither model matched the RTL
+exactly. The pipeline model already let the tag pass take the next frame
+while a passed frame waited for the release (one stage, not the direct
+handoff of the RTL of the time). Both models consumed a failed or dropped
+frame at the end of its tag pass, while the RTL has always passed such a
+frame on to the release, which reads it without output. In both models every
+frame now leaves the tag pass with its verdict and keeps its pages until the
+release consumes it.
+
+The message model holds the stages as an ordered pair that the release takes
+from the older end. The pipeline model uses the park, move and handoff
+conditions of the RTL, and its release consumes a failed frame in the cycle
+that it takes the frame over. Invariants added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Invariant
+     - Checks
+   * - both
+     - checked frames leave in tag-pass order
+     - passed frames of a group in the release, the checked stages and the
+       finished tag pass have rising PNs, oldest first
+   * - ``rx_messages``
+     - reserve pages in the checker belong to the owner group
+     - every frame in the checker that holds a reserve page belongs to the
+       valid reserve owner's group
+   * - ``rx_pipeline``
+     - frames in the checker keep their pages
+     - every unit of a frame in the tag pass or a checked stage is on a page
+       in use, with its own data
+   * - ``rx_pipeline``
+     - reserve pages of checked frames count for the owner
+     - every reserve page under a checked frame's bytes has a valid owner of
+       the frame's group
+
+The page and reserve counts of the message model (``held_pages``,
+``reserve_in_use``) now count the frames in the checked stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States before
+     - Time before
+     - States after
+     - Time after
+   * - ``rx_messages``
+     - 3,566,943
+     - 166 s
+     - 6,259,284
+     - 338 s
+   * - ``rx_pipeline``
+     - 190,176
+     - 127 s
+     - 326,415
+     - 262 s
+
+Both runs end with::
+
+    Status:
+
+            No error found.
+
+``rx_messages`` now runs past five minutes, so the time limit in
+``murphi/Makefile`` was raised from 300 s to 1,200 s. No bound was reduced.
+
+Scratch copies with one invariant added, run on one thread, showed that the
+new states are reached. Both checked stages hold a frame after 1,700,187
+states of ``rx_messages``. In ``rx_pipeline`` both hold a frame while the
+release is busy after 290,339 states, and a failed frame waits behind another
+checked frame after 16,533 states. With ``REPLAY_BEFORE_NEXT``
+false, the message model with the stages still fails as recorded above, after
+2,020,152 states (149 s)::
+
+    Assertion failed: replay response not expected
+
 Switches that found nothing
 ---------------------------
+
+These switch runs were repeated on the models with the checked stages, two
+at a time on 2 threads each, with the time limit of 1,200 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Model, switch set false
      - Result
+     - Before the stages
      - Note
    * - ``rx_messages``, ``RESERVE_ONE_COPY``
+     - no error, 6,815,304 states, 367 s
      - no error, 3,991,870 states, 199 s
      - the owner rule above already covers the copy; kept for full size, see
        the unit document
    * - ``rx_pipeline``, ``RESERVE_PAGE_PRIVATE``
+     - no error, 327,053 states, 271 s
      - no error, 198,630 states, 135 s
      - no scenario shares an owner page with a frame that then needs the
        reserve; kept on the reasoning in the unit document
    * - ``rx_messages``, ``STALE_AT_ARRIVAL``
+     - no error, 6,296,836 states, 311 s
      - no error, 3,612,580 states, 169 s
      - late copies only delay their line; kept to save pages
    * - ``rx_messages``, ``RESERVE_NEXT_ONLY``
+     - no error, 10,904,813 states, 596 s
      - no error, 5,857,699 states, 296 s
      - with two-fragment frames the window rule rarely admits a younger
        fragment; kept on the reasoning in the unit document
    * - ``rx_pipeline``, ``RESERVE_NEXT_ONLY``
+     - no error, 711,670 states, 584 s
      - not finished in 300 s
-     - unchecked
+     - no fault in the fixed traffic; kept on the reasoning in the unit
+       document
 
 Not checked
 -----------
 
 The models leave out what the unit document lists for each. In particular
 bank conflicts between the two read passes, the one-page-a-cycle consumption
-of dropped fragments, ``LINE_CFG`` flushes and key installs under traffic are
-not modelled, and the reserve size R = 33 is derived, not model-checked: the
+of dropped fragments, the release pass of a failed frame (one cycle in
+``rx_pipeline``), ``LINE_CFG`` flushes and key installs under traffic are not
+modelled, and the reserve size R = 33 is derived, not model-checked: the
 models use their own R, the bound of their largest frame.

@@ -105,8 +105,10 @@ owner again once no page marked as a reserve page is in use.
 Only SN = E qualifies, not any SN of the frame in assembly, because a line
 can't tell from an SN ahead of E whether it belongs to the frame in assembly
 or to a younger one. The message model found no fault with a window of a whole
-frame from E, but its frames have only two fragments. Once the buffer is down to the reserve, the owner frame's
-fragments therefore arrive one at a time, which is slow but always completes.
+frame from E, but its frames have only two fragments, and the pipeline model
+(up to three fragments) found none in its fixed traffic. Once the buffer is
+down to the reserve, the owner frame's fragments therefore arrive one at a
+time, which is slow but always completes.
 Younger frames can take only general pages, so they can never lock out the
 frame that is due next.
 
@@ -210,11 +212,12 @@ A full frame queue stalls the resequencer. This can't deadlock, because the
 checker empties the queue without needing pages. At most four frames are in
 ``rx_check`` at once: one in release, two checked and waiting in order for
 the release to end, and the next one in its header check, tag pass or replay
-update, or waiting for a checked stage to empty. (The Murphi pipeline model
-still has the two passes without the checked stages between them; a checked
-stage holds no page that the frame would not hold waiting in the tag-pass
-stage, and frames leave the stages in order.) A frame marked drop in the frame queue, and every frame that fails a
-check, has its bytes consumed without being read or sent.
+update, or waiting for a checked stage to empty. Every frame leaves the tag
+pass with its verdict, also a frame marked drop in the frame queue and a frame
+that fails a check. It keeps its pages while it waits in the checked stages,
+and the release consumes its bytes in turn, sending only those of a frame that
+passed. The reserve pages of a checked frame thus stay in use, and keep the
+reserve owner, until its release.
 
 Freeing pages
 -------------
@@ -276,15 +279,25 @@ Model checking
 Two Murphi models check the protocol at reduced size: ``rx_messages`` models
 the messages between the line writers, the resequencer, the checker and the
 packet-number store, and ``rx_pipeline`` models ``rx_buffer``, ``rx_reseq``
-and the two passes of ``rx_check`` cycle by cycle with their tables.
-``make -C murphi model`` runs both with rumur. Both use two groups (group 0 on
-lines 0 and 1, group 1 on line 2), a buffer smaller than two largest frames and
-a reserve of one largest frame. They check that every page is in exactly one
-place, that released data equal the data sent, that a group's frames are
-released in order, none twice and none with a PN at or below the highest
-accepted, that one group at a time uses the reserve, and that from every state
-every frame can still be released or dropped. On lossless lines every frame
-must be released. Sizes, results and counterexamples are in the run record.
+and ``rx_check`` (tag pass, replay update, the two checked stages and the
+release) cycle by cycle with their tables. ``make -C murphi model`` runs both
+with rumur. Both use two groups (group 0 on lines 0 and 1, group 1 on line 2),
+a buffer smaller than two largest frames and a reserve of one largest frame.
+They check that every page is in exactly one place, that released data equal
+the data sent, that a group's frames are released in order, none twice and
+none with a PN at or below the highest accepted, that passed frames wait in
+the checker in tag-pass order, that a frame in the checker keeps its pages
+until the release consumes them, that one group at a time uses the reserve,
+and that from every state every frame can still be released or dropped. On
+lossless lines every frame must be released. Sizes, results and
+counterexamples are in the run record.
+
+In both models every frame leaves the tag pass with its verdict for the
+checked stages, and the release takes it from the older stage. The message
+model holds the two stages as an ordered pair of entries. Its move from the
+first stage to the second has no step of its own, because in the RTL that move
+waits for nothing but the release. The pipeline model parks, moves and hands
+over frames between p and c on the conditions of the RTL.
 
 The message model treats a fragment as one page and each unit's step as
 atomic. It leaves out bytes within pages and page sharing, the duration of the
@@ -299,6 +312,10 @@ any cycle, the loss timer in any cycle of a lossy scenario and
 pass and the release (each reads one unit a cycle without stalls), the macro
 read latency, the header check, bad TC-CRC fragments, ``LINE_CFG`` flushes and
 key installs. It consumes a dropped or discarded fragment within one cycle
-instead of one page a cycle. The pipeline model with reserve pages open to any
-SN of the frame window (instead of SN = E only) did not finish within five
-minutes and is unchecked.
+instead of one page a cycle, and the release consumes a failed frame in the
+cycle that it takes the frame over instead of reading it through.
+
+With the checked stages, the runs of ``make -C murphi model`` recorded under
+Final runs in the run record of the models found no error and proved
+liveness: ``rx_messages`` explored 6,259,284 states in 338 s and
+``rx_pipeline`` 326,415 states in 262 s, each on 2 threads.

@@ -266,8 +266,8 @@ Open
   seeds (11.21 before). The rest is the second cause above, frames that complete late in
   the pool, while the arbitration rules hand GHASH alternately to TX and to
   the tag pass.
-- The Murphi pipeline model still has the checker's two passes without the
-  checked stages.
+- Both Murphi models now hold the two checked stages and pass (run record of
+  the models, section Checked stages).
 - The checked stages add 2 x 123 data flops, 6 control flops and two clock
   gates to ``rx_check``. ``make synth`` on ``b6f0c17``: 96,720 standard
   cells (92,303 without buffers), 17,532 flops, and FLOW-040's layout

@@ -248,3 +248,57 @@ and macros over the core, fill left out.
      -
      -
      - 1,602,433 um2 of cells
+   * - run I, outline fixed, spare cells, key channel fenced
+     - Island gap widened, spare cells and a fixed outline
+     - global route, stopped at the gate
+     - global route -3.189
+     -
+     -
+     - 0 edges
+     -
+     -
+   * - run J, outline fixed, spare cells
+     - Island gap widened, spare cells and a fixed outline
+     - detailed route, stopped
+     - global route -1.230
+     -
+     -
+     - 0 edges
+     -
+     -
+   * - run K, island gap 140 um
+     - Island gap widened, spare cells and a fixed outline
+     - final, GDS and views
+     - flow +0.136; sign-off +0.362
+     - flow 0
+     - flow +0.077, sign-off +0.095
+     - 0
+     - router 0; sign-off electrical and clocks clean
+     - 62.7%
+   * - run L, clock trees built with the channel walled off
+     - Island gap widened, spare cells and a fixed outline
+     - final, GDS and views
+     - flow +0.081; sign-off +0.274
+     - flow 0
+     - flow +0.070, sign-off +0.065
+     - 0
+     - router 0; sign-off electrical and clocks clean
+     -
+   * - run M, RTL with the RX checked stages, arrays named by bit (``1f66b08``)
+     - Whole sign-off run of the final RTL
+     - final, GDS and views
+     - flow +0.025; sign-off +0.160
+     - flow 0
+     - flow +0.075, sign-off +0.094
+     - 0
+     - router 0; sign-off electrical and clocks clean
+     - 63.1%
+   * - run N, run M with clock nets routed first
+     - Whole sign-off run of the final RTL
+     - final, GDS and views
+     - flow +0.148
+     - flow 0
+     - flow +0.075
+     - 0
+     - router 0
+     -

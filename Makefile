@@ -231,7 +231,9 @@ integration-pins: $(VIEWS)/pin_order.csv flow/pin_tables.py
 	python3 flow/pin_tables.py $< doc/integration_pins.rst "$(PIN_TABLE_RUN)"
 
 # every stage from synthesis on, then the sign-off command and the own checks
-# (SIGNOFF_ARGS="-j 6 --record" for the run that the runs table records)
+# (SIGNOFF_ARGS="-j 4 --record" for the run that the runs table records; one
+# run at -j 6, beside other jobs, lost the LVS extractor to signal 11, while
+# at -j 4 it finished with 23 GB or more free throughout)
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean

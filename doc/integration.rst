@@ -2,19 +2,30 @@ Shendi-BEF integration
 ======================
 
 Shendi-BEF is delivered to the chip as one hard block, ``shendi_bef``, on IHP
-SG13G2. The die is 2,800.64 x 1,875.98 um with its lower left corner at (0.08,
-1.34) um, and holds the ten SRAM macros of the design. Signal pins are on
-Metal2 to Metal5 at the four edges, the supply is on TopMetal1 straps, and
-TopMetal2 is left to the chip. The ports, registers and protocols are given in
-the interface specification. This document gives what the chip needs to place,
-connect, clock, supply and test the block.
+SG13G2. The die is 2,800.64 x 1,875.98 um with its lower left corner at
+(0, 0). It holds the ten SRAM macros of the design and the 95,938 standard
+cells of its synthesis (91,863 without buffers), of which 17,532 are flops.
+Signal pins are on Metal2 to Metal5 at the four edges, the supply is on
+TopMetal1 straps, and TopMetal2 is left to the chip. The ports, registers and
+protocols are given in the interface specification. This document gives what
+the chip needs to place, connect, clock, supply and test the block.
 
-Unless stated otherwise, every figure comes from the whole sign-off run of
-commit ``84e7bc0`` (the frozen RTL), that is ``make signoff`` on a clean
-clone, which rebuilt the layout and the views, ran the sign-off command and
-then ``make checks``. Its record is the run record "Whole sign-off run of the
-frozen RTL". The view checks of ``flow/check_views.py`` were run afterwards on
-the views of that run (run record "Checks of the hand-off views").
+The figures are those of the final layout, the layout of commit ``41ecde0``
+(the final RTL), and each names the run it comes from. That layout was built
+by ``make all`` ahead of the whole sign-off run of the same commit, from the
+same RTL, flow and constraints. Its DEF, netlist, parasitics, abstract, pin
+order and timing models are equal byte for byte to those of the whole run,
+whose record is the run record "Whole sign-off run of the final RTL". The
+figures come from these runs:
+
+- the own checks on that layout (``make check-clocks``, ``make
+  check-views``, ``make check-feed-points`` and ``make check-top-metal``)
+- sign-off's slack run on that layout (``signoff run --only
+  slack,electrical,clocks``), which passed 36 of 36, 19 of 19 and 16 of 16
+  items
+- the whole sign-off run of commit ``41ecde0``
+- the whole sign-off run of commit ``84e7bc0`` (the frozen RTL), for the
+  figures that were not taken again on the final layout
 
 Views
 -----
@@ -60,22 +71,16 @@ at 0, and none for ``ahb_htrans[0]``, which the logic does not read. The shift
 mode has no timing model and is given by its constraints only.
 
 The LEF carries ``ANTENNAGATEAREA`` on the 333 inputs that reach a gate and
-``ANTENNADIFFAREA`` on the 230 outputs and on the 5 inputs that have an
-antenna diode (``rst_core_n``, ``test_mode``, ``scan_in[3]``, ``scan_in[6]``
-and ``scan_in[7]``). It also gives the partial metal and cut areas of the
+``ANTENNADIFFAREA`` on the 230 outputs and on the 4 inputs that have an
+antenna diode (``test_mode``, ``scan_in[1]``, ``scan_in[2]`` and
+``scan_in[3]``). It also gives the partial metal and cut areas of the
 block's own wires at each pin and their cumulative ratios, to which the chip's
 check adds its own wires. The gate and diffusion areas equal the sums over the
 cell pins that each port's net reaches in the DEF, taken from the kit's cell
 and memory LEFs. The chip's antenna check can use them as they are.
 
-Note that the LEF outline starts at (0, 0) and not at the die's corner. Its
-``SIZE`` is 2,800.72 x 1,877.32 um, so it is 0.08 um wider and 1.34 um taller
-than the die and the GDS. The west pins are 0.08 um and the south pins 1.34 um
-inside the LEF outline, with no obstruction between them and the outline. The
-GDS and the LEF share their coordinates, so the block is placed the same way
-from either view, but a chip check that expects pins on the abstract's edge
-will flag the west and south pins. The floorplan puts the die at that corner.
-``check_views.py lef`` reports it as ``lef_outline``.
+The LEF outline is the die. Its ``SIZE`` is 2,800.64 x 1,875.98 um from the
+origin, the same as the GDS, and every signal pin lies on the outline's edge.
 
 The views are checked by ``flow/check_views.py`` against the final DEF:
 
@@ -103,13 +108,19 @@ The views are checked by ``flow/check_views.py`` against the final DEF:
 
 Each prints ``check <name>: ok`` or ``check <name>: FAIL`` with a detail, and
 exits with 1 when any item fails, when a file is missing or when a line cannot
-be read.
+be read. On the views of the layout of ``41ecde0`` every item passed
+(``make check-views``), the outline among them:
+
+.. code-block:: text
+
+   check lef_outline: ok outline (0.000 0.000) (2800.640 1875.980), die (0.000 0.000) (2800.640 1875.980)
+   check lef_pins: ok 564 pins equal in layer, edge and position (east 160, north 296, south 24, west 84)
 
 Clocks
 ------
 
 Both clocks enter on the south edge, west of ``pn``, on Metal2: ``clk_fabric``
-at x = 129.20 um and ``clk_core`` at x = 139.28 um. They are asynchronous to
+at x = 129.60 um and ``clk_core`` at x = 139.20 um. They are asynchronous to
 each other.
 
 .. list-table::
@@ -132,82 +143,97 @@ each other.
      -
      - constraints
    * - mean insertion delay at the registers
-     - 2.526 ns
-     - 1.328 ns
+     - 2.425 ns
+     - 1.100 ns
      - slow
-     - sign-off run, clocks group
+     - sign-off slack run, clocks group
    * -
-     - 1.648 ns
-     - 0.918 ns
+     - 1.553 ns
+     - 0.748 ns
      - typical
-     - sign-off run, clocks group
+     - sign-off slack run, clocks group
    * -
-     - 1.139 ns
-     - 0.673 ns
+     - 1.054 ns
+     - 0.541 ns
      - fast
-     - sign-off run, clocks group
+     - sign-off slack run, clocks group
    * - registers' arrival, earliest to latest
-     - 2.318 to 3.019 ns
-     - 1.313 to 1.321 ns
+     - 2.237 to 2.862 ns
+     - 1.091 to 1.097 ns
      - slow
-     - sign-off run, own clock check
+     - own clock check
    * -
-     - 1.015 to 1.468 ns
-     - 0.660 to 0.667 ns
+     - 0.978 to 1.367 ns
+     - 0.534 to 0.538 ns
      - fast
-     - sign-off run, own clock check
+     - own clock check
    * - largest distance from the mean
-     - 0.497 ns
-     - 0.004 ns
+     - 0.438 ns
+     - 0.003 ns
      - slow
-     - sign-off run, own clock check
+     - own clock check (0.3 ns allowed)
    * -
-     - 0.332 ns
-     - 0.005 ns
+     - 0.318 ns
+     - 0.002 ns
      - fast
-     - sign-off run, own clock check
+     - own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
-     - 0.444 ns (1,156 registers)
+     - 0.191 ns (1,156 registers)
      - 0.004 ns (80 registers)
      - slow
-     - sign-off run, clocks group (0.5 ns allowed)
-   * - minimum period in the timing model
-     - 8.396 ns
-     - 4.163 ns
-     - slow
-     - views of the sign-off run
+     - sign-off slack run, clocks group (0.5 ns allowed)
    * -
-     - 3.702 ns
-     - 1.739 ns
+     - 0.115 ns
+     - 0.002 ns
      - fast
-     - views of the sign-off run
+     - sign-off slack run, clocks group (0.5 ns allowed)
+   * - minimum period in the timing model
+     - 8.475 ns
+     - 3.472 ns
+     - slow
+     - views of the layout
+   * -
+     - 3.604 ns
+     - 1.495 ns
+     - fast
+     - views of the layout
 
-Both modes take a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold,
+The own clock check (``make check-clocks`` on the layout of ``41ecde0``)
+counts the 17,444 ``clk_core`` and 88 ``clk_fabric`` registers and puts their
+mean insertion delay at 2.424 and 1.094 ns at the slow corner and 1.050 and
+0.537 ns at the fast one. The clocks
+group of sign-off also reports a clock skew of 0.633 ns and a clock slew of at
+most 68.8 ps at the typical corner (150 ps allowed) on the same layout. Both
+modes take a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold,
 and derates of 5% early and 5% late on cells and nets. The memory clock pins
 are left out of the insertion figures and each is clocked no later than its
 capture flops at both corners (own clock check). The timing models also give
-the clock tree path from each clock pin (``clk_core`` 1.71 to 2.98 ns slow and
-0.77 to 1.47 ns fast at a clock slew of 0).
+the clock tree path from each clock pin (``clk_core`` 1.60 to 2.83 ns slow and
+0.74 to 1.37 ns fast at a clock slew of 0).
 
 The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
-about 2.5 ns (slow) and 1.1 ns (fast) ahead of the chip's registers at its
+about 2.4 ns (slow) and 1.05 ns (fast) ahead of the chip's registers at its
 ports. Timed from the pin itself, the BIST read data leaves the block up to
-5.87 ns after the clock edge at the slow corner, which does not fit the 4.25
-ns left by its budget. The chip's timing with the models gives the same
-figures, and the clock tree path arcs of the models give the chip's clock tree
-builder the lead to keep.
+6.02 ns after the clock edge at the slow corner (an estimate, see Port
+budgets), which does not fit the 4.25 ns left by its budget. The chip's timing
+with the models gives the same figures, and the clock tree path arcs of the
+models give the chip's clock tree builder the lead to keep.
 
-``clk_core`` registers round the key island arrive up to 0.497 ns after the
-mean at the slow corner, which is over the own check's 0.3 ns (see Not signed
-off). Sign-off's limits on clock trees and port skew are met.
+``clk_core`` registers arrive up to 0.438 ns from the mean at the slow corner
+and 0.318 ns at the fast one, which is over the own check's 0.3 ns (see Not
+signed off). The late ones sit behind clock gates whose loads stand on both
+sides of the key island, on gated clock nets routed round it. The 140 um gap
+between the island's columns did not bring them within the limit. Sign-off's
+limits on clock trees and port skew are met (clocks group, 16 of 16 items, in
+the slack run on the same layout).
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low and enter on the south edge
-next to their clocks (x = 144.56 um and 134.48 um, Metal4). Each asserts
+next to their clocks (x = 144.48 um and 134.40 um, Metal4). Each asserts
 asynchronously, is released through a two-flop synchronizer in its own clock
 and clears only its own domain.
 
@@ -271,23 +297,23 @@ carry 10 fF, and the line and BIST outputs 20 fF.
    * - ``host_*``
      - ``clk_core``
      - 3.0 ns
-     - 3.809 (5.250), -0.485 (-0.050)
-     - 1.587 (5.250), 0.231 (0.050)
+     - 3.187 (5.250), -0.477 (-0.050)
+     - 1.679 (5.250), 0.266 (0.050)
    * - ``line_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.998 (4.000), -0.287 (-0.050)
-     - 1.418 (4.000), 0.105 (0.050)
+     - 3.722 (4.000), -0.298 (-0.050)
+     - 1.346 (4.000), 0.251 (0.050)
    * - ``mbist_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.845 (4.000), -0.615 (-0.050)
-     - 3.349 (4.000), 0.679 (0.050), estimates
+     - 3.273 (4.000), -0.636 (-0.050)
+     - 3.593 (4.000), 0.683 (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
-     - 2.334 (8.917), -0.220 (-0.050)
-     - 0.813 (8.917), 0.165 (0.050)
+     - 2.247 (8.917), -0.215 (-0.050)
+     - 0.819 (8.917), 0.178 (0.050)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
      - ``clk_core``
      - 4.25 ns
@@ -299,27 +325,28 @@ carry 10 fF, and the line and BIST outputs 20 fF.
      -
      -
 
-The block's figures, in ns, are read from the timing models of the sign-off
-run by ``check_views.py liberty``, setup and the latest output from the slow
-model and hold and the earliest output from the fast one. An input's figure is
-its largest setup or hold value with the clock and data slews from 0 to 0.33
-ns, plus the clock's mean insertion delay. An output's figure is its latest or
-earliest clock to output delay at its load with the clock slew from 0 to 0.33
-ns, less the mean insertion delay. The insertion delays are those of the own
-clock check of the sign-off run: ``clk_core`` 2.522 ns slow and 1.135 ns fast,
-``clk_fabric`` 1.317 ns and 0.665 ns. The setup limits are the period less the
-budget and the 0.25 ns setup uncertainty, and the hold limits keep the 0.05 ns
-hold uncertainty. The line inputs fit with 2 ps to spare at these slews, so
-the chip should drive them with slews well under 0.33 ns. The BIST read data
-figures are estimates, because they rest on the kit's memory timing models,
-whose fast views are at -55 C.
+The block's figures, in ns, are read from the timing models of the layout of
+``41ecde0`` by ``check_views.py liberty`` (``make check-views``), setup and the
+latest output from the slow model and hold and the earliest output from the
+fast one. An input's figure is its largest setup or hold value with the clock
+and data slews from 0 to 0.33 ns, plus the clock's mean insertion delay. An
+output's figure is its latest or earliest clock to output delay at its load
+with the clock slew from 0 to 0.33 ns, less the mean insertion delay. The
+insertion delays are those of the own clock check of the same layout:
+``clk_core`` 2.424 ns slow and 1.050 ns fast, ``clk_fabric`` 1.094 ns and 0.537
+ns. The setup limits are the period less the budget and the 0.25 ns setup
+uncertainty, and the hold limits keep the 0.05 ns hold uncertainty. The line
+inputs are the tightest, with 0.278 ns to spare at these slews
+(``line_tx_ready[1]``). The BIST read data figures are estimates, because they
+rest on the kit's memory timing models, whose fast views are at -55 C.
 
-``ahb_irq`` comes from a ``clk_core`` register and is a level that the
-receiver must synchronize. It is not held to the bus budget. In the functional
+``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
+must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
-period, and it reaches the port 0.508 ns after the clock edge at its register
-at the slow corner (sign-off run). The scan ports keep their budgets in the
-functional mode, where ``scan_en`` at 0 leaves them unused, and the timing
+period. At the slow corner it reaches the port 0.516 ns after the mean
+``clk_core`` arrival at the registers (timing model of the layout of
+``41ecde0``, clock slew up to 0.33 ns). The scan ports keep their budgets in
+the functional mode, where ``scan_en`` at 0 leaves them unused, and the timing
 models do not cover them in shift. In shift every port has 10 ns on the clock
 of its domain.
 
@@ -329,7 +356,7 @@ Pin order
 Signal pins are on Metal3 on the west and east edges, and alternately on
 Metal2 and Metal4 on the north and south edges. An edge is closed to pins
 wherever a macro with its halo stands within 100 um of it, and for 20 um at
-each corner.
+each corner. The spans below are those of the layout of ``41ecde0``.
 
 .. list-table::
    :header-rows: 1
@@ -341,23 +368,23 @@ each corner.
      - Ports
    * - west
      - 84
-     - y = 620.42 to 1,035.38
+     - y = 619.50 to 1,034.46
      - host stream, RX below TX
    * - east
      - 160
-     - y = 471.74 to 1,266.80
+     - y = 471.24 to 1,266.30
      - line ports, RX lines 0 to 7 below TX lines 0 to 7
    * - north
      - 296
-     - x = 1,395.92 to 2,076.56, between ``rb3`` and ``txf``
+     - x = 1,395.84 to 2,076.48, between ``rb3`` and ``txf``
      - AHB slave, then the BIST bus
    * - south
      - 15
-     - x = 129.20 to 199.28, west of ``pn``
+     - x = 129.60 to 199.20, west of ``pn``
      - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in[8:0]``
    * - south
      - 9
-     - x = 2,616.08 to 2,656.40, east of ``rb1``
+     - x = 2,616.00 to 2,656.32, east of ``rb1``
      - ``scan_out[8:0]``
 
 .. include:: integration_pins.rst
@@ -375,10 +402,11 @@ connect to ``VDD``.
 
 The chip's TopMetal2 straps are taken to run west to east. Every crossing of a
 chip strap with a block strap of the same net is a feed point, 75.6 um apart
-along the chip strap. The own feed-point check of the sign-off run took chip
-straps of each net 200 um apart, VDD first at 100 um above the die's south
-edge and VSS 100 um above each VDD strap, and found 333 feed points on 9
-straps for each net, none more than 200 um from the next along its strap.
+along the chip strap. The own feed-point check (``make check-feed-points`` on
+the layout of ``41ecde0``) took chip straps of each net 200 um apart, VDD first
+at 100 um above the die's south edge and VSS 100 um above each VDD strap, and
+found 333 feed points on 9 straps for each net, none more than 200 um from the
+next along its strap.
 
 The static drop is limited to 2% of the supply on each rail. Sign-off measures
 the block's own part of it, from ideal supplies on all 37 TopMetal1 pin shapes
@@ -395,30 +423,31 @@ of it and must fit in the rest, about 1.8% on each rail by the figures below.
    * - VDD
      - 0.16% (1.96 mV)
      - 2%
-     - sign-off run, estimate
+     - whole sign-off run of ``84e7bc0``, estimate
    * - VSS
      - 0.21% (2.52 mV)
      - 2%
-     - sign-off run, estimate
+     - whole sign-off run of ``84e7bc0``, estimate
 
-Both figures are estimates. They rest on the power of the workload at the
-typical corner only (79.7 mW at 1.2 V, of which 6.5 mW in the memories from
-their typical models) and on supplies spread along the whole straps rather
-than at the feed points.
+Both figures are estimates, taken on the layout of the frozen RTL and not yet
+on the final one. They rest on the power of the workload at the typical corner
+only (79.7 mW at 1.2 V, of which 6.5 mW in the memories from their typical
+models, same run) and on supplies spread along the whole straps rather than at
+the feed points.
 
 TopMetal2
 ---------
 
-The block has no shape on TopMetal2 or TopVia2 (own top-metal check of the
-GDS, sign-off run), and its LEF has no obstruction or pin there. The chip may
-route over the whole block on TopMetal2. Straps over the block must keep the
-spacing of rule TM2.bR of the SG13G2 layout rules (section 5.25, TopMetal2):
-5.0 um between TopMetal2 lines where at least one of them is wider than 5.0 um
-and they run in parallel for more than 50 um. Every strap that crosses the
-block runs more than 50 um beside its neighbours, so wide straps over the
-block need 5.0 um, not the 2.0 um of TM2.b. The chip's TopVia2 on the 2.2 um
-straps must keep the 0.5 um TopMetal1 enclosure of TV2.c, which leaves room
-for one 0.9 um via (TV2.a) across the strap.
+The block has no shape on TopMetal2 or TopVia2 (``make check-top-metal`` on the
+GDS of the layout of ``41ecde0``), and its LEF has no obstruction or pin there.
+The chip may route over the whole block on TopMetal2. Straps over the block
+must keep the spacing of rule TM2.bR of the SG13G2 layout rules (section 5.25,
+TopMetal2): 5.0 um between TopMetal2 lines where at least one of them is wider
+than 5.0 um and they run in parallel for more than 50 um. Every strap that
+crosses the block runs more than 50 um beside its neighbours, so wide straps
+over the block need 5.0 um, not the 2.0 um of TM2.b. The chip's TopVia2 on the
+2.2 um straps must keep the 0.5 um TopMetal1 enclosure of TV2.c, which leaves
+room for one 0.9 um via (TV2.a) across the strap.
 
 Memory BIST
 -----------
@@ -477,16 +506,21 @@ chain n and its last flop drives ``scan_out[n]``.
    * - Chain
      - Clock
      - Flops
-   * - 0 to 7
+   * - 0, 2, 4, 6
      - ``clk_core``
-     - 2,149 each
+     - 2,181 each
+   * - 1, 3, 5, 7
+     - ``clk_core``
+     - 2,180 each
    * - 8
      - ``clk_fabric``
      - 88
 
-The lengths are those traced in the final netlist by the own scan check of the
-sign-off run, which shifted every chain at 25 MHz through the kit's cell
-models with no wrong bit.
+The lengths are those of the chains stitched in the layout of ``41ecde0``.
+The own scan check, which traces every chain in the final netlist and shifts
+it at 25 MHz through the kit's cell models, was not run on that layout. It
+last passed with no wrong bit on the netlist of the whole sign-off run of
+``84e7bc0``, whose chains held 2,149 and 88 flops.
 
 In scan test ``test_mode`` is 1, so that each reset is taken from its pin and
 the memories' functional and BIST enables are held low. ``scan_en`` is 1 for
@@ -496,25 +530,68 @@ captures. Shift runs at 25 MHz (40 ns on both clocks), with both resets held
 high, and the shift constraints hold ``scan_en``, ``test_mode`` and both
 resets at 1. Clock gates open in shift, because their test enable is on
 ``scan_en``. In functional operation ``scan_en`` and ``test_mode`` are held
-low. Sign-off timed shift with setup slack of 6.55 ns and more and hold slack
-of 0.073 ns at the fast corner.
+low. Sign-off's slack run on the layout of ``41ecde0`` timed shift with setup
+slack of 6.62 ns and more and hold slack of 0.094 ns at the fast corner.
 
 Spare cells
 -----------
 
-A scatter of spare gates and flops is being added to the layout, about 1% of
-the standard cells, for metal-only repairs. The mix is NAND and NOR gates,
-inverters, buffers, one mux type, one XOR type and spare flops. Their inputs
-are tied, so that no input floats. They are kept out of the key channel and
-the macros' halos, and the spare flops are on no scan chain. The cells, their
-counts and their placement will be given here from the first layout with
-spares.
+The layout carries spare gates for metal-only repairs. There are 88 clusters
+of 11 cells, 968 cells in all, about 1% of the 95,938 synthesized cells
+(layout of ``41ecde0``). Each cluster is one row of gates with an
+``sg13g2_tielo`` that holds every input low, and no gate output is
+connected. NAND and NOR gates with inverters build any small function, the
+buffers mend a slew or a hold path, and the mux and XOR cover a changed
+select or parity with one cell each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Input driven by
+   * - ``spare_<n>_nand2_0``, ``spare_<n>_nand2_1``
+     - ``sg13g2_nand2_2``
+     - first buffer
+   * - ``spare_<n>_nor2_2``, ``spare_<n>_nor2_3``
+     - ``sg13g2_nor2_2``
+     - first buffer (``nor2_2`` input A), second buffer (the others)
+   * - ``spare_<n>_inv_4``, ``spare_<n>_inv_5``
+     - ``sg13g2_inv_4``
+     - second buffer
+   * - ``spare_<n>_buf_6``, ``spare_<n>_buf_7``
+     - ``sg13g2_buf_4``
+     - second buffer (``buf_6``), tie net (``buf_7``)
+   * - ``spare_<n>_mux2_8``
+     - ``sg13g2_mux2_2``
+     - tie net
+   * - ``spare_<n>_xor2_9``
+     - ``sg13g2_xor2_1``
+     - tie net
+   * - ``spare_<n>_tie_10``
+     - ``sg13g2_tielo``
+     - drives the tie net ``spare_<n>_tie``
+
+The cluster number n runs from 0 to 87 and the last number is the cell's
+place in its row, west to east. Note that placement's fanout repair split
+every tie net. Two ``sg13g2_buf_2`` (named ``rebuffer<k>``, placed in the row
+above the cluster) hang on ``spare_<n>_tie`` and drive the inputs given in
+the table, so a gate taken into use must first be cut from its buffer's net.
+A search for the instance pattern ``spare_*`` in the final DEF or netlist
+finds every spare.
+
+The clusters are fixed before placement on a square lattice of 197.7 um
+pitch, clear of the macros and their halos, the key channel, its mouths and
+the 140 um gap between the key island's columns. None is in a scan chain.
+There are no spare flops, because a flop with its clock tied is an unclocked
+register, which the constraint checks refuse.
 
 Not signed off
 --------------
 
-The block is not signed off. The whole sign-off run of commit ``84e7bc0``
-ended SIGNOFF FAIL with 25 groups passed. The open items are:
+The whole sign-off run of commit ``41ecde0`` ended with the verdict recorded
+in the run record "Whole sign-off run of the final RTL". The open items
+known before its end are:
 
 .. list-table::
    :header-rows: 1
@@ -523,23 +600,21 @@ ended SIGNOFF FAIL with 25 groups passed. The open items are:
    * - Item
      - State
      - Run
-   * - RTL check
-     - 825 of 16,912 registers' next states differ by the check's reading,
-       while the equivalence check proves the placed netlist equal to the
-       RTL
-     - sign-off run; equivalence in the landing run of ``e96c242``
-   * - LVS in the whole run
-     - the layout extractor crashed (signal 11); the same check alone on
-       the same layout passed 13 of 13
-     - sign-off run; LVS alone on its build
    * - cycles per cipher block
-     - 11.29 against at most 10.0
-     - sign-off run
+     - 10.933 against at most 10.0, an open goal of sign-off
+       (``bench_cycles_per_block``, pending)
+     - ``signoff run --only design,bench`` on the RTL of ``b6f0c17``, the
+       same as that of ``41ecde0`` (run record "Engine idle cycles of the
+       sustained phase")
    * - own clock skew check
-     - ``clk_core`` registers up to 0.497 ns from the mean at the slow
-       corner against 0.3 ns
-     - sign-off run
-   * - LEF outline
-     - the abstract's outline is 0.08 um wider and 1.34 um taller than the
-       die (see Views)
-     - view checks on the sign-off run's views
+     - ``clk_core`` registers up to 0.438 ns from the mean at the slow
+       corner and 0.318 ns at the fast one, against 0.3 ns
+     - own clock check on the layout of ``41ecde0``
+   * - RX backpressure
+     - the ``backpressure`` run stalls at seed 8 of 1 to 25 in its loopback
+       phase, with frames in assembly holding the RX buffer's page pool. This
+       is the known pool limit of the buffer. The RX check, which holds up
+       to four complete frames (interface specification, section RX path),
+       is empty at the stall.
+     - ``backpressure`` at seeds 1 to 25 on the same RTL (run record
+       "Engine idle cycles of the sustained phase")

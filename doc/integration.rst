@@ -421,19 +421,18 @@ of it and must fit in the rest, about 1.8% on each rail by the figures below.
      - Limit
      - Run
    * - VDD
-     - 0.16% (1.96 mV)
+     - 0.21% (2.49 mV)
      - 2%
-     - whole sign-off run of ``84e7bc0``, estimate
+     - whole sign-off run of ``41ecde0``, estimate
    * - VSS
-     - 0.21% (2.52 mV)
+     - 0.16% (1.88 mV)
      - 2%
-     - whole sign-off run of ``84e7bc0``, estimate
+     - whole sign-off run of ``41ecde0``, estimate
 
-Both figures are estimates, taken on the layout of the frozen RTL and not yet
-on the final one. They rest on the power of the workload at the typical corner
-only (79.7 mW at 1.2 V, of which 6.5 mW in the memories from their typical
-models, same run) and on supplies spread along the whole straps rather than at
-the feed points.
+Both figures are estimates. They rest on the power of the workload at the
+typical corner only (79.3 mW at 1.2 V, of which 6.6 mW in the memories from
+their typical models, power group of the same run) and on supplies spread
+along the whole straps rather than at the feed points.
 
 TopMetal2
 ---------

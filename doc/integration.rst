@@ -573,9 +573,10 @@ select or parity with one cell each.
 
 The cluster number n runs from 0 to 87 and the last number is the cell's
 place in its row, west to east. Note that placement's fanout repair split
-every tie net. Two ``sg13g2_buf_2`` (named ``rebuffer<k>``, placed in the row
-above the cluster) hang on ``spare_<n>_tie`` and drive the inputs given in
-the table, so a gate taken into use must first be cut from its buffer's net.
+every tie net. Two ``sg13g2_buf_2`` (named ``rebuffer<k>``, placed within
+three rows of the cluster) hang on ``spare_<n>_tie`` and drive the inputs
+given in the table, so a gate taken into use must first be cut from its
+buffer's net.
 A search for the instance pattern ``spare_*`` in the final DEF or netlist
 finds every spare.
 

@@ -302,3 +302,12 @@ and macros over the core, fill left out.
      - 0
      - router 0
      -
+   * - whole sign-off run of the final RTL (``41ecde0``), 95,938 cells
+     - Whole sign-off run of the final RTL
+     - final, GDS and views; sign-off run whole
+     - flow +0.025; sign-off +0.160 (36 of 36)
+     - flow 0; sign-off 0
+     - flow +0.075; sign-off +0.094
+     - 0
+     - router 0; sign-off DRC 3 of 3, LVS 13 of 13
+     - 63.1%

@@ -232,10 +232,15 @@ The layout carries spare gates for metal-only changes: clusters of two
 ``sg13g2_tielo`` that holds every input low. NAND and NOR gates with
 inverters build any small function, the buffers mend a slew or a hold path,
 and the mux and XOR cover a changed select or parity with one cell each. The
-clusters make about 1% of the synthesized cells (89 clusters of 11 cells for
-96,458) and sit on a square lattice over the logic, fixed before placement,
+clusters make about 1% of the synthesized cells (88 clusters of 11 cells for
+the final RTL's 95,938) and sit on a square lattice over the logic, fixed before placement,
 clear of the macros and their halos, the key channel, its mouths and the gap.
-Their outputs are unconnected and none is in a scan chain. Sign-off's
+Their outputs are unconnected and none is in a scan chain. Placement's
+fanout repair splits each cluster's tie net (eleven inputs against the
+cells' fanout limit of 8) with two ``sg13g2_buf_2``, so some spare inputs
+are held low through a buffer; an ECO must cut a gate from that buffer's
+net before using it. The integration notes list which inputs hang on which
+driver. Sign-off's
 structure check finds nothing to list on them (7 of 7 items passed on a
 placed netlist with the spares), and an allowance that matches no finding
 fails that check, so the spares have no entry under the structure

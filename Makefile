@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan pins scan grid place cts repair groute route eco antenna fill final gds views \
 	equivalence equivalence-synth early check-floorplan checks check-scan check-reset check-clocks check-top-metal \
-	check-feed-points signoff picture layout-picture unit-sizes unit-table clean FORCE
+	check-feed-points signoff picture layout-picture unit-sizes unit-table views-commit clean FORCE
 .DELETE_ON_ERROR:
 
 # A stage is redone only when the content of its inputs changes: each stage
@@ -133,18 +133,31 @@ $(VIEWS)/timing_model.sdc: $(SDC_FUNC)
 	grep -v set_driving_cell $< > $@
 
 $(VIEWS)/shendi_bef_slow.lib $(VIEWS)/shendi_bef.lef $(VIEWS)/pin_order.csv &: $(FINAL)/final.odb $(VIEWS)/timing_model.sdc \
-		flow/corners.tcl flow/views.tcl
+		flow/corners.tcl flow/views.tcl flow/view_header.py
 	$(view_session) CORNERS=slow SDC=$(VIEWS)/timing_model.sdc LIBERTY=$(VIEWS)/shendi_bef_slow.lib \
 	ABSTRACT=$(VIEWS)/shendi_bef.lef PIN_ORDER=$(VIEWS)/pin_order.csv \
 	$(LAYOUT) flow/views.tcl > $(VIEWS)/slow.log 2>&1 || { tail -5 $(VIEWS)/slow.log; exit 1; }
+	python3 flow/view_header.py $(VIEWS)/shendi_bef_slow.lib $(VIEWS)/shendi_bef.lef
 
-$(VIEWS)/shendi_bef_fast.lib: $(FINAL)/final.odb $(VIEWS)/timing_model.sdc flow/corners.tcl flow/views.tcl
+$(VIEWS)/shendi_bef_fast.lib: $(FINAL)/final.odb $(VIEWS)/timing_model.sdc flow/corners.tcl flow/views.tcl \
+		flow/view_header.py
 	$(view_session) CORNERS=fast SDC=$(VIEWS)/timing_model.sdc LIBERTY=$@ \
 	$(LAYOUT) flow/views.tcl > $(VIEWS)/fast.log 2>&1 || { tail -5 $(VIEWS)/fast.log; exit 1; }
+	python3 flow/view_header.py $@
 
-$(VIEWS)/shendi_bef_%.sdc: constraints/shendi_bef_%.sdc $(FINAL)/final.odb flow/corners.tcl flow/views.tcl
+$(VIEWS)/shendi_bef_%.sdc: constraints/shendi_bef_%.sdc $(FINAL)/final.odb flow/corners.tcl flow/views.tcl \
+		flow/view_header.py
 	$(view_session) CORNERS=slow SDC=$< MODE_SDC=$@ \
 	$(LAYOUT) flow/views.tcl > $(VIEWS)/$*_sdc.log 2>&1 || { tail -5 $(VIEWS)/$*_sdc.log; exit 1; }
+	python3 flow/view_header.py $@
+
+# The views committed under views/ are copies of this build's; the sign-off
+# command's rebuilt check compares them with the ones that a build makes.
+VIEW_COPIES := shendi_bef.lef shendi_bef_slow.lib shendi_bef_fast.lib shendi_bef_func.sdc shendi_bef_shift.sdc \
+	pin_order.csv
+views-commit: $(addprefix $(VIEWS)/,$(VIEW_COPIES))
+	@mkdir -p views
+	cp $^ views/
 
 # checks
 check-floorplan: $(BUILD)/place/place.odb

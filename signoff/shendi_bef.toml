@@ -101,3 +101,22 @@ scheme = "other"
 from = ["u_cfg.irq"]
 to = ["ahb_irq"]
 reason = "a level from the core's register file, timed against the bus clock at the port and synchronized by the receiver"
+
+# hand-off views committed under views/, each equal to the one that the build
+# makes from the final layout database
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/shendi_bef_*.sdc"
+
+[[rebuilt]]
+committed = "views/pin_order.csv"
+built = "build/views/pin_order.csv"

@@ -113,6 +113,7 @@ $(foreach stage,floorplan pins scan grid place cts repair groute route eco anten
 FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
 HANDOFF := $(FINAL)/shendi_bef.gds $(FINAL)/shendi_bef.v $(FINAL)/shendi_bef.spef \
+	$(FINAL)/shendi_bef_slow.spef $(FINAL)/shendi_bef_fast.spef \
 	$(VIEWS)/shendi_bef.lef $(VIEWS)/shendi_bef_slow.lib $(VIEWS)/shendi_bef_fast.lib \
 	$(VIEWS)/shendi_bef_func.sdc $(VIEWS)/shendi_bef_shift.sdc $(VIEWS)/pin_order.csv
 view_session = STAGE_DIR=$(VIEWS) STAGE_IN=$(FINAL)/final.odb SPEF=$(FINAL)/shendi_bef.spef
@@ -126,6 +127,11 @@ $(FINAL)/shendi_bef.def $(FINAL)/shendi_bef.v $(FINAL)/shendi_bef.spef: $(FINAL)
 $(FINAL)/shendi_bef.gds: $(FINAL)/shendi_bef.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ > $(FINAL)/gds.log 2>&1 || { tail -5 $(FINAL)/gds.log; exit 1; }
 	@cat $(FINAL)/gds.log
+
+# parasitics of each corner: the extraction with the corner's capacitance
+# factor, as every timing session of the flow reads it
+$(FINAL)/shendi_bef_%.spef: $(FINAL)/shendi_bef.spef flow/corners.tcl flow/corner_spef.py
+	python3 flow/corner_spef.py $< $* flow/corners.tcl $@
 
 # The timing models are made from constraints without set_driving_cell.
 $(VIEWS)/timing_model.sdc: $(SDC_FUNC)

@@ -250,14 +250,16 @@ integration-pins: $(VIEWS)/pin_order.csv flow/pin_tables.py
 	python3 flow/pin_tables.py $< doc/integration_pins.rst "$(PIN_TABLE_RUN)"
 
 # every stage from synthesis on, then the sign-off command and the own checks
-# (SIGNOFF_ARGS="-j 4 --record" for the run that the runs table records; one
-# run at -j 6, beside other jobs, lost the LVS extractor to signal 11, while
-# at -j 4 it finished with 23 GB or more free throughout)
+# (SIGNOFF_ARGS="-j 4 --record" for the run that the runs table records).
+# The layout extractor that the sign-off command runs for LVS stops with
+# signal 11 at start-up when HOME is not set at all (an empty HOME is enough
+# for it), so the command gets a scratch HOME when none is set.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) all
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) -k checks || status=1; exit $$status
+	@status=0; HOME="$${HOME:-$$(mktemp -d)}" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/scan $(BUILD)/grid $(BUILD)/place \

@@ -128,3 +128,9 @@ nets to 1.2 times their half perimeter in the routers (run N) left that net
 at 2,696 um and the skew at 0.427 and 0.312 ns.
 
 Not made: the release run (``signoff run --release``).
+
+Later finding: the release run of commit ``7bfc140`` (run record "Release
+1.0") showed that the layout extractor stops with signal 11 at start-up when
+HOME is not set at all, and starts with HOME empty or set. The crash of the
+frozen RTL's run may have been that one; the memory figures above stand, but
+they do not show the cause of that crash.

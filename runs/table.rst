@@ -311,3 +311,12 @@ and macros over the core, fill left out.
      - 0
      - router 0; sign-off DRC 3 of 3, LVS 13 of 13
      - 63.1%
+   * - release run of release 1.0 (``7bfc140``), the same layout as the run above
+     - Release 1.0
+     - final, GDS and views; sign-off run whole
+     - flow +0.025; sign-off +0.160 (36 of 36)
+     - flow 0; sign-off 0
+     - flow +0.075; sign-off +0.094
+     - 0
+     - router 0; sign-off DRC 3 of 3; LVS not run (extractor stopped, HOME unset), LVS 13 of 13 in the release-bar run
+     - 63.1%

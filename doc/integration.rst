@@ -10,27 +10,35 @@ TopMetal1 straps, and TopMetal2 is left to the chip. The ports, registers and
 protocols are given in the interface specification. This document gives what
 the chip needs to place, connect, clock, supply and test the block.
 
-The figures are those of the final layout, the layout of commit ``41ecde0``
-(the final RTL), and each names the run it comes from. That layout was built
-by ``make all`` ahead of the whole sign-off run of the same commit, from the
-same RTL, flow and constraints. Its DEF, netlist, parasitics, abstract, pin
-order and timing models are equal byte for byte to those of the whole run,
-whose record is the run record "Whole sign-off run of the final RTL". The
-figures come from these runs:
+The figures are those of the final layout of release 1.0 (commit
+``7bfc140``), and each names the run it comes from. That layout is equal byte
+for byte (DEF, netlist, parasitics, abstract, pin order and timing models) to
+the layout of commit ``41ecde0``, which has the same RTL, flow and
+constraints; figures taken on the layout of ``41ecde0`` therefore hold for the
+release. The figures come from these runs:
 
-- the own checks on that layout (``make check-clocks``, ``make
-  check-views``, ``make check-feed-points`` and ``make check-top-metal``)
-- sign-off's slack run on that layout (``signoff run --only
+- the release run of commit ``7bfc140``: every stage from synthesis, the
+  sign-off command whole and the own checks (``make signoff``), recorded in
+  the run record "Release 1.0"
+- the own checks on the layout of ``41ecde0`` (``make check-clocks``, ``make
+  check-views``, ``make check-feed-points`` and ``make check-top-metal``) and
+  sign-off's slack run on it (``signoff run --only
   slack,electrical,clocks``), which passed 36 of 36, 19 of 19 and 16 of 16
   items
-- the whole sign-off run of commit ``41ecde0``
+- the whole sign-off run of commit ``41ecde0`` (run record "Whole sign-off
+  run of the final RTL")
 - the whole sign-off run of commit ``84e7bc0`` (the frozen RTL), for the
   figures that were not taken again on the final layout
 
 Views
 -----
 
-``make all`` writes the views from the final database of the layout.
+``make all`` writes the views from the final database of the layout. The
+LEF, the two timing models, the constraints of each mode and the pin order are
+also committed under ``views/`` (copied by ``make views-commit``), and the
+sign-off command's rebuilt check holds each committed file equal to the one
+that a build makes. The first line of each of these views names the views
+stage; the versions of the tools that made them are in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +52,14 @@ Views
    * - ``build/final/shendi_bef.v``
      - final netlist without fill cells, written by the final stage
    * - ``build/final/shendi_bef.spef``
-     - parasitics extracted by the final stage with the flow's rules for the
-       kit
+     - parasitics extracted by the final stage with the flow's extraction
+       rules for the kit, at their nominal capacitance (typical corner)
+   * - ``build/final/shendi_bef_slow.spef``, ``shendi_bef_fast.spef``
+     - the same extraction with the capacitance unit scaled by 1.12 at the
+       slow corner and 0.88 at the fast one (``flow/corner_spef.py``, factors
+       from ``flow/corners.tcl``), as every timing session of the flow and
+       the timing models read it; sign-off extracts each corner itself and
+       reads the wires' capacitance about that much higher and lower
    * - ``build/views/shendi_bef.lef``
      - abstract written by the layout tool (``write_abstract_lef
        -bloat_occupied_layers``): signal pins, supply pins on TopMetal1,
@@ -515,11 +529,12 @@ chain n and its last flop drives ``scan_out[n]``.
      - ``clk_fabric``
      - 88
 
-The lengths are those of the chains stitched in the layout of ``41ecde0``.
-The own scan check, which traces every chain in the final netlist and shifts
-it at 25 MHz through the kit's cell models, was not run on that layout. It
-last passed with no wrong bit on the netlist of the whole sign-off run of
-``84e7bc0``, whose chains held 2,149 and 88 flops.
+The lengths are those of the chains stitched in the final layout. The own
+scan check (``make check-scan``), which traces every chain in the final
+netlist and shifts patterns through it at 25 MHz with the kit's cell models,
+passed on the layout of ``41ecde0`` in its whole sign-off run, with 0 wrong
+bits in each of the nine chains (2,437 or 2,438 bits compared in chains 0 to
+7, 4,530 in chain 8).
 
 In scan test ``test_mode`` is 1, so that each reset is taken from its pin and
 the memories' functional and BIST enables are held low. ``scan_en`` is 1 for
@@ -586,12 +601,31 @@ the 140 um gap between the key island's columns. None is in a scan chain.
 There are no spare flops, because a flop with its clock tied is an unclocked
 register, which the constraint checks refuse.
 
+Fill and density
+----------------
+
+The block's rows are filled with the kit's plain filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``); decap cells are left out because
+they break Metal1 spacing beside some cells. The GDS has no metal, active or
+poly fill shapes. Sign-off's DRC ran the kit's main rules (and its extra rules
+in the whole runs, not at the release) without its density rules, which are
+an option for a filled layout, and says so (``note: density was not
+checked``). The chip's fill step must therefore cover the block's area on the
+merged GDS, keeping out of the block's cells and wires, and the chip's density
+check covers the block. The LEF blocks Metal1 to Metal5 over the whole die, so
+a fill step that follows the abstract alone leaves the block empty.
+
 Not signed off
 --------------
 
-The whole sign-off run of commit ``41ecde0`` ended with the verdict recorded
-in the run record "Whole sign-off run of the final RTL". The open items
-known before its end are:
+Release 1.0 (commit ``7bfc140``) is not signed off. Its release run ended
+SIGNOFF FAIL, with LVS not run because the layout extractor stops at
+start-up when HOME is not set, and the goals open; the release-bar run on the
+same build, with a HOME, ended SIGNOFF FAIL with the goals alone failing and 29 groups passed,
+LVS 13 of 13 among them (run record "Release 1.0").
+The whole sign-off run of commit ``41ecde0``, on the same layout, ended
+SIGNOFF OPEN with LVS 13 of 13 (run record "Whole sign-off run of the final
+RTL"). The open items are:
 
 .. list-table::
    :header-rows: 1
@@ -603,13 +637,12 @@ known before its end are:
    * - cycles per cipher block
      - 10.933 against at most 10.0, an open goal of sign-off
        (``bench_cycles_per_block``, pending)
-     - ``signoff run --only design,bench`` on the RTL of ``b6f0c17``, the
-       same as that of ``41ecde0`` (run record "Engine idle cycles of the
-       sustained phase")
+     - bench of the release run (its cause in the run record "Engine idle
+       cycles of the sustained phase")
    * - own clock skew check
      - ``clk_core`` registers up to 0.438 ns from the mean at the slow
        corner and 0.318 ns at the fast one, against 0.3 ns
-     - own clock check on the layout of ``41ecde0``
+     - own clock check of the release run
    * - RX backpressure
      - the ``backpressure`` run stalls at seed 8 of 1 to 25 in its loopback
        phase, with frames in assembly holding the RX buffer's page pool. This
@@ -618,3 +651,11 @@ known before its end are:
        is empty at the stall.
      - ``backpressure`` at seeds 1 to 25 on the same RTL (run record
        "Engine idle cycles of the sustained phase")
+   * - spare tie nets
+     - two buffers from placement's fanout repair on each cluster's tie net
+       (see Spare cells); three tie cells a cluster would avoid them
+     - final netlist of the release run
+   * - density
+     - not checked in the block; no fill shapes in its GDS (see Fill and
+       density)
+     - DRC notes of the release run

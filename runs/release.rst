@@ -145,7 +145,9 @@ function checks, coverage and the flow to placement three at once (``make -j
 sequential landing run of ``c41d8dd``. Function (bench 16 of 16, mutants 2
 of 2), coverage 3 of 3, the floorplan and scan checks, equivalence of the
 placed netlist (EQUIVALENT) and the early sign-off (exceptions, constrained,
-sdc) passed. The commits after ``48d5868`` change no landing check.
+sdc) passed. The same on a clean clone of ``f6acac4`` (release 1.0 with its
+records, integration notes and the HOME of ``make signoff``): exit 0 in 726
+s, the same checks passing.
 
 Open at release 1.0
 -------------------

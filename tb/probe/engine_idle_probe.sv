@@ -63,6 +63,26 @@ module engine_idle_probe;
   longint r_states [4];
   longint late_tx [TX_N];
 
+  // sub-causes of TX_ORDER
+  localparam int OR_THROUGH = 0;   // a started first fragment has units left
+  localparam int OR_LEAD_WAIT = 1; // a lead unit waits for the pipeline to clear
+  localparam int OR_LEAD_PIPE = 2; // only leads eligible, pipeline not clear
+  localparam int OR_LEAD_OTHER = 3; // only leads eligible, another first fragment under way
+  localparam int OR_OTHER = 4;
+  localparam int OR_WAIT_JOBS = 5;  // lead waits: a job out
+  localparam int OR_WAIT_BLOCKS = 6; // lead waits: blocks in the block FIFO
+  localparam int OR_WAIT_TAG = 7;   // lead waits: a frame's tag job not out
+  localparam int OR_WAIT_LATE = 8;  // lead waits: pipeline clear, flag not yet set
+  localparam int OR_N = 9;
+  localparam string OR_NAME [OR_N] = '{"first fragment under way", "lead waits for a clear pipeline",
+                                       "lead alone, pipeline not clear", "lead alone, other fragment",
+                                       "other", "lead waits, a job out", "lead waits, blocks in FIFO",
+                                       "lead waits, tag job not out", "lead waits, flag a cycle late"};
+  int order_why;
+  int held_or;
+  int or_at6;
+  longint by_order [OR_N];
+
   function automatic int tx_cause();
     int c;
     bit has_work;
@@ -139,6 +159,24 @@ module engine_idle_probe;
       end
       if (!cred)
         return TX_FIFO;
+      if (shendi_bef_tb.dut.u_tx.u_ingress.through_busy)
+        order_why = OR_THROUGH;
+      else if (shendi_bef_tb.dut.u_tx.u_ingress.lead_waiting) begin
+        if (shendi_bef_tb.dut.u_tx.u_ingress.jobs_total != 0)
+          order_why = OR_WAIT_JOBS;
+        else if (shendi_bef_tb.dut.u_tx.u_ingress.block_used != 0)
+          order_why = OR_WAIT_BLOCKS;
+        else if (shendi_bef_tb.dut.u_tx.u_ingress.tag_wait)
+          order_why = OR_WAIT_TAG;
+        else
+          order_why = OR_WAIT_LATE;
+      end
+      else if (!shendi_bef_tb.dut.u_tx.u_ingress.pipe_clear)
+        order_why = OR_LEAD_PIPE;
+      else if (shendi_bef_tb.dut.u_tx.u_ingress.lead_hold != 0)
+        order_why = OR_LEAD_OTHER;
+      else
+        order_why = OR_OTHER;
       return TX_ORDER;
     end
     if (tag_cand) begin
@@ -203,6 +241,7 @@ module engine_idle_probe;
         foreach (t_states[i]) t_states[i] = 0;
         foreach (r_states[i]) r_states[i] = 0;
         foreach (late_tx[i]) late_tx[i] = 0;
+        foreach (by_order[i]) by_order[i] = 0;
         tx_at6 = TX_OTHER;
       end
       if (shendi_bef_tb.dut.u_crypto.u_ghash.busy) begin
@@ -218,20 +257,25 @@ module engine_idle_probe;
       accept = shendi_bef_tb.dut.u_crypto.u_aes_engine.accept;
       slot_missed = busy && shendi_bef_tb.dut.u_crypto.u_aes_engine.phase == 4'd8 && !accept;
       // a TX job picked after phase 6 comes too late for the slot of phase 8
-      if (busy && shendi_bef_tb.dut.u_crypto.u_aes_engine.phase == 4'd6)
+      if (busy && shendi_bef_tb.dut.u_crypto.u_aes_engine.phase == 4'd6) begin
         tx_at6 = tx_cause();
+        or_at6 = order_why;
+      end
       if (slot_missed)
         late_tx[tx_at6]++;
       if (accept && shendi_bef_tb.dut.u_crypto.u_aes_engine.pick_h)
         h_jobs++;
       if (slot_missed) begin
         held_tx = tx_at6 == TX_PIPE ? tx_cause() : tx_at6;
+        held_or = tx_at6 == TX_PIPE ? order_why : or_at6;
         held_rx = rx_cause(held_nx);
       end else if (!busy && !pending && !accept) begin
         // a job on its way keeps the cause of the wait before it
         now_tx = tx_cause();
-        if (now_tx != TX_PIPE)
+        if (now_tx != TX_PIPE) begin
           held_tx = now_tx;
+          held_or = order_why;
+        end
         held_rx = rx_cause(held_nx);
       end
       if (slot_missed)
@@ -241,6 +285,8 @@ module engine_idle_probe;
                 : shendi_bef_tb.dut.u_crypto.u_ghash.active_context == 4'd8 ? 2 : 1]++;
         idle++;
         by[held_tx][held_rx]++;
+        if (held_tx == TX_ORDER)
+          by_order[held_or]++;
         if (held_rx == RX_NEXT)
           by_next[held_nx]++;
       end
@@ -302,6 +348,12 @@ module engine_idle_probe;
     for (int t = 0; t < TX_N; t++)
       if (next_tx[t] != 0)
         $display("      idle%s RX next frame, TX held by %-24s %6d", w, TX_NAME[t], next_tx[t]);
+    for (int k = 0; k < OR_N; k++)
+      if (by_order[k] != 0)
+        $display("      idle%s TX cut-through order, %-32s %6d", w, OR_NAME[k], by_order[k]);
+    foreach (by[t, r])
+      if (by[t][r] != 0)
+        $display("      idle%s TX %-24s RX %-28s %6d", w, TX_NAME[t], RX_NAME[r], by[t][r]);
     $display("    GHASH busy%s: TX %0d, RX %0d cycles; tag pass idle %0d, waiting for the release %0d; release idle %0d",
              w, gh_tx, gh_rx, t_states[0], t_states[12], r_states[0]);
     $display("    engine idle%s with GHASH idle %0d, multiplying for TX %0d, for RX %0d", w, idle_gh[0], idle_gh[1],

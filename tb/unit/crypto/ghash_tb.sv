@@ -1,7 +1,7 @@
 `timescale 1ns / 10ps
 
 module ghash_tb #(
-  parameter int GHASH_DIGIT = 16
+  parameter int GHASH_DIGIT = 32
 );
 
   localparam int STEPS = (128 + GHASH_DIGIT - 1) / GHASH_DIGIT;

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tb/unit/tx/run.sh [+test=NAME] [+trace] [+no_rx_ghash]
+# usage: tb/unit/tx/run.sh [+test=NAME] [+trace] [+no_rx_ghash] [+gh_cycles=N]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${TX_UNIT_BUILD:-$root/build/tx/unit}

@@ -272,8 +272,10 @@ module tx_path_tb;
     end
   end
 
-  // GHASH: 8 cycles a multiply, shared with an optional RX load that alternates with TX
+  // GHASH: 8 cycles a multiply unless +gh_cycles says otherwise, shared with an optional
+  // RX load that alternates with TX
   bit rx_gh_load = 0;
+  int unsigned gh_cycles = 8;
   int unsigned gh_free = 0;
   bit gh_last_tx = 0;
   logic [127:0] gh_h [8];
@@ -298,14 +300,14 @@ module tx_path_tb;
           gh_acc[tx_gh_ctx] <= '0;
           gh_free <= cycle + 1;
         end else begin
-          gh_free <= cycle + 8;
-          gh_done_at <= cycle + 8;
+          gh_free <= cycle + gh_cycles;
+          gh_done_at <= cycle + gh_cycles;
           gh_done_ctx_q <= tx_gh_ctx;
           gh_pending <= gmul_fn(gh_acc[tx_gh_ctx] ^ tx_gh_data, gh_h[tx_gh_ctx]);
           gh_last_tx <= 1;
         end
       end else if (rx_gh_load & ~tx_gh_urgent) begin
-        gh_free <= cycle + 8;
+        gh_free <= cycle + gh_cycles;
         gh_last_tx <= 0;
       end
     end
@@ -1042,6 +1044,7 @@ module tx_path_tb;
 
   initial begin
     trace = $test$plusargs("trace");
+    void'($value$plusargs("gh_cycles=%d", gh_cycles));
     if (!$value$plusargs("test=%s", only)) begin
       only = "all";
     end

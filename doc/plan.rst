@@ -240,23 +240,31 @@ bytes every 85 ns or 1.506 Gb/s. The payload rate is n/(n+1) of that:
 
 The node's 1.4 Gb/s cap is covered for frames of 209 bytes and more. Below
 that the tag mask block, which GCM needs once a frame, and the fixed round
-rate set the limit; no change within the requirements removes it. GHASH at 16
-bits a cycle takes 8 cycles a multiply and keeps up when 8(n + 2) <= 10(n + 1),
-that is for n >= 3, which every frame of 64 bytes or more meets.
+rate set the limit; no change within the requirements removes it. GHASH at 32
+bits a cycle takes 4 cycles a multiply and keeps up with one direction alone
+whenever 4(n + 2) <= 10(n + 1), which every frame meets.
 
 TX and RX alternate block by block, except that the blocks of a fragment being
 cut through to its line go first. A frame's payload blocks run back to back
 and its tag mask follows the last of them.
 
 RX releases a frame only after its tag pass, which hashes the whole frame
-first. While the release has nothing to issue and the tag pass of the next
-frame shares GHASH with TX (one multiply each in turn), TX gets a multiply
-every 16 cycles and can keep the engine busy only 10 cycles in 16: in the
-workload's sustained phase nearly all idle cycles of the engine are of this
-kind (run record "Engine idle cycles of the sustained phase"). The two
-checked stages of the RX checker let the tag pass run up to two frames
-further ahead of the release; what remains is the time that frames take to
-complete in the buffer, whose pool the partial frames of every group hold.
+first. While the release has nothing to issue, the tag pass of the next frame
+shares GHASH with TX, one multiply each in turn, so TX gets a multiply every
+2S cycles (S cycles a multiply). TX keeps the engine busy only if 2S <= 10,
+that is S <= 5, so the digit must be at least 26 bits. At 16 bits (S = 8) TX
+got a multiply every 16 cycles, and blocks waiting for GHASH left the engine
+idle in 2,170 of the 30,000 cycles of the workload's sustained phase. At 26
+bits (S = 5) TX gets exactly one multiply a block, with no margin for the
+frame's init, header and length blocks, and the wait is 28 cycles at seed 1
+and 158 over seeds 1 to 10. At 32 bits (S = 4) TX gets one every 8 cycles and
+the wait is gone at seed 1 (12 cycles over seeds 1 to 10), so ``GHASH_DIGIT``
+is 32. The run record "Engine idle cycles of the sustained phase" has the
+figures. Cut-through first fragments then started only from an empty
+pipeline, which idled the engine while the pipeline drained. A lead now starts
+with up to two blocks ahead of it, which the faster GHASH clears before the
+fragment's units need the room (TX unit reference, section Cut-through). The sustained phase
+then runs at 9.985 cycles a block at the sign-off seed.
 
 TX path
 -------
@@ -385,12 +393,17 @@ The plan put the block at about 31,000 cells as placed with ``GHASH_DIGIT`` at
 16. The first synthesis of the full RTL gave 153,486 cells and 22,659 flops,
 about five times the plan, and cutting the RX and TX paths has since brought
 it to 110,716 cells and 16,547 flops (synthesis of the dry-run snapshot
-recorded in the runs table). The GHASH digit only adds cells above 16 (19, 22,
-26 and 32 bits cost 967, 1,875, 3,069 and 4,785 more cells in the unit's own
-synthesis), so it stays at 16, the smallest legal width, and the planned size
-is corrected: the block as built is well over 31,000 cells. Most of the excess
-lies in per-group and per-line state and the logic over it, and that state is
-the first target of further reduction.
+recorded in the runs table). The GHASH digit adds cells above 16 (19, 22, 26
+and 32 bits cost 967, 1,875, 3,069 and 4,785 more cells in the unit's own
+synthesis). It stayed at 16, the smallest legal width, until the sustained
+rate showed that TX needs a multiply at least every 10 cycles while the RX
+tag pass takes every other one (section Throughput). At 32 bits ``ghash``
+has 16,020 cells against 11,344 at 16, and the same 2,574 flops, since the
+operand register stays 128 bits wide. The block as synthesized went from
+96,720 to 101,239 cells. The planned size is corrected: the block as built is
+well over 31,000 cells. Most of the excess lies in per-group and per-line
+state and the logic over it, and that state is the first target of further
+reduction.
 
 Each unit below was synthesized on its own with the block's libraries and
 register rules, and the rest of the block with the units as black boxes. The

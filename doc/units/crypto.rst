@@ -515,9 +515,13 @@ room is in the S-box mapping, not in the structure.
    * - ``key_expand``
      - 1,615
      - 173
-   * - ``ghash`` (digit 16)
-     - 11,236
+   * - ``ghash`` (digit 32)
+     - 16,021
      - 2,574
    * - ``crypto_core``
      - 17,849
      - 3,583
+
+The table was made with a 16-bit digit. ``GHASH_DIGIT`` is now 32, which
+takes ``ghash`` to 16,021 cells (table of legal digits above) and adds about
+4,700 cells to ``crypto_core``, with the same flops.

@@ -256,9 +256,10 @@ The first unit of a frame (its lead) starts a cut-through fragment. It is
 held while another group still has units of a started first fragment to
 issue, because a first fragment uses one block every 16 cycles and the engine
 gives one every 10, so two of them at once would both run short. It is also
-held until the pipeline is empty: no job out, no block left in the block FIFO,
-and no frame whose units are all issued while its tag job is not. While a lead
-waits only for this, no other unit is chosen, but tag jobs are. While a
+held until the job register is free and no issue is under way, at most two
+blocks are out or in the block FIFO (the room an ordinary unit needs), and no
+frame has all its units issued while its tag job is not. While a lead waits
+only for this, no other unit is chosen, but tag jobs are. While a
 started first fragment has units left, neither other units nor tag jobs
 without bytes in a first fragment are chosen. The reasons are given under
 Cut-through.
@@ -375,15 +376,19 @@ leaves 6k cycles for unit k and none for the first.
 
 - Urgent jobs take every engine slot, whatever the RX turn, and the engine
   opens a slot every 10 cycles. No ordinary unit or tag job is chosen while
-  the fragment has units left, and none is out when it starts, so the job
-  register is free when the next unit is chosen. An ordinary job in the
-  register would wait for an ordinary TX turn, up to two slots under RX load,
-  and hold the urgent one behind it.
-- The block FIFO has room. The lead starts with the FIFO empty. When unit k is
-  chosen, units k - 1 and k - 2 may still be in the engine, and the worst
-  GHASH share (RX takes every other multiply, 16 cycles a TX block) leaves at
-  most one block waiting. That is three of the four entries urgent units may
-  use.
+  the fragment has units left, and the lead is chosen only with the job
+  register free, so the register is free when each unit is chosen. An
+  ordinary job in the register would wait for an ordinary TX turn, up to two
+  slots under RX load, and hold the urgent one behind it.
+- The block FIFO has room. The lead starts with at most two ordinary blocks
+  out or in the FIFO. With ``GHASH_DIGIT`` at 32 a multiply takes 4 cycles,
+  so even when RX takes every other multiply TX gets one every 8 cycles,
+  faster than the engine's block every 10. The blocks ahead of the lead, the
+  length block of their frame and the lead frame's init and header block are
+  hashed while the fragment's units follow, and from then on at most one
+  block waits. When unit k is chosen, units k - 1 and k - 2 may still be in
+  the engine, so the fragment never needs more than the four entries urgent
+  units may use, and a unit that waits a turn for room still meets A + 16k.
 - GHASH does not stop at the end of a frame for a tag job that the fragment
   holds back, since a lead waits until every frame whose units are out has its
   tag job out. Without this, the first fragment could wait for blocks that
@@ -410,12 +415,13 @@ leaves 6k cycles for unit k and none for the first.
 A tag with bytes in the first fragment (F of 75 or more and L of F - 11 or
 less) needs GHASH to finish the frame while the fragment is on the line. Its
 first byte is due at about A + 18 + L. GHASH needs the init, the header block,
-four or five ciphertext blocks and the length block, 8 cycles a multiply, and
-the blocks come from the engine every 10 cycles, so GHASH ends about
-A + 70 when TX has the multiplier to itself. The tag is then formed two cycles
-later and written five cycles after that, which leaves a few cycles for
-L = 65, the tightest case (five blocks). Sharing the multiplier with RX would
-add up to 8 cycles a block, so TX takes it alone: ``tx_gh_urgent`` is set when
+four or five ciphertext blocks and the length block, 4 cycles a multiply, and
+the blocks come from the engine every 10 cycles, so GHASH ends a few cycles
+after the last block, about A + 61 when TX has the multiplier to itself,
+including up to two blocks of an earlier frame ahead of the lead. The tag is
+then formed two cycles later and written five cycles after that, which leaves
+a few cycles for L = 65, the tightest case (five blocks). Sharing the
+multiplier with RX would add up to 4 cycles a block, so TX takes it alone: ``tx_gh_urgent`` is set when
 the first unit of a frame is issued with F of 75 or more and cleared when the
 frame's tag is formed, when its abort item is written, or when the host has
 sent more than F - 11 bytes of it. A multiply that RX started before ends
@@ -529,8 +535,8 @@ Verification
 keystream is a simple function of the counter block and the association,
 returned 13 cycles after the accept, one block every 10 cycles, urgent TX jobs
 first and otherwise TX and RX in turn when RX load is on. GHASH is a
-checkable stand-in of 8 cycles a multiply that alternates with an optional RX
-load. The bench builds the expected secure frames, decodes every line
+checkable stand-in of 8 cycles a multiply (``+gh_cycles=N`` sets another
+count) that alternates with an optional RX load. The bench builds the expected secure frames, decodes every line
 (codewords, fragment header, TC-CRC, abort CRC), reassembles the frames by
 sequence number and checks them, checks the dealing order against a model of
 the charges, and counts every ``tx_events`` bit. ``line_tx_valid`` falling
@@ -729,13 +735,13 @@ Known limits
 - A line that goes down or is reconfigured while a frame's first fragment is
   on another line can leave the crossing unit without room, and that fragment
   can then run dry.
-- A first fragment starts only from an empty pipeline, so under load a frame
-  of a second group can wait a few engine slots for its start. RX takes the
-  slots that TX leaves.
+- A first fragment starts only with at most two blocks ahead of it, so under
+  load a frame of a second group can wait an engine slot for its start. RX
+  takes the slots that TX leaves.
 - By the estimate under Cut-through, the tag of a frame with L = 65 and F of
   76 or more is written only a few cycles before it is due on the line, even
-  with GHASH to TX alone. A slower GHASH (``GHASH_DIGIT`` below 16) would not
-  leave that margin.
+  with GHASH to TX alone. The lead rule above counts on a 4-cycle multiply
+  (``GHASH_DIGIT`` of 32). A narrower digit needs the empty pipeline again.
 - While ``tx_gh_urgent`` is high RX gets no GHASH multiply. With F of 75 or
   more and back-to-back TX frames of F - 11 bytes or less, that is most of the
   time.

@@ -45,16 +45,37 @@ were made again.
        (29 of 30 caught, 15 of 20 in control logic); ``workload`` seeds 1
        to 10, ``backpressure`` seeds 1 to 25, six other runs at seeds 2 and
        3 (Verilator)
+   * - ``0d93086``
+     - ``ghash``, ``crypto_core``: ``GHASH_DIGIT`` 16 to 32, a multiply in 4
+       cycles instead of 8; arbitration unchanged
+     - goal ``bench_cycles_per_block``: while the RX release waited for a
+       frame in its tag pass, TX got one multiply in 16 cycles and its blocks
+       waited for GHASH (2,170 of 2,511 idle cycles at seed 1); TX needs one
+       every 10 cycles, so at most 5 cycles a multiply, and 26 bits left 158
+       cycles of GHASH wait over seeds 1 to 10 against 12 at 32. Run record
+       "Engine idle cycles of the sustained phase", section GHASH digit and
+       lead rule
+     - ``ghash_tb`` at 32 and 26 (552 multiplies against the bit-serial
+       model); ``workload`` seeds 1 to 10 with the probe (Verilator);
+       ``make synth``, ``make place``, ``make unit-table``
+   * - ``a2c54ec``
+     - ``tx_ingress``: a lead starts with the job register free, no issue
+       under way, at most two blocks out or in the block FIFO and no tag job
+       held, in place of an empty pipeline
+     - same goal: at digit 32 the lead's wait for an empty pipeline was 1,855
+       of the 1,871 idle cycles over seeds 1 to 10; 10.064 to 9.985 at seed 1
+       (10.068 to 9.997 over ten seeds, worst 10.028); TX latency 24 and 25
+       (F = 89) unchanged
+     - ``signoff run --only lock,design,bench,mutants``, ``--only
+       coverage``; twelve bench runs at seeds 1 to 5, ``workload`` at 1 to
+       10, ``backpressure`` at 1 to 25 (Verilator); TX unit bench with
+       GHASH at 8 and 4 cycles a multiply; review rows in the design review
 
 Open items that would need such a change, each listed where it is judged:
 
-- The sustained rate is 10.93 cycles a block against the goal of 10.0
-  (11.29 at the freeze). The engine idles 8.4% of the sustained phase, nearly
-  all while the RX release waits for a frame in its tag pass and TX's blocks
-  wait for GHASH, which alternates between TX and the tag pass; the tag pass
-  is idle 48% of the phase for want of a complete frame (sign-off goal
-  ``bench_cycles_per_block``, in ``signoff/pending``; run record "Engine idle
-  cycles of the sustained phase").
+- The sustained rate reaches the goal at the sign-off seed (9.985 cycles a
+  block), but seeds 2, 4 and 10 read 10.012, 10.009 and 10.028 (run record
+  "Engine idle cycles of the sustained phase").
 - Four frames of 1,626 bytes in assembly at once at F = 64 on two lines need
   up to 124 pages of the 116 in the RX buffer (found by reasoning, no test
   reaches it).

@@ -259,13 +259,152 @@ Runs made again
        "RTL changes after freeze"): the frozen RTL has it too, at other seeds
        than the 1 to 10 tried before
 
+GHASH digit and lead rule
+-------------------------
+
+While the release waits and the tag pass hashes, TX and the tag pass take one
+multiply each in turn, so TX gets a multiply every 2S cycles, S being the
+cycles of a multiply. The engine gives TX a block every 10 cycles, so TX keeps
+it busy only if 2S <= 10, that is S <= 5. Of the legal digits 26 is the
+smallest with S = 5, and 32 the next (S = 4). Both were built with the probe
+(commit ``8c252e2``, which also splits the cut-through rule into its parts).
+At 26 bits the GHASH wait fell from 2,170 to 28 idle cycles at seed 1 and to
+158 over seeds 1 to 10, since 2S = 10 leaves no margin for a frame's init,
+header and length blocks. At 32 bits it is 0 at seed 1 and 12 over ten seeds,
+so ``GHASH_DIGIT`` is 32 (``0d93086``).
+
+What remained at 32 bits was one rule: a lead waited for an empty pipeline
+(no job out, no block in the block FIFO, no tag job held), and while it
+waited no other unit was chosen. With RX out of work the engine idled until
+the last block had come back and been hashed, and then for the flag, the
+pick and the issue of the lead (1,855 of the 1,871 idle cycles over seeds 1
+to 10; 1,119 of them after the pipeline had emptied, 543 with blocks in the
+FIFO, 193 with a job out). With a 4-cycle multiply, TX gets a multiply every 8
+cycles even under alternation, so the blocks ahead of a lead leave in time
+for the fragment's units. The lead now starts with the job register free and
+at most two blocks out or in the FIFO, the room an ordinary unit needs
+(``a2c54ec``; the argument is in the TX unit document, section Cut-through).
+
+``workload``, seed 1, Verilator 5.046 with the probe, period 8.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Release 1.0 (digit 16)
+     - Digit 26
+     - Digit 32
+     - Digit 32, lead rule
+   * - ``cycles_per_block``
+     - 10.933
+     - 10.067
+     - 10.064
+     - 9.985
+   * - ``payload_gbps``
+     - 1.344
+     - 1.461
+     - 1.465
+     - 1.469
+   * - engine idle cycles
+     - 2,511
+     - 182
+     - 171
+     - 0
+   * - RX release waiting, TX blocks waiting for GHASH
+     - 2,170
+     - 28
+     - 0
+     - 0
+   * - RX release waiting, TX held by the cut-through rules
+     - 291
+     - 143
+     - 77
+     - 0
+   * - any other (no RX work, TX held by the cut-through rules)
+     - 50
+     - 11
+     - 94
+     - 0
+   * - GHASH busy for TX, for RX (cycles)
+     - 13,966, 8,224
+     - 9,660, 5,555
+     - 7,972, 3,973
+     - 7,133, 4,800
+   * - ``cycles_per_block_64``, ``_384``, ``_1600``
+     - 11.214, 11.167, 10.806
+     - 10.312, 9.928, 10.043
+     - 10.063, 10.026, 10.035
+     - 10.395, 10.023, 10.023
+   * - ``tx_latency_cycles``, ``_f89``
+     - 24, 25
+     - 24, 25
+     - 24, 25
+     - 24, 25
+
+Seeds 1 to 10 (``cycles_per_block`` of the 30,000-cycle window):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 12 12
+
+   * - RTL
+     - Seeds 1 to 10
+     - Mean
+     - Worst
+   * - release 1.0
+     - 10.933, 11.355, 10.759, 11.238, 10.761, 11.028, 11.054, 10.537,
+       10.924, 11.174
+     - 10.976
+     - 11.355
+   * - digit 26
+     - 10.067, 10.067, 10.100, 10.108, 10.080, 10.074, 10.038, 10.098,
+       10.022, 10.041
+     - 10.069
+     - 10.108
+   * - digit 32
+     - 10.064, 10.037, 10.107, 10.079, 10.044, 10.060, 10.071, 10.047,
+       10.070, 10.099
+     - 10.068
+     - 10.107
+   * - digit 26, lead rule (not kept)
+     - 10.035, 9.997, 10.017, 9.998, 10.040, 10.004, 9.991, 10.054,
+       10.051, 10.026
+     - 10.021
+     - 10.054
+   * - digit 32, lead rule
+     - 9.985, 10.012, 9.977, 10.009, 9.991, 9.984, 9.985, 10.000,
+       10.000, 10.028
+     - 9.997
+     - 10.028
+
+With the lead rule the engine idles 0 to 18 cycles in the window at seeds 1
+to 10 (44 in all: 27 while the release waits, the TX side held by a full line
+partition, the tag pass or a set-up read, and 17 with no RX work, TX held by a
+started first fragment or a full partition). Seeds 2, 4 and 10 read 10.012,
+10.009 and 10.028 with 0, 17 and 6 idle cycles: the bench counts the blocks
+of the window by its own accounting, which the probe does not follow, so a
+window without an idle cycle can read above 10.0. The sign-off bench runs
+seed 1.
+
+Runs on ``a2c54ec``: ``signoff run --only lock,design,bench,mutants`` (lock
+3 of 3, design 14 of 14, bench 16 of 16 with ``cycles_per_block`` 9.985 in
+the sign-off's simulator), the twelve runs of the bench at seeds 1 to 5,
+``workload`` at seeds 1 to 10 and ``backpressure`` at 1 to 25 (Verilator;
+all pass but ``backpressure`` at seeds 4 and 6, the known stall of the RX
+pool, section Open). The TX unit bench passes with the stand-in GHASH at 8
+cycles a multiply and at 4 (``+gh_cycles=4``). It also passes with the lead
+rule removed altogether (every lead allowed at once), so it does not test the
+rule's limit.
+
 Open
 ----
 
-- 10.0 is not reached: 10.933 at seed 1 and 10.98 on average over ten
-  seeds (11.21 before). The rest is the second cause above, frames that complete late in
-  the pool, while the arbitration rules hand GHASH alternately to TX and to
-  the tag pass.
+- With the checked stages alone 10.0 was not reached: 10.933 at seed 1 and
+  10.98 on average over ten seeds (11.21 before). The digit of 32 and the
+  lead rule (section GHASH digit and lead rule) reach 9.985 at seed 1 and
+  9.997 on average, 10.028 at worst. Frames that complete late in the pool
+  no longer idle the engine, since TX fills the slots.
 - Both Murphi models now hold the two checked stages and pass (run record of
   the models, section Checked stages).
 - The checked stages add 2 x 123 data flops, 6 control flops and two clock
@@ -278,3 +417,9 @@ Open
   (buffers and ties aside) against 92,000 planned and at most 138,000, so
   the logic cells now exceed the planned figure of the limits file by 301.
   Layout and the whole sign-off run were not repeated.
+- ``make synth`` on ``a2c54ec`` (digit 32, lead rule): 101,239 standard cells (96,355 without buffers),
+  17,532 flops, FLOW-040's layout estimate meets 8.5 ns with 0.28 ns to spare,
+  latest path in the TX splitter as before. Placed on the designed floorplan
+  (``make place``, slow corner) the worst ``clk_core`` setup slack is +0.392
+  ns, and the worst path into GHASH (``active_context`` through the H select
+  and the multiplier to ``operand``) has +1.009 ns.

@@ -393,9 +393,13 @@ the sign-off's simulator), the twelve runs of the bench at seeds 1 to 5,
 ``workload`` at seeds 1 to 10 and ``backpressure`` at 1 to 25 (Verilator;
 all pass but ``backpressure`` at seeds 4 and 6, the known stall of the RX
 pool, section Open). The TX unit bench passes with the stand-in GHASH at 8
-cycles a multiply and at 4 (``+gh_cycles=4``). It also passes with the lead
-rule removed altogether (every lead allowed at once), so it does not test the
-rule's limit.
+cycles a multiply and at 4 (``+gh_cycles=4``). Its older tests also pass
+with the lead rule removed altogether (every lead allowed at once), since
+none loads GHASH from RX with several groups. The new test ``leadroom``
+(short frames cutting through behind long frames of three other groups, RX
+loading engine and GHASH) fails on that copy at 8 cycles a multiply (line 3
+runs dry at cycle 331) and passes at 4. The committed rule passes it at 8 and
+at 4. No test tells the committed rule from no rule at 4 cycles a multiply.
 
 Open
 ----

@@ -589,6 +589,11 @@ prints the handshakes.
      - four groups of two lines, every line ready, RX takes every other
        engine block, host switching groups, 64 frames of 64 to 1,563 bytes
      - pass
+   * - leadroom
+     - four one-line groups, short frames of group 0 cutting through behind
+       long frames of the others, RX taking every other engine block and
+       GHASH multiply, 48 frames
+     - pass at 8 and 4 cycles a multiply
    * - bist
      - writes and reads of ``u_txf`` through the BIST pins, both ports
      - pass
@@ -606,6 +611,9 @@ ties going to the higher line, basic reports a fragment dealt to the wrong
 line. On the RTL before the job, drain and dealer rules of Cut-through, crowd
 and pairs report ``line_tx_valid`` falling inside a fragment (at cycles 14,501
 and 213), and with ``tx_gh_urgent`` held low, tagfirst does so at F = 89.
+With every lead allowed at once, leadroom reports it at cycle 331 at 8 cycles
+a multiply. At 4 cycles that copy passes, so no test tells the lead rule from
+no rule at the digit of 32.
 
 The clock gates and the other changes for area leave the behaviour at the
 ports as it was. The bench prints the same figures as with the RTL before, and

@@ -1327,6 +1327,25 @@ module tx_path_tb;
       expect_events(64, 0, 0, 0, 0);
     end
 
+    if ((only == "all") | (only == "leadroom")) begin
+      start_test("leadroom: short frames cut through behind long ones of other groups, RX loading the engine and GHASH", 64);
+      rx_load = 1;
+      rx_gh_load = 1;
+      for (int g = 0; g < 4; g++) begin
+        cfg_assoc_valid[4 * g] = 1'b1;
+        set_line(g, g, 1);
+      end
+      interleave = 1;
+      for (int i = 0; i < 48; i++) begin
+        add_frame(i % 4, (i % 4 == 0) ? 64 + ((i * 37) % 60) : 600 + ((i * 131) % 900), K_SEND);
+      end
+      send_all(0, frames.size() - 1);
+      drain(800);
+      check_frames(0, frames.size() - 1, 1, 0);
+      expect_events(48, 0, 0, 0, 0);
+      rx_gh_load = 0;
+    end
+
     if ((only == "all") | (only == "bist")) begin
       logic [31:0] pattern [4];
       start_test("bist: the TX FIFO through its BIST ports, read on both ports", 64);

@@ -34,6 +34,19 @@ detailed_placement
 check_placement
 incr overflow [route_globally -end_incremental -congestion_report_file $stage_dir/congestion.rpt]
 
+# second round on the routes of the first
+# Nets that the first round buffered can take new detours round the key island,
+# and their wires then bind.
+estimate_parasitics -global_routing
+report_slacks first_repair
+global_route -start_incremental
+repair_design -max_wire_length $::max_wire_length -slew_margin 20 -cap_margin 20
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+incr overflow [route_globally -end_incremental -congestion_report_file $stage_dir/congestion.rpt]
+
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $stage_dir/setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $stage_dir/hold.rpt

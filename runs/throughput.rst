@@ -399,7 +399,10 @@ none loads GHASH from RX with several groups. The new test ``leadroom``
 (short frames cutting through behind long frames of three other groups, RX
 loading engine and GHASH) fails on that copy at 8 cycles a multiply (line 3
 runs dry at cycle 331) and passes at 4. The committed rule passes it at 8 and
-at 4. No test tells the committed rule from no rule at 4 cycles a multiply.
+at 4. At the digit of 32 the top-level bench tells the two apart: on the copy
+without the rule, ``workload`` fails at all ten seeds (at seed 1 line 2 drops
+``line_tx_valid`` inside a fragment at cycle 50,306, and traffic stops) and
+``ready_high`` at seed 2, while the committed rule passes them.
 
 Open
 ----

@@ -612,8 +612,8 @@ line. On the RTL before the job, drain and dealer rules of Cut-through, crowd
 and pairs report ``line_tx_valid`` falling inside a fragment (at cycles 14,501
 and 213), and with ``tx_gh_urgent`` held low, tagfirst does so at F = 89.
 With every lead allowed at once, leadroom reports it at cycle 331 at 8 cycles
-a multiply. At 4 cycles that copy passes, so no test tells the lead rule from
-no rule at the digit of 32.
+a multiply. At 4 cycles that copy passes this bench, and the top-level
+testbench's ``workload`` run finds a line running dry.
 
 The clock gates and the other changes for area leave the behaviour at the
 ports as it was. The bench prints the same figures as with the RTL before, and

@@ -272,10 +272,10 @@ module tx_path_tb;
     end
   end
 
-  // GHASH: 8 cycles a multiply unless +gh_cycles says otherwise, shared with an optional
-  // RX load that alternates with TX
+  // GHASH: 4 cycles a multiply (digit of 32) unless +gh_cycles says otherwise, shared
+  // with an optional RX load that alternates with TX
   bit rx_gh_load = 0;
-  int unsigned gh_cycles = 8;
+  int unsigned gh_cycles = 4;
   int unsigned gh_free = 0;
   bit gh_last_tx = 0;
   logic [127:0] gh_h [8];
@@ -1384,6 +1384,28 @@ module tx_path_tb;
 
     // frames whose tag falls in their cut-through fragment while RX also keeps the
     // engine and GHASH busy
+    if ((only == "all") | (only == "tagshare")) begin
+      automatic int sizes [4] = '{89, 82, 76, 75};
+      for (int s = 0; s < 4; s++) begin
+        start_test($sformatf("tagshare: F = %0d, tags in the first fragment of group 0 between long frames of groups 1 and 2, RX loading the engine and GHASH", sizes[s]), sizes[s]);
+        rx_load = 1;
+        rx_gh_load = 1;
+        interleave = 1;
+        for (int g = 0; g < 3; g++) begin
+          cfg_assoc_valid[4 * g] = 1'b1;
+          set_line(g, g, 1);
+        end
+        for (int i = 0; i < 24; i++) begin
+          add_frame(i % 3, (i % 3 == 0) ? 65 + (i / 3) % ((sizes[s] > 76) ? sizes[s] - 76 : 1) : 300 + 16 * i, K_SEND);
+        end
+        send_all(0, frames.size() - 1);
+        drain(1200);
+        check_frames(0, frames.size() - 1, 1, 0);
+        expect_events(frames.size(), 0, 0, 0, 0);
+        rx_gh_load = 0;
+      end
+    end
+
     if ((only == "all") | (only == "tagfirst")) begin
       automatic int sizes [3] = '{89, 75, 82};
       for (int s = 0; s < 3; s++) begin

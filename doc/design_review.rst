@@ -4,10 +4,14 @@ Design review
 The review of the plan worked concrete cases through it from the
 requirements and the plan alone, and reports only faults that a case shows.
 A second review of the fixed plan added five cases (rows 18 to 22). The review
-of the RX checker's two checked stages added rows 23 to 26. Every row below is
-fixed in the plan or in the specification, except row 16, which has no fix
-within the requirements, and row 25, which stays open with the buffer's pool
-limit.
+of the RX checker's two checked stages added rows 23 to 26. The review of the
+GHASH digit of 32 and the TX lead rule (commit ``a2c54ec``) added rows 27 to
+33. It was made from the requirements, the plan, the TX and crypto unit
+documents and the RTL, by working the cases out and by scratch simulations of
+the TX unit bench and the top-level bench. Every row below is fixed in the
+plan, the specification or the RTL, except row 16, which has no fix within
+the requirements, rows 25 and 32, which stay open, and row 28, which rests on
+reasoning.
 
 Runs that cover the rows
 ------------------------
@@ -287,3 +291,71 @@ Findings
        ``rx_assoc_busy`` bits), every other run at seed 1 (``workload``
        10.933 cycles a block), the runs but ``workload`` and
        ``backpressure`` at seeds 2 and 3, backpressure at seeds 1 to 16
+   * - 27
+     - A first fragment whose lead starts with two blocks ahead of it, RX
+       taking every other GHASH multiply, the blocks' length block and the
+       lead frame's init and header block still to hash. Units 1 to 3 find
+       block FIFO room when chosen and unit 4 (F of 75 or more) can lose one
+       slot, taken at A + 50 against A + 64. The argument needs the 4-cycle
+       multiply.
+     - none
+     - None needed. The TX unit document gives the case, and its known
+       limits say that a narrower digit needs the empty pipeline again.
+     - leadroom (fails without the rule at 8 cycles a multiply), workload
+       at seeds 1 to 10 (fails at every seed without the rule), crowd,
+       pairs, loaded
+   * - 28
+     - The registered flag reads values a cycle old. Any pick starts a
+       3-cycle pause, the job register and the issue in flight are in the
+       flag, and a keystream return moves a count from jobs to blocks in one
+       cycle, so no lead starts outside the rule. The term for a taken job
+       register only delays a lead by a cycle, since the pick also waits for
+       the register (mutant 96 of the sign-off mutant check survives it).
+     - none
+     - None needed. An assertion at each lead issue on the current counts
+       was suggested and not added.
+     - reasoning only; the mutant check's survivor 96
+   * - 29
+     - F = 89, frames of group 0 with the tag in the first fragment between
+       long frames of groups 1 and 2. Group 0's tag is formed at A + 72 and
+       due on the line at A + 83. The rule let group 1's lead start at
+       A + 60, its units came back at A + 73 and A + 83, the drain gate for
+       header and tag items stayed shut between them, and line 0 dropped
+       valid inside the fragment.
+     - high
+     - A lead also waits while a tag due inside its own first fragment is
+       formed but not written (``b01b320``).
+     - tagshare (fails on ``a2c54ec`` at cycle 139)
+   * - 30
+     - The case of row 29 on the RTL of release 1.0 (empty pipeline, 8
+       cycles a multiply) also runs dry at F = 76, 82 and 89, another way:
+       an ordinary unit of group 1 is taken ahead of group 0's tag job, so
+       the mask comes back too late. The digit of 32 alone passes it.
+     - medium
+     - Fixed by the digit of 32.
+     - scratch run of the review, not kept; tagshare at 8 cycles a multiply
+       on the current RTL fails only at F = 75
+   * - 31
+     - The comment at the drain gate said that no ordinary job is out when a
+       first fragment starts, which the new rule no longer gives. The gate
+       itself holds, since ordinary units come back at least 10 cycles before
+       an urgent one and are counted in the item queue.
+     - low
+     - Comment reworded.
+     - loaded, crowd, pairs, leadroom
+   * - 32
+     - ``workload`` at seeds 2, 4 and 10 reads 10.012, 10.009 and 10.028
+       cycles a block with 0, 17 and 6 idle engine cycles; the goal is met at
+       the sign-off seed (9.985).
+     - low
+     - Open. The bench's block count at the window's edges sets the rest.
+     - workload at seeds 1 to 10 with the idle probe
+   * - 33
+     - The digit of 32 adds about 4,700 cells of XOR tree at the key island's
+       west end, where the plan places GHASH beside the AES core.
+     - medium
+     - Timed at placement (worst GHASH path +1.009 ns). The global route
+       took a second repair round for a read address of an RX bank that
+       the added cells pushed into a detour.
+     - ``make place``, ``make all`` (run record "Engine idle cycles of the
+       sustained phase", release record)

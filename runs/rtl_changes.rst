@@ -70,6 +70,17 @@ were made again.
        coverage``; twelve bench runs at seeds 1 to 5, ``workload`` at 1 to
        10, ``backpressure`` at 1 to 25 (Verilator); TX unit bench with
        GHASH at 8 and 4 cycles a multiply; review rows in the design review
+   * - ``b01b320``
+     - ``tx_ingress``: a lead also waits while a tag that is due inside its
+       own first fragment is formed but not written
+     - review of ``a2c54ec`` (design review, row 29): another group's lead
+       could start in that window, its units kept the drain gate shut and
+       the tag's line ran dry; found by a scratch test, now the unit test
+       ``tagshare`` (fails on ``a2c54ec`` at cycle 139, F = 89)
+     - TX unit bench, all tests at 4 cycles a multiply; twelve bench runs at
+       seeds 1 to 5, ``workload`` at 1 to 10, ``backpressure`` at 1 to 25
+       (Verilator, figures as ``a2c54ec``); ``signoff run --only
+       lock,design,bench,mutants`` and ``--only coverage``
 
 Open items that would need such a change, each listed where it is judged:
 

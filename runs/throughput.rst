@@ -342,6 +342,14 @@ at most two blocks out or in the FIFO, the room an ordinary unit needs
      - 24, 25
      - 24, 25
 
+The review of the change (design review, rows 27 to 33) found one case that
+the rule let through: a lead of another group started while a tag due inside
+its own first fragment was formed but not written, the new fragment's units
+kept the drain gate shut, and the line ran dry. A lead now also waits for
+such a tag (``b01b320``). The new unit test ``tagshare`` fails on
+``a2c54ec`` and passes on ``b01b320``, and the figures below are the same on
+both (``workload`` seeds 1 to 10, Verilator).
+
 Seeds 1 to 10 (``cycles_per_block`` of the 30,000-cycle window):
 
 .. list-table::
@@ -387,7 +395,8 @@ of the window by its own accounting, which the probe does not follow, so a
 window without an idle cycle can read above 10.0. The sign-off bench runs
 seed 1.
 
-Runs on ``a2c54ec``: ``signoff run --only lock,design,bench,mutants`` (lock
+Runs on ``a2c54ec`` and repeated on ``b01b320`` where the release record
+says so: ``signoff run --only lock,design,bench,mutants`` (lock
 3 of 3, design 14 of 14, bench 16 of 16 with ``cycles_per_block`` 9.985 in
 the sign-off's simulator), the twelve runs of the bench at seeds 1 to 5,
 ``workload`` at seeds 1 to 10 and ``backpressure`` at 1 to 25 (Verilator;

@@ -257,8 +257,9 @@ held while another group still has units of a started first fragment to
 issue, because a first fragment uses one block every 16 cycles and the engine
 gives one every 10, so two of them at once would both run short. It is also
 held until the job register is free and no issue is under way, at most two
-blocks are out or in the block FIFO (the room an ordinary unit needs), and no
-frame has all its units issued while its tag job is not. While a lead waits
+blocks are out or in the block FIFO (the room an ordinary unit needs), no
+frame has all its units issued while its tag job is not, and no tag that is
+due inside its own first fragment waits to be written. While a lead waits
 only for this, no other unit is chosen, but tag jobs are. While a
 started first fragment has units left, neither other units nor tag jobs
 without bytes in a first fragment are chosen. The reasons are given under
@@ -389,6 +390,14 @@ leaves 6k cycles for unit k and none for the first.
   block waits. When unit k is chosen, units k - 1 and k - 2 may still be in
   the engine, so the fragment never needs more than the four entries urgent
   units may use, and a unit that waits a turn for room still meets A + 16k.
+  Worked through with RX taking every other multiply, an init costing 6
+  cycles and five multiplies ahead of the lead's first block, units 1 to 3
+  always find room and unit 4 (F of 75 or more) can lose one slot, taken at
+  A + 50 against A + 64.
+- A tag due inside its first fragment is written before another lead starts.
+  The units of a second fragment return every 10 cycles, and the drain gate
+  for header, tag and abort items would stay shut between them, so the tag
+  would miss its octets on the line.
 - GHASH does not stop at the end of a frame for a tag job that the fragment
   holds back, since a lead waits until every frame whose units are out has its
   tag job out. Without this, the first fragment could wait for blocks that
@@ -535,8 +544,9 @@ Verification
 keystream is a simple function of the counter block and the association,
 returned 13 cycles after the accept, one block every 10 cycles, urgent TX jobs
 first and otherwise TX and RX in turn when RX load is on. GHASH is a
-checkable stand-in of 8 cycles a multiply (``+gh_cycles=N`` sets another
-count) that alternates with an optional RX load. The bench builds the expected secure frames, decodes every line
+checkable stand-in of 4 cycles a multiply, as at the digit of 32
+(``+gh_cycles=N`` sets another count), that alternates with an optional RX
+load. The bench builds the expected secure frames, decodes every line
 (codewords, fragment header, TC-CRC, abort CRC), reassembles the frames by
 sequence number and checks them, checks the dealing order against a model of
 the charges, and counts every ``tx_events`` bit. ``line_tx_valid`` falling
@@ -601,6 +611,12 @@ prints the handshakes.
      - F of 89, 75 and 82, L from 64 to F - 9 (tag in the first fragment up to
        F - 11), RX taking every other engine block and GHASH multiply
      - pass
+   * - tagshare
+     - F of 89, 82, 76 and 75, frames of group 0 with the tag in the first
+       fragment between long frames of groups 1 and 2 on lines of their own,
+       RX taking every other engine block and GHASH multiply, 24 frames each
+     - pass at 4 cycles a multiply. At 8, F = 75 fails (line 0 runs dry at
+       cycle 39,747), a narrower digit than the design's
 
 The keystream stand-in gives urgent jobs every slot, and the GHASH stand-in
 starts no RX multiply while ``tx_gh_urgent`` is high, as the crypto unit does.
@@ -613,7 +629,9 @@ and pairs report ``line_tx_valid`` falling inside a fragment (at cycles 14,501
 and 213), and with ``tx_gh_urgent`` held low, tagfirst does so at F = 89.
 With every lead allowed at once, leadroom reports it at cycle 331 at 8 cycles
 a multiply. At 4 cycles that copy passes this bench, and the top-level
-testbench's ``workload`` run finds a line running dry.
+testbench's ``workload`` run finds a line running dry. Without the hold for a
+tag due in its own first fragment, tagshare reports a line running dry at
+cycle 139 (F = 89).
 
 The clock gates and the other changes for area leave the behaviour at the
 ports as it was. The bench prints the same figures as with the RTL before, and

@@ -348,7 +348,8 @@ Findings
        cycles a block with 0, 17 and 6 idle engine cycles; the goal is met at
        the sign-off seed (9.985).
      - low
-     - Open. The bench's block count at the window's edges sets the rest.
+     - Open. At seed 2 the engine never idles, so the rest lies in how the
+       bench counts the window's blocks, which was not traced further.
      - workload at seeds 1 to 10 with the idle probe
    * - 33
      - The digit of 32 adds about 4,700 cells of XOR tree at the key island's

@@ -34,18 +34,23 @@ detailed_placement
 check_placement
 incr overflow [route_globally -end_incremental -congestion_report_file $stage_dir/congestion.rpt]
 
-# second round on the routes of the first
+# second round, only when the first leaves setup short of detailed routing
 # Nets that the first round buffered can take new detours round the key island,
-# and their wires then bind.
+# and their wires then bind. A round on a route that already reaches detailed
+# routing was seen to make it worse (-0.355 to -1.055 ns), so the eco stage
+# mends that one.
+set least_slack [expr {[info exists ::env(LEAST_SLACK)] ? $::env(LEAST_SLACK) : -0.1}]
 estimate_parasitics -global_routing
 report_slacks first_repair
-global_route -start_incremental
-repair_design -max_wire_length $::max_wire_length -slew_margin 20 -cap_margin 20
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-incr overflow [route_globally -end_incremental -congestion_report_file $stage_dir/congestion.rpt]
+if {[get_property [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack] < $least_slack} {
+    global_route -start_incremental
+    repair_design -max_wire_length $::max_wire_length -slew_margin 20 -cap_margin 20
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    incr overflow [route_globally -end_incremental -congestion_report_file $stage_dir/congestion.rpt]
+}
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $stage_dir/setup.rpt
@@ -56,7 +61,6 @@ save_stage groute
 
 # Detailed routing starts only on a route without overflow that meets timing
 # within least_slack (ns) at both corners.
-set least_slack [expr {[info exists ::env(LEAST_SLACK)] ? $::env(LEAST_SLACK) : -0.1}]
 set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
 set hold [get_property [lindex [find_timing_paths -path_delay min -scenes fast -sort_by_slack] 0] slack]
 if {$overflow} { error "groute: overflow on $overflow gcell edges" }

@@ -269,8 +269,11 @@ Findings
        at which the pool runs out.
      - medium
      - None in the checker. This is the open pool limit of the buffer under a
-       looped-back far end, and the run stays in with seed 8 failing.
-     - backpressure, seed 8 (fails)
+       looped-back far end, and the run stays in with seed 8 failing. With the
+       GHASH digit of 32 and the lead rule (``b01b320``) seed 8 passes and the
+       stall moves to seeds 4 and 6 of 1 to 25.
+     - backpressure, seed 8 (fails on release 1.0), seeds 4 and 6 (fail on
+       ``b01b320``)
    * - 26
      - Review of the two checked stages of ``rx_check``. Read against the
        plan, the RX unit and protocol chapters and the interface: release

@@ -1,13 +1,35 @@
 # spare cells for metal-only changes
-# Each cluster is one row of gates and a tie cell that holds every input low.
-# No output is connected. Clusters sit on a square lattice over the logic,
-# clear of the macros, their halos, the key channel and the blocked gap and
-# mouths. Spare flops are left out: with its clock tied, a flop is an
+# Each cluster is one row of gates followed by the tie cells that hold every
+# input low. No output is connected. Clusters sit on a square lattice over the
+# logic, clear of the macros, their halos, the key channel and the blocked gap
+# and mouths. Spare flops are left out: with its clock tied, a flop is an
 # unclocked register, which the constraint checks refuse.
 set spare_gates {
     nand2 sg13g2_nand2_2 nand2 sg13g2_nand2_2 nor2 sg13g2_nor2_2 nor2 sg13g2_nor2_2
     inv sg13g2_inv_4 inv sg13g2_inv_4 buf sg13g2_buf_4 buf sg13g2_buf_4
-    mux2 sg13g2_mux2_2 xor2 sg13g2_xor2_1 tie sg13g2_tielo
+    mux2 sg13g2_mux2_2 xor2 sg13g2_xor2_1
+}
+
+# A tie cell drives no more inputs than the cells' fanout limit, so that
+# repair has no reason to buffer a tie net. The tie nets are also kept from
+# repair, because a buffer there must be cut out before a spare is used.
+set spare_tie_fanout 8
+
+proc spare_inputs {cells} {
+    set count 0
+    foreach {kind master_name} $cells {
+        foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr count }
+        }
+    }
+    return $count
+}
+
+proc spare_cells {} {
+    set ties [expr {([spare_inputs $::spare_gates] + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+    set cells $::spare_gates
+    for {set index 0} {$index < $ties} {incr index} { lappend cells tie sg13g2_tielo }
+    return $cells
 }
 
 proc spare_row_at {block y} {
@@ -38,11 +60,15 @@ proc spare_free {block x0 y0 x1 y1} {
 }
 
 # cells of a row from x, in the row's orientation
-proc spare_row_cells {block row x prefix cells tie_net} {
+# The gates' inputs go in row order to the tie nets, eight to a net. Returns
+# the tie nets.
+proc spare_row_cells {block row x prefix cells} {
     set site [[$row getSite] getWidth]
     set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site) * $site}]
     set y [[$row getBBox] yMin]
     set index 0
+    set inputs {}
+    set ties {}
     foreach {kind master_name} $cells {
         set master [[ord::get_db] findMaster $master_name]
         set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
@@ -50,15 +76,26 @@ proc spare_row_cells {block row x prefix cells tie_net} {
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         if {$kind eq "tie"} {
-            [$inst findITerm L_LO] connect $tie_net
+            lappend ties $inst
         } else {
             foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+                if {[$iterm isInputSignal]} { lappend inputs $iterm }
             }
         }
         incr x [$master getWidth]
         incr index
     }
+
+    set nets {}
+    foreach tie $ties {
+        set net [odb::dbNet_create $block ${prefix}_tie_[llength $nets]]
+        [$tie findITerm L_LO] connect $net
+        foreach iterm [lrange $inputs 0 $::spare_tie_fanout-1] { $iterm connect $net }
+        set inputs [lrange $inputs $::spare_tie_fanout end]
+        lappend nets $net
+    }
+    if {[llength $inputs]} { error "spare: [llength $inputs] inputs of $prefix left without a tie cell" }
+    return $nets
 }
 
 proc spare_sites {block pitch width row_height} {
@@ -82,12 +119,15 @@ proc spare_sites {block pitch width row_height} {
 }
 
 # The lattice is drawn finer until it holds the clusters that 1% of the
-# cells asks for.
+# cells asks for. A cluster is counted as its gates and one tie cell, as it
+# was before the ties were split, so that the lattice and the spare gates
+# stay where they were.
 proc place_spare_cells {block cell_count} {
     set dbu [$block getDbUnitsPerMicron]
-    set per_cluster [expr {[llength $::spare_gates] / 2}]
+    set cells [spare_cells]
+    set per_cluster [expr {[llength $::spare_gates] / 2 + 1}]
     set clusters [expr {int(ceil(0.01 * $cell_count / $per_cluster))}]
-    set width [spare_width $block $::spare_gates]
+    set width [spare_width $block $cells]
     set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 
     set free_area 0.0
@@ -101,14 +141,14 @@ proc place_spare_cells {block cell_count} {
     }
 
     set index 0
+    set tie_nets {}
     foreach site $sites {
         lassign $site x row
-        set prefix spare_$index
-        set tie_net [odb::dbNet_create $block ${prefix}_tie]
-        spare_row_cells $block $row $x $prefix $::spare_gates $tie_net
+        lappend tie_nets {*}[spare_row_cells $block $row $x spare_$index $cells]
         incr index
     }
     global_connect
-    puts [format "spare: %d clusters of %d cells for %d cells, lattice pitch %.1f um" \
-        $index $per_cluster $cell_count [expr {double($pitch) / $dbu}]]
+    set_dont_touch [get_nets [lmap net $tie_nets { $net getName }]]
+    puts [format "spare: %d clusters of %d gates for %d cells, %d tie nets, lattice pitch %.1f um" \
+        $index [expr {[llength $::spare_gates] / 2}] $cell_count [llength $tie_nets] [expr {double($pitch) / $dbu}]]
 }

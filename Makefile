@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan pins scan grid place cts repair groute route eco antenna fill final gds views \
 	equivalence equivalence-synth early check-floorplan checks check-scan check-reset check-clocks check-top-metal \
-	check-feed-points signoff picture layout-picture unit-sizes unit-table views-commit clean FORCE
+	check-feed-points check-spare-ties signoff picture layout-picture unit-sizes unit-table views-commit clean FORCE
 .DELETE_ON_ERROR:
 
 # A stage is redone only when the content of its inputs changes: each stage
@@ -191,7 +191,7 @@ layout-picture: $(FINAL)/shendi_bef.gds
 
 # own checks of the final layout
 CHECK := $(BUILD)/check
-checks: check-scan check-reset check-clocks check-top-metal check-feed-points check-views
+checks: check-scan check-reset check-clocks check-top-metal check-feed-points check-views check-spare-ties
 
 check-scan: $(FINAL)/shendi_bef.v flow/sim_checks.py flow/scan_shift_tb.sv
 	SIMULATOR="$(SIMULATOR)" python3 flow/sim_checks.py scan $(CHECK)/scan $<
@@ -206,6 +206,9 @@ check-clocks: $(FINAL)/final.odb flow/clock_report.tcl flow/clock_checks.tcl
 	  MODE=$$mode CORNERS=$$corner STAGE_DIR=$(CHECK) STAGE_IN=$< SPEF=$(FINAL)/shendi_bef.spef \
 	  SDC=constraints/shendi_bef_$$mode.sdc $(LAYOUT) flow/clock_report.tcl > $(CHECK)/clocks_$${mode}_$$corner.log 2>&1 \
 	  || status=1; grep -E "^check" $(CHECK)/clocks_$${mode}_$$corner.log; done; done; exit $$status
+
+check-spare-ties: $(FINAL)/shendi_bef.v flow/check_spare_ties.py
+	python3 flow/check_spare_ties.py $< $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 check-top-metal: $(FINAL)/shendi_bef.gds flow/check_top_metal.py
 	$(PYTHON_EXE) flow/check_top_metal.py $<

@@ -77,7 +77,7 @@ floorplan_inputs := $(BUILD)/synth/shendi_bef.v flow/setup.tcl flow/floorplan.tc
 pins_inputs := $(BUILD)/floorplan/floorplan.odb flow/setup.tcl flow/pins.tcl flow/pin_order.tcl
 scan_inputs := $(BUILD)/pins/pins.odb flow/setup.tcl flow/scan.tcl
 grid_inputs := $(BUILD)/scan/scan.odb flow/setup.tcl flow/grid.tcl
-place_inputs := $(BUILD)/grid/grid.odb flow/setup.tcl flow/place.tcl flow/scan_chains.tcl flow/spare_cells.tcl
+place_inputs := $(BUILD)/grid/grid.odb flow/setup.tcl flow/place.tcl flow/scan_chains.tcl flow/spare_cells.tcl flow/clock_sides.tcl
 cts_inputs := $(BUILD)/place/place.odb flow/corners.tcl flow/cts.tcl flow/buffer_tree.tcl flow/clock_checks.tcl \
 	$(LAYOUT_HOOKS)
 repair_inputs := $(BUILD)/cts/cts.odb flow/corners.tcl flow/repair.tcl

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan_chains.tcl
 source [file dirname [info script]]/spare_cells.tcl
+source [file dirname [info script]]/clock_sides.tcl
 
 load_stage $::env(STAGE_IN)
 set block [ord::get_db_block]
@@ -14,12 +15,16 @@ foreach inst [$block getInsts] {
 }
 place_spare_cells $block $cell_count
 
-# first placement, then the scan chains by location
+# first placement, then the scan chains by location and the gated clock groups
+# by side of the key island
 global_placement -timing_driven -density 0.6
 stitch_scan_chains $block
+set held [bind_clock_sides $block]
 
 # placement with the chains, and repair of slew, load and fanout
 global_placement -incremental -timing_driven -density 0.6
+release_clock_sides $held
+release_clock_sides [bind_clock_sides $block]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -28,7 +33,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+for {set pass 0} {$pass < 3 && [llength [crossing_gates $block ns]]} {incr pass} {
+    release_clock_sides [bind_clock_sides $block]
+    detailed_placement
+}
 check_placement
+set crossing [llength [crossing_gates $block ns]]
+puts "place: $crossing gated clock nets with loads north and south of the key island"
+if {$crossing} { error "place: $crossing gated clock nets cross the key island" }
 
 # placed timing at the slow corner
 estimate_parasitics -placement

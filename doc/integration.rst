@@ -550,10 +550,10 @@ slack of 6.62 ns and more and hold slack of 0.094 ns at the fast corner.
 Spare cells
 -----------
 
-The layout carries spare gates for metal-only repairs. There are 88 clusters
-of 11 cells, 968 cells in all, about 1% of the 95,938 synthesized cells
-(layout of ``41ecde0``). Each cluster is one row of gates with an
-``sg13g2_tielo`` that holds every input low, and no gate output is
+The layout carries spare gates for metal-only repairs. There are 98 clusters
+of 13 cells, 1,274 cells in all, about 1% of the 101,239 synthesized cells
+(layout of release 1.1). Each cluster is one row of ten gates and three
+``sg13g2_tielo`` cells that hold every input low, and no gate output is
 connected. NAND and NOR gates with inverters build any small function, the
 buffers mend a slew or a hold path, and the mux and XOR cover a changed
 select or parity with one cell each.
@@ -563,39 +563,37 @@ select or parity with one cell each.
 
    * - Instance
      - Cell
-     - Input driven by
+     - Inputs on
    * - ``spare_<n>_nand2_0``, ``spare_<n>_nand2_1``
      - ``sg13g2_nand2_2``
-     - first buffer
+     - ``spare_<n>_tie_0``
    * - ``spare_<n>_nor2_2``, ``spare_<n>_nor2_3``
      - ``sg13g2_nor2_2``
-     - first buffer (``nor2_2`` input A), second buffer (the others)
+     - ``spare_<n>_tie_0``
    * - ``spare_<n>_inv_4``, ``spare_<n>_inv_5``
      - ``sg13g2_inv_4``
-     - second buffer
+     - ``spare_<n>_tie_1``
    * - ``spare_<n>_buf_6``, ``spare_<n>_buf_7``
      - ``sg13g2_buf_4``
-     - second buffer (``buf_6``), tie net (``buf_7``)
+     - ``spare_<n>_tie_1``
    * - ``spare_<n>_mux2_8``
      - ``sg13g2_mux2_2``
-     - tie net
+     - ``spare_<n>_tie_1``
    * - ``spare_<n>_xor2_9``
      - ``sg13g2_xor2_1``
-     - tie net
-   * - ``spare_<n>_tie_10``
+     - ``spare_<n>_tie_2`` (A), ``spare_<n>_tie_1`` (B)
+   * - ``spare_<n>_tie_10`` to ``spare_<n>_tie_12``
      - ``sg13g2_tielo``
-     - drives the tie net ``spare_<n>_tie``
+     - drive ``spare_<n>_tie_0`` to ``spare_<n>_tie_2``
 
-The cluster number n runs from 0 to 87 and the last number is the cell's
-place in its row, west to east. Note that placement's fanout repair split
-every tie net. Two ``sg13g2_buf_2`` (named ``rebuffer<k>``, placed within
-three rows of the cluster) hang on ``spare_<n>_tie`` and drive the inputs
-given in the table, so a gate taken into use must first be cut from its
-buffer's net.
-A search for the instance pattern ``spare_*`` in the final DEF or netlist
-finds every spare.
+The cluster number n runs from 0 to 97 and the last number is the cell's
+place in its row, west to east. Each tie net drives at most eight inputs, the
+cells' fanout limit, and is kept from repair, so every spare input hangs
+straight on its tie cell (``make check-spare-ties``: 1,666 inputs on 294 tie
+nets). A gate taken into use is cut from its tie net. A search for the
+instance pattern ``spare_*`` in the final DEF or netlist finds every spare.
 
-The clusters are fixed before placement on a square lattice of 197.7 um
+The clusters are fixed before placement on a square lattice of 186.5 um
 pitch, clear of the macros and their halos, the key channel, its mouths and
 the 140 um gap between the key island's columns. None is in a scan chain.
 There are no spare flops, because a flop with its clock tied is an unclocked

@@ -228,26 +228,40 @@ Spare cells
 
 The layout carries spare gates for metal-only changes: clusters of two
 ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_4``, two
-``sg13g2_buf_4``, one ``sg13g2_mux2_2`` and one ``sg13g2_xor2_1``, with an
-``sg13g2_tielo`` that holds every input low. NAND and NOR gates with
-inverters build any small function, the buffers mend a slew or a hold path,
-and the mux and XOR cover a changed select or parity with one cell each. The
-clusters make about 1% of the synthesized cells (88 clusters of 11 cells for
-the final RTL's 95,938) and sit on a square lattice over the logic, fixed before placement,
+``sg13g2_buf_4``, one ``sg13g2_mux2_2`` and one ``sg13g2_xor2_1``, with three
+``sg13g2_tielo`` that hold every input low. NAND and NOR gates with inverters
+build any small function, the buffers mend a slew or a hold path, and the mux
+and XOR cover a changed select or parity with one cell each. The clusters
+make about 1% of the synthesized cells (98 clusters for release 1.1's
+101,239) and sit on a square lattice over the logic, fixed before placement,
 clear of the macros and their halos, the key channel, its mouths and the gap.
-Their outputs are unconnected and none is in a scan chain. Placement's
-fanout repair splits each cluster's tie net (eleven inputs against the
-cells' fanout limit of 8) with two ``sg13g2_buf_2``, so some spare inputs
-are held low through a buffer; an ECO must cut a gate from that buffer's
-net before using it. The integration notes list which inputs hang on which
-driver. Sign-off's
-structure check finds nothing to list on them (7 of 7 items passed on a
-placed netlist with the spares), and an allowance that matches no finding
-fails that check, so the spares have no entry under the structure
-allowances. Spare flops are
-left out: with its clock tied low a flop is an unclocked register, which the
+Their outputs are unconnected and none is in a scan chain. Each tie cell
+drives at most eight of the cluster's 17 inputs, the cells' fanout limit, and
+the tie nets are kept from repair, so every spare input hangs straight on a
+tie cell (``make check-spare-ties``). The integration notes list which inputs
+hang on which tie net. Sign-off's structure check finds nothing to list on
+them, and an allowance that matches no finding fails that check, so the
+spares have no entry under the structure allowances. Spare flops are left
+out: with its clock tied low a flop is an unclocked register, which the
 constraints check refuses, and clocking it from the tree would add sinks to
 ``clk_core`` for no function.
+
+Gated clock groups
+~~~~~~~~~~~~~~~~~~
+
+A clock gate whose registers stand north and south of the key island has a
+gated net that must pass the island, and the router takes it round the
+island's ends, where its registers come out late against the tree. After the
+first global placement every such group (and one whose registers lie beyond
+both ends of the island) is kept to the side that holds most of its
+registers: the others are mirrored across the island, and the group is held
+in place through the next global placement. After legalization and repair
+the groups are checked again and mirrored once more where needed, and the
+placement stage fails if a gated net still has registers north and south of
+the island. The netlist is not changed. On release 1.1, 18 groups were kept
+to one side and 284 registers moved, and the ``clk_core`` registers arrive
+within 0.230 ns (slow) and 0.147 ns (fast) of their mean (run record "Gated
+clock groups on one side of the key island").
 
 Pins
 ----

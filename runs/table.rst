@@ -320,3 +320,48 @@ and macros over the core, fill left out.
      - 0
      - router 0; sign-off DRC 3 of 3; LVS not run (extractor stopped, HOME unset), LVS 13 of 13 in the release-bar run
      - 63.1%
+   * - GHASH digit of 32 and lead rule (``a2c54ec``), 101,239 cells
+     - Engine idle cycles of the sustained phase
+     - global route (stopped below -0.5 ns)
+     - flow -1.129 (an RX bank address detoured round the key island)
+     - flow -1.915
+     - flow +0.043
+     - 0
+     -
+     - 61.8% placed
+   * - the same with a second repair round at global route (``dec34de``)
+     - Engine idle cycles of the sustained phase
+     - final, GDS and views
+     - flow +0.357 (global route +0.190)
+     - flow 0
+     - flow +0.058
+     - 0
+     - router 0
+     -
+   * - tag hold in the lead rule (``b01b320``), the second round always
+     - Engine idle cycles of the sustained phase
+     - global route (stopped below -0.5 ns)
+     - flow -1.055 (-0.355 after the first round)
+     - flow -2.106
+     - flow +0.058
+     - 0
+     -
+     -
+   * - the same with the second round only below -0.5 ns (``b01b320``, ``76a10f8``)
+     - Gated clock groups on one side of the key island
+     - final, GDS and views
+     - flow +0.140 (global route -0.355)
+     - flow 0
+     - flow +0.072
+     - 0
+     - router 0
+     -
+   * - gated clock groups on one side, three tie cells a spare cluster (``4d32098``)
+     - Gated clock groups on one side of the key island
+     - final, GDS and views
+     - flow +0.093 (global route -0.428)
+     - flow 0
+     - flow +0.066
+     - 0
+     - router 0
+     - 61.8% placed

@@ -172,23 +172,23 @@ each other.
      - fast
      - sign-off slack run, clocks group
    * - registers' arrival, earliest to latest
-     - 2.237 to 2.862 ns
-     - 1.091 to 1.097 ns
+     - 2.405 to 2.826 ns
+     - 1.060 to 1.091 ns
      - slow
      - own clock check
    * -
-     - 0.978 to 1.367 ns
-     - 0.534 to 0.538 ns
+     - 1.078 to 1.333 ns
+     - 0.543 to 0.549 ns
      - fast
      - own clock check
    * - largest distance from the mean
-     - 0.438 ns
-     - 0.003 ns
+     - 0.230 ns
+     - 0.023 ns
      - slow
      - own clock check (0.3 ns allowed)
    * -
-     - 0.318 ns
-     - 0.002 ns
+     - 0.147 ns
+     - 0.004 ns
      - fast
      - own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
@@ -202,46 +202,46 @@ each other.
      - fast
      - sign-off slack run, clocks group (0.5 ns allowed)
    * - minimum period in the timing model
-     - 8.475 ns
-     - 3.472 ns
+     - 8.407 ns
+     - 3.886 ns
      - slow
      - views of the layout
    * -
-     - 3.604 ns
-     - 1.495 ns
+     - 3.613 ns
+     - 1.727 ns
      - fast
      - views of the layout
 
-The own clock check (``make check-clocks`` on the layout of ``41ecde0``)
+The own clock check (``make check-clocks`` on the layout of release 1.1)
 counts the 17,444 ``clk_core`` and 88 ``clk_fabric`` registers and puts their
-mean insertion delay at 2.424 and 1.094 ns at the slow corner and 1.050 and
-0.537 ns at the fast one. The clocks
+mean insertion delay at 2.595 and 1.068 ns at the slow corner and 1.225 and
+0.547 ns at the fast one. The clocks
 group of sign-off also reports a clock skew of 0.633 ns and a clock slew of at
 most 68.8 ps at the typical corner (150 ps allowed) on the same layout. Both
 modes take a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold,
 and derates of 5% early and 5% late on cells and nets. The memory clock pins
 are left out of the insertion figures and each is clocked no later than its
 capture flops at both corners (own clock check). The timing models also give
-the clock tree path from each clock pin (``clk_core`` 1.60 to 2.83 ns slow and
-0.74 to 1.37 ns fast at a clock slew of 0).
+the clock tree path from each clock pin (``clk_core`` 1.76 to 2.80 ns slow and
+0.83 to 1.33 ns fast at a clock slew of 0).
 
 The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
-about 2.4 ns (slow) and 1.05 ns (fast) ahead of the chip's registers at its
+about 2.6 ns (slow) and 1.2 ns (fast) ahead of the chip's registers at its
 ports. Timed from the pin itself, the BIST read data leaves the block up to
-6.02 ns after the clock edge at the slow corner (an estimate, see Port
+5.76 ns after the clock edge at the slow corner (an estimate, see Port
 budgets), which does not fit the 4.25 ns left by its budget. The chip's timing
 with the models gives the same figures, and the clock tree path arcs of the
 models give the chip's clock tree builder the lead to keep.
 
-``clk_core`` registers arrive up to 0.438 ns from the mean at the slow corner
-and 0.318 ns at the fast one, which is over the own check's 0.3 ns (see Not
-signed off). The late ones sit behind clock gates whose loads stand on both
-sides of the key island, on gated clock nets routed round it. The 140 um gap
-between the island's columns did not bring them within the limit. Sign-off's
-limits on clock trees and port skew are met (clocks group, 16 of 16 items, in
-the slack run on the same layout).
+``clk_core`` registers arrive within 0.230 ns of the mean at the slow corner
+and 0.147 ns at the fast one, inside the own check's 0.3 ns. Each clock gate
+and its registers are kept to one side of the key island, so that no gated
+clock net passes it (layout document, section Gated clock groups). On release
+1.0 the registers behind gates with loads on both sides arrived up to 0.438
+ns from the mean. The mean insertion delay is 0.17 ns later than on release
+1.0 at both corners.
 
 Resets
 ------
@@ -311,23 +311,23 @@ carry 10 fF, and the line and BIST outputs 20 fF.
    * - ``host_*``
      - ``clk_core``
      - 3.0 ns
-     - 3.187 (5.250), -0.477 (-0.050)
-     - 1.679 (5.250), 0.266 (0.050)
+     - 3.524 (5.250), -0.407 (-0.050)
+     - 1.856 (5.250), 0.368 (0.050)
    * - ``line_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.722 (4.000), -0.298 (-0.050)
-     - 1.346 (4.000), 0.251 (0.050)
+     - 3.843 (4.000), -0.493 (-0.050)
+     - 1.630 (4.000), 0.336 (0.050)
    * - ``mbist_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.273 (4.000), -0.636 (-0.050)
-     - 3.593 (4.000), 0.683 (0.050), estimates
+     - 3.790 (4.000), -0.735 (-0.050)
+     - 3.164 (4.000), 0.621 (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
-     - 2.247 (8.917), -0.215 (-0.050)
-     - 0.819 (8.917), 0.178 (0.050)
+     - 2.408 (8.917), -0.192 (-0.050)
+     - 0.836 (8.917), 0.173 (0.050)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
      - ``clk_core``
      - 4.25 ns
@@ -340,26 +340,27 @@ carry 10 fF, and the line and BIST outputs 20 fF.
      -
 
 The block's figures, in ns, are read from the timing models of the layout of
-``41ecde0`` by ``check_views.py liberty`` (``make check-views``), setup and the
+release 1.1 by ``check_views.py liberty`` (``make check-views``), setup and the
 latest output from the slow model and hold and the earliest output from the
 fast one. An input's figure is its largest setup or hold value with the clock
 and data slews from 0 to 0.33 ns, plus the clock's mean insertion delay. An
 output's figure is its latest or earliest clock to output delay at its load
 with the clock slew from 0 to 0.33 ns, less the mean insertion delay. The
 insertion delays are those of the own clock check of the same layout:
-``clk_core`` 2.424 ns slow and 1.050 ns fast, ``clk_fabric`` 1.094 ns and 0.537
+``clk_core`` 2.595 ns slow and 1.225 ns fast, ``clk_fabric`` 1.068 ns and 0.547
 ns. The setup limits are the period less the budget and the 0.25 ns setup
 uncertainty, and the hold limits keep the 0.05 ns hold uncertainty. The line
-inputs are the tightest, with 0.278 ns to spare at these slews
-(``line_tx_ready[1]``). The BIST read data figures are estimates, because they
+inputs are the tightest, with 0.157 ns to spare at these slews
+(``line_tx_ready[3]``). The BIST read data figures are estimates, because they
 rest on the kit's memory timing models, whose fast views are at -55 C.
 
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
 must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
-period. At the slow corner it reaches the port 0.516 ns after the mean
-``clk_core`` arrival at the registers (timing model of the layout of
-``41ecde0``, clock slew up to 0.33 ns). The scan ports keep their budgets in
+period. At the slow corner it reached the port 0.516 ns after the mean
+``clk_core`` arrival at the registers on the layout of release 1.0 (timing
+model of ``41ecde0``, clock slew up to 0.33 ns); this figure was not read
+again on release 1.1. The scan ports keep their budgets in
 the functional mode, where ``scan_en`` at 0 leaves them unused, and the timing
 models do not cover them in shift. In shift every port has 10 ns on the clock
 of its domain.

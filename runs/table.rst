@@ -365,3 +365,12 @@ and macros over the core, fill left out.
      - 0
      - router 0
      - 61.8% placed
+   * - release run of release 1.1 (``a6819eb``), the same layout as the run above, 101,685 cells
+     - Release 1.1
+     - final, GDS and views; sign-off run whole, SIGNOFF PASS
+     - flow +0.093; sign-off +0.189 (36 of 36)
+     - flow 0; sign-off 0
+     - flow +0.066; sign-off +0.085
+     - 0
+     - router 0; sign-off DRC 3 of 3, LVS 13 of 13
+     - 65.0%

@@ -3,32 +3,31 @@ Shendi-BEF integration
 
 Shendi-BEF is delivered to the chip as one hard block, ``shendi_bef``, on IHP
 SG13G2. The die is 2,800.64 x 1,875.98 um with its lower left corner at
-(0, 0). It holds the ten SRAM macros of the design and the 95,938 standard
-cells of its synthesis (91,863 without buffers), of which 17,532 are flops.
-Signal pins are on Metal2 to Metal5 at the four edges, the supply is on
-TopMetal1 straps, and TopMetal2 is left to the chip. The ports, registers and
-protocols are given in the interface specification. This document gives what
-the chip needs to place, connect, clock, supply and test the block.
+(0, 0). It holds the ten SRAM macros of the design and the 101,685 standard
+cells of its synthesis (96,412 without buffers and ties), of which 17,532
+are flops. Signal pins are on Metal2 to Metal5 at the four edges, the supply
+is on TopMetal1 straps, and TopMetal2 is left to the chip. The ports,
+registers and protocols are given in the interface specification. This
+document gives what the chip needs to place, connect, clock, supply and test
+the block.
 
-The figures are those of the final layout of release 1.0 (commit
-``7bfc140``), and each names the run it comes from. That layout is equal byte
-for byte (DEF, netlist, parasitics, abstract, pin order and timing models) to
-the layout of commit ``41ecde0``, which has the same RTL, flow and
-constraints; figures taken on the layout of ``41ecde0`` therefore hold for the
-release. The figures come from these runs:
+The figures are those of the final layout of release 1.1, whose RTL, flow,
+constraints and views are those of commit ``a6819eb``, and each names the run
+it comes from:
 
-- the release run of commit ``7bfc140``: every stage from synthesis, the
+- the release run of commit ``a6819eb``: every stage from synthesis, the
   sign-off command whole and the own checks (``make signoff``), recorded in
-  the run record "Release 1.0"
-- the own checks on the layout of ``41ecde0`` (``make check-clocks``, ``make
-  check-views``, ``make check-feed-points`` and ``make check-top-metal``) and
-  sign-off's slack run on it (``signoff run --only
-  slack,electrical,clocks``), which passed 36 of 36, 19 of 19 and 16 of 16
-  items
-- the whole sign-off run of commit ``41ecde0`` (run record "Whole sign-off
-  run of the final RTL")
-- the whole sign-off run of commit ``84e7bc0`` (the frozen RTL), for the
-  figures that were not taken again on the final layout
+  the run record "Release 1.1";
+- the own checks and views of the same layout in the project's build, which
+  is the same byte for byte (DEF, netlist, SPEF, abstract, timing models and
+  pin order);
+- for figures not taken again on release 1.1, which the text names, the runs
+  of release 1.0 (run record "Release 1.0") and the whole sign-off runs of
+  commits ``41ecde0`` and ``84e7bc0``.
+
+The pin order, the outline, the grid and the macro places are those of
+release 1.0. The port budgets now count from a mean clock arrival 0.17 ns
+later (see Clocks).
 
 Views
 -----
@@ -122,7 +121,7 @@ The views are checked by ``flow/check_views.py`` against the final DEF:
 
 Each prints ``check <name>: ok`` or ``check <name>: FAIL`` with a detail, and
 exits with 1 when any item fails, when a file is missing or when a line cannot
-be read. On the views of the layout of ``41ecde0`` every item passed
+be read. On the views of the layout of release 1.1 every item passed
 (``make check-views``), the outline among them:
 
 .. code-block:: text
@@ -156,21 +155,21 @@ each other.
      - 40 ns
      -
      - constraints
-   * - mean insertion delay at the registers
-     - 2.425 ns
-     - 1.100 ns
+   * - mean arrival at the port registers
+     - 2.606 ns
+     - 1.075 ns
      - slow
-     - sign-off slack run, clocks group
+     - release run, clocks group
    * -
-     - 1.553 ns
-     - 0.748 ns
+     - 1.737 ns
+     - 0.747 ns
      - typical
-     - sign-off slack run, clocks group
+     - release run, clocks group
    * -
-     - 1.054 ns
-     - 0.541 ns
+     - 1.233 ns
+     - 0.551 ns
      - fast
-     - sign-off slack run, clocks group
+     - release run, clocks group
    * - registers' arrival, earliest to latest
      - 2.405 to 2.826 ns
      - 1.060 to 1.091 ns
@@ -192,15 +191,15 @@ each other.
      - fast
      - own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
-     - 0.191 ns (1,156 registers)
-     - 0.004 ns (80 registers)
+     - 0.234 ns (1,156 registers)
+     - 0.024 ns (80 registers)
      - slow
-     - sign-off slack run, clocks group (0.5 ns allowed)
+     - release run, clocks group (0.5 ns allowed)
    * -
-     - 0.115 ns
+     - 0.130 ns
      - 0.002 ns
      - fast
-     - sign-off slack run, clocks group (0.5 ns allowed)
+     - release run, clocks group (0.5 ns allowed)
    * - minimum period in the timing model
      - 8.407 ns
      - 3.886 ns
@@ -216,8 +215,8 @@ The own clock check (``make check-clocks`` on the layout of release 1.1)
 counts the 17,444 ``clk_core`` and 88 ``clk_fabric`` registers and puts their
 mean insertion delay at 2.595 and 1.068 ns at the slow corner and 1.225 and
 0.547 ns at the fast one. The clocks
-group of sign-off also reports a clock skew of 0.633 ns and a clock slew of at
-most 68.8 ps at the typical corner (150 ps allowed) on the same layout. Both
+group of sign-off reports a clock slew of at most 76.7 ps at the typical
+corner (150 ps allowed) in the release run. Both
 modes take a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold,
 and derates of 5% early and 5% late on cells and nets. The memory clock pins
 are left out of the insertion figures and each is clocked no later than its
@@ -371,7 +370,9 @@ Pin order
 Signal pins are on Metal3 on the west and east edges, and alternately on
 Metal2 and Metal4 on the north and south edges. An edge is closed to pins
 wherever a macro with its halo stands within 100 um of it, and for 20 um at
-each corner. The spans below are those of the layout of ``41ecde0``.
+each corner. The spans below are those of the layout of ``41ecde0``, and the
+pin order of release 1.1 is the same (own pin-order check against the final
+DEF).
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +419,7 @@ connect to ``VDD``.
 The chip's TopMetal2 straps are taken to run west to east. Every crossing of a
 chip strap with a block strap of the same net is a feed point, 75.6 um apart
 along the chip strap. The own feed-point check (``make check-feed-points`` on
-the layout of ``41ecde0``) took chip straps of each net 200 um apart, VDD first
+the layout of release 1.1) took chip straps of each net 200 um apart, VDD first
 at 100 um above the die's south edge and VSS 100 um above each VDD strap, and
 found 333 feed points on 9 straps for each net, none more than 200 um from the
 next along its strap.
@@ -436,17 +437,17 @@ of it and must fit in the rest, about 1.8% on each rail by the figures below.
      - Limit
      - Run
    * - VDD
-     - 0.21% (2.49 mV)
+     - 0.196% (2.36 mV)
      - 2%
-     - whole sign-off run of ``41ecde0``, estimate
+     - release run, estimate
    * - VSS
-     - 0.16% (1.88 mV)
+     - 0.124% (1.48 mV)
      - 2%
-     - whole sign-off run of ``41ecde0``, estimate
+     - release run, estimate
 
 Both figures are estimates. They rest on the power of the workload at the
-typical corner only (79.3 mW at 1.2 V, of which 6.6 mW in the memories from
-their typical models, power group of the same run) and on supplies spread
+typical corner only (83.7 mW at 1.2 V, power group of the same run; the
+memories' share comes from their typical models) and on supplies spread
 along the whole straps rather than at the feed points.
 
 TopMetal2
@@ -533,7 +534,7 @@ chain n and its last flop drives ``scan_out[n]``.
 The lengths are those of the chains stitched in the final layout. The own
 scan check (``make check-scan``), which traces every chain in the final
 netlist and shifts patterns through it at 25 MHz with the kit's cell models,
-passed on the layout of ``41ecde0`` in its whole sign-off run, with 0 wrong
+passed on the layout of release 1.1 in its release run, with 0 wrong
 bits in each of the nine chains (2,437 or 2,438 bits compared in chains 0 to
 7, 4,530 in chain 8).
 
@@ -545,8 +546,8 @@ captures. Shift runs at 25 MHz (40 ns on both clocks), with both resets held
 high, and the shift constraints hold ``scan_en``, ``test_mode`` and both
 resets at 1. Clock gates open in shift, because their test enable is on
 ``scan_en``. In functional operation ``scan_en`` and ``test_mode`` are held
-low. Sign-off's slack run on the layout of ``41ecde0`` timed shift with setup
-slack of 6.62 ns and more and hold slack of 0.094 ns at the fast corner.
+low. The release run of release 1.1 timed shift with setup slack of 6.46 ns
+and more and hold slack of 0.085 ns at the fast corner.
 
 Spare cells
 -----------
@@ -614,17 +615,14 @@ merged GDS, keeping out of the block's cells and wires, and the chip's density
 check covers the block. The LEF blocks Metal1 to Metal5 over the whole die, so
 a fill step that follows the abstract alone leaves the block empty.
 
-Not signed off
---------------
+Sign-off
+--------
 
-Release 1.0 (commit ``7bfc140``) is not signed off. Its release run ended
-SIGNOFF FAIL, with LVS not run because the layout extractor stops at
-start-up when HOME is not set, and the goals open; the release-bar run on the
-same build, with a HOME, ended SIGNOFF FAIL with the goals alone failing and 29 groups passed,
-LVS 13 of 13 among them (run record "Release 1.0").
-The whole sign-off run of commit ``41ecde0``, on the same layout, ended
-SIGNOFF OPEN with LVS 13 of 13 (run record "Whole sign-off run of the final
-RTL"). The open items are:
+Release 1.1 is signed off. Its release run ended SIGNOFF PASS with 29 groups
+passed and nothing open, and every own check passed; the release-bar run on
+a second build of the same commit ended SIGNOFF PASS with 30 groups passed (run record
+"Release 1.1"). Release 1.0 (commit ``7bfc140``) was not signed off. Items
+that stay open without being sign-off items:
 
 .. list-table::
    :header-rows: 1
@@ -633,27 +631,17 @@ RTL"). The open items are:
    * - Item
      - State
      - Run
-   * - cycles per cipher block
-     - 10.933 against at most 10.0, an open goal of sign-off
-       (``bench_cycles_per_block``, pending)
-     - bench of the release run (its cause in the run record "Engine idle
-       cycles of the sustained phase")
-   * - own clock skew check
-     - ``clk_core`` registers up to 0.438 ns from the mean at the slow
-       corner and 0.318 ns at the fast one, against 0.3 ns
+   * - clock insertion
+     - the mean insertion at the registers is 0.17 ns later than in release
+       1.0 (2.595 and 1.225 ns against 2.424 and 1.050 ns), so the chip's
+       lead on ``clk_core`` grows by that much (see Clocks)
      - own clock check of the release run
    * - RX backpressure
-     - the ``backpressure`` run stalls at seed 8 of 1 to 25 in its loopback
-       phase, with frames in assembly holding the RX buffer's page pool. This
-       is the known pool limit of the buffer. The RX check, which holds up
-       to four complete frames (interface specification, section RX path),
-       is empty at the stall.
+     - the ``backpressure`` run stalls at seeds 4 and 6 of 1 to 25 in its
+       loopback phase, with frames in assembly holding the RX buffer's page
+       pool. This is the known pool limit of the buffer.
      - ``backpressure`` at seeds 1 to 25 on the same RTL (run record
-       "Engine idle cycles of the sustained phase")
-   * - spare tie nets
-     - two buffers from placement's fanout repair on each cluster's tie net
-       (see Spare cells); three tie cells a cluster would avoid them
-     - final netlist of the release run
+       "Release 1.1")
    * - density
      - not checked in the block; no fill shapes in its GDS (see Fill and
        density)

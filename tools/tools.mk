@@ -7,3 +7,4 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr -version 2>&1; eqcheck -
 SIMULATOR = poppy sim -nospecify --seed 1 --threads 8 --build-threads 8
 LAYOUT_HOOKS := $(TOOLS)/layout_hooks.tcl
 export LAYOUT_HOOKS
+NETLIST_COMPARE = $(TOOLS)/eqcheck_netlists.sh

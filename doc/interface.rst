@@ -334,12 +334,29 @@ queued fragment (the head) of each member line:
   the one with the least (SN - E) mod 2^14 wins.
 
 The loss timer of a group counts cycles in which the group has a frame in
-assembly or a queued fragment and makes no progress, except while the buffer
-holds one of its lines back for want of a page, or while the group's next
-fragment waits for a fragment record or for room behind the complete frames
-that wait for the check. It expires after
-``RX_LOSS_TIMER`` cycles. A frame that grows past 26 fragments or 1,626 bytes
-is dropped and counted in ``RX_INVALID_DROPS``.
+assembly or a queued fragment and makes no progress. It stands still while
+the group's next fragment E waits for a fragment record or for room behind the
+complete frames that wait for the check, and while the line that receives
+fragment E waits for a page. It expires after ``RX_LOSS_TIMER`` cycles. A
+frame that grows past 26 fragments or 1,626 bytes is dropped and counted in
+``RX_INVALID_DROPS``.
+
+A far end can hold fragment E back until a line of another group, or another
+line of the same group, takes bytes again. A TX path that is looped back to
+RX does this, because its host stream stops on the fragment that such a line
+waits to send. Once the pages are short, the frame that holds the page
+reserve (see the plan, RX unit, Page reserve) then waits for E while the other
+lines wait for pages, and no port moves. A wait for a page on a line that does
+not carry fragment E does not stop the timer, so the groups whose fragment E
+is held back lose it when their timers expire. Their frames are dropped and
+counted in ``RX_LOST_FRAGMENTS``, their pages come back, and the waiting lines
+take bytes again. Such a stall ends within ``RX_LOSS_TIMER`` + 512 cycles of
+its start, with the host taking the frames that are ready. No frame is lost
+in this way while every fragment E arrives within ``RX_LOSS_TIMER`` cycles of
+the group's last progress. ``RX_LOSS_TIMER`` must be shorter than the far
+end's timeout for a line that is held not ready (``TX_TIMEOUT`` on a block of
+this kind), or the far end gives up first. In release 1.1 a wait for a page on
+any member line stopped the timer, and such a stall did not end.
 
 A frame is complete when its end fragment is taken. Complete frames are
 checked one at a time, in the order in which they complete, so the frames of

@@ -305,6 +305,24 @@ the next frames while the release still runs: up to four frames are in the
 checker, one released, two checked and one in its tag pass. The exact rules, each with the model-checking result
 that forced it, are in the protocol chapter below.
 
+A far end that loops TX back to RX can hold a group's next fragment behind a
+line that waits for a page. In release 1.1 a wait for a page on any member
+line stopped the group's loss timer, so such a stall did not end (design
+review row 25). Release 1.2 (ECO 1) lets only the wait of the line that
+carries fragment E stop it, so a group whose fragment E is held back loses it
+when its timer expires. Two other rules were weighed. Letting every group's
+timer run through page waits while the reserve owner frame assembles ended
+the stall too, but lost frames where the far end held nothing back: on that
+RTL the top-level runs ``checked_stages`` (frames held behind ``host_rx``,
+``RX_LOSS_TIMER`` of 3,000 cycles) and ``line_loss`` (four 1,600-byte frames at
+once, ``RX_LOSS_TIMER`` of 400) each lost two frames. Lending reserve pages to
+a frame whose remaining need fits ends a stall without a loss only where that
+frame's own bytes are not held back too, and it needs each waiting frame's
+need compared with the free count in the page grant, new logic on the grant
+path that spare gates cannot hold. The rule taken declares a loss only where a
+group's next fragment is missing, which is what the timer is for, and is eight
+gates on the spares.
+
 Eight KB hold fewer than five maximum secure frames (26 pages each), so with
 many slow lines receiving long frames at once the buffer, not the lines, sets
 the RX rate: frames past the reserve complete one at a time, and a line whose

@@ -357,6 +357,31 @@ and this case stalled until the owner group's loss
 timer or the far end's ``TX_TIMEOUT`` ended it. Since a line's count of
 fragments held by frames can now pass 63, it has 7 bits.
 
+Far ends that hold fragments back
+---------------------------------
+
+In release 1.1 such a stall could last for good. The owner frame waited for a
+fragment that the far end held behind another group's line, that line waited
+for a page, and every group that had a line waiting for a page kept its loss
+timer still, the owner's group included, whose later fragments waited on its
+other lines. No port moved again (design review row 25). Two ways out were
+open: let the loss timer run on for the groups whose frames keep pages from
+the owner, or lend pages to a frame that can complete and give back more than
+the owner still needs.
+
+Release 1.2 (ECO 1) takes the first, in the narrowest form that ends the
+stall. A wait for a page stops a group's timer only on its entitled line, the
+line that receives fragment E. A group whose fragment E the far end holds
+back therefore loses it after ``RX_LOSS_TIMER`` cycles, whatever its other
+lines wait for, and its frame is dropped and counted in
+``RX_LOST_FRAGMENTS``. The owner's group is such a group in the looped-back
+case. Its pages, the reserve among them, come back when the release consumes
+the dropped frame, and the lines that waited take pages again. A group whose
+entitled line waits for a page is not at fault and keeps its frame. The plan
+(RX reorder and hold) gives the reasons for this choice and the interface
+(RX path) the bound, ``RX_LOSS_TIMER`` + 512 cycles from the start of the
+stall.
+
 Resequencer
 -----------
 
@@ -399,9 +424,11 @@ the drop flag, so that their bytes are consumed in line order.
 
 The loss timer of a group counts down from ``RX_LOSS_TIMER`` while the group
 has a frame in assembly or a queued fragment, and restarts at every take,
-discard or group event. It stands still while a member line waited for a page
-in the cycle before, or a head of the group waits for a record or a frame
-queue entry. Expiry is registered.
+discard or group event. It stands still while the entitled line of the group
+(the one that receives fragment E) waited for a page in the cycle before, or a
+head of the group waits for a record or a frame queue entry. Expiry is
+registered. In release 1.1 a wait for a page on any member line stopped the
+timer (see Far ends that hold fragments back).
 
 Freeing pages
 -------------
@@ -991,8 +1018,10 @@ Known limits
 - Four frames of 1,626 bytes in assembly at F = 64 on two lines each need up
   to 124 pages, more than the 116 data pages. A far end that stalls one group
   behind another, as the looped-back TX path does, can still hold the owner
-  frame's bytes back while lines of the other groups wait for pages, until
-  the owner group's loss timer ends it. The reserve now leaves the pool what
+  frame's bytes back while lines of the other groups wait for pages. In
+  release 1.1 nothing ended this, and in release 1.2 the loss timers of the
+  groups whose fragment E is held back end it, at the cost of their frames
+  (see Far ends that hold fragments back). The reserve now leaves the pool what
   the other frames no longer need, but not the owner's own need.
   ``backpressure`` passes at seeds 1 to 8 with this RTL, while versions that
   differ only in timing stalled at one or two of these seeds with free pages

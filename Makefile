@@ -118,7 +118,7 @@ HANDOFF := $(FINAL)/shendi_bef.gds $(FINAL)/shendi_bef.v $(FINAL)/shendi_bef.spe
 	$(VIEWS)/shendi_bef_func.sdc $(VIEWS)/shendi_bef_shift.sdc $(VIEWS)/pin_order.csv
 view_session = STAGE_DIR=$(VIEWS) STAGE_IN=$(FINAL)/final.odb SPEF=$(FINAL)/shendi_bef.spef
 
-all: $(HANDOFF)
+all: $(HANDOFF) eco1
 gds: $(FINAL)/shendi_bef.gds
 views: $(filter $(VIEWS)/%,$(HANDOFF))
 
@@ -161,9 +161,91 @@ $(VIEWS)/shendi_bef_%.sdc: constraints/shendi_bef_%.sdc $(FINAL)/final.odb flow/
 # command's rebuilt check compares them with the ones that a build makes.
 VIEW_COPIES := shendi_bef.lef shendi_bef_slow.lib shendi_bef_fast.lib shendi_bef_func.sdc shendi_bef_shift.sdc \
 	pin_order.csv
+VIEW_COMMITTED ?= views
 views-commit: $(addprefix $(VIEWS)/,$(VIEW_COPIES))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEW_COMMITTED)
+	cp $^ $(VIEW_COMMITTED)/
+
+# ECO 1
+# Release 1.2 is the routed database of release 1.1 changed by flow/eco1.tcl.
+# The RTL and bench changes are patches in eco/, applied to copies of rtl/
+# and tb/ under $(ECO1_SOURCE), so that rtl/ and tb/ stay release 1.1's and
+# make builds release 1.1's database byte for byte. The patched RTL is
+# synthesized for the equivalence checks and the cone comparison.
+ECO1 := $(BUILD)/eco1
+ECO1_SOURCE := $(ECO1)/source
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_FILES))
+ECO1_CONFIG := signoff/shendi_bef_eco1.toml
+# the RTL patch first, then the bench patch
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+BENCH_SOURCES := $(sort $(shell find tb -type f))
+# the clock gates of the loss timers, whose enables the patch changes
+ECO1_PINS := $(foreach group,0 1 2 3 4 5 6 7,u_rx.u_reseq.g_timer[$(group)].u_timer_gate.u_cell/GATE)
+.PHONY: eco1 eco1-source eco1-synth eco1-cones eco1-compare eco1-gds eco1-checks eco1-views eco1-views-commit \
+	eco1-layout-picture
+
+eco1: eco1-gds eco1-views
+
+eco1-source: $(ECO1_SOURCE)/design.json
+
+$(ECO1_SOURCE)/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(BENCH_SOURCES) design.json $(ECO1_PATCHES) flow/eco_design.py,)
+
+$(ECO1_SOURCE)/design.json: $(ECO1_SOURCE)/inputs.sha
+	rm -rf $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb
+	cp -r rtl tb $(ECO1_SOURCE)/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SOURCE) < $$patch || exit 1; done
+	python3 flow/eco_design.py design.json $(ECO1_SOURCE) > $@
+
+$(ECO1_RTL): $(ECO1_SOURCE)/design.json ;
+
+eco1-synth: $(ECO1)/synth/shendi_bef.v
+
+$(ECO1)/synth/inputs.sha: $(ECO1_SOURCE)/design.json FORCE
+	$(call stamp,$@,$(ECO1_RTL) $(SDC_FUNC) $(TOOLS)/synth.tcl,$(TOOL_VERSIONS))
+
+$(ECO1)/synth/shendi_bef.v: $(ECO1)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(SYNTHESIS) $(@D) $(SDC_FUNC) $(ECO1_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	python3 flow/cell_counts.py $@ > $(@D)/counts.rpt
+	@cat $(@D)/counts.rpt
+
+# cells of the changed cones in release 1.1's synthesis and in the patched one
+eco1-cones: $(ECO1)/synth/shendi_bef.v $(BUILD)/synth/shendi_bef.v flow/eco_cones.py
+	python3 flow/eco_cones.py $(BUILD)/synth/shendi_bef.v $< $(ECO1_PINS) > $(ECO1)/cones.rpt
+	@cut -c1-200 $(ECO1)/cones.rpt
+
+# the points at which the two syntheses differ, register by register
+eco1-compare: $(ECO1)/synth/shendi_bef.v $(BUILD)/synth/shendi_bef.v
+	-$(NETLIST_COMPARE) $(ECO1)/compare $(BUILD)/synth/shendi_bef.v $<
+
+# The change, from release 1.1's final database as make rebuilds it. The
+# start's DEF and netlist checksums are kept beside the result.
+BASE_FINAL := $(BUILD)/final
+$(ECO1)/inputs.sha: $(BASE_FINAL)/final.odb FORCE
+	$(call stamp,$@,$(BASE_FINAL)/final.odb $(BASE_FINAL)/shendi_bef.spef flow/corners.tcl flow/eco1.tcl $(SDC_FUNC) $(SDC_FLOW) \
+	flow/via_resistance.tcl,$(TOOL_VERSIONS))
+
+$(ECO1)/final.odb: $(ECO1)/inputs.sha
+	sha256sum $(BASE_FINAL)/shendi_bef.def $(BASE_FINAL)/shendi_bef.v > $(ECO1)/start.sha
+	STAGE_DIR=$(ECO1) STAGE_IN=$(BASE_FINAL)/final.odb SPEF=$(BASE_FINAL)/shendi_bef.spef SDC=$(SDC_FLOW) \
+	$(LAYOUT) flow/eco1.tcl > $(ECO1)/eco1.log 2>&1 || { tail -20 $(ECO1)/eco1.log; exit 1; }
+	@grep -E "^(start|eco1):" $(ECO1)/eco1.log
+
+# views and own checks of the changed layout, by the rules of the final one
+ECO1_MAKE = $(MAKE) FINAL=$(ECO1) VIEWS=$(ECO1)/views CHECK=$(ECO1)/check CHECK_RTL="$(ECO1_RTL)" \
+	LAYOUT_PICTURE=$(ECO1_LAYOUT_PICTURE)
+ECO1_LAYOUT_PICTURE := doc/units/flow_layout_eco1.png
+eco1-gds: $(ECO1)/final.odb
+	$(ECO1_MAKE) $(ECO1)/shendi_bef.gds
+eco1-views: $(ECO1)/final.odb
+	$(ECO1_MAKE) views
+eco1-views-commit: $(ECO1)/final.odb
+	$(ECO1_MAKE) views-commit VIEW_COMMITTED=views/eco1
+eco1-checks: $(ECO1)/final.odb $(ECO1_SOURCE)/design.json
+	$(ECO1_MAKE) -k checks
+eco1-layout-picture: $(ECO1)/final.odb
+	$(ECO1_MAKE) layout-picture LAYOUT_MARKS=$(ECO1)/eco_cells.txt
 
 # checks
 check-floorplan: $(BUILD)/place/place.odb
@@ -186,8 +268,9 @@ picture: $(BUILD)/place/place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/shendi_bef.def IMAGE=$(PICTURE) \
 	CONGESTION_IMAGE=$(BUILD)/place/congestion.png openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
+LAYOUT_MARKS ?=
 layout-picture: $(FINAL)/shendi_bef.gds
-	$(PYTHON_EXE) flow/layout_picture.py $< $(LAYOUT_PICTURE)
+	$(PYTHON_EXE) flow/layout_picture.py $< $(LAYOUT_PICTURE) $(LAYOUT_MARKS)
 
 # own checks of the final layout
 CHECK := $(BUILD)/check
@@ -196,8 +279,10 @@ checks: check-scan check-reset check-clocks check-top-metal check-feed-points ch
 check-scan: $(FINAL)/shendi_bef.v flow/sim_checks.py flow/scan_shift_tb.sv
 	SIMULATOR="$(SIMULATOR)" python3 flow/sim_checks.py scan $(CHECK)/scan $<
 
+# the RTL of the layout that the checks read
+CHECK_RTL ?= $(RTL_FILES)
 check-reset: $(FINAL)/shendi_bef.v flow/sim_checks.py flow/reset_tb.sv
-	SIMULATOR="$(SIMULATOR)" python3 flow/sim_checks.py reset $(CHECK)/reset_rtl $(RTL_FILES)
+	SIMULATOR="$(SIMULATOR)" python3 flow/sim_checks.py reset $(CHECK)/reset_rtl $(CHECK_RTL)
 	SIMULATOR="$(SIMULATOR)" python3 flow/sim_checks.py reset $(CHECK)/reset_netlist $<
 
 check-clocks: $(FINAL)/final.odb flow/clock_report.tcl flow/clock_checks.tcl
@@ -262,17 +347,23 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) all
 	@status=0; HOME="$${HOME:-$$(mktemp -d)}" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks || status=1; exit $$status
+	$(MAKE) -k checks || status=1; \
+	HOME="$${HOME:-$$(mktemp -d)}" signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco1-checks || status=1; exit $$status
 
 clean:
+	rm -rf $(ECO1)
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/scan $(BUILD)/grid $(BUILD)/place \
 	$(BUILD)/cts $(BUILD)/repair $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/antenna $(BUILD)/fill $(BUILD)/final \
 	$(BUILD)/views $(BUILD)/check $(BUILD)/equivalence
 
 # function checks of the sign-off command, each with its own output folder
-.PHONY: function coverage model proof ci
+.PHONY: function function-eco1 coverage model proof ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+
+function-eco1: $(ECO1_SOURCE)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_function_eco1
 
 # line and branch coverage of the bench on the RTL, in CI from RTL freeze
 coverage:
@@ -287,4 +378,4 @@ proof:
 	cd formal && sby -f -d ../$(BUILD)/formal/pn_increment pn_increment.sby step
 
 # landing checks
-ci: function coverage place check-floorplan equivalence early
+ci: function function-eco1 coverage place check-floorplan equivalence early

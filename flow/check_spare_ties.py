@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
-"""Every spare gate input tied straight to a tie cell, at most eight inputs to
-a tie net: check_spare_ties.py NETLIST CELL_LEF"""
+"""Every input of a spare gate that is not in use tied straight to a tie cell,
+at most eight inputs to a tie net: check_spare_ties.py NETLIST CELL_LEF
+
+A spare gate whose output drives a net has been taken into use by an ECO;
+its inputs are counted but not checked."""
 import re
 import sys
 
@@ -50,16 +53,20 @@ def main():
 
     drivers = {}
     spare_inputs = []
+    used = []
     for cell, inst, pins in instances(sys.argv[1]):
         if cell not in directions:
             continue
+        spare = re.match(r'spare_\d+_', inst) and not cell.startswith('sg13g2_tie')
+        if spare and any(net and directions[cell].get(pin) == 'OUTPUT' for pin, net in pins.items()):
+            used.append(inst)
+            spare = False
         for pin, net in pins.items():
             if not net:
                 continue
             if directions[cell].get(pin) == 'OUTPUT':
                 drivers[net] = (inst, cell)
-            elif directions[cell].get(pin) == 'INPUT' and re.match(r'spare_\d+_', inst) \
-                    and not cell.startswith('sg13g2_tie'):
+            elif directions[cell].get(pin) == 'INPUT' and spare:
                 spare_inputs.append((inst, pin, net))
 
     if not spare_inputs:
@@ -86,7 +93,7 @@ def main():
         sys.exit(1)
     most = max(len(readers) for readers in loads.values())
     print(f'check spare_ties: ok, {len(spare_inputs)} spare inputs on {len(loads)} tie nets, '
-          f'each driven by its tie cell, at most {most} inputs a net')
+          f'each driven by its tie cell, at most {most} inputs a net; {len(used)} spare gates in use')
 
 
 if __name__ == '__main__':

@@ -182,7 +182,7 @@ BENCH_SOURCES := $(sort $(shell find tb -type f))
 # the clock gates of the loss timers, whose enables the patch changes
 ECO1_PINS := $(foreach group,0 1 2 3 4 5 6 7,u_rx.u_reseq.g_timer[$(group)].u_timer_gate.u_cell/GATE)
 .PHONY: eco1 eco1-source eco1-synth eco1-cones eco1-compare eco1-gds eco1-checks eco1-views eco1-views-commit \
-	eco1-layout-picture
+	eco1-layout-picture eco1-lib-delta
 
 eco1: eco1-gds eco1-views
 
@@ -246,6 +246,11 @@ eco1-checks: $(ECO1)/final.odb $(ECO1_SOURCE)/design.json
 	$(ECO1_MAKE) -k checks
 eco1-layout-picture: $(ECO1)/final.odb
 	$(ECO1_MAKE) layout-picture LAYOUT_MARKS=$(ECO1)/eco_cells.txt
+
+# changes of the committed timing models from release 1.1 to release 1.2
+eco1-lib-delta: flow/lib_delta.py
+	@for corner in slow fast; do python3 flow/lib_delta.py views/shendi_bef_$$corner.lib \
+	views/eco1/shendi_bef_$$corner.lib || exit 1; done
 
 # checks
 check-floorplan: $(BUILD)/place/place.odb

@@ -250,7 +250,8 @@ Failures and open points
 - The one-line ``owner_wait`` does not tell the releases apart. The owner's
   only line is held by the far end, not by the buffer, so its timer runs on
   release 1.1 too and gives the same losses. ``owner_pair`` is the case that
-  stalls release 1.1 past the bound.
+  stalls release 1.1 for good. With the bench's wait raised in a scratch
+  copy, its six stalls still had no loss after 150,000 cycles.
 - At ``RX_LOSS_TIMER`` = 16,000 release 1.1 also recovers at seeds 4, 6 and
   84, through a group whose timer its rule leaves running, and seed 4 ends
   35 cycles inside the bound. So the top-level bench tells the releases

@@ -18,6 +18,11 @@ patches here, which ``make eco1-source`` applies in name order to copies under
        line that carries the group's next fragment (the line marked
        entitled), so that a stall that a far end causes by holding fragment
        E back ends when the timers expire (the interface, RX path)
+   * - ``tb.patch``
+     - the testbench for the new rule: the ``backpressure`` run's loopback
+       phase bounds each stall by ``RX_LOSS_TIMER`` + 512 cycles and accounts
+       for every frame lost, and the RX unit bench runs ``owner_wait`` and
+       ``owner_pair`` in nine settings each
 
 ``flow/eco1.tcl`` makes the change on release 1.1's final database with
 spare gates and metal alone, and ``signoff/shendi_bef_eco1.toml`` signs the

@@ -350,8 +350,12 @@ lines wait for pages, and no port moves. A wait for a page on a line that does
 not carry fragment E does not stop the timer, so the groups whose fragment E
 is held back lose it when their timers expire. Their frames are dropped and
 counted in ``RX_LOST_FRAGMENTS``, their pages come back, and the waiting lines
-take bytes again. Such a stall ends within ``RX_LOSS_TIMER`` + 512 cycles of
-its start, with the host taking the frames that are ready. No frame is lost
+take bytes again. Such a stall ends within ``RX_LOSS_TIMER`` + 4,096 cycles of
+its start, with the host taking the frames that are ready. The timers expire
+within ``RX_LOSS_TIMER`` cycles, and the pages of a dropped frame, with the
+page reserve if it held it, come back as the release reads the frame through:
+at most the 116 data pages of 16 words and 120 records, about 2,200 reads at
+one a cycle, which the 4,096 covers with room for refused bank reads. No frame is lost
 in this way while every fragment E arrives within ``RX_LOSS_TIMER`` cycles of
 the group's last progress. ``RX_LOSS_TIMER`` must be shorter than the far
 end's timeout for a line that is held not ready (``TX_TIMEOUT`` on a block of

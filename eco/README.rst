@@ -20,7 +20,7 @@ patches here, which ``make eco1-source`` applies in name order to copies under
        E back ends when the timers expire (the interface, RX path)
    * - ``tb.patch``
      - the testbench for the new rule: the ``backpressure`` run's loopback
-       phase bounds each stall by ``RX_LOSS_TIMER`` + 512 cycles and accounts
+       phase bounds each stall by ``RX_LOSS_TIMER`` + 4,096 cycles and accounts
        for every frame lost, and the RX unit bench runs ``owner_wait`` and
        ``owner_pair`` in nine settings each
 

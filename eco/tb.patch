@@ -18,7 +18,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -       then 32 frames of TX looped back to RX under the same keys
 +       then 32 frames of TX looped back to RX under the same keys with
 +       ``RX_LOSS_TIMER`` at 16,000. A stall (a TX line offers a byte and no
-+       RX line takes one) fails when it lasts over ``RX_LOSS_TIMER`` + 512
++       RX line takes one) fails when it lasts over ``RX_LOSS_TIMER`` + 4,096
 +       cycles. Every frame missing at the host must be a loss counted in
 +       ``RX_LOST_FRAGMENTS`` with a stall of 1,000 cycles or more in the
 +       ``RX_LOSS_TIMER`` cycles before it, and leaves 1 to n - 1 of its n
@@ -95,7 +95,7 @@ diff -ruN a/tb/shendi_bef_tb.sv b/tb/shendi_bef_tb.sv
 +  // time that a long frame takes on the lines here (up to 11,017 cycles), since a group that waits for a page
 +  // while such a frame assembles would otherwise lose its frame with no stall.
 +  localparam int LOOP_LOSS_TIMER = 16000;
-+  localparam int LOOP_STALL_BOUND = LOOP_LOSS_TIMER + 512;
++  localparam int LOOP_STALL_BOUND = LOOP_LOSS_TIMER + 4096;
 +  localparam int LOOP_STALL_MIN = 1000;
 +  bit loop_watch = 0;
 +  bit loop_polling = 0;
@@ -116,7 +116,7 @@ diff -ruN a/tb/shendi_bef_tb.sv b/tb/shendi_bef_tb.sv
 +          loop_stall_most = loop_still;
 +        if (loop_still > LOOP_STALL_BOUND && !loop_overdue) begin
 +          loop_overdue = 1;
-+          fail($sformatf("loopback: no RX line took a byte for %0d cycles, over RX_LOSS_TIMER + 512 (line_rx_ready %b, line_tx_valid %b, host_rx_tvalid %b)",
++          fail($sformatf("loopback: no RX line took a byte for %0d cycles, over RX_LOSS_TIMER + 4096 (line_rx_ready %b, line_tx_valid %b, host_rx_tvalid %b)",
 +                         loop_still, line_rx_ready, line_tx_valid, host_rx_tvalid));
 +        end
 +      end else begin
@@ -397,7 +397,7 @@ diff -ruN a/tb/unit/rx/rx_path_tb.sv b/tb/unit/rx/rx_path_tb.sv
 +  // once the frame has stop_at bytes on them, group 0 starts late, and the far
 +  // end then holds the owner's line, or the first of its two, until the buffer
 +  // lets another group move. A stall that this causes must end within
-+  // RX_LOSS_TIMER + 512 cycles, every frame it costs must be counted lost, and
++  // RX_LOSS_TIMER + 4096 cycles, every frame it costs must be counted lost, and
 +  // the rest must arrive intact. The timer exceeds both the 3,000-cycle stop
 +  // and the 3,600 cycles of a frame on one line at a byte every two cycles.
 +  localparam int WAIT_LOSS_TIMER = 5000;
@@ -438,7 +438,7 @@ diff -ruN a/tb/unit/rx/rx_path_tb.sv b/tb/unit/rx/rx_path_tb.sv
 +    code_all();
 +
 +    quiet = 0;
-+    for (int t = 0; t < 200000 && quiet < 3000 && still <= WAIT_LOSS_TIMER + 512; t++) begin
++    for (int t = 0; t < 200000 && quiet < 3000 && still <= WAIT_LOSS_TIMER + 4096; t++) begin
 +      @(posedge clk);
 +      quiet = host_rx_tvalid ? 0 : quiet + 1;
 +      for (int n = 0; n < 8; n++) begin
@@ -450,8 +450,8 @@ diff -ruN a/tb/unit/rx/rx_path_tb.sv b/tb/unit/rx/rx_path_tb.sv
 +    $display("  %s: owner group %0d held %0d cycles, longest stall %0d cycles, %0d frames lost", name,
 +             waited_group, waited_cycles < 0 ? -waited_cycles - 1 : waited_cycles, still_most, lost);
 +    check(waited_group >= 0, $sformatf("%s: an owner waited", name));
-+    check(still_most <= WAIT_LOSS_TIMER + 512,
-+          $sformatf("%s: stall of %0d cycles, over RX_LOSS_TIMER + 512", name, still_most));
++    check(still_most <= WAIT_LOSS_TIMER + 4096,
++          $sformatf("%s: stall of %0d cycles, over RX_LOSS_TIMER + 4096", name, still_most));
 +    check(waited_cycles < 0, $sformatf("%s: the owner's line was let go", name));
 +    fragments = (1600 + 26 + frag_size - 1) / frag_size;
 +    check(events[5] >= lost && events[5] <= lost * (fragments - 1),

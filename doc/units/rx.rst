@@ -379,8 +379,11 @@ case. Its pages, the reserve among them, come back when the release consumes
 the dropped frame, and the lines that waited take pages again. A group whose
 entitled line waits for a page is not at fault and keeps its frame. The plan
 (RX reorder and hold) gives the reasons for this choice and the interface
-(RX path) the bound, ``RX_LOSS_TIMER`` + 512 cycles from the start of the
-stall.
+(RX path) the bound, ``RX_LOSS_TIMER`` + 4,096 cycles from the start of the
+stall. Most of the time past ``RX_LOSS_TIMER`` goes to the release, which
+reads each dropped frame through before its pages and the reserve come back:
+at seed 4 of ``backpressure`` two frames of 1,216 and 1,280 bytes were
+dropped, and the first page was granted 737 cycles after the first expiry.
 
 Resequencer
 -----------

@@ -8,10 +8,18 @@ of the RX checker's two checked stages added rows 23 to 26. The review of the
 GHASH digit of 32 and the TX lead rule (commit ``a2c54ec``) added rows 27 to
 33. It was made from the requirements, the plan, the TX and crypto unit
 documents and the RTL, by working the cases out and by scratch simulations of
-the TX unit bench and the top-level bench. Every row below is fixed in the
-plan, the specification or the RTL, except row 16, which has no fix within
-the requirements, rows 25 and 32, which stay open, and row 28, which rests on
-reasoning.
+the TX unit bench and the top-level bench. The review of the loss-timer rule
+of release 1.2 (the RTL patch of its ECO and the loss-timer paragraphs of the
+interface, RX path) added rows 34 to 42. It was made from the requirements,
+the plan, the RX unit and protocol chapters, the interface and the RTL of the
+resequencer and the buffer with the patch, by working the cases out and by
+scratch simulations of the RX unit bench and the top-level bench on the RTL
+of release 1.1 and on a patched copy. Its scratch tests were not kept. Every
+row below is fixed in the plan, the specification or the RTL, except row 16,
+which has no fix within the requirements, rows 25 and 32, which stay open,
+row 28, which rests on reasoning, rows 34, 36 to 38, 40 and 41, which are
+open, and row 39, which is a property of the rule (rows 35 and 42 found no
+fault).
 
 Runs that cover the rows
 ------------------------
@@ -271,7 +279,8 @@ Findings
      - None in the checker. This is the open pool limit of the buffer under a
        looped-back far end, and the run stays in with seed 8 failing. With the
        GHASH digit of 32 and the lead rule (``b01b320``) seed 8 passes and the
-       stall moves to seeds 4 and 6 of 1 to 25.
+       stall moves to seeds 4 and 6 of 1 to 25. The loss-timer rule of release
+       1.2 leaves it open (row 34).
      - backpressure, seed 8 (fails on release 1.0), seeds 4 and 6 (fail on
        ``b01b320``)
    * - 26
@@ -363,3 +372,168 @@ Findings
        the added cells pushed into a detour.
      - ``make place``, ``make all`` (run record "Engine idle cycles of the
        sustained phase", release record)
+   * - 34
+     - Row 25 with the loss-timer rule of release 1.2. ``backpressure`` at
+       seeds 4 and 6 stalls in its loopback phase exactly as on release 1.1
+       (at seed 4 no port moves from cycle 31,456, with 14 of 32 frames given
+       to the host). The owner group's later fragments follow its fragment E
+       in the TX host stream, so none of its lines waits for a page, and its
+       timer ran on release 1.1 as well. With the far end's ``TX_TIMEOUT``
+       raised, both RTLs end the stall when the owner group loses E, after
+       65,963 quiet cycles at seed 4 and 65,737 (65,728 with the rule) at
+       seed 6. With ``RX_LOSS_TIMER`` at 4,000, seeds 1 to 90 stall at 18,
+       25, 46, 55 and 60, and seeds 1 to 20 with ``host_rx_tready`` high 20%
+       of the time at 2 and 13. These stalls last 3,294 to 4,690 cycles and
+       end in the same cycle on both RTLs, but for seed 60 (row 39).
+     - medium
+     - Row 25 stays open. The rule neither avoids nor shortens the
+       looped-back stall, which still lasts about ``RX_LOSS_TIMER`` (65,535
+       at reset, against the bench's limit of 10,000 quiet cycles) and drops
+       the owner frame. The sentence of the interface that such a stall did
+       not end in release 1.1 holds only where a line of the group that waits
+       for E itself waits for a page (row 35). Row 25 would close with the
+       lending of pages named in the RX unit chapter, or with a loopback
+       phase that sets ``RX_LOSS_TIMER`` below its quiet limit and counts the
+       losses.
+     - backpressure seeds 4 and 6 (fail on release 1.1 and with the rule),
+       scratch runs of the review with ``RX_LOSS_TIMER`` at 4,000
+   * - 35
+     - The case that the rule is made for, in the RX unit bench: four groups
+       of two lines, two 1,600-byte frames each, ``RX_LOSS_TIMER`` at 5,000.
+       Once the owner frame holds 890 to 1,602 bytes, the far end stops the
+       owner's line that carries E in mid-fragment for 40,000 cycles, while
+       the owner's other line receives later fragments and waits for a page.
+       On release 1.1 the owner's timer stands still, no port moves for
+       39,357 to 40,002 cycles (F = 64 and 89), the lines of the other groups
+       are held for up to 43,825 cycles, and nothing is lost. With the rule
+       the owner group loses E when its timer expires, and the lines take
+       bytes again after at most 5,898 quiet cycles.
+     - none
+     - None needed. The rule ends this stall, which release 1.1 kept for as
+       long as the far end held E back. The owner frame and the group's next
+       frame are lost (row 39).
+     - none yet (scratch test of the review in the RX unit bench)
+   * - 36
+     - The bound ``RX_LOSS_TIMER`` + 512. In the test of row 35 no port moves
+       for 5,898 cycles with an owner frame of 25 fragments of 64 bytes and
+       for 5,776 with 18 of 89 bytes. The first byte is taken 927 and 931
+       cycles after the loss, because the release reads the dropped owner
+       frame word by word (two words every three cycles, and a round of three
+       cycles for each record and link word) before the reserve comes back.
+       A line waits for a page from before the last port move, so lines were
+       held not ready for up to ``RX_LOSS_TIMER`` + 1,513 cycles there, and
+       for up to ``RX_LOSS_TIMER`` + 691 in the top-level stalls of row 34,
+       whose first bytes followed the first loss by 369 to 738 cycles.
+     - medium
+     - Open. The interface should derive the figure from the release of the
+       dropped frames. ``RX_LOSS_TIMER`` + 1,024 cycles from the owner
+       group's last progress (cycles in which its timer stands still not
+       counted) covers the cases above while no other frame is checked or
+       dropped ahead of the owner frame. Each frame that the release handles
+       first adds up to about 1,000 cycles for a dropped one, or its tag pass
+       and release for a checked one (at seed 60 group 3 was lost 946 cycles
+       before the owner).
+     - none yet (scratch runs of rows 34 and 35)
+   * - 37
+     - ``RX_LOSS_TIMER`` against the far end's ``TX_TIMEOUT``. Both reset to
+       65,535, so the condition that the interface sets is not met at reset.
+       At seed 4 of ``backpressure`` with the reset values, the owner group
+       loses E at cycle 96,681, and the looped-back TX lines 6, 0, 1 and 3 go
+       down 77 to 261 cycles later, so the far end flushes its partitions in
+       the same stall. A line waits for a page from before the stall and
+       through the release of the dropped frames (row 36), so "shorter" is
+       not enough.
+     - medium
+     - Open. The interface should ask for the far end's ``TX_TIMEOUT`` to
+       exceed ``RX_LOSS_TIMER`` by the figure of row 36 and the longest page
+       wait before such a stall, and say that the reset values do not meet
+       this, so that software lowers ``RX_LOSS_TIMER`` or raises the far
+       end's ``TX_TIMEOUT`` before traffic.
+     - scratch run of the review (seed 4, reset values, 200,000 quiet cycles
+       allowed)
+   * - 38
+     - The owner with an empty frame, in the RX unit bench: one-line groups 0
+       to 4, ``RX_LOSS_TIMER`` at 5,000. Group 0's first fragment takes the
+       reserve before its frame holds a fragment, and the far end then stops
+       line 0 in mid-fragment for 40,000 cycles, as a line that drops out
+       would. Group 0 has no frame in assembly and no queued fragment, so its
+       timer restarts in every cycle. Lines 1 to 4 carry their groups'
+       fragment E, are entitled and wait for a page, so their timers stand
+       still. No port moves for 37,049 cycles, lines 1 to 4 are held for
+       37,189 to 47,151 cycles and nothing is lost, on release 1.1 and with
+       the rule alike.
+     - medium
+     - Open, and not covered by the rule. A fix would count the empty frame
+       of an owner that is not held as a frame in assembly for the loss
+       timer, so that its expiry sends the group to SYNC and gives the
+       reserve back, as a group event on an empty frame already does.
+     - none yet (scratch test of the review in the RX unit bench, fails on
+       both RTLs)
+   * - 39
+     - More frames lost than on release 1.1. The rule makes every group whose
+       E is behind the stalled host stream lose it, also a group whose frame
+       would complete once the owner's loss frees the pool. At seeds 4 and 6
+       of ``backpressure`` with the reset values and the far end's timeout
+       raised, two frames are lost with the rule and one on release 1.1, and
+       at seed 4 the run with the rule stalls again about 20,000 cycles later
+       on another owner. At seed 60 with ``RX_LOSS_TIMER`` at 4,000, groups 3
+       and 2 lose a frame with the rule and only group 2 on release 1.1. A
+       loss also takes the group's next frame when that frame's fragments on
+       another line arrive before its start and are discarded in SYNC (two
+       frames lost in each run of the test of row 35).
+     - low
+     - None. The rule ends a stall by losses, as the interface says for the
+       groups whose fragment E is held back.
+     - scratch runs of the review
+   * - 40
+     - Wording of the interface. Where it says that the frames are dropped
+       and counted in ``RX_LOST_FRAGMENTS``, the counter takes one fragment
+       (E) a group, the dropped frame is counted nowhere, and its later
+       fragments,
+       like those of a next frame discarded in SYNC, are counted in
+       ``RX_STALE_FRAGMENTS`` (seed 6 of row 39: 2 lost and 21 stale), with
+       ``IRQ_STATUS.rx_lost`` set. "The line that receives fragment E" is the
+       line that the resequencer has marked entitled, from its visit of the
+       line on. That excludes a second copy of E, a copy while another waits
+       at a head, and a fragment for which the frame has no room.
+     - low
+     - Open. The interface should say both.
+     - scratch runs of the review, ``line_loss`` (the same 12 losses with the
+       rule)
+   * - 41
+     - The RX unit chapter still gives the rule of release 1.1 in the
+       resequencer's paragraph on the loss timer (it stands still while a
+       member line waited for a page), in the table of differences from the
+       protocol chapter (the timer is no longer a way out of a stall in the
+       buffer) and in its known limits, against the new text of the
+       interface.
+     - low
+     - Open. The RX unit chapter should give the rule of the ECO beside that
+       of the frozen RTL.
+     - none needed
+   * - 42
+     - Other cases worked through the rule, without a fault. A group in SYNC
+       restarts its timer in every cycle and holds only fragments in
+       progress, since its heads that are not starts are discarded. A copy of
+       E at a head stops the timer through its wait for a take and keeps a
+       second copy from being entitled. The owner's own entitled line takes
+       any free page, so it does not wait for one while the reserve holds
+       (row 38 aside). With no owner and the pool short, an entitled waiting
+       line becomes the owner at once, and otherwise every group with a frame
+       and a waiting line counts down. With ``host_rx_tready`` low, the waits
+       of fragment E for a page, a record or the frame queue still stop the
+       timer. A slow line beside a fast one in one group (RX unit bench,
+       ``RX_LOSS_TIMER`` at 3,000) loses nothing at a byte every 40 cycles
+       and the same frames on both RTLs at one every 45. A ``LINE_CFG`` write
+       or a core reset during a stall takes the path of release 1.1 (a drop
+       that is not counted, or a cleared buffer). The rule adds no register
+       and touches no clock or scan path. It puts eight two-input gates, one
+       a line, between registers and the enables of the eight timer gates.
+     - none
+     - None needed.
+     - every top-level run at seeds 1 to 3, and ``line_loss``,
+       ``checked_stages``, ``rx_eight_groups``, ``backpressure``,
+       ``ready_high`` and ``workload`` at seeds 4 to 12, with the verdicts
+       and ``workload`` figures of release 1.1 (9.985, 10.012 and 9.977 at
+       seeds 1 to 3, backpressure failing at seeds 4 and 6 on both), the RX
+       unit bench (340 checks passed), scratch tests of the review

@@ -17,9 +17,10 @@ scratch simulations of the RX unit bench and the top-level bench on the RTL
 of release 1.1 and on a patched copy. Its scratch tests were not kept. Every
 row below is fixed in the plan, the specification or the RTL, except row 16,
 which has no fix within the requirements, rows 25 and 32, which stay open,
-row 28, which rests on reasoning, rows 34, 36 to 38, 40 and 41, which are
-open, and row 39, which is a property of the rule (rows 35 and 42 found no
-fault).
+row 28, which rests on reasoning, rows 34 and 38, which are open, and row
+39, which is a property of the rule (rows 35 and 42 found no fault). Rows 36,
+37, 40 and 41 were fixed in the interface and the RX unit chapter after the
+review.
 
 Runs that cover the rows
 ------------------------
@@ -425,14 +426,14 @@ Findings
        for up to ``RX_LOSS_TIMER`` + 691 in the top-level stalls of row 34,
        whose first bytes followed the first loss by 369 to 738 cycles.
      - medium
-     - Open. The interface should derive the figure from the release of the
-       dropped frames. ``RX_LOSS_TIMER`` + 1,024 cycles from the owner
-       group's last progress (cycles in which its timer stands still not
-       counted) covers the cases above while no other frame is checked or
-       dropped ahead of the owner frame. Each frame that the release handles
-       first adds up to about 1,000 cycles for a dropped one, or its tag pass
-       and release for a checked one (at seed 60 group 3 was lost 946 cycles
-       before the owner).
+     - Fixed in the interface, which now derives the bound from the release
+       of the dropped frames: ``RX_LOSS_TIMER`` + 4,096 cycles, the release
+       taking at most 3,492 cycles to read the whole pool through at the
+       rates above, unless a checked frame waits ahead for the host. The
+       review proposed ``RX_LOSS_TIMER`` + 1,024 from the owner group's last
+       progress, plus about 1,000 cycles for each frame that the release
+       handles first (at seed 60 group 3 was lost 946 cycles before the
+       owner), which the pool's figure covers.
      - none yet (scratch runs of rows 34 and 35)
    * - 37
      - ``RX_LOSS_TIMER`` against the far end's ``TX_TIMEOUT``. Both reset to
@@ -444,11 +445,11 @@ Findings
        through the release of the dropped frames (row 36), so "shorter" is
        not enough.
      - medium
-     - Open. The interface should ask for the far end's ``TX_TIMEOUT`` to
-       exceed ``RX_LOSS_TIMER`` by the figure of row 36 and the longest page
-       wait before such a stall, and say that the reset values do not meet
-       this, so that software lowers ``RX_LOSS_TIMER`` or raises the far
-       end's ``TX_TIMEOUT`` before traffic.
+     - Fixed in the interface, which asks for the far end's ``TX_TIMEOUT``
+       to exceed ``RX_LOSS_TIMER`` + 4,096 by the longest page wait before
+       such a stall, and says that the reset values do not meet this, so
+       that software lowers ``RX_LOSS_TIMER`` or raises the far end's
+       ``TX_TIMEOUT`` before traffic.
      - scratch run of the review (seed 4, reset values, 200,000 quiet cycles
        allowed)
    * - 38
@@ -497,7 +498,7 @@ Findings
        line on. That excludes a second copy of E, a copy while another waits
        at a head, and a fragment for which the frame has no room.
      - low
-     - Open. The interface should say both.
+     - Fixed in the interface, which says both.
      - scratch runs of the review, ``line_loss`` (the same 12 losses with the
        rule)
    * - 41
@@ -508,8 +509,9 @@ Findings
        buffer) and in its known limits, against the new text of the
        interface.
      - low
-     - Open. The RX unit chapter should give the rule of the ECO beside that
-       of the frozen RTL.
+     - Fixed: the RX unit chapter gives the rule of the ECO beside that of
+       release 1.1 in the resequencer's paragraph, the table of differences,
+       the section Far ends that hold fragments back and the known limits.
      - none needed
    * - 42
      - Other cases worked through the rule, without a fault. A group in SYNC

@@ -336,31 +336,48 @@ queued fragment (the head) of each member line:
 The loss timer of a group counts cycles in which the group has a frame in
 assembly or a queued fragment and makes no progress. It stands still while
 the group's next fragment E waits for a fragment record or for room behind the
-complete frames that wait for the check, and while the line that receives
-fragment E waits for a page. It expires after ``RX_LOSS_TIMER`` cycles. A
-frame that grows past 26 fragments or 1,626 bytes is dropped and counted in
-``RX_INVALID_DROPS``.
+complete frames that wait for the check, and while the entitled line of the
+group waits for a page. The entitled line is the one on which the resequencer
+has found fragment E in progress with room for it in the frame, while no copy
+of E waits at a head and no other copy is entitled. The timer expires after
+``RX_LOSS_TIMER`` cycles. A frame that grows past 26 fragments or 1,626 bytes
+is dropped and counted in ``RX_INVALID_DROPS``.
 
 A far end can hold fragment E back until a line of another group, or another
 line of the same group, takes bytes again. A TX path that is looped back to
 RX does this, because its host stream stops on the fragment that such a line
 waits to send. Once the pages are short, the frame that holds the page
 reserve (see the plan, RX unit, Page reserve) then waits for E while the other
-lines wait for pages, and no port moves. A wait for a page on a line that does
-not carry fragment E does not stop the timer, so the groups whose fragment E
-is held back lose it when their timers expire. Their frames are dropped and
-counted in ``RX_LOST_FRAGMENTS``, their pages come back, and the waiting lines
-take bytes again. Such a stall ends within ``RX_LOSS_TIMER`` + 4,096 cycles of
-its start, with the host taking the frames that are ready. The timers expire
-within ``RX_LOSS_TIMER`` cycles, and the pages of a dropped frame, with the
-page reserve if it held it, come back as the release reads the frame through:
-at most the 116 data pages of 16 words and 120 records, about 2,200 reads at
-one a cycle, which the 4,096 covers with room for refused bank reads. No frame is lost
-in this way while every fragment E arrives within ``RX_LOSS_TIMER`` cycles of
-the group's last progress. ``RX_LOSS_TIMER`` must be shorter than the far
-end's timeout for a line that is held not ready (``TX_TIMEOUT`` on a block of
-this kind), or the far end gives up first. In release 1.1 a wait for a page on
-any member line stopped the timer, and such a stall did not end.
+lines wait for pages, and no port moves. A wait for a page on a line that is
+not entitled does not stop the timer, so each group whose fragment E is held
+back loses it when its timer expires: ``RX_LOST_FRAGMENTS`` counts fragment E,
+the frame in assembly is dropped, and the group's later fragments are
+discarded in SYNC and counted in ``RX_STALE_FRAGMENTS``. The dropped frames'
+pages come back, and the waiting lines take bytes again.
+
+Such a stall ends within ``RX_LOSS_TIMER`` + 4,096 cycles of its start, unless
+a checked frame waits ahead of the dropped ones for the host. The timers
+expire within ``RX_LOSS_TIMER`` cycles. The release then reads each dropped
+frame through before its pages, and the page reserve with the owner frame,
+come back: two words every three cycles, and three cycles for each record and
+link word. The 116 data pages hold at most 1,856 words, 116 link words and
+120 records, which takes at most 3,492 cycles, plus a few for the loss events.
+No frame is lost in this way while every fragment E arrives within
+``RX_LOSS_TIMER`` cycles of its group's last progress.
+
+The far end's own timeout for a line held not ready (``TX_TIMEOUT`` on a block
+of this kind) must exceed ``RX_LOSS_TIMER`` + 4,096 by at least the longest
+page wait before such a stall, or the far end gives up first. Both registers
+reset to 65,535, which does not meet this, so software lowers
+``RX_LOSS_TIMER`` or raises the far end's ``TX_TIMEOUT`` before traffic.
+
+In release 1.1 a wait for a page on any member line stopped the timer. A stall
+in which a line of the group whose E is held back also waits for a page then
+lasted for as long as the far end held E back. In the stalls of the looped-back
+TX path that the testbench met, no line of the owner's group waited for a page,
+and both releases end them in the same way. An owner whose frame holds no
+fragment yet, and whose line stops in mid-fragment, still stalls every group
+in release 1.2 (design review row 38).
 
 A frame is complete when its end fragment is taken. Complete frames are
 checked one at a time, in the order in which they complete, so the frames of

@@ -360,11 +360,14 @@ fragments held by frames can now pass 63, it has 7 bits.
 Far ends that hold fragments back
 ---------------------------------
 
-In release 1.1 such a stall could last for good. The owner frame waited for a
-fragment that the far end held behind another group's line, that line waited
-for a page, and every group that had a line waiting for a page kept its loss
-timer still, the owner's group included, whose later fragments waited on its
-other lines. No port moved again (design review row 25). Two ways out were
+In release 1.1 such a stall could last for as long as the far end held the
+fragment back. The owner frame waited for a fragment that the far end held
+behind another group's line, that line waited for a page, and every group
+that had a line waiting for a page kept its loss timer still, the owner's
+group too where its later fragments waited on its other lines (design review
+rows 25, 34 and 35). In the looped-back stalls of the top-level testbench no
+line of the owner's group waited, its timer ran, and the stall lasted
+``RX_LOSS_TIMER`` cycles, 65,535 at reset, past the far end's line timeout. Two ways out were
 open: let the loss timer run on for the groups whose frames keep pages from
 the owner, or lend pages to a frame that can complete and give back more than
 the owner still needs.
@@ -382,8 +385,9 @@ entitled line waits for a page is not at fault and keeps its frame. The plan
 (RX path) the bound, ``RX_LOSS_TIMER`` + 4,096 cycles from the start of the
 stall. Most of the time past ``RX_LOSS_TIMER`` goes to the release, which
 reads each dropped frame through before its pages and the reserve come back:
-at seed 4 of ``backpressure`` two frames of 1,216 and 1,280 bytes were
-dropped, and the first page was granted 737 cycles after the first expiry.
+at seed 4 of the patched ``backpressure`` run two frames of 1,216 and 1,280
+bytes were dropped, and the first page was granted 737 cycles after the first
+expiry.
 
 Resequencer
 -----------
@@ -847,9 +851,11 @@ these differences.
    * - several pages a cycle, in line order, a claim seen by the higher lines
      - one page a cycle, picked a cycle ahead, so that two claims never meet
    * - loss timer
-     - stands still while the buffer holds the group back. The timer is then
-       no longer a way out of a stall in the buffer, which the reserve must
-       rule out.
+     - stands still while the buffer holds the group's fragment E back (in
+       release 1.1 while it holds any line of the group back). The timer is
+       then no longer a way out of a stall that the buffer alone causes,
+       which the reserve must rule out, but it ends one in which a far end
+       holds fragment E back.
    * - least start head in SYNC
      - chosen among the heads read since the first start head was found, and
        a non-start head is kept while a head of the group is a start or not
@@ -1022,9 +1028,12 @@ Known limits
   to 124 pages, more than the 116 data pages. A far end that stalls one group
   behind another, as the looped-back TX path does, can still hold the owner
   frame's bytes back while lines of the other groups wait for pages. In
-  release 1.1 nothing ended this, and in release 1.2 the loss timers of the
-  groups whose fragment E is held back end it, at the cost of their frames
-  (see Far ends that hold fragments back). The reserve now leaves the pool what
+  release 1.2 the loss timers of the groups whose fragment E is held back
+  end it, at the cost of their frames, and in release 1.1 they ended it only
+  where no line of such a group waited for a page (see Far ends that hold
+  fragments back). An owner whose frame holds no fragment yet and whose line
+  stops in mid-fragment restarts its timer in every cycle and stalls every
+  group in both releases (design review row 38). The reserve now leaves the pool what
   the other frames no longer need, but not the owner's own need.
   ``backpressure`` passes at seeds 1 to 8 with this RTL, while versions that
   differ only in timing stalled at one or two of these seeds with free pages

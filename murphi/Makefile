@@ -5,22 +5,60 @@ THREADS ?= 2
 RUMUR_FLAGS = --deadlock-detection stuck --threads $(THREADS) --pack-state off
 CFLAGS = -std=c11 -O2 -mcx16
 
-MODELS = rx_messages rx_pipeline
+MODELS = rx_messages rx_pipeline rx_loopback
+STALLS = rx_loopback_1_1
+OPEN = rx_loopback_3_frames
 
-.PHONY: model clean
-model: $(MODELS:%=$(BUILD)/%.log)
+.PHONY: model open clean
+model: $(MODELS:%=$(BUILD)/%.log) $(STALLS:%=$(BUILD)/%.log)
+
+# runs that fail while the stall recorded in runs/model.rst remains
+open: $(OPEN:%=$(BUILD)/%.log)
+
+# variants of the loopback model, one constant each
+set_rx_loopback_1_1 = TIMER_RUNS_WHILE_OWNER_BUILDS: false
+set_rx_loopback_3_frames = FRAMES: 3
+
+$(BUILD)/rx_loopback_%.m: rx_loopback.m | $(BUILD)
+	sed 's/^  $(firstword $(set_rx_loopback_$*)) .*;$$/  $(set_rx_loopback_$*);/' $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 1
+	grep -qx '  $(set_rx_loopback_$*);' $@.tmp
+	mv $@.tmp $@
 
 $(BUILD)/%.c: %.m | $(BUILD)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
-# a model that runs past twenty minutes fails like one that finds an error
+# a model that runs past its limit fails like one that finds an error
+LIMIT = 1200
+$(BUILD)/rx_loopback.log: LIMIT = 300
+$(BUILD)/rx_loopback_%.log: LIMIT = 300
+
 $(BUILD)/%.log: $(BUILD)/%
-	timeout 1200 $< > $@.tmp 2>&1 || { grep -v "states explored" $@.tmp | tail -40; exit 1; }
+	timeout $(LIMIT) $< > $@.tmp 2>&1 || { grep -v "states explored" $@.tmp | tail -40; exit 1; }
 	mv $@.tmp $@
-	grep -A4 "^Status" $@
+	grep -A6 "^Status" $@
+
+# Release 1.1's loss timer must stall with the far end holding the owner's
+# line. The run passes only when the verifier reports exactly that deadlock;
+# a pass, another error or the time limit fails it.
+$(BUILD)/rx_loopback_1_1.log: $(BUILD)/rx_loopback_1_1
+	timeout $(LIMIT) $< > $@.tmp 2>&1; status=$$?; \
+	if [ $$status = 1 ] && grep -q "^[[:space:]]*1 error(s) found" $@.tmp \
+	   && grep -A2 "^The following is the error trace" $@.tmp | grep -qx "[[:space:]]*deadlock"; then \
+	  mv $@.tmp $@; \
+	else \
+	  grep -v "states explored" $@.tmp | tail -40; \
+	  echo "$<: exit status $$status, expected the deadlock of release 1.1"; \
+	  exit 1; \
+	fi
+	grep -A2 "^The following is the error trace" $@
+	grep -A6 "^Status" $@
 
 $(BUILD):
 	mkdir -p $@

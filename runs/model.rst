@@ -1,11 +1,14 @@
 Murphi runs of the RX protocol
 ==============================
 
-Both models of the RX resequencing, hold and replay protocol were checked with
+The models of the RX resequencing, hold and replay protocol were checked with
 rumur 2025.02.02 (Debian package), the verifier compiled with
 ``-std=c11 -O2 -mcx16`` and run on 2 threads with deadlock detection set to
-``stuck``. ``make -C murphi model`` runs both. The protocol they check is
-given in the RX protocol unit document, and every change below is in it.
+``stuck``. ``make -C murphi model`` runs all of them. ``rx_messages`` and
+``rx_pipeline`` check the protocol given in the RX protocol unit document, and
+every change below is in it. ``rx_loopback`` checks the loss timer of the RTL
+(RX path, section Resequencer) against a far end that holds a line, with the
+timer rule of release 1.1 and of release 1.2.
 
 Final runs
 ----------
@@ -21,23 +24,41 @@ Final runs
    * - ``rx_messages``
      - 6,259,284
      - 28,712,666
-     - 338 s
+     - 350 s
      - no error, liveness proved
    * - ``rx_pipeline``
      - 326,415
      - 12,535,204
-     - 262 s
+     - 260 s
      - no error, liveness proved
+   * - ``rx_loopback``, timer of release 1.2
+     - 57,874
+     - 165,366
+     - 2 s
+     - no error, liveness proved
+   * - ``rx_loopback_1_1``, timer of release 1.1
+     - 1,410
+     - 3,369
+     - 0 s
+     - deadlock, the expected result
 
-These are the models with the two checked stages of ``rx_check`` (see Checked
-stages below). ``make -C murphi model`` took 11 min 43 s in all, generation
-and compilation included, on a machine that other jobs shared (load average
-about 11 on 15 cores).
+``rx_messages`` and ``rx_pipeline`` are the models with the two checked stages
+of ``rx_check`` (see Checked stages below), unchanged since release 1.1. They
+were run once more and explored the same states as before (338 s and 262 s
+then). That ``make -C murphi model`` took 13 min 5 s in all, generation and
+compilation included, on a machine that other jobs shared (load average 9 to
+16 on 15 cores). It ran a draft of ``rx_loopback.m`` with four more checks
+that no state of the model reaches, removed since, with the same state counts.
+The loopback rows are from ``make -C murphi
+model`` at 0b7501c, which remade only the loopback runs, in 55 s. On 4
+threads the two loopback runs took 61 s with generation and compilation. The
+release 1.1 run stops at the first deadlock that a thread reaches, after 1,064
+to 1,588 states in the four runs made.
 
 Size checked
 ------------
 
-Both models have two groups: group 0 on lines 0 and 1, group 1 on line 2.
+All models have two groups: group 0 on lines 0 and 1, group 1 on line 2.
 
 .. list-table::
    :header-rows: 1
@@ -45,24 +66,31 @@ Both models have two groups: group 0 on lines 0 and 1, group 1 on line 2.
    * - Item
      - ``rx_messages``
      - ``rx_pipeline``
+     - ``rx_loopback``
    * - buffer
      - 3 pages, one fragment a page
      - 5 pages of 2 units
+     - 6 pages, one fragment a page, a general pool of 1
    * - largest frame
      - 2 fragments (2 pages)
      - 3 fragments, 5 units (3 pages)
+     - 2 fragments (2 pages), 2 frames a group
    * - reserve R
      - 2
      - 3
+     - 5, the largest frame and a page a line
    * - SN range
      - 8, at most 3 fragments of a group in flight
      - 16, at most 5 fragments of a group in flight
+     - 8, at most 3 fragments of a group in flight
    * - descriptor FIFO
      - 2 per line
      - 2 per line
+     - 2 per line, frame queue of 2
    * - checker
      - check (one step), replay update, two checked stages, release
      - tag pass unit by unit, replay update, checked stages p and c, release
+     - check and replay update (one step), two checked stages, release
    * - faults
      - any two of: loss, duplicate on either line, forged data, a replayed
        copy of an accepted frame, a core reset with a new key
@@ -70,6 +98,8 @@ Both models have two groups: group 0 on lines 0 and 1, group 1 on line 2.
        late behind the next frame, frame 0 forged with frame 1 reusing its PN;
        a core reset in any cycle, the loss timer in any cycle of a lossy
        scenario, ``host_rx_tready`` at random
+     - the far end holds the owner group's line once, the loss timer after
+       that; no loss on the lines
 
 Both buffers are smaller than two largest frames. The checks are: every page
 counted in exactly one place (free count against the page table, no page
@@ -80,6 +110,16 @@ one group at a time on the reserve, and liveness (from every state the model
 can still reach the end of its traffic with every frame released or dropped).
 Without faults every frame must be released. The loss timer fires only after
 a fault, so a frame stalled on lossless lines shows as a liveness failure.
+
+``rx_loopback`` keeps the page, data, order and liveness checks (every frame
+released unless a frame was lost). Its reserve owner leaves with its frame, as
+in the RTL, so a dropped owner frame can leave reserve pages in use while
+another frame owns the reserve. For that it checks, instead of one group at a
+time on the reserve, that a group other than the owner's holds no more
+reserve pages than it has lines (the fragments that were in progress when its
+owner frame was dropped), and that the owner frame's next fragment always
+finds a free page. Deadlock detection reports a state in which no rule is
+enabled, so a stall in this model shows as a deadlock.
 
 Counterexamples and fixes
 -------------------------
@@ -297,6 +337,266 @@ at a time on 2 threads each, with the time limit of 1,200 s.
      - no fault in the fixed traffic; kept on the reasoning in the unit
        document
 
+Loss timer and the looped-back far end
+--------------------------------------
+
+In release 1.1 the loss timer of a group stands still while a member line
+waited for a page in the cycle before, or a head of the group waits for a
+record or a frame queue entry. A far end that loops the transmit path back to
+the receive lines can hold the reserve owner frame's bytes behind the line of
+another group, and that line waits for a page because no more than R pages
+are free. Its wait stops its group's timer, and nothing else frees a page.
+Release 1.2 ignores the page waits while the owner frame is assembling (owner
+valid and not held)::
+
+    held_back[g] = |(mask[g] & ((page_waited & {8{!(owner_valid && !owner_held)}}) | take_wait))
+
+``rx_loopback`` has the far end hold the line of the owner group while its
+frame is assembling and a frame of another group holds pages, and send on it
+again once a frame of another group has left the buffer. The constant
+``TIMER_RUNS_WHILE_OWNER_BUILDS`` selects the rule, and ``make -C murphi
+model`` runs it with release 1.2's rule as ``rx_loopback`` and with release
+1.1's as ``rx_loopback_1_1``. With release 1.1's rule the verifier reports::
+
+    The following is the error trace for the error:
+
+            deadlock
+
+The trace of the run at 0b7501c, shortened to the changes that matter (R = 5,
+6 pages, frames of two fragments of one page each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Event
+     - Free
+     - State after it
+   * - 1
+     - the far end sends group 0's frame 0 (SN 6 start, SN 7 end) on line 1,
+       the start of its frame 1 (SN 0) on line 0, and group 1's SN 3 (start)
+       and SN 4 (end) on line 2
+     - 6
+     - both groups assembling, E = 6 and E = 3
+   * - 2
+     - SN 3 starts on line 2 and takes a general page
+     - 5
+     -
+   * - 3
+     - SN 6 starts on line 1 with 5 free, is fragment E and takes a reserve
+       page
+     - 4
+     - group 0 owns the reserve, its frame holds no fragment yet
+   * - 4
+     - SN 3 ends and is taken
+     - 4
+     - group 1's frame holds SN 3, E = 4
+   * - 5
+     - the far end holds line 1, in the middle of SN 6
+     - 4
+     - SN 7 waits behind it until a frame of group 1 has left
+
+In the last state no rule is enabled. SN 4 on line 2 needs a page, but only 4
+pages are free and group 1 is not the owner, so line 2 waits and group 1's
+timer stands still. SN 0 on line 0 waits as well, since it is not fragment E.
+Group 0 has neither a frame with a fragment nor a queued fragment, so its
+timer does not run. The far end waits for group 1's frame, which waits for a
+page.
+
+With release 1.2's rule the model explores 57,874 states without error and
+proves liveness. Group 1's timer now runs while group 0's frame assembles,
+group 1's frame is dropped and counted lost, its page comes back, the far end
+sends on line 1 again and group 0's frame completes.
+
+Bench test, as ``owner_wait`` in the unit bench of the RX path: four one-line
+groups with 1,600-byte frames at F = 64. Let group 0 (line 0) release one
+frame, so that it assembles with E at the start of its next frame. Send the
+frames of groups 1 to 3 until no more than 38 of the 116 data pages are free,
+and hold back the rest of each. 38 is the RTL's R while the owner frame holds
+no fragment and the other frames are nearly complete (RX path, section Page
+reserve). Then start group 0's next frame, and stop line 0 after the first
+bytes of its first fragment, until a frame of another group has been
+released. That fragment takes a reserve page and makes group 0 the owner
+while its frame holds no fragment. Send the rest of the frames of groups 1 to
+3, which need pages. Expected
+with release 1.1: ``line_rx_ready`` stays low on lines 1 to 3, no frame is
+released and ``RX_LOST_FRAGMENTS`` stays as it was until the bench gives up.
+Expected with release 1.2: after ``RX_LOSS_TIMER`` cycles the frames of
+groups 1 to 3 are dropped and counted in ``RX_LOST_FRAGMENTS``, lines 1 to 3
+are ready again, line 0 resumes and group 0's frame is released whole. Unlike
+``owner_wait``, the owner's line stops inside its first fragment, so the
+owner group's own timer cannot end the stall.
+
+Both make checks were seen to fail once on a wrong input, in a scratch copy of
+``murphi/`` with the rules swapped (the source at release 1.1's rule and
+``set_rx_loopback_1_1`` giving release 1.2's). The release 1.2 run then found
+the deadlock after 1,363 states and failed, and the release 1.1 run passed
+with 57,874 states and failed with::
+
+    rx_loopback_1_1: exit status 0, expected the deadlock of release 1.1
+
+A misspelt constant name in ``set_rx_loopback_1_1`` stops the generation of
+the variant, and a copy in which a fragment takes no page ended the release
+1.1 run on the invariant "every page in one place" after 7 states, which
+failed that check as well. The model's own checks were each seen to fail on a
+changed copy (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Change
+     - Found after
+   * - every page in one place
+     - a fragment takes no page
+     - 7 states
+   * - reserve pages outside the owner group
+     - bound one page lower
+     - 2,756 states
+   * - the owner frame finds a page
+     - R of the largest frame only
+     - 47,903 states
+   * - frame lost without a loss
+     - a timer drop not marked as a loss
+     - 10,862 states
+   * - released bytes differ from a sent frame
+     - end fragments marked with the next frame, and the check not comparing
+       them
+     - 1,646 states
+   * - frame released out of order or twice
+     - every fragment marked frame 0
+     - 13,511 states
+   * - sequence range covers the fragments in flight
+     - up to 5 fragments of a group in flight
+     - 34 states
+   * - buffer drains (liveness)
+     - release 1.1's rule with deadlock detection off
+     - violated, after all 57,874 states
+
+Stall of a frame that lost a fragment (open)
+--------------------------------------------
+
+With three frames a group, or a general pool of two pages, the model finds a
+second deadlock with either rule. ``make -C murphi open`` runs the model with
+three frames a group (``rx_loopback_3_frames``) and fails while this stall
+remains. At 0b7501c it found it after 95,352 states in 2 s. The run:
+
+1. Group 1's start fragment takes a reserve page and group 1 owns the reserve.
+   The far end holds line 2 behind it, group 1's timer drops the frame, and
+   the release of that frame gives the reserve back.
+2. Group 0's end fragment SN 7 takes the reserve, its frame 0 is released, and
+   the far end sends on line 2 again.
+3. Group 0's frame 1 sends its end fragment (SN 1) on line 1 and its start
+   (SN 0) on line 0. SN 1 arrives first, on a general page, and is queued
+   ahead of E = 0. SN 0 then starts on a reserve page and group 0 owns the
+   reserve.
+4. Group 0's timer expires while SN 0 is still being received. The group goes
+   to SYNC with an empty frame, which gives the reserve back, and SN 1 is
+   discarded, since no head of the group is a start yet.
+5. SN 0 ends, the group synchronizes on it and waits for SN 1 (E = 1), which
+   will never come. SN 0 holds a page that it took from the reserve.
+6. Line 0 brings the next frame's start (SN 2). It needs a page, 5 are free
+   (R = 5), and it is not fragment E, so it waits. No owner frame is
+   assembling, so the wait stops group 0's timer with release 1.2's rule as
+   well. Line 1 has no head, so the rule that every head is later cannot
+   declare the loss. Group 1 is in SYNC and line 2 waits for a page too.
+
+Step 4 needs the timer to expire within the reception of SN 0, which takes the
+far end pausing line 0 for longer than ``RX_LOSS_TIMER`` after SN 1 has
+arrived. In the model the pool is one page, so the frame's own page fills it.
+At full size the general pool of 70 pages must be held by frames that cannot
+complete, which no bench test has tried.
+
+Loopback sizes and switches
+---------------------------
+
+Scratch copies of ``rx_loopback.m`` with one size or switch changed were run
+on 4 threads with a time limit of 600 s. "Far end holds any line" lets the
+hold start on the line of any group while a frame of another group holds
+pages. ``TIMER_STOPS_FOR_E_ONLY`` set true stops the timer only for a page
+wait of fragment E, with release 1.2's rule otherwise, and is in neither
+release. Release 1.1's rule deadlocked in every row, with and without that
+switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Far end holds
+     - Frames a group
+     - Pool
+     - Release 1.2
+     - With ``TIMER_STOPS_FOR_E_ONLY``
+   * - the owner's line
+     - 2
+     - 1
+     - pass, 57,874 states
+     - pass, 57,874 states
+   * - the owner's line
+     - 2
+     - 2
+     - deadlock, 221,340 states
+     - pass, 435,181 states
+   * - the owner's line
+     - 2
+     - 3
+     - pass, 1,083,448 states
+     - pass, 1,083,718 states
+   * - the owner's line
+     - 3
+     - 1
+     - deadlock, 115,059 states
+     - pass, 503,915 states
+   * - the owner's line
+     - 3
+     - 2
+     - deadlock, 413,372 states
+     - pass, 3,686,040 states, 115 s
+   * - the owner's line
+     - 3
+     - 3
+     - deadlock, 804,619 states
+     - pass, 13,049,926 states, 521 s
+   * - any line
+     - 2
+     - 1
+     - deadlock, 96,369 states
+     - pass, 224,853 states
+   * - any line
+     - 2
+     - 2
+     - deadlock, 358,120 states
+     - pass, 934,174 states
+   * - any line
+     - 2
+     - 3
+     - pass, 2,245,972 states
+     - pass, 2,246,422 states
+   * - any line
+     - 3
+     - 1
+     - deadlock, 100,105 states
+     - pass, 1,165,682 states
+   * - any line
+     - 3
+     - 2
+     - deadlock, 969,746 states
+     - pass, 6,199,455 states, 218 s
+   * - any line
+     - 3
+     - 3
+     - deadlock, 2,065,817 states
+     - not finished, liveness open at 600 s
+
+Every release 1.2 deadlock of the table ends as the open stall above: no owner
+frame assembling, a frame that waits for a fragment that was discarded, and a
+line of its group waiting for a page with R pages free. With the owner kept until its
+last reserve page is free, as the protocol document specifies
+(``OWNER_LEAVES_WITH_FRAME`` false), release 1.2's rule deadlocks at the
+smallest size after 8,346 states: group 1's owner frame is dropped by its
+timer while the far end holds its end fragment on a reserve page, the owner
+stays (held), group 0's end fragment waits for a page and that wait stops
+group 0's timer again.
+
 Not checked
 -----------
 
@@ -305,4 +605,7 @@ bank conflicts between the two read passes, the one-page-a-cycle consumption
 of dropped fragments, the release pass of a failed frame (one cycle in
 ``rx_pipeline``), ``LINE_CFG`` flushes and key installs under traffic are not
 modelled, and the reserve size R = 33 is derived, not model-checked: the
-models use their own R, the bound of their largest frame.
+models use their own R, the bound of their largest frame. ``rx_loopback``
+uses a fixed R as well, not the reserve of the RTL that shrinks while the
+owner frame assembles, and no bench test of the loopback stall has been run
+on either release.

@@ -280,9 +280,10 @@ Two Murphi models check the protocol at reduced size: ``rx_messages`` models
 the messages between the line writers, the resequencer, the checker and the
 packet-number store, and ``rx_pipeline`` models ``rx_buffer``, ``rx_reseq``
 and ``rx_check`` (tag pass, replay update, the two checked stages and the
-release) cycle by cycle with their tables. ``make -C murphi model`` runs both
-with rumur. Both use two groups (group 0 on lines 0 and 1, group 1 on line 2),
-a buffer smaller than two largest frames and a reserve of one largest frame.
+release) cycle by cycle with their tables. ``make -C murphi model`` runs them
+with rumur, together with the third model below. Both use two groups (group 0
+on lines 0 and 1, group 1 on line 2), a buffer smaller than two largest frames
+and a reserve of one largest frame.
 They check that every page is in exactly one place, that released data equal
 the data sent, that a group's frames are released in order, none twice and
 none with a PN at or below the highest accepted, that passed frames wait in
@@ -315,7 +316,45 @@ key installs. It consumes a dropped or discarded fragment within one cycle
 instead of one page a cycle, and the release consumes a failed frame in the
 cycle that it takes the frame over instead of reading it through.
 
-With the checked stages, the runs of ``make -C murphi model`` recorded under
-Final runs in the run record of the models found no error and proved
-liveness: ``rx_messages`` explored 6,259,284 states in 338 s and
-``rx_pipeline`` 326,415 states in 262 s, each on 2 threads.
+A third model, ``rx_loopback``, checks the loss timer of the RTL, which
+stands still while the buffer holds its group back (RX path, section
+Resequencer), against a far end that loops the transmit path back. The
+constant ``TIMER_RUNS_WHILE_OWNER_BUILDS`` selects the rule of release 1.1,
+where every page wait of a member line stops the timer, or of release 1.2,
+where page waits do not stop it while the reserve owner frame is assembling.
+``make -C murphi model`` runs both, and requires the deadlock with release
+1.1's rule and no error with release 1.2's. The model follows the message
+model, one fragment a page, with these rules of the RTL in place of the
+protocol's:
+
+- A fragment takes its page at its first byte and enters its line's FIFO at
+  its end.
+- The reserve owner leaves with its frame, or at once when its group drops an
+  empty frame. The reserve holds the largest frame and a page a line for the
+  fragments that a dropped owner frame leaves in progress.
+- In SYNC a non-start head is kept while another head of the group is a start.
+
+The far end holds the line of the owner group once, while the owner frame
+assembles and a frame of another group holds pages, and sends on it again when
+a frame of another group has left the buffer. It holds no other line, loses
+nothing and deals each group's fragments over its lines in any order. The
+timer value is abstracted. Once the far end has held a line, a group's timer
+may expire in any state in which it runs, is not held back and no head of the
+group can be taken or discarded. Both groups start assembling, as on a link
+that has run before, and the start-up in SYNC is left to the message model.
+Fragment records are not modelled (a take waits only for a frame queue
+entry), the reserve is fixed instead of shrinking while the owner frame
+assembles, and the checker is one step followed by the two checked stages and
+the release. Instead of one group at a time on the reserve, the model checks
+that a group other than the owner's holds no more reserve pages than it has
+lines and that the owner frame's next fragment always finds a free page. Two
+frames of two fragments a group, a general pool of one page and one hold are
+the smallest size at which the pool runs out. With three frames a group, or a
+pool of two pages, the model finds a stall with either rule, recorded as open
+in the run record of the models.
+
+The runs of ``make -C murphi model`` recorded under Final runs in the run
+record of the models, each on 2 threads, found no error in ``rx_messages``
+(6,259,284 states, 350 s), ``rx_pipeline`` (326,415 states, 260 s) and
+``rx_loopback`` with release 1.2's timer (57,874 states, 2 s), and proved
+liveness. With release 1.1's timer ``rx_loopback`` deadlocks, as required.

@@ -8,16 +8,21 @@ CFLAGS = -std=c11 -O2 -mcx16
 MODELS = rx_messages rx_pipeline rx_loopback
 STALLS = rx_loopback_1_1
 OPEN = rx_loopback_3_frames
+CANDIDATES = rx_loopback_empty_owner
 
-.PHONY: model open clean
+.PHONY: model open candidate clean
 model: $(MODELS:%=$(BUILD)/%.log) $(STALLS:%=$(BUILD)/%.log)
 
 # runs that fail while the stall recorded in runs/model.rst remains
 open: $(OPEN:%=$(BUILD)/%.log)
 
+# a rule that neither release has, which must pass
+candidate: $(CANDIDATES:%=$(BUILD)/%.log)
+
 # variants of the loopback model, one constant each
-set_rx_loopback_1_1 = TIMER_RUNS_WHILE_OWNER_BUILDS: false
+set_rx_loopback_1_1 = TIMER_STOPS_FOR_E_ONLY: false
 set_rx_loopback_3_frames = FRAMES: 3
+set_rx_loopback_empty_owner = OWNER_EMPTY_FRAME_COUNTS: true
 
 $(BUILD)/rx_loopback_%.m: rx_loopback.m | $(BUILD)
 	sed 's/^  $(firstword $(set_rx_loopback_$*)) .*;$$/  $(set_rx_loopback_$*);/' $< > $@.tmp

@@ -13,15 +13,20 @@ const
   PAGES: RESERVE + 1;
   HOLDS: 1;
 
-  -- false: the loss timer of release 1.1, which every page wait stops
-  TIMER_RUNS_WHILE_OWNER_BUILDS: true;
+  -- true: no page wait stops the timer while the owner frame assembles, the
+  -- first rule tried for release 1.2 and dropped
+  TIMER_RUNS_WHILE_OWNER_BUILDS: false;
 
   -- false: the owner stays until no reserve page is in use, as in the protocol
   OWNER_LEAVES_WITH_FRAME: true;
 
-  -- true: only a page wait of fragment E stops the timer, which neither
-  -- release does
-  TIMER_STOPS_FOR_E_ONLY: false;
+  -- true: only a page wait of fragment E stops the timer, as in release 1.2;
+  -- false: every page wait of a member line does, as in release 1.1
+  TIMER_STOPS_FOR_E_ONLY: true;
+
+  -- true: the owner's frame counts for the timer before it holds a fragment,
+  -- a candidate rule that neither release has
+  OWNER_EMPTY_FRAME_COUNTS: false;
 
 type
   line_t: 0..LINES-1;
@@ -644,7 +649,8 @@ ruleset g: group_t do
     reseq[g].state = ASSEMBLING & holds > 0 & !held_back(g)
     & !can_progress(g) & queue_count < QUEUE_DEPTH
     & (reseq[g].assembly.count > 0
-       | exists l: line_t do member(l, g) & receiver[l].count > 0 endexists)
+       | exists l: line_t do member(l, g) & receiver[l].count > 0 endexists
+       | (OWNER_EMPTY_FRAME_COUNTS & owner.valid & !owner.held & owner.group = g))
   ==>
   begin
     lost := true;

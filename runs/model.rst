@@ -345,18 +345,45 @@ waited for a page in the cycle before, or a head of the group waits for a
 record or a frame queue entry. A far end that loops the transmit path back to
 the receive lines can hold the reserve owner frame's bytes behind the line of
 another group, and that line waits for a page because no more than R pages
-are free. Its wait stops its group's timer, and nothing else frees a page.
-Release 1.2 ignores the page waits while the owner frame is assembling (owner
-valid and not held)::
+are free. In release 1.2 only the wait of the line that carries fragment E
+stops the timer (the interface, RX path)::
 
-    held_back[g] = |(mask[g] & ((page_waited & {8{!(owner_valid && !owner_held)}}) | take_wait))
+    held_back[g] = |(mask[g] & ((page_waited & entitled) | take_wait))
 
 ``rx_loopback`` has the far end hold the line of the owner group while its
 frame is assembling and a frame of another group holds pages, and send on it
-again once a frame of another group has left the buffer. The constant
-``TIMER_RUNS_WHILE_OWNER_BUILDS`` selects the rule, and ``make -C murphi
-model`` runs it with release 1.2's rule as ``rx_loopback`` and with release
-1.1's as ``rx_loopback_1_1``. With release 1.1's rule the verifier reports::
+again once a frame of another group has left the buffer. Its constants select
+the rule: ``TIMER_STOPS_FOR_E_ONLY`` true is release 1.2's and false release
+1.1's, ``TIMER_RUNS_WHILE_OWNER_BUILDS`` true is the first rule tried for
+release 1.2 (no page wait stops the timer while the owner frame assembles),
+and ``OWNER_EMPTY_FRAME_COUNTS`` true is a candidate that neither release has
+(the owner's frame counts for the timer before it holds a fragment). ``make
+-C murphi model`` runs release 1.2's rule as ``rx_loopback``, which must pass,
+and release 1.1's as ``rx_loopback_1_1``, which must end in a deadlock. ``make
+-C murphi candidate`` runs the candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule
+     - Result
+   * - ``rx_loopback_1_1``
+     - release 1.1
+     - deadlock, as required (1,064 to 1,588 states, the first deadlock a
+       thread reaches)
+   * - ``rx_loopback``
+     - release 1.2
+     - **deadlock after 1,835 states, the trace below: fails**
+   * - ``rx_loopback_empty_owner``
+     - candidate
+     - pass, 105,562 states, 3 s, liveness proved
+   * - scratch copy
+     - first rule tried
+     - pass, 57,874 states (dropped for its losses where the far end holds
+       nothing back, see the plan, RX reorder and hold)
+
+With release 1.1's rule the verifier reports::
 
     The following is the error trace for the error:
 
@@ -403,43 +430,98 @@ Group 0 has neither a frame with a fragment nor a queued fragment, so its
 timer does not run. The far end waits for group 1's frame, which waits for a
 page.
 
-With release 1.2's rule the model explores 57,874 states without error and
-proves liveness. Group 1's timer now runs while group 0's frame assembles,
-group 1's frame is dropped and counted lost, its page comes back, the far end
-sends on line 1 again and group 0's frame completes.
+Release 1.2's rule deadlocks on the same trace. SN 4 is group 1's fragment E,
+so its wait still stops group 1's timer, and group 0's timer still does not
+run, because its frame is empty. This is the case of design review row 38,
+which the review also met in the RX unit bench, and the bench test
+``owner_empty`` reproduces it. The candidate rule lets group 0's timer run on
+the empty owner frame: the group loses SN 6, goes to SYNC, gives the reserve
+back, and SN 4 takes a page. The first rule tried passes because group 1's
+timer runs while group 0's frame assembles.
 
-Bench test, as ``owner_wait`` in the unit bench of the RX path: four one-line
-groups with 1,600-byte frames at F = 64. Let group 0 (line 0) release one
-frame, so that it assembles with E at the start of its next frame. Send the
-frames of groups 1 to 3 until no more than 38 of the 116 data pages are free,
-and hold back the rest of each. 38 is the RTL's R while the owner frame holds
-no fragment and the other frames are nearly complete (RX path, section Page
-reserve). Then start group 0's next frame, and stop line 0 after the first
-bytes of its first fragment, until a frame of another group has been
-released. That fragment takes a reserve page and makes group 0 the owner
-while its frame holds no fragment. Send the rest of the frames of groups 1 to
-3, which need pages. Expected
-with release 1.1: ``line_rx_ready`` stays low on lines 1 to 3, no frame is
-released and ``RX_LOST_FRAGMENTS`` stays as it was until the bench gives up.
-Expected with release 1.2: after ``RX_LOSS_TIMER`` cycles the frames of
-groups 1 to 3 are dropped and counted in ``RX_LOST_FRAGMENTS``, lines 1 to 3
-are ready again, line 0 resumes and group 0's frame is released whole. Unlike
-``owner_wait``, the owner's line stops inside its first fragment, so the
-owner group's own timer cannot end the stall.
+Sizes and rules
+---------------
 
-Both make checks were seen to fail once on a wrong input, in a scratch copy of
-``murphi/`` with the rules swapped (the source at release 1.1's rule and
-``set_rx_loopback_1_1`` giving release 1.2's). The release 1.2 run then found
-the deadlock after 1,363 states and failed, and the release 1.1 run passed
-with 57,874 states and failed with::
+Scratch copies of ``rx_loopback.m`` with one size changed, the far end
+holding the owner's line, were run on 2 threads with a limit of 600 s. The
+pool is the number of pages above R.
 
-    rx_loopback_1_1: exit status 0, expected the deadlock of release 1.1
+.. list-table::
+   :header-rows: 1
 
-A misspelt constant name in ``set_rx_loopback_1_1`` stops the generation of
-the variant, and a copy in which a fragment takes no page ended the release
-1.1 run on the invariant "every page in one place" after 7 states, which
-failed that check as well. The model's own checks were each seen to fail on a
-changed copy (4 threads):
+   * - Frames a group
+     - Pool
+     - Release 1.2
+     - Candidate
+   * - 2
+     - 1
+     - deadlock, 671 states
+     - pass, 105,562 states, 4 s
+   * - 2
+     - 2
+     - deadlock, 13,946 states
+     - deadlock, 158,782 states
+   * - 3
+     - 1
+     - deadlock, 1,361 states
+     - pass, 838,253 states, 36 s
+   * - 3
+     - 2
+     - deadlock, 4,824 states
+     - deadlock, 246,976 states
+
+The candidate's deadlocks with a pool of two pages end after group 1's timer
+has dropped its frame and the group has synchronized on a later start again.
+They were not analysed further. The runs of the first rule tried, alone and
+with the page waits of fragment E only, at these and larger sizes are kept in
+the table below from the runs at ``0b7501c``, where that rule deadlocked in
+most rows and the combination passed in every row that finished. The
+combination keeps the first rule's losses where the far end holds nothing
+back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Far end holds
+     - Frames a group
+     - Pool
+     - First rule tried
+     - With the page waits of E only
+   * - the owner's line
+     - 2
+     - 1
+     - pass, 57,874 states
+     - pass, 57,874 states
+   * - the owner's line
+     - 2
+     - 2
+     - deadlock, 221,340 states
+     - pass, 435,181 states
+   * - the owner's line
+     - 3
+     - 1
+     - deadlock, 115,059 states
+     - pass, 503,915 states
+   * - the owner's line
+     - 3
+     - 2
+     - deadlock, 413,372 states
+     - pass, 3,686,040 states, 115 s
+   * - any line
+     - 2
+     - 1
+     - deadlock, 96,369 states
+     - pass, 224,853 states
+   * - any line
+     - 3
+     - 3
+     - deadlock, 2,065,817 states
+     - not finished, liveness open at 600 s
+
+The model's own checks were each seen to fail on a changed copy (4 threads),
+and both make checks on a wrong input: with the rules swapped, the release 1.2
+run passed and the release 1.1 run found no deadlock, and make failed on
+both, as it does now on ``rx_loopback`` with release 1.2's rule.
 
 .. list-table::
    :header-rows: 1
@@ -473,129 +555,9 @@ changed copy (4 threads):
      - release 1.1's rule with deadlock detection off
      - violated, after all 57,874 states
 
-Stall of a frame that lost a fragment (open)
---------------------------------------------
-
-With three frames a group, or a general pool of two pages, the model finds a
-second deadlock with either rule. ``make -C murphi open`` runs the model with
-three frames a group (``rx_loopback_3_frames``) and fails while this stall
-remains. At 0b7501c it found it after 95,352 states in 2 s. The run:
-
-1. Group 1's start fragment takes a reserve page and group 1 owns the reserve.
-   The far end holds line 2 behind it, group 1's timer drops the frame, and
-   the release of that frame gives the reserve back.
-2. Group 0's end fragment SN 7 takes the reserve, its frame 0 is released, and
-   the far end sends on line 2 again.
-3. Group 0's frame 1 sends its end fragment (SN 1) on line 1 and its start
-   (SN 0) on line 0. SN 1 arrives first, on a general page, and is queued
-   ahead of E = 0. SN 0 then starts on a reserve page and group 0 owns the
-   reserve.
-4. Group 0's timer expires while SN 0 is still being received. The group goes
-   to SYNC with an empty frame, which gives the reserve back, and SN 1 is
-   discarded, since no head of the group is a start yet.
-5. SN 0 ends, the group synchronizes on it and waits for SN 1 (E = 1), which
-   will never come. SN 0 holds a page that it took from the reserve.
-6. Line 0 brings the next frame's start (SN 2). It needs a page, 5 are free
-   (R = 5), and it is not fragment E, so it waits. No owner frame is
-   assembling, so the wait stops group 0's timer with release 1.2's rule as
-   well. Line 1 has no head, so the rule that every head is later cannot
-   declare the loss. Group 1 is in SYNC and line 2 waits for a page too.
-
-Step 4 needs the timer to expire within the reception of SN 0, which takes the
-far end pausing line 0 for longer than ``RX_LOSS_TIMER`` after SN 1 has
-arrived. In the model the pool is one page, so the frame's own page fills it.
-At full size the general pool of 70 pages must be held by frames that cannot
-complete, which no bench test has tried.
-
-Loopback sizes and switches
----------------------------
-
-Scratch copies of ``rx_loopback.m`` with one size or switch changed were run
-on 4 threads with a time limit of 600 s. "Far end holds any line" lets the
-hold start on the line of any group while a frame of another group holds
-pages. ``TIMER_STOPS_FOR_E_ONLY`` set true stops the timer only for a page
-wait of fragment E, with release 1.2's rule otherwise, and is in neither
-release. Release 1.1's rule deadlocked in every row, with and without that
-switch.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Far end holds
-     - Frames a group
-     - Pool
-     - Release 1.2
-     - With ``TIMER_STOPS_FOR_E_ONLY``
-   * - the owner's line
-     - 2
-     - 1
-     - pass, 57,874 states
-     - pass, 57,874 states
-   * - the owner's line
-     - 2
-     - 2
-     - deadlock, 221,340 states
-     - pass, 435,181 states
-   * - the owner's line
-     - 2
-     - 3
-     - pass, 1,083,448 states
-     - pass, 1,083,718 states
-   * - the owner's line
-     - 3
-     - 1
-     - deadlock, 115,059 states
-     - pass, 503,915 states
-   * - the owner's line
-     - 3
-     - 2
-     - deadlock, 413,372 states
-     - pass, 3,686,040 states, 115 s
-   * - the owner's line
-     - 3
-     - 3
-     - deadlock, 804,619 states
-     - pass, 13,049,926 states, 521 s
-   * - any line
-     - 2
-     - 1
-     - deadlock, 96,369 states
-     - pass, 224,853 states
-   * - any line
-     - 2
-     - 2
-     - deadlock, 358,120 states
-     - pass, 934,174 states
-   * - any line
-     - 2
-     - 3
-     - pass, 2,245,972 states
-     - pass, 2,246,422 states
-   * - any line
-     - 3
-     - 1
-     - deadlock, 100,105 states
-     - pass, 1,165,682 states
-   * - any line
-     - 3
-     - 2
-     - deadlock, 969,746 states
-     - pass, 6,199,455 states, 218 s
-   * - any line
-     - 3
-     - 3
-     - deadlock, 2,065,817 states
-     - not finished, liveness open at 600 s
-
-Every release 1.2 deadlock of the table ends as the open stall above: no owner
-frame assembling, a frame that waits for a fragment that was discarded, and a
-line of its group waiting for a page with R pages free. With the owner kept until its
-last reserve page is free, as the protocol document specifies
-(``OWNER_LEAVES_WITH_FRAME`` false), release 1.2's rule deadlocks at the
-smallest size after 8,346 states: group 1's owner frame is dropped by its
-timer while the far end holds its end fragment on a reserve page, the owner
-stays (held), group 0's end fragment waits for a page and that wait stops
-group 0's timer again.
+``make -C murphi open`` runs the model with three frames a group
+(``rx_loopback_3_frames``) and fails while release 1.2's rule deadlocks
+there.
 
 Not checked
 -----------

@@ -319,11 +319,15 @@ cycle that it takes the frame over instead of reading it through.
 A third model, ``rx_loopback``, checks the loss timer of the RTL, which
 stands still while the buffer holds its group back (RX path, section
 Resequencer), against a far end that loops the transmit path back. The
-constant ``TIMER_RUNS_WHILE_OWNER_BUILDS`` selects the rule of release 1.1,
-where every page wait of a member line stops the timer, or of release 1.2,
-where page waits do not stop it while the reserve owner frame is assembling.
-``make -C murphi model`` runs both, and requires the deadlock with release
-1.1's rule and no error with release 1.2's. The model follows the message
+constant ``TIMER_STOPS_FOR_E_ONLY`` selects the rule of release 1.1, where
+every page wait of a member line stops the timer, or of release 1.2, where
+only the page wait of fragment E does. Two more constants give rules that
+neither release has: the first rule tried for release 1.2
+(``TIMER_RUNS_WHILE_OWNER_BUILDS``) and a candidate in which the owner's frame
+counts for the timer before it holds a fragment
+(``OWNER_EMPTY_FRAME_COUNTS``). ``make -C murphi model`` runs both releases' rules, and requires the deadlock
+with release 1.1's rule and no error with release 1.2's. ``make -C murphi
+candidate`` runs the candidate. The model follows the message
 model, one fragment a page, with these rules of the RTL in place of the
 protocol's:
 
@@ -349,12 +353,15 @@ the release. Instead of one group at a time on the reserve, the model checks
 that a group other than the owner's holds no more reserve pages than it has
 lines and that the owner frame's next fragment always finds a free page. Two
 frames of two fragments a group, a general pool of one page and one hold are
-the smallest size at which the pool runs out. With three frames a group, or a
-pool of two pages, the model finds a stall with either rule, recorded as open
-in the run record of the models.
+the smallest size at which the pool runs out. At that size release 1.2's rule
+deadlocks on the trace that deadlocks release 1.1's, an owner whose frame
+holds no fragment yet and whose line the far end stops (design review row
+38), so ``make -C murphi model`` fails. The candidate passes at that size and
+with three frames a group, and deadlocks with a pool of two pages. The run
+record of the models has the traces and the sizes tried.
 
-The runs of ``make -C murphi model`` recorded under Final runs in the run
-record of the models, each on 2 threads, found no error in ``rx_messages``
-(6,259,284 states, 350 s), ``rx_pipeline`` (326,415 states, 260 s) and
-``rx_loopback`` with release 1.2's timer (57,874 states, 2 s), and proved
-liveness. With release 1.1's timer ``rx_loopback`` deadlocks, as required.
+The runs of ``make -C murphi model`` recorded in the run record of the
+models, each on 2 threads, found no error in ``rx_messages`` (6,259,284
+states, 350 s) and ``rx_pipeline`` (326,415 states, 260 s), and proved
+liveness. ``rx_loopback`` deadlocks with release 1.1's timer, as required,
+and with release 1.2's (1,835 states), which fails the run.

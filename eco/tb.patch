@@ -266,7 +266,7 @@ diff -ruN a/tb/shendi_bef_tb.sv b/tb/shendi_bef_tb.sv
 diff -ruN a/tb/unit/rx/rx_path_tb.sv b/tb/unit/rx/rx_path_tb.sv
 --- a/tb/unit/rx/rx_path_tb.sv
 +++ b/tb/unit/rx/rx_path_tb.sv
-@@ -262,37 +262,67 @@
+@@ -262,37 +262,80 @@
    int         stall_bytes = 0;
    int         stalled_group = -1;
  
@@ -291,8 +291,21 @@ diff -ruN a/tb/unit/rx/rx_path_tb.sv b/tb/unit/rx/rx_path_tb.sv
    // lines that stop once, for pause_for cycles, after pause_at bytes
    int         pause_at [8];
    int         pause_for [8];
++  // lines that the test stops and starts itself
++  logic [7:0] line_stop = 8'd0;
  
 -  always @(posedge clk) begin
++  // a far end that stops the reserve owner's line as soon as the owner is
++  // picked, and sends again once a frame of another group has left the
++  // buffer (released or dropped), or after empty_wait cycles
++  int         empty_wait = 0;
++  int         empty_group = -1;
++  int         empty_count = -1;
++  int         empty_sent = 0;
++  int         empty_cycles = 0;
++  bit         empty_freed = 0;
++  logic [7:0] empty_hold;
++
 +  always_comb begin
 +    for (int n = 0; n < 8; n++) begin
 +      moved_again[n] = refused[n] && line_rx_valid[n] && line_rx_ready[n];
@@ -345,16 +358,46 @@ diff -ruN a/tb/unit/rx/rx_path_tb.sv b/tb/unit/rx/rx_path_tb.sv
          waited_cycles <= -waited_cycles - 1;
        end else begin
          waited_cycles <= waited_cycles + 1;
-@@ -332,7 +362,7 @@
+@@ -306,6 +349,29 @@
+     end
+   end
+ 
++  always @(posedge clk) begin : far_empty
++    if (!rst_n) begin
++      empty_hold <= 8'd0;
++    end else if (empty_wait > 0 && empty_group < 0 && dut.u_buffer.owner_valid && !dut.u_buffer.owner_held) begin
++      empty_group <= int'(dut.u_buffer.owner_group);
++      empty_count <= int'(dut.u_reseq.count[dut.u_buffer.owner_group]);
++      empty_sent <= line_sent[dut.u_buffer.owner_group];
++      for (int n = 0; n < 8; n++) begin
++        if (cfg_line_member[n] && cfg_line_group[3*n +: 3] == dut.u_buffer.owner_group) begin
++          empty_hold[n] <= 1'b1;
++        end
++      end
++    end else if (empty_hold != 8'd0) begin
++      if (dut.u_check.release_end && int'(dut.u_check.r_group) != empty_group) begin
++        empty_hold <= 8'd0;
++        empty_freed <= 1'b1;
++      end else if (empty_cycles + 1 >= empty_wait) begin
++        empty_hold <= 8'd0;
++      end
++      empty_cycles <= empty_cycles + 1;
++    end
++  end
++
+   always @(posedge clk) begin
+     if (rst_n && owner_stall > 0 && dut.u_buffer.owner_valid && !dut.u_buffer.owner_held
+         && int'(dut.u_reseq.bytes[dut.u_buffer.owner_group]) >= stall_bytes) begin
+@@ -332,7 +398,7 @@
              line_wait[n] <= line_wait[n] - 1;
            end else if (line_hold[n] > 0) begin
              line_hold[n] <= line_hold[n] - 1;
 -          end else if (line_q[n].size() > 0) begin
-+          end else if (line_q[n].size() > 0 && !wait_hold[n]) begin
++          end else if (line_q[n].size() > 0 && !wait_hold[n] && !empty_hold[n] && !line_stop[n]) begin
              line_rx_valid[n] <= 1'b1;
              line_rx_data[8*n +: 8] <= line_q[n][0];
            end
-@@ -358,6 +388,21 @@
+@@ -358,6 +424,21 @@
      end
    end
  
@@ -376,7 +419,7 @@ diff -ruN a/tb/unit/rx/rx_path_tb.sv b/tb/unit/rx/rx_path_tb.sv
    // host sink with back-pressure
    int          host_ready_pct = 100;
    logic [7:0]  rx_bytes [$];
-@@ -720,8 +765,11 @@
+@@ -720,8 +801,17 @@
      owner_stall = 0;
      stalled_group = -1;
      owner_wait = 0;
@@ -385,10 +428,16 @@ diff -ruN a/tb/unit/rx/rx_path_tb.sv b/tb/unit/rx/rx_path_tb.sv
      waited_cycles = 0;
 +    still = 0;
 +    still_most = 0;
++    line_stop = 8'd0;
++    empty_wait = 0;
++    empty_group = -1;
++    empty_count = -1;
++    empty_cycles = 0;
++    empty_freed = 0;
      for (int n = 0; n < 8; n++) begin
        pause_for[n] = 0;
      end
-@@ -817,6 +865,104 @@
+@@ -817,6 +907,215 @@
      end
    endtask
  
@@ -490,10 +539,121 @@ diff -ruN a/tb/unit/rx/rx_path_tb.sv b/tb/unit/rx/rx_path_tb.sv
 +    end
 +  endtask
 +
++  // Four one-line groups with 1,600-byte frames at F = 64. Group 0 releases a
++  // frame, groups 1 to 3 fill the pool down to the reserve of 46 pages and
++  // stop, and group 0's next frame starts. Its first fragment takes the first
++  // page at or below the reserve, so group 0 owns the reserve while its frame
++  // holds no fragment, and the far end stops line 0 there. Lines 1 to 3 then
++  // go on and wait for pages below the owner's reserve of 38.
++  localparam int EMPTY_HOLD_MOST = 40000;
++
++  task automatic owner_empty_case();
++    int lines [$];
++    int free_at_start;
++    int quiet;
++    int sent;
++    int matched;
++    int total;
++    int lost;
++    int fragments;
++    int busy;
++    bytes_t sent_frames [8][$];
++    string how;
++
++    start_test("owner_empty");
++    for (int n = 0; n < 4; n++) begin
++      set_line(n, n, 1'b1);
++      cfg_assoc_valid[4 * n + 2] = 1'b1;
++    end
++    cfg_rx_loss_timer = 20'(WAIT_LOSS_TIMER);
++
++    // group 0's first frame
++    lines = '{0};
++    frame(0, 1600, 90, lines, 1);
++    code_line(0);
++    for (int t = 0; t < 20000 && got_frames.size() == 0; t++) @(posedge clk);
++    check(got_frames.size() == 1, "owner_empty: group 0's first frame released");
++
++    // groups 1 to 3 down to the reserve
++    for (int g = 1; g < 4; g++) begin
++      lines = '{g};
++      frame(g, 1600, 90 + g, lines, 1);
++      code_line(g);
++    end
++    for (int t = 0; t < 20000 && dut.u_buffer.free_count > 7'd46; t++) @(posedge clk);
++    line_stop = 8'b0000_1110;
++    repeat (200) @(posedge clk);
++    free_at_start = int'(dut.u_buffer.free_count);
++
++    // group 0's next frame takes the reserve, then lines 1 to 3 go on
++    lines = '{0};
++    frame(0, 1600, 94, lines, 1);
++    sent = line_sent[0];
++    empty_wait = EMPTY_HOLD_MOST;
++    code_line(0);
++    for (int t = 0; t < 20000 && empty_group < 0; t++) @(posedge clk);
++    line_stop = 8'd0;
++    $display("  %0d pages free, owner group %0d with %0d fragments, line 0 stopped %0d bytes into the frame",
++             free_at_start, empty_group, empty_count, empty_sent - sent);
++    check(empty_group == 0 && empty_count == 0, "owner_empty: group 0 owns the reserve with an empty frame");
++    check(!dut.u_reseq.sync[0], "owner_empty: group 0 assembling when its line stops");
++
++    // run until every line has drained and the host is quiet
++    quiet = 0;
++    for (int t = 0; t < 150000 && quiet < 3000; t++) begin
++      @(posedge clk);
++      quiet = host_rx_tvalid ? 0 : quiet + 1;
++      for (int n = 0; n < 8; n++) begin
++        if (line_q[n].size() > 0) quiet = 0;
++      end
++    end
++
++    // keep the frames that arrived, in order and intact; the rest are missing
++    total = 0;
++    for (int g = 0; g < 4; g++) begin
++      sent_frames[g] = expect_frames[g];
++      total += sent_frames[g].size();
++      expect_frames[g].delete();
++    end
++    matched = 0;
++    foreach (got_frames[i]) begin
++      int g;
++      g = got_group[i];
++      while (sent_frames[g].size() > 0 && sent_frames[g][0] != got_frames[i]) begin
++        void'(sent_frames[g].pop_front());
++      end
++      if (sent_frames[g].size() > 0) begin
++        expect_frames[g].push_back(sent_frames[g].pop_front());
++        matched++;
++      end
++    end
++    lost = events[4];
++    how = empty_freed ? "until another group's frame left" : "and gave up";
++    $display("  far end held line 0 for %0d cycles %s, longest stall %0d cycles, %0d of %0d frames missing, %0d lost",
++             empty_cycles, how, still_most, total - matched, total, lost);
++    check(still_most <= WAIT_LOSS_TIMER + 4096,
++          $sformatf("owner_empty: stall of %0d cycles, over RX_LOSS_TIMER + 4096", still_most));
++    check(total - matched <= lost, $sformatf("owner_empty: %0d frames missing, %0d lost", total - matched, lost));
++    fragments = (1600 + 26 + frag_size - 1) / frag_size;
++    check(events[5] <= lost * (fragments - 1),
++          $sformatf("owner_empty: %0d stale fragments for %0d lost", events[5], lost));
++    busy = 0;
++    for (int n = 0; n < 8; n++) begin
++      if (line_q[n].size() > 0) busy++;
++    end
++    check(busy == 0, $sformatf("owner_empty: %0d lines not drained", busy));
++    check_frames(got_frames.size());
++    check_count(0, got_frames.size(), "RX_FRAMES");
++    for (int i = 1; i < 4; i++) check_count(i, 0, $sformatf("event %0d", i));
++    for (int i = 6; i < 8; i++) check_count(i, 0, $sformatf("event %0d", i));
++    $display("FIGURE owner_empty_stall_cycles %0d", still_most);
++    $display("FIGURE owner_empty_lost_frames %0d", lost);
++  endtask
++
    string which;
  
    initial begin
-@@ -1067,33 +1213,13 @@
+@@ -1067,33 +1366,18 @@
        for (int i = 1; i < 8; i++) check_count(i, 0, $sformatf("event %0d", i));
      end
  
@@ -530,6 +690,11 @@ diff -ruN a/tb/unit/rx/rx_path_tb.sv b/tb/unit/rx/rx_path_tb.sv
 +    end
 +    if (which == "all" || which == "owner_pair") begin
 +      owner_wait_settings(1'b1);
++    end
++
++    // the owner's frame holds no fragment when the far end stops its line
++    if (which == "all" || which == "owner_empty") begin
++      owner_empty_case();
      end
  
      // more than 63 fragments of one line held by frames that wait for the host

@@ -220,6 +220,110 @@ Each new check was seen to fail on a bad input:
 - the unit bench's stale range, with a duplicate fragment added
   (``1 stale fragments for 0 frames lost``)
 
+Reserve owner with an empty frame
+---------------------------------
+
+The loopback model deadlocks on release 1.1's timer rule when the reserve
+owner's frame holds no fragment yet and the far end stops the owner's line
+inside its first fragment (Murphi runs of the RX protocol, section "Loss timer
+and the looped-back far end"). ``owner_empty`` in the RX unit bench builds
+this state at full size. Four one-line groups receive 1,600-byte frames at
+F = 64, with ``RX_LOSS_TIMER`` at 5,000 as in ``owner_wait``:
+
+1. Group 0 releases one frame, so that it assembles with E at the start of its
+   next frame.
+2. Groups 1 to 3 send their frames until 46 pages are free, and their lines
+   are stopped there.
+3. Group 0's next frame starts. The first page that its first fragment takes
+   is at or below the reserve, so group 0 becomes the owner while its frame
+   holds no fragment. The far end stops line 0 in the next cycle and sends on
+   it again once a frame of another group has left the buffer (at the end of
+   its release, whether it passed or was dropped), or after 40,000 cycles.
+4. Lines 1 to 3 go on and wait for pages below the owner's reserve of 38.
+
+The model's order, in which the other groups fill the pool to 38 free pages
+before group 0 starts, cannot be built in the RTL. With no owner the reserve
+is 46 pages, and the fragment E of a one-line group takes it at 46 and makes
+that group the owner. In every run below the owner was group 0 with 0
+fragments at 46 free pages, and line 0 stopped 17 bytes into the frame, 15
+bytes into its first fragment of 68. The test checks this before the
+criteria of the interface: every stall (a line offers a byte and no line
+takes one) ends within 9,096 cycles, every frame missing at the host is
+counted in ``RX_LOST_FRAGMENTS``, and the frames that arrive are intact and in
+order. The stale count, the drained lines and the end checks of the other
+unit tests also apply. The test runs in ``all`` and prints ``FIGURE
+owner_empty_stall_cycles`` (the longest stall) and
+``owner_empty_lost_frames``.
+
+Results of ``rx_path_tb +test=owner_empty`` in Verilator, five frames sent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - Longest stall
+     - Line 0 held
+     - Missing, lost
+     - Lines 1 to 3 not ready
+   * - release 1.1
+     - fail
+     - 39,488
+     - 40,000, far end gave up
+     - 0, 0
+     - 39,739 to 46,586
+   * - release 1.2
+     - fail
+     - 39,488
+     - 40,000, far end gave up
+     - 0, 0
+     - 39,739 to 46,586
+   * - candidate
+     - pass
+     - 4,503
+     - 8,646, another group's frame left
+     - 0, 1
+     - 4,507 to 4,635
+
+Release 1.1 and release 1.2 both fail, with equal figures::
+
+    FAIL owner_empty: stall of 39488 cycles, over RX_LOSS_TIMER + 4096
+
+Group 0 has neither a fragment in its frame nor a queued fragment, so its
+timer restarts in every cycle. Lines 1 to 3 carry their groups' fragment E and
+are entitled, so release 1.2's rule keeps their timers still as release 1.1's
+does. No loss is counted, and the stall ends only when the far end gives up.
+Group 0's frame then completes from the reserve and all five frames arrive.
+This is the case of the design review, row 38.
+
+The candidate is a candidate change of the rule that counts the owner's empty
+frame: release 1.2's rule, and the empty frame of an owner that is not held
+counts as a frame in assembly for the loss timer. With it group 0's timer
+runs from the pick of the owner. One loss is counted and no frame is missing,
+so the loss is that of the owner's empty frame, which gives the reserve back.
+A frame of another group then leaves the buffer, the far end sends on line 0
+again, and group 0's frame arrives whole. The candidate is not part of the
+design.
+
+The run of the whole unit bench on release 1.2 (``+test=all``) gave 703
+passed and 10 failed: ``owner_empty`` as above, and the end check of free
+pages of ``owner_pair`` in all nine settings (106 or 107 free pages, against
+108), which is the listed miss below. The earlier run of this record missed it
+in eight settings.
+
+The new checks were seen to fail, in a scratch copy of the bench with release
+1.2's RTL:
+
+- the empty owner frame, with lines 1 to 3 stopped at 52 free pages
+  (``group 0 owns the reserve with an empty frame``). Group 0 then owned the
+  reserve with 5 fragments, and release 1.2's rule ended the stall after 4,358
+  cycles with one frame lost.
+- the count of missing frames, with a sixth frame expected for group 2 that
+  was never sent (``1 frames missing, 0 lost``)
+
+Not run: ``owner_empty`` in the project's simulator, the whole unit bench on
+release 1.1 and on the candidate, and the top-level bench with the candidate.
+
 Failures and open points
 ------------------------
 
@@ -264,5 +368,4 @@ Failures and open points
   cycles after the stall has ended (seeds 4 and 6), which the specification
   allows.
 - Not run: the sign-off bench and coverage, the mutant runs and the
-  gate-level runs. A bench case from the Murphi counterexample of the stall
-  is not written, since no trace has come.
+  gate-level runs.

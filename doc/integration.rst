@@ -29,6 +29,45 @@ The pin order, the outline, the grid and the macro places are those of
 release 1.0. The port budgets now count from a mean clock arrival 0.17 ns
 later (see Clocks).
 
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 is the final layout of release 1.1 with ECO 1, a metal-only
+change of the RX buffer's loss timers (the interface, RX path: a wait for a
+page stops a group's timer only on the line that carries its fragment E). It
+takes 16 of the spare gates, the NAND2 and inverter pairs of clusters 27,
+28, 42, 43 and 44, all in the resequencer's area east of the key island
+between y = 476 and 665 um, and rewires them with new metal. No cell is
+added, removed, moved or resized, and the base layers are unchanged
+(sign-off's frozen check). Its views are in ``views/eco1/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Against release 1.1
+   * - LEF abstract, pin order, constraints of both modes
+     - the same, byte for byte
+   * - timing models
+     - the same arcs, with values that differ by at most 0.1 ps on the line
+       ports, 3 ps on the scan outputs and 38 ps on the BIST read data
+       (``mbist_dout[26]``, slow corner; 7 ps at the fast corner), none on
+       the host, AHB and clock ports (``make eco1-lib-delta``)
+   * - GDS, netlist, SPEF
+     - the 16 spare gates wired in and 46 nets routed again
+   * - spares left
+     - 93 of the 98 clusters untouched; clusters 27 and 44 keep one NAND2
+       and one inverter each, and every cluster keeps its NOR, buffer, mux and
+       XOR gates (``make check-spare-ties`` on the changed netlist: 1,642
+       spare inputs on their tie nets, 16 gates in use)
+
+The clock tree, the clock insertion and skew, the supply, the feed points
+and the scan chains are those of release 1.1 (own checks on the changed
+layout). Software that may loop the block's TX path back to its RX lines
+must set ``RX_LOSS_TIMER`` below ``TX_TIMEOUT`` by the margin that the
+interface gives, since both reset to 65,535.
+
 Views
 -----
 

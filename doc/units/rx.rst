@@ -972,6 +972,40 @@ checks passed and none failed, in Verilator and in the four-state simulator
 ``owner_wait`` fails when the reserve keeps 38 pages for the next owner
 whatever the other frames still need.
 
+The bench of release 1.2 is the patch ``eco/tb.patch`` on a copy of ``tb/``,
+run on the patched copy of the RTL. Its far end holds the owner's line until
+a line of another group takes bytes again or a frame of another group leaves
+the buffer, released or dropped, and each test bounds every stall by
+``RX_LOSS_TIMER`` + 4,096 cycles (``RX_LOSS_TIMER`` of 5,000) and checks that
+every frame that does not arrive is counted lost:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Test
+     - Stimulus
+     - Release 1.2
+   * - ``owner_wait``
+     - as above, in nine settings: lines 1 to 3 stop after 1,200, 1,400 or
+       1,600 bytes, line 0 starts 1,000, 1,800 or 2,600 cycles late
+     - pass in all nine, the same on release 1.1
+   * - ``owner_pair``
+     - the same with each group on two lines, the far end holding only the
+       owner's first line, so that its other line waits for a page
+     - every stall ends within the bound with one frame lost; the check
+       that 108 pages are free at the end fails in all nine settings (106
+       or 107), a listed miss; release 1.1 fails the bound in the six
+       settings at 1,400 and 1,600 bytes
+   * - ``owner_empty``
+     - the reserve owner's frame holds no fragment when the far end stops its
+       line in its first fragment (the trace of the loopback model)
+     - fails: a stall of 39,488 cycles, as on release 1.1 (design review
+       row 38)
+
+The run record "Bench of release 1.2: the loss timer ECO" has the figures of
+each setting.
+
 Writes into a vector at a position that a signal selects are coded as loops
 over constant positions with a compare. A left-hand part-select at a computed
 base comes out of a word-level netlist (Yosys, ``read_slang`` and ``proc``,

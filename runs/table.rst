@@ -374,3 +374,12 @@ and macros over the core, fill left out.
      - 0
      - router 0; sign-off DRC 3 of 3, LVS 13 of 13
      - 65.0%
+   * - ECO 1 on the release 1.1 layout, 16 spare gates wired in, metal only (``4b7613b``)
+     - ECO 1: loss timers under a far end that holds fragments back
+     - ECO database, GDS and views; sign-off groups run one by one
+     - flow +0.093; sign-off +0.189 (36 of 36)
+     - flow 0; sign-off 0
+     - flow +0.066; sign-off +0.085
+     - incremental, 46 nets rerouted
+     - router 0; sign-off LVS 13 of 13
+     - 65.0%

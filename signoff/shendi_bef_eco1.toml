@@ -154,3 +154,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 64
+
+# the stall bound of the interface in the loopback phase of backpressure,
+# whose RX_LOSS_TIMER is 16,000
+[[goal]]
+figure = "bench_loopback_stall_cycles"
+max = 20096
+
+[[goal]]
+figure = "bench_loopback_lost_frames"

@@ -51,6 +51,10 @@ module engine_idle_probe;
   longint by [TX_N][RX_N];
   longint by_next [NX_N];
   longint h_jobs;
+  longint tx_jobs;
+  longint rx_jobs;
+  real tx_credit_start;
+  real rx_credit_start;
   int held_tx;
   int held_rx;
   int held_nx;
@@ -230,6 +234,10 @@ module engine_idle_probe;
         idle = 0;
         slots_missed = 0;
         h_jobs = 0;
+        tx_jobs = 0;
+        rx_jobs = 0;
+        tx_credit_start = shendi_bef_tb.txs.blocks;
+        rx_credit_start = shendi_bef_tb.rxs.blocks;
         foreach (by[i, j]) by[i][j] = 0;
         foreach (by_next[i]) by_next[i] = 0;
         held_tx = TX_OTHER;
@@ -265,6 +273,10 @@ module engine_idle_probe;
         late_tx[tx_at6]++;
       if (accept && shendi_bef_tb.dut.u_crypto.u_aes_engine.pick_h)
         h_jobs++;
+      if (accept && shendi_bef_tb.dut.u_crypto.u_aes_engine.pick_tx)
+        tx_jobs++;
+      if (accept && shendi_bef_tb.dut.u_crypto.u_aes_engine.pick_rx)
+        rx_jobs++;
       if (slot_missed) begin
         held_tx = tx_at6 == TX_PIPE ? tx_cause() : tx_at6;
         held_or = tx_at6 == TX_PIPE ? order_why : or_at6;
@@ -329,6 +341,8 @@ module engine_idle_probe;
   function automatic void report();
     longint head [C_N];
     longint next_tx [TX_N];
+    real tx_credit;
+    real rx_credit;
     string w;
     w = shendi_bef_tb.window_name;
     foreach (head[c]) head[c] = 0;
@@ -358,6 +372,11 @@ module engine_idle_probe;
              w, gh_tx, gh_rx, t_states[0], t_states[12], r_states[0]);
     $display("    engine idle%s with GHASH idle %0d, multiplying for TX %0d, for RX %0d", w, idle_gh[0], idle_gh[1],
              idle_gh[2]);
+    // blocks the engine took in the window against the blocks the bench credited in it
+    tx_credit = shendi_bef_tb.txs.blocks - tx_credit_start;
+    rx_credit = shendi_bef_tb.rxs.blocks - rx_credit_start;
+    $display("    engine jobs%s: TX %0d, RX %0d, H %0d; credited TX %0.1f, RX %0.1f; taken and not yet credited TX %0.1f, RX %0.1f",
+             w, tx_jobs, rx_jobs, h_jobs, tx_credit, rx_credit, real'(tx_jobs) - tx_credit, real'(rx_jobs) - rx_credit);
   endfunction
 
 endmodule

@@ -413,6 +413,129 @@ without the rule, ``workload`` fails at all ten seeds (at seed 1 line 2 drops
 ``line_tx_valid`` inside a fragment at cycle 50,306, and traffic stops) and
 ``ready_high`` at seed 2, while the committed rule passes them.
 
+Seeds above 10.0 with a full engine
+-----------------------------------
+
+The bench credits a block when its bytes leave the block, not when the
+engine computes it. A TX fragment is credited when the bench takes it in
+sequence order on ``line_tx`` and an RX frame as its beats leave on
+``host_rx``, 1/16 block a payload byte. A frame's last byte adds the rest of
+its ceil(L/16) + 1 blocks, which are the round-up of a partial last block and
+the tag mask. These are the blocks that the engine computes for the frame, so
+partial blocks and tag masks change only when a block is credited, not how
+many. ``cycles_per_block`` is the window over the blocks credited in it. The
+window opens 4,000 cycles after both directions are loaded, so the pipeline
+is full at both edges, and it is 30,001 cycles long, since its end waits for
+the next falling edge. An engine that starts a block in every slot takes
+3,000 jobs in it and would read 10.000.
+
+The probe now also prints the jobs that the engine took in each window by
+direction, against the blocks that the bench credited (``d95c174``,
+``+test=workload`` at seeds 1 to 10 in the probe's Verilator build, on the
+RTL of release 1.1). Edges are the bench's own print of non-first fragments
+under way on the TX lines at the window's start and end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 11 9 14 16 17 13
+
+   * - Seed
+     - Figure
+     - Idle
+     - Jobs TX, RX
+     - Credited TX, RX
+     - Not credited TX, RX
+     - Edges
+   * - 1
+     - 9.985
+     - 0
+     - 1,742, 1,258
+     - 1,745.0, 1,259.8
+     - -3.0, -1.8
+     - 4.2, 0.0
+   * - 2
+     - 10.012
+     - 0
+     - 1,937, 1,063
+     - 1,935.6, 1,061.0
+     - 1.4, 2.0
+     - 0.8, 0.0
+   * - 3
+     - 9.977
+     - 0
+     - 1,879, 1,121
+     - 1,885.0, 1,122.0
+     - -6.0, -1.0
+     - 0.8, 0.0
+   * - 4
+     - 10.009
+     - 17
+     - 2,110, 888
+     - 2,109.6, 887.8
+     - 0.4, 0.2
+     - 2.7, 1.2
+   * - 5
+     - 9.991
+     - 0
+     - 2,067, 933
+     - 2,070.6, 932.2
+     - -3.6, 0.8
+     - 5.4, 2.6
+   * - 6
+     - 9.984
+     - 0
+     - 1,942, 1,058
+     - 1,947.0, 1,058.0
+     - -5.0, 0.0
+     - 2.4, 2.0
+   * - 7
+     - 9.985
+     - 18
+     - 1,782, 1,216
+     - 1,788.0, 1,216.8
+     - -6.0, -0.8
+     - 4.2, 1.9
+   * - 8
+     - 10.000
+     - 0
+     - 1,739, 1,261
+     - 1,734.0, 1,266.0
+     - 5.0, -5.0
+     - 0.0, 5.4
+   * - 9
+     - 10.000
+     - 3
+     - 1,821, 1,179
+     - 1,823.0, 1,177.0
+     - -2.0, 2.0
+     - 0.0, 2.8
+   * - 10
+     - 10.028
+     - 6
+     - 1,982, 1,018
+     - 1,973.0, 1,018.8
+     - 9.0, -0.8
+     - 2.7, 5.5
+
+At seed 2 the engine starts a block in every slot and the bench credits 3.4
+blocks fewer than it took (TX 1.4, RX 2.0), which reads 30,001 / 2,996.6 =
+10.012. At seed 10 the six idle cycles cost no job (3,000 in the window),
+and the bench credits 8.2 blocks fewer: TX 9.0, of which 2.8 are in non-first
+fragments under way on the lines (2.7 at the start, 5.5 at the end). The
+other 6.2 are in fragments still being written into the line partitions,
+first fragments under way and tags of frames whose end fragment had not left,
+which the bench does not print and the probe does not separate. At seed 4
+the engine missed two slots (17 idle cycles, 2,998 jobs), which alone reads
+10.007, and the credit lags by 0.6 blocks more. Seeds 1, 3, 5, 6 and 7 read
+below 10.0 for the same reason with the sign reversed, more work in flight at
+the window's start than at its end.
+
+So at seeds 2 and 10 the extra cycles are not engine cycles. They are blocks
+computed inside the window whose bytes leave after it, and with a full engine
+the figure moves by -0.23% to +0.28% over the ten seeds from that alone. Seed
+1, the sign-off seed, reads 9.985 because 4.8 blocks more were in flight at
+its start than at its end. The figure's definition is unchanged.
+
 Open
 ----
 

@@ -1,4 +1,3 @@
-diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -14,7 +14,8 @@
@@ -27,7 +26,6 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``registers``
       - reset values, fields, refused transfers, read-only writes, transfers
         back to back and pipelined, also behind an ERROR response, foreign
-diff -ruN a/tb/bench_score_pkg.sv b/tb/bench_score_pkg.sv
 --- a/tb/bench_score_pkg.sv
 +++ b/tb/bench_score_pkg.sv
 @@ -513,6 +513,9 @@
@@ -83,10 +81,9 @@ diff -ruN a/tb/bench_score_pkg.sv b/tb/bench_score_pkg.sv
      function void final_check();
        for (int g = 0; g < 8; g++) begin
          for (int i = 0; i < pending[g].size(); i++)
-diff -ruN a/tb/shendi_bef_tb.sv b/tb/shendi_bef_tb.sv
 --- a/tb/shendi_bef_tb.sv
 +++ b/tb/shendi_bef_tb.sv
-@@ -1334,9 +1334,145 @@
+@@ -1352,9 +1352,145 @@
      final_checks();
    endtask
  
@@ -233,7 +230,7 @@ diff -ruN a/tb/shendi_bef_tb.sv b/tb/shendi_bef_tb.sv
      layout(0);
      load_groups = 4;
      load_length = 0;
-@@ -1374,9 +1510,10 @@
+@@ -1392,9 +1528,10 @@
      loop_percent = 70;
      for (int n = 0; n < 8; n++)
        tx_random[n] = 0;
@@ -246,7 +243,7 @@ diff -ruN a/tb/shendi_bef_tb.sv b/tb/shendi_bef_tb.sv
        @(negedge clk_core);
        for (int g = 0; g < 4; g++)
          if (host_queue[g].size() < 2) begin
-@@ -1384,11 +1521,11 @@
+@@ -1402,11 +1539,11 @@
            sent++;
          end
      end
@@ -263,7 +260,6 @@ diff -ruN a/tb/shendi_bef_tb.sv b/tb/shendi_bef_tb.sv
      @(negedge clk_core);
      loopback = 1'b0;
      host_gap = 0;
-diff -ruN a/tb/unit/rx/rx_path_tb.sv b/tb/unit/rx/rx_path_tb.sv
 --- a/tb/unit/rx/rx_path_tb.sv
 +++ b/tb/unit/rx/rx_path_tb.sv
 @@ -262,37 +262,80 @@

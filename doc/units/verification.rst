@@ -158,6 +158,14 @@ Checks
    * - ready of foreign lines
      - ``line_rx_ready`` high on every line in no group, outside the cycles
        of a ``LINE_CFG`` write
+   * - end fragment behind the first (``latency_f89``)
+     - on a one-line group, an end fragment that fits from the octet after
+       the end of the frame's first fragment starts there, once the line has
+       been held for 200 cycles before the first fragment's last octet
+   * - pages of stale fragments (``line_loss``)
+     - with seven stale fragments dropped on line 1 ahead of one that waits,
+       line 3 sends three whole 1,600-byte frames before the buffer holds it
+       back (Buffer pages and ready)
 
 The dealing order is checked in sequence order: the bench applies each
 fragment's charge in turn, so it does not depend on when fragments reach the
@@ -194,7 +202,11 @@ most one fragment (four blocks) for each group. With seeds 1 to 3 the first
 part came to at most 3.6 blocks at an edge, so the change is under 20 blocks.
 The window credits about 2,700 blocks at the present 11.2 cycles a block
 (3,000 at the specified 10), so its edges move the figure by less than 0.8%,
-and by about 0.1% as measured. A window of 60,000 cycles gave figures within
+and by about 0.1% as measured. On release 1.1, where the engine starts a
+block in nearly every slot, they moved it by -0.23% to +0.28% at seeds 1 to
+10, so a window with no idle engine cycle can read 10.028 (run record "Engine
+idle cycles of the sustained phase", section Seeds above 10.0 with a full
+engine). A window of 60,000 cycles gave figures within
 1.1% of those of 30,000 cycles with the same seeds, a spread that comes from
 the frames drawn, not from the edges. The windows at 64, 384 and 1,600 bytes
 credit 700 to 900 blocks, so their edges may move them by up to 3%.
@@ -239,7 +251,11 @@ Test plan
        the bench tests of the Murphi counterexamples (a copy of fragment E
        beside a buffer filled to the reserve, two due fragments in one cycle
        at the reserve, a frame dropped while a fragment is on a reserve page,
-       a lost start after a core reset, a late fragment behind a start)
+       a lost start after a core reset, a late fragment behind a start);
+       seven fragments of a frame whose start is lost, queued on line 1 ahead
+       of a fragment of the next frame and made stale by that frame's start
+       on line 0, then line 3 filling the buffer with ``host_rx_tready`` low
+       while the fragment on line 1 still waits (Buffer pages and ready)
      - 1, 2
    * - ``tx_lines``
      - four groups at line rates 1, 1/2, 3/4 with 1/2 and 1/4, and 1/3, weights
@@ -278,7 +294,11 @@ Test plan
    * - ``latency_f89``
      - 64- and 70-byte frames at F = 89 on idle lines; 63, 1,601, 20 and
        1,700 bytes at F = 89 and 63 and 1,601 bytes at F = 64; at F = 89 the
-       63- and 20-byte frames abort in their first fragment (Host TX stream)
+       63- and 20-byte frames abort in their first fragment (Host TX stream);
+       a 100-byte frame on each of eight one-line groups in turn at F = 64
+       and 89, each line held for 200 cycles before the last octet of a
+       fragment, so that the end fragment is complete when the first one ends
+       and must start right behind it (Codewords on the line)
      - 8
    * - ``ready_high``
      - eight one-line groups, every line ready, both directions loaded with
@@ -408,6 +428,11 @@ build, 48.6 s in all against 47.1 s for the bench without the added phases, and
 sign-off's own bench step took 30.0 s. A phase that stops moving ends 10,000
 cycles later, so a failing run takes little longer than a passing one.
 
+The end fragments of ``latency_f89`` and the stale fragments of ``line_loss``,
+added after release 1.1, bring those runs to 23,866 and 91,105 cycles (11,123
+and 78,476 before). In sign-off's bench step on ``83e6cd3`` they took 1.6 s
+and 6.3 s, and the twelve runs 39.5 s.
+
 Readings of the specification
 -----------------------------
 
@@ -440,6 +465,15 @@ reading.
   Frames between a fault and that frame may be lost.
 - A frame that grows past 1,626 bytes may leave its last fragment to be
   counted stale.
+- The pages of a dropped fragment are free once it is dropped, also while a
+  later fragment of its line waits at the head. Line 3 of ``line_loss`` then
+  finds at least 62 pages beside the reserve (116 less 46 and at most 8 held
+  by group 0 and the line chains), which hold two 1,600-byte frames of 28.8
+  pages each at F = 64, and the reserve is enough for the third frame, the
+  one its group expects next, to complete.
+- An end fragment is taken to be complete, and able to start behind the
+  fragment ahead of it, once the bench has held its line for 200 cycles
+  before that fragment's last octet with no other frame under way.
 - A line that comes up again after going down starts with a new codeword.
 - An aborted first fragment that would end inside its first codeword is
   filled with zero octets so that its TC-CRC takes octets 63 and 64, and the
@@ -559,14 +593,48 @@ of a short fragment the one survivor of the first draw.
      - Not visible at the ports. ``scan_en`` is low in functional operation,
        so the mutant gives the gate its normal function.
    * - ``tx_line_encoder``, no fragment started behind an end (control)
-     - Not caught. The codeword ends with idle octets instead, which costs
-       rate only. Whether a next fragment could have started depends on when
-       it is complete in the line's partition, which the ports do not show.
+     - Caught by the end fragment behind the first in ``latency_f89``, added
+       after release 1.1.
    * - ``tx_ingress`` pipeline hold of a first fragment and GHASH start of a
        frame behind its group's last tag, ``rx_buffer`` page grant state and
        ``rx_check`` tag mask flag (control)
      - Not caught and not traced to a port. Each changes the timing of one
        interlock or arbitration inside the block, and the runs showed no
+       difference.
+
+On release 1.1 the check caught 28 of 30 and 14 of 20, with eight survivors.
+Two checks were added for them: the end fragment behind the first in
+``latency_f89`` and the pages of stale fragments in ``line_loss``. With them
+it catches 28 of 30 and 16 of 20 on the same draw (run record "Surviving
+mutants of release 1.1").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor of release 1.1
+     - Why it survives
+   * - ``tx_line_encoder`` line 6, fragment state set in the idle octets
+       ahead of a short fragment
+     - Not visible at the ports. A fragment goes behind idle octets only when
+       it is closed and shorter than 59 bytes, since F is at least 64, so
+       the octet count meets its start position. Proved for the encoder
+       alone under the splitter's rules.
+   * - ``rx_deframer`` lines 7 and 6, fragment start raised in a data
+       codeword and in a skipped codeword
+     - Not visible at the ports, as in the first draw. Proved for the
+       deframer alone.
+   * - ``tx_ingress``, GHASH init of a frame during its group's end phase
+     - Not caught. The term never decided in the runs, since a group's next
+       first block reached the hash head at least 18 cycles after the
+       previous frame's accumulator read ended.
+   * - ``tx_ingress``, every unit held by the lead rule
+     - Not caught. It moves the issue of units and the order of first
+       fragments within what the specification allows. The TX unit bench
+       tells it apart with a GHASH of 8 or 6 cycles a multiply, not at 4.
+   * - ``tx_ingress``, lead start while a job waits in the job register
+     - Not caught. The lead waits for the free register anyway, so the pick
+       moves by a cycle inside the same engine slot and the ports showed no
        difference.
 
 Not covered

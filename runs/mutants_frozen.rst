@@ -98,6 +98,10 @@ and the reserve completes the third, so the design holds line 3 back at its
 
    ERROR [cycle 83557] line 3 held back at its fragment 53, before three whole 1,600-byte frames
 
+In the project's simulator, at seed 1, both runs pass on the design with the
+same cycle counts as in Verilator (23,866 and 91,105) and fail on the two
+copies with the same lines.
+
 Equivalent at the ports
 -----------------------
 
@@ -223,4 +227,5 @@ Open
 - The twelve runs take 39.5 s in sign-off's bench step against the 40 s of
   ``design.json``. The two new phases add 25,372 cycles, about 1.7 s at
   the speed of that step.
-- The new checks ran only in Verilator, not in the project's simulator.
+- Of the runs in the project's simulator, only ``latency_f89`` and
+  ``line_loss`` were repeated, at seed 1.

@@ -75,9 +75,9 @@ in turn, at F = 64 and 89, and holds each line for 200 cycles before the last
 octet of a fragment. The end fragment is then complete and its first words
 fetched when the first fragment ends, and it must start right behind it.
 Only end fragments are judged, since a middle fragment is closed only once
-the next one is dealt, which waits for room on the same line. Without the
-hold, or with the line held only at the sync octet of the ending codeword,
-the design started end fragments in a new codeword on several lines, because
+the next one is dealt, which waits for room on the same line. With the line
+held at the sync octet of the ending codeword instead, the design started
+end fragments in a new codeword on several lines at F = 64 and 89, because
 their second word was not yet fetched. On the copy, line 1 fails at every
 seed from 1 to 10::
 

@@ -10,7 +10,7 @@
  and a watchdog ends a run that overstays its time. ``tb/files.f`` lists the
  kit's SRAM and cell models, the RTL and the bench, from the project's root::
  
-@@ -80,7 +81,14 @@
+@@ -84,7 +85,14 @@
         write, then traffic after BIST
     * - ``backpressure``
       - random ready and valid on every port with key installs meanwhile,

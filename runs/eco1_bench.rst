@@ -48,11 +48,12 @@ Runs
 ----
 
 Top-level runs were built and run with Verilator as the testbench document
-gives it (``-j 4``, ``+period_ns=8.5``), at most four runs at once; the unit
+gives it (``-j 4``, ``+period_ns=8.5``), at most five runs at once; the unit
 bench with the command of the RX unit document (Verification), ``+test=all``.
-The runs below are of the bench at ``5d48699`` (with the bound of + 4,096)
-unless they name the earlier patch of ``4462275`` (bound + 512, otherwise the
-same top-level bench).
+The top-level runs below are of the bench at ``a01393b`` (the frozen bench
+with the mutant checks of release 1.2's work on the frozen design, and this
+patch), on ``rtl/`` with ``eco/rtl.patch``; the unit runs of the unit bench in
+the same patch (``5d48699``).
 
 .. list-table::
    :header-rows: 1
@@ -62,24 +63,27 @@ same top-level bench).
      - Release 1.2
    * - ``workload``
      - 1 to 10
-     - pass (patch of ``4462275``); ``tx_latency_cycles`` 24,
-       ``cycles_per_block`` 9.985 at seed 1
+     - pass; ``tx_latency_cycles`` 24, ``cycles_per_block`` 9.985 at seed 1
+       (9.977 to 10.028 over seeds 1 to 10, as on release 1.1)
    * - ``latency_f89``
      - 1 to 5
-     - pass (patch of ``4462275``); ``tx_latency_cycles_f89`` 25
+     - pass; ``tx_latency_cycles_f89`` 25
    * - ``rx_eight_groups``, ``line_loss``, ``tx_lines``, ``resets``,
        ``keys``, ``ready_high``, ``bist``, ``registers``, ``checked_stages``
      - 1 to 5
-     - pass (patch of ``4462275``)
+     - pass
    * - ``backpressure``
-     - 1 to 25, 26 to 100
-     - pass, but seed 39 with the patch of ``4462275``, whose stall of 16,514
-       cycles was 2 over its bound of 16,512; seed 39 passes with the bench
-       at ``5d48699`` (16,519 cycles, bound 20,096)
+     - 1 to 100
+     - pass; losses at seeds 4, 6, 39 and 84 only, the longest stall 16,519
+       cycles against the bound of 20,096
    * - RX unit bench, ``all``
      - one run
      - 703 passed, 10 failed (``owner_empty`` and the end check of
        ``owner_pair`` in its nine settings, both below)
+
+The sign-off bench of ``shendi_bef_eco1`` (``make function-eco1`` on a clean
+clone of ``3703227``) passed 16 of 16 with ``bench_loopback_stall_cycles``
+910 and no frame lost at its seed.
 
 Loopback stalls, longest stall in cycles and frames lost; the other seeds of
 1 to 25 lost nothing, with their longest stall between 634 and 1,738 cycles.
@@ -101,6 +105,9 @@ waited for a page, so its timer ran on release 1.1 too (design review row 34).
    * - 39
      - 16,519, 2 lost
      - 16,519, 2 lost
+   * - 84
+     - 16,034, 2 lost
+     - not run
 
 The top-level bench therefore does not tell the releases apart. The unit
 tests do. Longest stall in cycles and frames lost; the bound is 9,096 cycles.

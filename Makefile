@@ -363,7 +363,7 @@ clean:
 	$(BUILD)/views $(BUILD)/check $(BUILD)/equivalence
 
 # function checks of the sign-off command, each with its own output folder
-.PHONY: function function-eco1 coverage model proof ci
+.PHONY: function function-eco1 coverage model proof mutant-proofs ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
 
@@ -374,13 +374,42 @@ function-eco1: $(ECO1_SOURCE)/design.json
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff_coverage
 
-# protocol models and the PN increment proof run outside CI
+# protocol models and the formal proofs run outside CI
 model:
 	$(MAKE) -C murphi model
 
 proof:
 	@mkdir -p $(BUILD)/formal
 	cd formal && sby -f -d ../$(BUILD)/formal/pn_increment pn_increment.sby step
+
+# Mutants 3, 5 and 101 against their units, and two wrong copies that must fail.
+# Each copy is patched from rtl/ in the build folder, with the clock gates as
+# enables, so a patch that no longer applies stops the run.
+MUTANT_DIR := $(BUILD)/formal/mutants
+MUTANT_PROOFS := m3 m5 m101
+MUTANT_WRONG := m3_wrong m5_wrong
+mutant_unit = $(if $(filter m3%,$(1)),tx_line_encoder,rx_deframer)
+mutant_task = $(if $(filter m3%,$(1)),,$(if $(filter %_wrong,$(1)),pdr,induction))
+
+mutant-proofs: $(foreach mutant,$(MUTANT_PROOFS) $(MUTANT_WRONG),$(MUTANT_DIR)/$(mutant)/result)
+	@cat $^
+
+$(MUTANT_DIR)/%/result: FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)/mutant/rtl $(@D)/src
+	cp rtl/$(call mutant_unit,$*).sv $(@D)/mutant/rtl/
+	patch -s -p1 -F0 -d $(@D)/mutant < formal/mutants/$*.patch
+	patch -s -p1 -F0 -d $(@D)/mutant < formal/mutants/$(call mutant_unit,$*)_enables.patch
+	sed 's/^module $(call mutant_unit,$*) (/module $(call mutant_unit,$*)_mutant (/' \
+		$(@D)/mutant/rtl/$(call mutant_unit,$*).sv > $(@D)/src/$(call mutant_unit,$*)_mutant.sv
+	cp rtl/$(call mutant_unit,$*).sv rtl/crc16_step.sv $(@D)/src/
+	patch -s -F0 $(@D)/src/$(call mutant_unit,$*).sv < formal/mutants/$(call mutant_unit,$*)_enables.patch
+	cp formal/mutants/$(call mutant_unit,$*)_miter.sv formal/mutants/$(call mutant_unit,$*).sby $(@D)/src/
+	cd $(@D)/src && { sby -j 1 -f -d ../run $(call mutant_unit,$*).sby $(call mutant_task,$*) > ../sby.log 2>&1; echo $$? > ../rc; }
+	@grep -E "summary: (Elapsed clock|.*failed assertion)|DONE" $(@D)/sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] //;s/^/$*: /' > $@.new
+	@if [ $$(cat $(@D)/rc) != $(if $(filter %_wrong,$*),2,0) ]; then \
+		tail -5 $(@D)/sby.log; echo "$*: expected $(if $(filter %_wrong,$*),FAIL,PASS)"; exit 1; fi
+	@mv $@.new $@
 
 # landing checks
 ci: function function-eco1 coverage place check-floorplan equivalence early

@@ -112,23 +112,79 @@ fragment is sent behind idle octets only when it is closed and shorter than
 long. Its length then stays fixed, so the octet count meets the start
 position before octet 64, and no branch reads the state before the start
 character sets it anyway. A miter of the encoder and its copy (the clock
-gates as enables, ``scan_en`` low) passed with PDR in 403 s, assuming F
+gates as enables, ``scan_en`` low) passes with PDR, assuming F
 from 64 to 89, a push only into a free descriptor and a close only of an open
-one, as the splitter gives. Without the assumption on F it fails at step 67.
+one, as the splitter gives. Without the assumption on F it failed at step 67 in
+a scratch run, which is not part of the proofs below and was not repeated.
 
 Mutants 5 and 101 raise the fragment start, which only clears the fragment's
 byte count, in a data codeword that is not skipped and in a skipped
 codeword. A data codeword is not skipped only inside a fragment, where the
 mutant's condition is false, and no fragment is in progress while a
 codeword is skipped, so the next real start clears the count before it is
-read. Miters of the deframer and each copy passed by k-induction at depth 4
+read. Miters of the deframer and each copy pass by k-induction at depth 4
 with these invariants asserted. A copy that also clears the count inside a
-fragment fails at step 70.
+fragment fails at step 71.
 
-The miters are scratch files and were not kept. They ran in SymbiYosys with
-``read_slang``, on the RTL of release 1.1. The equivalence checker compares
-next-state functions register by register, which these mutants change, so it
-cannot show that they change no output.
+The proofs are kept in ``formal/mutants`` and run in SymbiYosys with
+``read_slang`` by ``make -j 3 mutant-proofs``, outside CI. Each mutated unit
+is built in the build folder from ``rtl/`` by the patch of its mutant and a
+second patch, shared by the copies of the unit, that turns the clock gates
+into enables and brings the registers out on a ``dbg`` port for the miter.
+The unmutated side gets the second patch only, and a patch that no longer
+applies stops the run. Two wrong copies must fail, or the target fails. The
+deframer copy (``m5_wrong``) also clears the count inside a fragment. The
+encoder copy (``m3_wrong``) sets the fragment state in the idle octets behind
+an end, where the next codeword's sync octet reads it. It was made for this
+target, since the scratch runs had no wrong copy of the encoder.
+Counterexamples of PDR are replayed in z3.
+
+On ``c2fa691``, with SBY 0.68, Yosys 0.69 and z3 4.13.3, the target took
+349 s with three runs at a time. Times are wall-clock::
+
+   m3: DONE (PASS, rc=0)
+   m3_wrong: summary:   failed assertion tx_line_encoder_miter._witness_.assert_1132 at tx_line_encoder_miter.sv:84.5-84.93 step 73
+   m5_wrong: summary:   failed assertion rx_deframer_miter._witness_.assert_501 at rx_deframer_miter.sv:40.7-40.33 step 71
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Engine
+     - Depth
+     - Time (s)
+     - Result
+   * - ``m3``
+     - ``abc pdr``
+     - unbounded
+     - 348
+     - PASS
+   * - ``m5``
+     - ``smtbmc z3``, k-induction
+     - 4
+     - 3
+     - PASS
+   * - ``m101``
+     - ``smtbmc z3``, k-induction
+     - 4
+     - 3
+     - PASS
+   * - ``m3_wrong``
+     - ``abc pdr``
+     - fails at step 73
+     - 251
+     - FAIL, assertion on ``desc_count``, ``read_req``, ``want_phase``
+       and ``line_valid``
+   * - ``m5_wrong``
+     - ``abc pdr``
+     - fails at step 71
+     - 7
+     - FAIL, assertion on ``ev_data``
+
+With the patch of mutant 5 in place of ``m5_wrong.patch``, the target stopped
+with ``m5_wrong: expected FAIL``. The equivalence checker compares next-state
+functions register by register, which these mutants change, so it cannot
+show that they change no output.
 
 Not told apart
 --------------

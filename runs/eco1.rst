@@ -171,10 +171,22 @@ Sign-off of the changed layout
 ------------------------------
 
 Runs of ``signoff run signoff/shendi_bef_eco1.toml`` on the build above. The
-whole run (``-j 4``, no ``--only``) was started before the bench patch and the
+whole run (``-j 4``, no ``--only``, 8,400 s) ended **SIGNOFF FAIL** with 30
+groups passed and two failed. It was started before the bench patch and the
 committed views existed, so its ``rebuilt`` group failed on the missing
-``views/eco1`` files and its function groups ran the unpatched bench; those
-groups were run again with ``--only`` as listed.
+``views/eco1`` files and its function groups ran the frozen bench on the
+patched RTL; ``record`` failed because ``runs/signoff.csv`` has no row for
+``shendi_bef_eco1`` until a run with ``--record`` writes one. The groups that
+the later commits touch were run again with ``--only``, as listed.
+
+.. code-block:: text
+
+   ERROR rebuilt      0 of 1 items passed, 0 s
+           error run: rebuilt.committed: there is no file views/eco1/*.lef
+   PASS  goals        9 of 9 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for shendi_bef_eco1: run once with --record, and commit it
+   SIGNOFF FAIL shendi_bef_eco1 (not signed off): 30 passed; failed: rebuilt, record; not applicable: levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -657,7 +657,12 @@ a fill step that follows the abstract alone leaves the block empty.
 Sign-off
 --------
 
-Release 1.1 is signed off. Its release run ended SIGNOFF PASS with 29 groups
+Release 1.2 is not signed off yet: the whole sign-off runs of both
+configurations with their record and the release-bar runs have not been made,
+and the owner with an empty frame stays open (interface, RX path; design
+review row 38). The groups run on the ECO layout so far pass (run record "ECO
+1: loss timers under a far end that holds fragments back"). Release 1.1 is
+signed off. Its release run ended SIGNOFF PASS with 29 groups
 passed and nothing open, and every own check passed; the release-bar run on
 a second build of the same commit ended SIGNOFF PASS with 30 groups passed (run record
 "Release 1.1"). Release 1.0 (commit ``7bfc140``) was not signed off. Items

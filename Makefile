@@ -184,7 +184,7 @@ ECO1_PINS := $(foreach group,0 1 2 3 4 5 6 7,u_rx.u_reseq.g_timer[$(group)].u_ti
 .PHONY: eco1 eco1-source eco1-synth eco1-cones eco1-compare eco1-gds eco1-checks eco1-views eco1-views-commit \
 	eco1-layout-picture eco1-lib-delta
 
-eco1: eco1-gds eco1-views
+eco1: eco1-source eco1-synth eco1-gds eco1-views
 
 eco1-source: $(ECO1_SOURCE)/design.json
 

@@ -227,6 +227,12 @@ the later commits touch were run again with ``--only``, as listed.
        9.985 cycles a block, loopback stall 910 cycles and no frame lost at
        the sign-off seed
      - ``make function-eco1`` on a clean clone of ``3703227``
+   * - ``bench``, ``frozen``, ``gatesim``, ``goals``
+     - pass 16 of 16, 7 of 7 and 24 of 24 with the bench patch; goals 9 of
+       10, the one missing being the die area, which a run of the bench groups
+       does not measure (loopback stall 910 cycles against 20,096, no frame
+       lost, cells added 0, nets rerouted 46)
+     - ``--only bench,gatesim,frozen,goals`` on the build of ``6c48224``
    * - ``coverage``, ``mutants``
      - pass, 3 of 3 (99.27% of lines, 98.27% of branches) and 2 of 2 (29 of
        30, 14 of 20 in control logic, at the bar; survivors 3, 90, 92, 97,

@@ -232,7 +232,7 @@ the later commits touch were run again with ``--only``, as listed.
        10, the one missing being the die area, which a run of the bench groups
        does not measure (loopback stall 910 cycles against 20,096, no frame
        lost, cells added 0, nets rerouted 46)
-     - ``--only bench,gatesim,frozen,goals`` on the build of ``6c48224``
+     - ``--only bench,gatesim,frozen,goals`` on the build of ``815dc71``
    * - ``coverage``, ``mutants``
      - pass, 3 of 3 (99.27% of lines, 98.27% of branches) and 2 of 2 (29 of
        30, 14 of 20 in control logic, at the bar; survivors 3, 90, 92, 97,

@@ -460,7 +460,7 @@ pool is the number of pages above R.
    * - 2
      - 2
      - deadlock, 13,946 states
-     - deadlock, 158,782 states
+     - deadlock, 158,782 states (invariant, 177,490 states, on one thread)
    * - 3
      - 1
      - deadlock, 1,361 states
@@ -470,9 +470,17 @@ pool is the number of pages above R.
      - deadlock, 4,824 states
      - deadlock, 246,976 states
 
-The candidate's deadlocks with a pool of two pages end after group 1's timer
-has dropped its frame and the group has synchronized on a later start again.
-They were not analysed further. The runs of the first rule tried, alone and
+With a pool of two pages the candidate fails in another way. On one thread
+the verifier reports the invariant "reserve pages outside the owner group"
+after 177,490 states: group 1 owned the reserve with a frame that completed
+and waits in the frame queue on a reserve page, its next start fragment
+took a reserve page and made it the owner again with an empty frame, and the
+candidate's timer dropped that empty frame while the fragment was still being
+received. The owner left at once, as the RTL does for an empty frame, and two
+reserve pages stayed with a group that no longer owned the reserve. On two
+threads the first error reached is a deadlock in a similar state. Whether the
+RTL's reserve, which keeps 8 pages for the tails of a departed owner, covers
+this was not worked out. The runs of the first rule tried, alone and
 with the page waits of fragment E only, at these and larger sizes are kept in
 the table below from the runs at ``0b7501c``, where that rule deadlocked in
 most rows and the combination passed in every row that finished. The

@@ -467,9 +467,15 @@ Findings
      - Open, and not covered by the rule. A fix would count the empty frame
        of an owner that is not held as a frame in assembly for the loss
        timer, so that its expiry sends the group to SYNC and gives the
-       reserve back, as a group event on an empty frame already does.
-     - none yet (scratch test of the review in the RX unit bench, fails on
-       both RTLs)
+       reserve back, as a group event on an empty frame already does. That
+       rule was tried as the third for release 1.2: it ended this stall in
+       the RX unit bench, but deadlocks the loopback model with a pool of
+       two pages and needs new cells. Release 1.2 ships with the row open
+       (sign-off pending list, ``eco1-recovery``).
+     - RX unit test ``owner_empty`` (fails on both releases, passes with the
+       third rule); loopback model ``rx_loopback`` (deadlocks on release
+       1.2's rule) and ``make -C murphi candidate`` (run record "Murphi runs
+       of the RX protocol")
    * - 39
      - More frames lost than on release 1.1. The rule makes every group whose
        E is behind the stalled host stream lose it, also a group whose frame

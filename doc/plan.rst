@@ -323,6 +323,19 @@ path that spare gates cannot hold. The rule taken declares a loss only where a
 group's next fragment is missing, which is what the timer is for, and is eight
 gates on the spares.
 
+The rule taken leaves one stall that a far end can cause (design review row
+38): an owner whose frame holds no fragment yet, with its line stopped in the
+middle of that fragment, has no timer running, while the other groups' lines
+carry their fragment E and wait for a page. A third rule was tried for it:
+the empty frame of an owner that is not held counts as a frame in assembly
+for the loss timer, so that its expiry sends the group to SYNC and gives the
+reserve back. It ended that stall in the RX unit bench (``owner_empty``, 4,503
+cycles, one loss) and passes the loopback model at its smallest size, but the
+model deadlocks with a pool of two pages, and it changes the timers' restart
+logic (176 compare points), which needs new cells and an all-layer ECO.
+Release 1.2 keeps the second rule; the stall of row 38 stays open in the
+sign-off pending list.
+
 Eight KB hold fewer than five maximum secure frames (26 pages each), so with
 many slow lines receiving long frames at once the buffer, not the lines, sets
 the RX rate: frames past the reserve complete one at a time, and a line whose

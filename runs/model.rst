@@ -32,15 +32,20 @@ Final runs
      - 260 s
      - no error, liveness proved
    * - ``rx_loopback``, timer of release 1.2
-     - 57,874
-     - 165,366
-     - 2 s
-     - no error, liveness proved
+     - 1,310
+     - 3,071
+     - 0 s
+     - **deadlock: fails** (the owner with an empty frame, below)
    * - ``rx_loopback_1_1``, timer of release 1.1
-     - 1,410
-     - 3,369
+     - 1,026
+     - 2,338
      - 0 s
      - deadlock, the expected result
+   * - ``rx_loopback_empty_owner``, the third rule tried (not in the design)
+     - 105,562
+     - 322,835
+     - 4 s
+     - no error, liveness proved
 
 ``rx_messages`` and ``rx_pipeline`` are the models with the two checked stages
 of ``rx_check`` (see Checked stages below), unchanged since release 1.1. They
@@ -49,8 +54,12 @@ then). That ``make -C murphi model`` took 13 min 5 s in all, generation and
 compilation included, on a machine that other jobs shared (load average 9 to
 16 on 15 cores). It ran a draft of ``rx_loopback.m`` with four more checks
 that no state of the model reaches, removed since, with the same state counts.
-The loopback rows are from ``make -C murphi
-model`` at 0b7501c, which remade only the loopback runs, in 55 s. On 4
+The loopback rows are from the three loopback
+runs of ``murphi/Makefile`` at ``b9488d0`` on 2 threads, 91 s with generation
+and compilation, made while a sign-off run shared the machine; the first
+deadlock that a thread reaches differs from run to run (1,835 states for
+release 1.2's rule at ``99f8a13``). ``make model`` therefore fails on
+``rx_loopback``, a listed miss. On 4
 threads the two loopback runs took 61 s with generation and compilation. The
 release 1.1 run stops at the first deadlock that a thread reaches, after 1,064
 to 1,588 states in the four runs made.
@@ -438,6 +447,13 @@ which the review also met in the RX unit bench, and the bench test
 the empty owner frame: the group loses SN 6, goes to SYNC, gives the reserve
 back, and SN 4 takes a page. The first rule tried passes because group 1's
 timer runs while group 0's frame assembles.
+
+Three rules were tried for release 1.2: the first (no page wait stops a timer
+while the owner frame assembles) lost frames where the far end held nothing
+back; the second (only fragment E's page wait stops it) is release 1.2's and
+deadlocks here; the third, the candidate, deadlocks with a pool of two pages
+(below) and needs new cells. Release 1.2 keeps the second, and the stall stays
+open in the sign-off pending list (row ``eco1-recovery``).
 
 Sizes and rules
 ---------------

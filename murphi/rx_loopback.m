@@ -28,6 +28,18 @@ const
   -- a candidate rule that neither release has
   OWNER_EMPTY_FRAME_COUNTS: false;
 
+  -- true: the timer's drop of the owner's empty frame also rolls back the
+  -- group's fragment E in progress, whose pages come back at once
+  EMPTY_OWNER_DROP_ROLLS_BACK: false;
+
+  -- true: the far end may hold any line behind a frame of another group,
+  -- not only a line of the owner group
+  HOLD_ANY_LINE: false;
+
+  -- true: pages kept after the owner left are checked by the free count, as
+  -- the RTL keeps them, and not by the reserve flag of each page
+  TAILS_BY_COUNT: false;
+
 type
   line_t: 0..LINES-1;
   group_t: 0..GROUPS-1;
@@ -55,6 +67,7 @@ type
   -- a fragment takes its page at its first byte and enters the FIFO at its end
   receiver_t: record
     busy: boolean;
+    rolled: boolean;
     current: fragment;
     count: 0..FIFO_DEPTH;
     fifo: array [fifo_index] of fragment;
@@ -182,7 +195,7 @@ begin
   n := 0;
   for l: line_t do
     n := n + receiver[l].count;
-    if receiver[l].busy then n := n + 1; endif;
+    if receiver[l].busy & !receiver[l].rolled then n := n + 1; endif;
   endfor;
   for g: group_t do n := n + reseq[g].assembly.count; endfor;
   for q: queue_index do
@@ -382,6 +395,7 @@ begin
     wire[l].count := 0;
     undefine receiver[l];
     receiver[l].busy := false;
+    receiver[l].rolled := false;
     receiver[l].count := 0;
   endfor;
   undefine queue;
@@ -429,8 +443,11 @@ endruleset;
 -- pages, so that a buffer that works always ends it.
 ruleset l: line_t do
   rule "far end holds the owner's line"
-    holds < HOLDS & owner.valid & !owner.held & member(l, owner.group)
-    & other_frame_held(owner.group)
+    holds < HOLDS
+    & (HOLD_ANY_LINE
+       ? other_frame_held(group_of(l))
+       : owner.valid & !owner.held & member(l, owner.group)
+         & other_frame_held(owner.group))
   ==>
   begin
     holds := holds + 1;
@@ -505,11 +522,16 @@ ruleset l: line_t do
   end;
 
   rule "fragment ends"
-    receiver[l].busy & !line_held(l) & receiver[l].count < FIFO_DEPTH
+    receiver[l].busy & !line_held(l)
+    & (receiver[l].rolled | receiver[l].count < FIFO_DEPTH)
   ==>
   begin
-    receiver[l].fifo[receiver[l].count] := receiver[l].current;
-    receiver[l].count := receiver[l].count + 1;
+    if receiver[l].rolled then
+      receiver[l].rolled := false;
+    else
+      receiver[l].fifo[receiver[l].count] := receiver[l].current;
+      receiver[l].count := receiver[l].count + 1;
+    endif;
     undefine receiver[l].current;
     receiver[l].busy := false;
   end;
@@ -654,6 +676,17 @@ ruleset g: group_t do
   ==>
   begin
     lost := true;
+    if EMPTY_OWNER_DROP_ROLLS_BACK & owner.valid & !owner.held
+       & owner.group = g & reseq[g].assembly.count = 0 then
+      for l: line_t do
+        if member(l, g) & receiver[l].busy & !receiver[l].rolled
+           & receiver[l].current.sn = reseq[g].expected then
+          receiver[l].rolled := true;
+          receiver[l].current.reserve := false;
+          free_pages := free_pages + 1;
+        endif;
+      endfor;
+    endif;
     drop_assembly(g);
   end;
 endruleset;
@@ -752,10 +785,16 @@ invariant "every page in one place"
 -- A group whose owner frame was dropped keeps the reserve pages of the
 -- fragments that were in progress on its lines after the owner has left.
 invariant "reserve pages outside the owner group"
-  forall g: group_t do
+  TAILS_BY_COUNT
+  | forall g: group_t do
     !(owner.valid & owner.group = g)
     -> group_reserve(g) <= (OWNER_LEAVES_WITH_FRAME ? lines_in(g) : 0)
   endforall;
+
+-- With no owner, only the departed owner's fragments in progress, one a
+-- line, keep the free count under R.
+invariant "the next owner finds its frame"
+  TAILS_BY_COUNT & !owner.valid -> free_pages + LINES >= RESERVE;
 
 invariant "the owner frame finds a page"
   owner.valid & !owner.held

@@ -493,10 +493,98 @@ and waits in the frame queue on a reserve page, its next start fragment
 took a reserve page and made it the owner again with an empty frame, and the
 candidate's timer dropped that empty frame while the fragment was still being
 received. The owner left at once, as the RTL does for an empty frame, and two
-reserve pages stayed with a group that no longer owned the reserve. On two
-threads the first error reached is a deadlock in a similar state. Whether the
-RTL's reserve, which keeps 8 pages for the tails of a departed owner, covers
-this was not worked out. The runs of the first rule tried, alone and
+reserve pages stayed with a group that no longer owned the reserve. A first
+run on two threads reported a deadlock in a similar state; seven later runs
+on two threads (at ``37da3c1``) all ended in the same invariant, between
+39,657 and 193,664 states, and the deadlock was not seen again.
+
+The RTL keeps no reserve flag on a page, only the free count against R, so
+the invariant itself has no counterpart there. What it stands for does: with
+the candidate, each owner dropped with an empty frame leaves the pages of its
+fragment in progress under R, and empty owners of different groups can add
+up. With the invariant replaced by one on the free count ("the next owner
+finds its frame": with no owner, at most one page a line under R), the
+candidate fails when two pages a line are not allowed (1,915 states, two
+frames, a pool of two) and holds with two.
+
+A fourth rule, the candidate with a roll-back, closes this in the model. When
+the timer drops the owner's empty frame, the group's fragment E in progress
+is rolled back: its page returns at once and its remaining bytes are thrown
+away as they arrive, as the line writer does for a stale copy. In the RTL
+this is one more term in each group's timer restart (owner valid, not held,
+of this group) and ``passed`` set on the group's entitled line in the cycle of
+the owner's release, an estimated 35 to 45 cells from reading
+``rx_reseq.sv`` and no new flop. It was not written in RTL or simulated, and
+is not part of release 1.2, since it needs new cells (an all-layer ECO) and
+a new sign-off of the changed layout. ``make -C murphi rollback`` runs it;
+``HOLD_ANY_LINE`` lets the far end hold any line behind another group's frame,
+not only the owner's. Runs at ``37da3c1`` plus the Makefile targets, 2
+threads, 14 min 5 s for these and the candidate and release 1.1 runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Far end holds
+     - Frames a group
+     - Pool
+     - States
+     - Time
+     - Result
+   * - the owner's line
+     - 2
+     - 1
+     - 82,203
+     - 2 s
+     - pass, liveness proved
+   * - the owner's line
+     - 2
+     - 2
+     - 396,104
+     - 15 s
+     - pass
+   * - the owner's line
+     - 3
+     - 1
+     - 619,467
+     - 23 s
+     - pass
+   * - the owner's line
+     - 3
+     - 2
+     - 3,294,080
+     - 146 s
+     - pass
+   * - any line
+     - 2
+     - 1
+     - 221,714
+     - 8 s
+     - pass
+   * - any line
+     - 2
+     - 2
+     - 882,237
+     - 37 s
+     - pass
+   * - any line
+     - 3
+     - 1
+     - 1,118,436
+     - 45 s
+     - pass
+   * - any line
+     - 3
+     - 2
+     - 5,756,821
+     - 273 s
+     - pass
+
+With the far end on any line, release 1.2's rule deadlocks after 1,200 states
+and release 1.1's after 1,401. The new model code was seen to fail on bad
+inputs: the roll-back without giving the page back breaks "every page in one
+place" (841 states), and the free count invariant without its allowance
+fails (865 states). Larger sizes (three lines a group, a pool of three) were
+not run. The runs of the first rule tried, alone and
 with the page waits of fragment E only, at these and larger sizes are kept in
 the table below from the runs at ``0b7501c``, where that rule deadlocked in
 most rows and the combination passed in every row that finished. The

@@ -11,6 +11,12 @@ registers and protocols are given in the interface specification. This
 document gives what the chip needs to place, connect, clock, supply and test
 the block.
 
+Release 1.2 (commit ``b9488d0``) hands off release 1.1's layout with ECO 1,
+described in the next section with its own figures; its views are in
+``views/eco1/``. Release 1.2's release run rebuilt release 1.1's layout byte
+for byte (DEF and netlist), so the figures of release 1.1 below hold for it
+unless the ECO section says otherwise.
+
 The figures are those of the final layout of release 1.1, whose RTL, flow,
 constraints and views are those of commit ``a6819eb``, and each names the run
 it comes from:
@@ -39,7 +45,11 @@ takes 16 of the spare gates, the NAND2 and inverter pairs of clusters 27,
 28, 42, 43 and 44, all in the resequencer's area east of the key island
 between y = 476 and 665 um, and rewires them with new metal. No cell is
 added, removed, moved or resized, and the base layers are unchanged
-(sign-off's frozen check). Its views are in ``views/eco1/``.
+(sign-off's frozen check). Its views are in ``views/eco1/``. In release
+1.2's release run the worst setup and hold slack of both modes at the three
+corners came out within 0.1 ps of release 1.1's (func setup +0.1887 ns slow,
+hold +0.0851 ns fast), the clock port skew within 0.03 ps, the workload power
+83.77 mW against 83.72 mW and the static drop unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -665,11 +675,13 @@ a fill step that follows the abstract alone leaves the block empty.
 Sign-off
 --------
 
-Release 1.2 is not signed off yet: the whole sign-off runs of both
-configurations with their record and the release-bar runs have not been made,
-and the owner with an empty frame stays open (interface, RX path; design
-review row 38). The groups run on the ECO layout so far pass (run record "ECO
-1: loss timers under a far end that holds fragments back"). Release 1.1 is
+Release 1.2 is signed off at commit ``b9488d0``: its release run (``make
+signoff SIGNOFF_ARGS="-j 4 --record"`` on a clean clone with the locked
+specification beside it) ended SIGNOFF PASS for ``shendi_bef`` (30 groups)
+and for ``shendi_bef_eco1`` (31 groups, the frozen check among them), with
+every own check passing on both layouts; the release-bar runs were not finished at this commit (run record
+"Release 1.2"). The owner with an empty frame stays open (interface, RX
+path; design review row 38; pending row ``eco1-recovery``). Release 1.1 is
 signed off. Its release run ended SIGNOFF PASS with 29 groups
 passed and nothing open, and every own check passed; the release-bar run on
 a second build of the same commit ended SIGNOFF PASS with 30 groups passed (run record

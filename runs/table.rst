@@ -383,3 +383,12 @@ and macros over the core, fill left out.
      - incremental, 46 nets rerouted
      - router 0; sign-off LVS 13 of 13
      - 65.0%
+   * - release run of release 1.2 (``b9488d0``): release 1.1 rebuilt and ECO 1 on it, both configurations signed off
+     - Release 1.2
+     - final, ECO, GDS and views of both; sign-off runs whole, SIGNOFF PASS for ``shendi_bef`` and ``shendi_bef_eco1``
+     - sign-off +0.189 before and after (36 of 36 each)
+     - sign-off 0
+     - sign-off +0.085 before and after
+     - incremental, 46 nets rerouted
+     - sign-off DRC 3 of 3, LVS 13 of 13 on both
+     - 65.0%

@@ -177,7 +177,10 @@ committed views existed, so its ``rebuilt`` group failed on the missing
 ``views/eco1`` files and its function groups ran the frozen bench on the
 patched RTL; ``record`` failed because ``runs/signoff.csv`` has no row for
 ``shendi_bef_eco1`` until a run with ``--record`` writes one. The groups that
-the later commits touch were run again with ``--only``, as listed.
+the later commits touch were run again with ``--only``, as listed. The
+release run of release 1.2 (``b9488d0``, run record "Release 1.2") then ran
+the whole sign-off of this configuration with the bench patch, the views and
+``--record``: SIGNOFF PASS with 31 groups passed.
 
 .. code-block:: text
 

@@ -11,8 +11,8 @@ registers and protocols are given in the interface specification. This
 document gives what the chip needs to place, connect, clock, supply and test
 the block.
 
-Release 1.2 (commit ``b9488d0``) hands off release 1.1's layout with ECO 1,
-described in the next section with its own figures; its views are in
+Release 1.2 (tag ``v1.2``, runs made on commit ``b9488d0``) hands off
+release 1.1's layout with ECO 1, described in the next section with its own figures; its views are in
 ``views/eco1/``. Release 1.2's release run rebuilt release 1.1's layout byte
 for byte (DEF and netlist), so the figures of release 1.1 below hold for it
 unless the ECO section says otherwise.
@@ -675,11 +675,12 @@ a fill step that follows the abstract alone leaves the block empty.
 Sign-off
 --------
 
-Release 1.2 is signed off at commit ``b9488d0``: its release run (``make
+Release 1.2 (tag ``v1.2``, runs made on commit ``b9488d0``) is signed off: its release run (``make
 signoff SIGNOFF_ARGS="-j 4 --record"`` on a clean clone with the locked
 specification beside it) ended SIGNOFF PASS for ``shendi_bef`` (30 groups)
 and for ``shendi_bef_eco1`` (31 groups, the frozen check among them), with
-every own check passing on both layouts; the release-bar runs were not finished at this commit (run record
+every own check passing on both layouts, and its release-bar runs on the
+same build ended SIGNOFF PASS for both, with nothing open (run record
 "Release 1.2"). The owner with an empty frame stays open (interface, RX
 path; design review row 38; pending row ``eco1-recovery``). Release 1.1 is
 signed off. Its release run ended SIGNOFF PASS with 29 groups
@@ -701,11 +702,15 @@ that stay open without being sign-off items:
        lead on ``clk_core`` grows by that much (see Clocks)
      - own clock check of the release run
    * - RX backpressure
-     - the ``backpressure`` run stalls at seeds 4 and 6 of 1 to 25 in its
-       loopback phase, with frames in assembly holding the RX buffer's page
-       pool. This is the known pool limit of the buffer.
-     - ``backpressure`` at seeds 1 to 25 on the same RTL (run record
-       "Release 1.1")
+     - release 1.1: the ``backpressure`` run stalls at seeds 4 and 6 of 1 to
+       25 in its loopback phase with the reset value of ``RX_LOSS_TIMER``.
+       Release 1.2 with the timer set as the interface asks: seeds 1 to 100
+       recover within the bound (longest stall 16,519 cycles against
+       20,096); the owner with an empty frame still stalls (design review
+       row 38)
+     - ``backpressure`` at seeds 1 to 25 on release 1.1's RTL (run record
+       "Release 1.1"); the patched bench at seeds 1 to 100 (run record
+       "Bench of release 1.2: the loss timer ECO")
    * - density
      - not checked in the block; no fill shapes in its GDS (see Fill and
        density)

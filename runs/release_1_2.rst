@@ -167,7 +167,58 @@ Every own check passed on both layouts.
 Release-bar runs
 ----------------
 
-Not finished at this commit.
+``signoff run signoff/NAME.toml --release -j 6 --out
+build/signoff_release_NAME`` on the release run's build, one configuration
+after the other, with the ``runs/signoff.csv`` that the release run wrote, so
+that the record group judges each against its release figures. The release
+bars leave out the kit's extra DRC rules on a design of this size (590 rules
+against 862), which the release run ran.
+
+``shendi_bef_eco1``, 2,041 s, exit 0:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  lock         1 of 1 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 671 s
+   PASS  slack        36 of 36 items passed, 722 s
+   PASS  bench        16 of 16 items passed, 1127 s
+   PASS  lvs          13 of 13 items passed, 1372 s
+   PASS  drc          3 of 3 items passed, 1465 s
+   PASS  gatesim      24 of 24 items passed, 1669 s
+   PASS  mutants      2 of 2 items passed, 2009 s
+   PASS  rtl          7 of 7 items passed, 2028 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS shendi_bef_eco1: 32 passed; not applicable: levels, faults
+
+The other 20 groups passed as well, with the same figures as the release run
+(mutants 29 of 30 and 16 of 20). The project's own pending row
+``eco1-recovery``, which names no check of the sign-off command, was in the
+pending list during the run and the verdict is PASS.
+
+``shendi_bef``, 2,086 s, exit 0:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 170 s
+   PASS  slack        36 of 36 items passed, 732 s
+   PASS  drc          3 of 3 items passed, 1284 s
+   PASS  lvs          13 of 13 items passed, 1643 s
+   PASS  gatesim      24 of 24 items passed, 1732 s
+   PASS  rtl          7 of 7 items passed, 1868 s
+   PASS  mutants      2 of 2 items passed, 2074 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS shendi_bef: 31 passed; not applicable: frozen, levels, faults
+
+The other 19 groups passed as well (mutants 28 of 30 and 16 of 20).
+
+Both release-bar runs ended **SIGNOFF PASS**, with nothing open and the
+record group passing against the release run's figures.
 
 Landing run
 -----------

@@ -224,10 +224,11 @@ Landing run
 -----------
 
 ``.ci/run`` on a clean clone of ``a1cce30`` with HOME unset, beside the
-release run: exit 0 in 966 s. It runs the lock, design and bench checks of
+release run: exit 0 in 966 s; on a clean clone of ``8349755`` on an idle
+machine: exit 0 in 611 s. It runs the lock, design and bench checks of
 both configurations, the coverage run, the flow to placement with its own
-checks, equivalence and the early sign-off. The commits after ``a1cce30``
-change only documents, run records and ``runs/signoff.csv``.
+checks, equivalence and the early sign-off. The commits after ``8349755``
+change only documents.
 
 Open at release 1.2
 -------------------

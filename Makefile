@@ -118,7 +118,7 @@ HANDOFF := $(FINAL)/shendi_bef.gds $(FINAL)/shendi_bef.v $(FINAL)/shendi_bef.spe
 	$(VIEWS)/shendi_bef_func.sdc $(VIEWS)/shendi_bef_shift.sdc $(VIEWS)/pin_order.csv
 view_session = STAGE_DIR=$(VIEWS) STAGE_IN=$(FINAL)/final.odb SPEF=$(FINAL)/shendi_bef.spef
 
-all: $(HANDOFF) eco1
+all: $(HANDOFF)
 gds: $(FINAL)/shendi_bef.gds
 views: $(filter $(VIEWS)/%,$(HANDOFF))
 
@@ -166,12 +166,11 @@ views-commit: $(addprefix $(VIEWS)/,$(VIEW_COPIES))
 	@mkdir -p $(VIEW_COMMITTED)
 	cp $^ $(VIEW_COMMITTED)/
 
-# ECO 1
-# Release 1.2 is the routed database of release 1.1 changed by flow/eco1.tcl.
-# The RTL and bench changes are patches in eco/, applied to copies of rtl/
-# and tb/ under $(ECO1_SOURCE), so that rtl/ and tb/ stay release 1.1's and
-# make builds release 1.1's database byte for byte. The patched RTL is
-# synthesized for the equivalence checks and the cone comparison.
+# ECO 1 of release 1.2
+# The routed database of release 1.1 changed by flow/eco1.tcl, with the patches
+# in eco/ applied to copies of rtl/ and tb/ under $(ECO1_SOURCE). These targets
+# rebuild release 1.2 only from a checkout of b9488d0, whose rtl/ and tb/ are
+# release 1.1's. They are in neither all, signoff nor ci.
 ECO1 := $(BUILD)/eco1
 ECO1_SOURCE := $(ECO1)/source
 ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(RTL_FILES))
@@ -352,9 +351,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) all
 	@status=0; HOME="$${HOME:-$$(mktemp -d)}" signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks || status=1; \
-	HOME="$${HOME:-$$(mktemp -d)}" signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco1-checks || status=1; exit $$status
+	$(MAKE) -k checks || status=1; exit $$status
 
 clean:
 	rm -rf $(ECO1)
@@ -412,4 +409,4 @@ $(MUTANT_DIR)/%/result: FORCE
 	@mv $@.new $@
 
 # landing checks
-ci: function function-eco1 coverage place check-floorplan equivalence early
+ci: function coverage place check-floorplan equivalence early

@@ -183,6 +183,9 @@ A frame with L < 64 or L > 1600 is aborted: the fragment in progress ends at
 once with a corrupted TC-CRC (the correct value inverted), with the end bit
 set, no tag is sent, the rest of the frame is accepted and dropped, and
 ``TX_ABORTS`` counts it. For L > 1600 the abort happens at the 1,601st byte.
+An abort on a fragment boundary adds no fragment, except for a frame of
+L = F - 10, whose ``tlast`` ends its first fragment exactly: that fragment
+ends with the TC-CRC not inverted.
 Its PN and sequence numbers are used. When the fragment in progress is the
 frame's first, its header has already been sent with the end bit 0, which
 then stays 0. A first fragment that would end inside its first codeword is
@@ -295,12 +298,15 @@ first cycle in which ``line_tx_ready[n]`` is high. The block acts on both
 changes one cycle after it sees them on ``line_tx_ready[n]``. When a line goes down its
 partition is flushed (the fragments in it are lost), ``TX_LINE_TIMEOUTS``
 counts the event, and its bit in ``TX_LINE_STATUS`` is set while it is down.
+A ``LINE_CFG`` write flushes no partition; the fragments in it are sent.
 
 Each line has a 24-bit charge Q(n). A fragment is dealt, when its first byte
 is due, to the usable member line of its group with the least Q; of equal
 ones, the lowest-numbered line wins. When the fragment's last byte is written,
 Q(n) grows by (n_bytes + 4) x COST(n), where n_bytes is the fragment's payload
-length and COST(n) = floor(65535 / weight(n)). Then, if every usable member of
+length and COST(n) = floor(65535 / weight(n)). An aborted fragment is charged
+with the secure-frame bytes written into it, without the zero octets that
+fill a short first fragment. Then, if every usable member of
 the group has Q of at least 2^23, 2^23 is subtracted from each of them. On
 every ``LINE_CFG[n]`` write, and when line n comes up, Q(n) is set to the
 least Q of the group's other usable members, or 0 if there are none.
@@ -330,8 +336,9 @@ queued fragment (the head) of each member line:
   the frame in assembly is dropped.
 - After a loss, a dropped frame or a reset, the group waits for a start
   fragment. Heads that are not start fragments are discarded (and counted as
-  stale), and E is taken from the start fragment found at a head; of several,
-  the one with the least (SN - E) mod 2^14 wins.
+  stale) while no other member line holds a start fragment at its head, and E
+  is taken from the start fragment found at a head; of several, the one with
+  the least (SN - E) mod 2^14 wins.
 
 The loss timer of a group counts cycles in which the group has a frame in
 assembly or a queued fragment and makes no progress. It stands still while
@@ -398,10 +405,11 @@ At most four complete frames are in check or release at once: the frame being
 released, two checked frames waiting for it, and one in its header check,
 tag pass or replay update. Later frames wait until one of these has left.
 While ``host_rx_tready`` is low, the check therefore runs up to three frames
-ahead of ``host_rx``. Their drops are counted before the frames ahead of them
-are released, and a key command waits for those of them that passed (Key
-commands), while a frame of the association whose header check comes after
-the command is dropped as invalid.
+ahead of ``host_rx``. A drop is counted when the frame leaves its tag pass for
+a checked stage, so that of a frame waiting in its tag pass behind two checked
+frames is counted once the frame being released has left. A key command waits
+for the checked frames that passed (Key commands), and a frame of the
+association whose header check comes after the command is dropped as invalid.
 
 Buffer pages and ready
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -504,8 +512,9 @@ has wait states while it crosses to the core domain.
      - ``KEY_CMD``
      - RW
      - 0
-     - write: [4:0] association, [9:8] command (1 install, 2 retire);
-       read: [31] busy, [9:0] the last command
+     - write: [4:0] association, [9:8] command (1 install, 2 retire), other
+       bits ignored; read: [31] busy, [9:8] and [4:0] of the last command,
+       other bits 0
    * - 060
      - ``ASSOC_VALID``
      - RO

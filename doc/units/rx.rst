@@ -405,8 +405,9 @@ action sees its group's state as the one before it left it.
    bank arbitration refuses leaves the head for the next visit.
 3. Capture. The head's SN and the fragment in progress are compared with E;
    the frame's count and length after a take are formed.
-4. Execute. In SYNC a head that is not a start is discarded and counted stale,
-   unless another head of the group is a start or has not been read yet. Of
+4. Execute. In SYNC a head that is not a start is discarded and counted stale
+   while no other head of the group is a start, and a head not yet read
+   counts as a possible start. Of
    the start heads, the one of least (SN - E) mod 2^14 among the heads read
    since the first was found is taken, E becomes SN + 1 and the group
    assembles. Assembling, a stale head is discarded and counted, a head with

@@ -511,7 +511,10 @@ A frame is aborted at its ``tlast`` when L < 64 and at its 1,601st byte. Once
 the jobs issued for it are back, an abort item closes the fragment in
 progress, with the end bit and the check octets not inverted, and the rest of
 the frame is dropped. No tag job is issued. When the abort falls on a
-fragment boundary there is no fragment in progress and none is added. The
+fragment boundary there is no fragment in progress and none is added, except
+for a frame of L = F - 10, whose ``tlast`` ends its first fragment exactly:
+that fragment is closed by the abort item with the check octets not inverted.
+The
 first fragment of an aborted frame has already sent its header with the end
 bit clear. If it would end inside its first codeword, it is filled with zero
 octets to octet 62 and its check octets take octets 63 and 64, so that its

@@ -458,10 +458,11 @@ reading.
   rises, which holds in a simulation without delays wherever the pin rises.
 - A fragment of fewer than four octets fails its TC-CRC and counts in
   ``RX_BAD_FRAGMENTS``.
-- A group waiting for a start fragment discards every non-start head, also
-  when a start is taken in the same cycle. The far end therefore sends the
-  first frame after a reset, a change of lines or a fault on one line, and
-  holds the group's other lines until that frame's start fragment is out.
+- A group waiting for a start fragment discards a non-start head while no
+  other member line holds a start fragment at its head. The far end therefore
+  sends the first frame after a reset, a change of lines or a fault on one
+  line, and holds the group's other lines until that frame's start fragment
+  is out.
   Frames between a fault and that frame may be lost.
 - A frame that grows past 1,626 bytes may leave its last fragment to be
   counted stale.

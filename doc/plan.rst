@@ -375,8 +375,9 @@ Floorplan
 The core was sized from the synthesized area of the frozen RTL at 53%
 utilization, counting standard cells and macros, in a 1.5:1 rectangle whose
 long side runs west to east. The die keeps that outline, so that pins, grid
-and macro places stay as delivered, and the GHASH digit of 32 starts it at
-54.2% (the floorplan check allows 55%). No macro is turned, every pin edge faces logic or the key channel, and
+and macro places stay as delivered, and the GHASH digit of 32 starts it
+above the specification's 53%, a miss listed in ``signoff/pending`` (row
+``utilization-start``) that the floorplan check prints as such. No macro is turned, every pin edge faces logic or the key channel, and
 no port crosses a macro.
 
 .. list-table::

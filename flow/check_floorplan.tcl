@@ -45,11 +45,19 @@ set core_box [format "%.2f x %.2f" $core_width $core_height]
 verdict outline [expr {$die_box eq "2800.64 x 1875.98" && $core_box eq "2780.64 x 1855.98"}] \
     "die $die_box um, core $core_box um ([format %.3f [expr {$core_width / $core_height}]]:1), long side west to east"
 
-# utilization: 53% at synthesis of the frozen RTL, room left after scan and repair
-# The die keeps that outline, and the GHASH digit of 32 starts it at 54.2%.
+# utilization: the specification's 53% at synthesis
+# A miss that has a row in signoff/pending is printed as MISS and stops nothing.
 set synth_area [lindex [regexp -inline {area\s+([\d.]+)} [read [open $::env(SYNTH_AREA)]]] 1]
 set start [expr {$synth_area / ($core_width * $core_height)}]
-verdict utilization_start [expr {$start <= 0.55}] [format "synthesized cells and macros %.1f%% of the core, plan 53%% with a 16-bit GHASH digit, at most 55%%" [expr {100 * $start}]]
+set start_text [format "synthesized cells and macros %.1f%% of the core, at most 53%%" [expr {100 * $start}]]
+set pending [open signoff/pending]
+set start_listed [regexp -line {^utilization-start\s} [read $pending]]
+close $pending
+if {$start <= 0.53 || !$start_listed} {
+    verdict utilization_start [expr {$start <= 0.53}] $start_text
+} else {
+    puts "check utilization_start: MISS, $start_text (signoff/pending, row utilization-start)"
+}
 set placed [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 verdict utilization_placed [expr {$placed < 0.70}] [format "placed cells and macros %.1f%% of the core" [expr {100 * $placed}]]
 

@@ -360,7 +360,7 @@ clean:
 	$(BUILD)/views $(BUILD)/check $(BUILD)/equivalence
 
 # function checks of the sign-off command, each with its own output folder
-.PHONY: function function-eco1 coverage model proof mutant-proofs ci
+.PHONY: function function-eco1 coverage throughput model proof mutant-proofs ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
 
@@ -370,6 +370,22 @@ function-eco1: $(ECO1_SOURCE)/design.json
 # line and branch coverage of the bench on the RTL, in CI from RTL freeze
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff_coverage
+
+# Cycles per block of the workload's window at eight seeds, with the bench's
+# mixed load and with two groups of four lines and frames of whole blocks.
+# Outside CI: it prints the worst and fails above 10.0.
+THROUGHPUT := $(BUILD)/throughput
+THROUGHPUT_SEEDS := 1 2 3 4 5 6 7 8
+throughput:
+	@rm -rf $(THROUGHPUT)/*_seed*.log
+	@mkdir -p $(THROUGHPUT)
+	for seed in $(THROUGHPUT_SEEDS); do \
+	  $(SIMULATOR) --cache $(THROUGHPUT)/cache -f tb/files.f --top shendi_bef_tb +test=workload +seed=$$seed \
+	    +period_ns=8.5 > $(THROUGHPUT)/mixed_seed$$seed.log 2>&1; \
+	  $(SIMULATOR) --cache $(THROUGHPUT)/cache -f tb/files.f --top shendi_bef_tb +test=workload +seed=$$seed \
+	    +bonded +period_ns=8.5 > $(THROUGHPUT)/bonded_seed$$seed.log 2>&1; \
+	done; true
+	python3 tb/throughput.py $(THROUGHPUT)
 
 # protocol models and the formal proofs run outside CI
 model:

@@ -176,7 +176,7 @@ PN of the next start fragment.
 Workload figures
 ~~~~~~~~~~~~~~~~
 
-The sustained phase is a window of 30,000 cycles that starts 4,000 cycles
+The sustained phase is a window of 180,000 cycles that starts 4,000 cycles
 after both directions are loaded. Groups 0 to 3 have two lines each, every
 ``line_tx_ready`` is high, the host keeps two frames queued per group and the
 far end keeps at least six fragments queued per group, at one byte a cycle a
@@ -197,19 +197,16 @@ by the change, from one edge of the window to the other, in blocks that the
 engine has finished and the ports have not yet shown. Every fragment but a
 frame's first starts on its line only when it is complete, so those blocks
 are the rest of such fragments under way on the TX lines, which the run
-prints at both edges, and fragments still being written into the TX FIFO, at
-most one fragment (four blocks) for each group. With seeds 1 to 3 the first
-part came to at most 3.6 blocks at an edge, so the change is under 20 blocks.
-The window credits about 2,700 blocks at the present 11.2 cycles a block
-(3,000 at the specified 10), so its edges move the figure by less than 0.8%,
-and by about 0.1% as measured. On release 1.1, where the engine starts a
-block in nearly every slot, they moved it by -0.23% to +0.28% at seeds 1 to
-10, so a window with no idle engine cycle can read 10.028 (run record "Engine
-idle cycles of the sustained phase", section Seeds above 10.0 with a full
-engine). A window of 60,000 cycles gave figures within
-1.1% of those of 30,000 cycles with the same seeds, a spread that comes from
-the frames drawn, not from the edges. The windows at 64, 384 and 1,600 bytes
-credit 700 to 900 blocks, so their edges may move them by up to 3%.
+prints at both edges, and fragments still being written into the TX FIFO.
+The window credits about 18,000 blocks, and at most 7.1 blocks were under way
+at an edge in the runs of ``make throughput``, so the edges move the figure
+by less than 0.05%. The engine starts at most one block every 10 cycles, so
+a single empty slot in the window takes the figure above 10.0.
+``make throughput`` runs the workload at seeds 1 to 8 with this load and with
+``+bonded`` (groups 0 and 1 of four lines each, every frame a whole number of
+blocks, half of them 1,600 bytes and the rest 4 to 100 blocks, 15,000 cycles
+of warm-up), and prints the worst figure. The windows at 64, 384 and 1,600
+bytes credit 700 to 900 blocks, so their edges may move them by up to 3%.
 
 ``tx_latency_cycles`` is the largest of six single frames on an idle block,
 from the cycle in which the first payload beat is taken (cycle 0) to the cycle

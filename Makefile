@@ -377,7 +377,7 @@ coverage:
 THROUGHPUT := $(BUILD)/throughput
 THROUGHPUT_SEEDS := 1 2 3 4 5 6 7 8
 throughput:
-	@rm -rf $(THROUGHPUT)/*_seed*.log
+	@rm -rf $(THROUGHPUT)
 	@mkdir -p $(THROUGHPUT)
 	for seed in $(THROUGHPUT_SEEDS); do \
 	  $(SIMULATOR) --cache $(THROUGHPUT)/cache -f tb/files.f --top shendi_bef_tb +test=workload +seed=$$seed \

@@ -80,7 +80,7 @@ reason = "four-phase acknowledge from the core into the fabric domain"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.xfer_addr", "u_ahb.xfer_write", "u_ahb.xfer_wdata"]
-reason = "held by the fabric domain while the request is up; the core copies them once it sees the request"
+reason = "held by the fabric domain from the request until the acknowledge is seen, and through a fabric reset, which takes no address phase; the core copies them once it sees the request"
 
 [[crossing]]
 scheme = "qualified"

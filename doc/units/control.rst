@@ -45,7 +45,9 @@ address, direction and write data in registers that have no reset, raises
 own registers once, when it sees the request, performs it in the following
 cycle and returns the read data and an error flag in registers that also have
 no reset. A reset of one domain therefore never changes an address, data word
-or response that the other domain may be sampling.
+or response that the other domain may be sampling. The slave takes no address
+phase while it is in reset, although ``hreadyout`` is high then, so its
+registers keep the transfer that a fabric reset cuts.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +64,8 @@ or response that the other domain may be sampling.
    * - ``xfer_write``, ``xfer_addr``, ``xfer_wdata``
      - fabric
      - none
-     - direction, word address (``haddr[11:2]``) and write data, stable while
-       ``xfer_req`` is high
+     - direction, word address (``haddr[11:2]``) and write data, stable from
+       the request until the acknowledge is seen, and through a fabric reset
    * - ``xfer_ack``
      - core
      - 0
@@ -274,8 +276,9 @@ else.
 A core reset ends the pending AHB transfer with ERROR, and every transfer
 until the slave sees the core out of reset, which is 2 to 3 fabric cycles
 after the core's synchronized reset rises. A transfer cut by a fabric reset
-was either copied whole by the core before the slave's registers could change,
-or never seen.
+is performed whole or not at all. The request falls with the reset, but the
+core can still see it and copy the transfer up to 3 Tc later, while the
+slave's registers keep it (Minimum length).
 
 Minimum length
 ~~~~~~~~~~~~~~

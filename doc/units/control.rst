@@ -200,16 +200,22 @@ Line cost
 ~~~~~~~~~
 
 ``cfg_line_cost`` carries COST(n) = floor(65535 / weight(n)) for each line,
-and 0 for weight 0. One restoring divider, shared by the eight lines,
-computes one quotient bit a cycle. A ``LINE_CFG[n]`` write stores group,
-enable and weight at once and takes line n out of ``cfg_line_member`` until its
-cost is written, so the TX dealer never sees a member line with a stale cost.
-With the divider free the cost, the member bit and the one-cycle
-``cfg_line_cfg_wr[n]`` pulse come 18 core cycles after the write. Writes of
-other lines queue, lowest line first, and a new write of a line under division
-restarts it. The bench measured at most 27 cycles for back-to-back writes of
-all lines. While a line is out of its group the RX path treats it as a line in
-no group.
+and 0 for weight 0, and ``cfg_line_weight`` the weight that it was computed
+from. One restoring divider, shared by the eight lines, computes one quotient
+bit a cycle. A ``LINE_CFG[n]`` write stores group, enable and weight at once,
+and reads return them at once. With the divider free the new cost, its weight
+and the one-cycle ``cfg_line_cfg_wr[n]`` pulse come 18 core cycles after the
+write. Writes of other lines queue, lowest line first, and a new write of a
+line under division restarts it. The bench measured at most 27 cycles for
+back-to-back writes of all lines.
+
+A write that leaves line n enabled in its group with a nonzero weight keeps it
+in ``cfg_line_member``, and the TX dealer goes on with the old weight and cost
+until the new ones are written. Any other write takes line n out of
+``cfg_line_member`` until its cost is written, so a line never joins a group
+before its cost is known. The TX path always sees a weight together with the
+cost computed from it. While a line is out of its group the RX path treats it
+as a line in no group.
 
 Key commands
 ~~~~~~~~~~~~
@@ -526,11 +532,10 @@ the simulator in four states. The RAM is the kit's functional model.
 Each bench was seen to fail on changed RTL: a PN increment of 2, a carry lost
 at bit 32, exhaustion detected on 63 bits, a replay compare of greater or
 equal, install ahead of the replay check, a read returned a cycle early, a
-wrong port source, a wrong enable decode, a guard of 2 cycles, a member line
-kept during division, a status clear winning over a set, a ``FRAG_SIZE``
-limit of 90, a key taken from the host registers instead of the copy, a
-request kept high in a core reset (the bench then stops on its time limit),
-and a one-cycle ERROR.
+wrong port source, a wrong enable decode, a guard of 2 cycles, a status clear
+winning over a set, a ``FRAG_SIZE`` limit of 90, a key taken from the host
+registers instead of the copy, a request kept high in a core reset (the bench
+then stops on its time limit), and a one-cycle ERROR.
 
 The formal check ``formal/pn_increment.sby`` runs on smtbmc with z3. Task
 ``step`` proves by induction (depth 8) that the PN handed out is the word

@@ -1100,8 +1100,9 @@ module rx_path_tb;
     check(still_most <= WAIT_LOSS_TIMER + 4096,
           $sformatf("owner_empty: stall of %0d cycles, over RX_LOSS_TIMER + 4096", still_most));
     check(total - matched <= lost, $sformatf("owner_empty: %0d frames missing, %0d lost", total - matched, lost));
+    // the owner's fragment E is rolled back and counted stale with the rest
     fragments = (1600 + 26 + frag_size - 1) / frag_size;
-    check(events[5] <= lost * (fragments - 1),
+    check(events[5] <= lost * fragments,
           $sformatf("owner_empty: %0d stale fragments for %0d lost", events[5], lost));
     busy = 0;
     for (int n = 0; n < 8; n++) begin

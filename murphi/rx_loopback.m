@@ -25,12 +25,13 @@ const
   TIMER_STOPS_FOR_E_ONLY: true;
 
   -- true: the owner's frame counts for the timer before it holds a fragment,
-  -- a candidate rule that neither release has
-  OWNER_EMPTY_FRAME_COUNTS: false;
+  -- as in release 1.3
+  OWNER_EMPTY_FRAME_COUNTS: true;
 
   -- true: the timer's drop of the owner's empty frame also rolls back the
-  -- group's fragment E in progress, whose pages come back at once
-  EMPTY_OWNER_DROP_ROLLS_BACK: false;
+  -- group's fragment E in progress, whose pages come back at once, as in
+  -- release 1.3
+  EMPTY_OWNER_DROP_ROLLS_BACK: true;
 
   -- true: the far end may hold any line behind a frame of another group,
   -- not only a line of the owner group

@@ -231,7 +231,8 @@ it (counted foreign). A fragment with both start and end set is dropped and
 counted bad. Every other fragment is stored. A stored fragment that the
 resequencer finds stale while it is received (another copy has been taken) is
 rolled back and its remaining bytes are dropped; it is counted stale if it ends
-good.
+good. Fragment E of a reserve owner whose empty frame is dropped is rolled
+back in the same way (see Far ends that hold fragments back).
 
 A byte that needs a new page waits for it. The page grant goes to one line a
 cycle, picked a cycle ahead from the lines that may want a page. On a new page
@@ -260,7 +261,9 @@ becomes the reserve owner, and no other frame may do so until the owner has
 left the buffer. When the owner frame completes or is dropped it is marked
 held, and its frame queue entry carries the reserve flag. The release returns
 the reserve when it has consumed that frame. A group that goes to SYNC with an
-empty frame in assembly gives the reserve back at once.
+empty frame in assembly gives the reserve back at once, and the fragment in
+progress on its entitled line is rolled back, so that the pages it took come
+back as well.
 
 R is 46 while there is no owner or the owner is held. An entitled fragment
 joins a frame of at most 25 fragments and 1,625 payload bytes, so the
@@ -389,6 +392,22 @@ at seed 4 of the patched ``backpressure`` run two frames of 1,216 and 1,280
 bytes were dropped, and the first page was granted 737 cycles after the first
 expiry.
 
+Release 1.2 left one stall of this kind open (design review row 38). The
+owner frame holds no fragment yet, the far end stops the owner's line in the
+middle of fragment E, and the lines of the other groups wait for pages below
+the reserve. The owner's group then had neither a frame with a fragment nor
+a queued fragment, so its timer restarted in every cycle, and the entitled
+lines of the other groups kept theirs still. Release 1.3 lets the timer of
+the owner's group run while the owner is not held, also before its frame
+holds a fragment. Its expiry loses E and sends the group to SYNC, which gives
+the reserve back. In that cycle the group's entitled line is marked passed,
+and the line writer rolls fragment E back as it does a stale copy. Its pages
+come back at once, and its remaining bytes are dropped and counted stale.
+Without the roll-back the pages of that fragment would stay in use below the
+reserve after the owner has gone, and owners of several groups dropped in
+this way could add up (run record "Murphi runs of the RX protocol", section
+Sizes and rules). The change adds no flop.
+
 Resequencer
 -----------
 
@@ -403,8 +422,9 @@ action sees its group's state as the one before it left it.
    cycle.
 2. Read. The head descriptor is read from the line's ring. A read that the
    bank arbitration refuses leaves the head for the next visit.
-3. Capture. The head's SN and the fragment in progress are compared with E;
-   the frame's count and length after a take are formed.
+3. Capture. The head's SN and the SN of the fragment in progress are
+   compared with E, and whether a fragment is in progress is kept. The
+   frame's count and length after a take are formed.
 4. Execute. In SYNC a head that is not a start is discarded and counted stale,
    unless another head of the group is a start or has not been read yet. Of
    the start heads, the one of least (SN - E) mod 2^14 among the heads read
@@ -417,7 +437,10 @@ action sees its group's state as the one before it left it.
    = E that would make the frame's 27th fragment or take it past 1,626 bytes
    is not taken: the frame is dropped, counted invalid by the checker, and
    the group goes to SYNC. The fragment in progress is marked passed when it
-   is stale, and entitled as given under Page reserve.
+   is stale, and entitled as given under Page reserve. Both marks are made
+   only when the fragment was already in progress at the capture. Otherwise
+   the comparison was made with the SN of the line's previous fragment, and
+   a start that began in between would be judged by it.
 5. Loss. Assembling, when every member line has a head and each is marked
    ahead, or the loss timer has expired, E is lost and counted, a frame in
    assembly is dropped, and the group goes to SYNC. A ``LINE_CFG`` write, or a
@@ -430,8 +453,8 @@ written once. Dropped frames that hold records enter the frame queue too, with
 the drop flag, so that their bytes are consumed in line order.
 
 The loss timer of a group counts down from ``RX_LOSS_TIMER`` while the group
-has a frame in assembly or a queued fragment, and restarts at every take,
-discard or group event. It stands still while the entitled line of the group
+has a frame in assembly or a queued fragment, or owns the reserve with a
+frame that is not held, and restarts at every take, discard or group event. It stands still while the entitled line of the group
 (the one that receives fragment E) waited for a page in the cycle before, or a
 head of the group waits for a record or a frame queue entry. Expiry is
 registered. In release 1.1 a wait for a page on any member line stopped the
@@ -855,7 +878,8 @@ these differences.
        release 1.1 while it holds any line of the group back). The timer is
        then no longer a way out of a stall that the buffer alone causes,
        which the reserve must rule out, but it ends one in which a far end
-       holds fragment E back.
+       holds fragment E back. It also runs for the owner's frame before that
+       holds a fragment, and the drop of such a frame rolls back fragment E.
    * - least start head in SYNC
      - chosen among the heads read since the first start head was found, and
        a non-start head is kept while a head of the group is a start or not
@@ -972,8 +996,9 @@ checks passed and none failed, in Verilator and in the four-state simulator
 ``owner_wait`` fails when the reserve keeps 38 pages for the next owner
 whatever the other frames still need.
 
-The bench of release 1.2 is the patch ``eco/tb.patch`` on a copy of ``tb/``,
-run on the patched copy of the RTL. Its far end holds the owner's line until
+The bench of release 1.2 was the patch ``eco/tb.patch`` on a copy of
+``tb/``, run on the patched copy of the RTL, and is now part of ``tb/``. Its
+far end holds the owner's line until
 a line of another group takes bytes again or a frame of another group leaves
 the buffer, released or dropped, and each test bounds every stall by
 ``RX_LOSS_TIMER`` + 4,096 cycles (``RX_LOSS_TIMER`` of 5,000) and checks that
@@ -981,15 +1006,17 @@ every frame that does not arrive is counted lost:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 16 36 24 24
 
    * - Test
      - Stimulus
      - Release 1.2
+     - Release 1.3
    * - ``owner_wait``
      - as above, in nine settings: lines 1 to 3 stop after 1,200, 1,400 or
        1,600 bytes, line 0 starts 1,000, 1,800 or 2,600 cycles late
      - pass in all nine, the same on release 1.1
+     - the same figures
    * - ``owner_pair``
      - the same with each group on two lines, the far end holding only the
        owner's first line, so that its other line waits for a page
@@ -997,11 +1024,15 @@ every frame that does not arrive is counted lost:
        that 108 pages are free at the end fails in all nine settings (106
        or 107), a listed miss; release 1.1 fails the bound in the six
        settings at 1,400 and 1,600 bytes
+     - the same figures, the same listed miss
    * - ``owner_empty``
      - the reserve owner's frame holds no fragment when the far end stops its
        line in its first fragment (the trace of the loopback model)
      - fails: a stall of 39,488 cycles, as on release 1.1 (design review
        row 38)
+     - pass: a stall of 4,501 cycles, one frame lost, its 26 fragments
+       counted stale, 2 reserve pages taken and none held after the owner
+       left
 
 The run record "Bench of release 1.2: the loss timer ECO" has the figures of
 each setting.
@@ -1065,10 +1096,10 @@ Known limits
   release 1.2 the loss timers of the groups whose fragment E is held back
   end it, at the cost of their frames, and in release 1.1 they ended it only
   where no line of such a group waited for a page (see Far ends that hold
-  fragments back). An owner whose frame holds no fragment yet and whose line
-  stops in mid-fragment restarts its timer in every cycle and stalls every
-  group in both releases (design review row 38). The reserve now leaves the pool what
-  the other frames no longer need, but not the owner's own need.
+  fragments back). Where the owner's frame holds no fragment yet, release 1.3
+  ends it by the owner group's timer, at the cost of that frame. The reserve
+  now leaves the pool what the other frames no longer need, but not the
+  owner's own need.
   ``backpressure`` passes at seeds 1 to 8 with this RTL, while versions that
   differ only in timing stalled at one or two of these seeds with free pages
   equal to R (see Verification). In ``owner_wait`` with lines 1 to 3 stopping

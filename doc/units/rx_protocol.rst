@@ -175,8 +175,19 @@ most one decision a group a cycle:
    does not apply in SYNC, since E has no meaning after a reset.
 
 The loss timer of a group counts cycles in which the group has a frame in
-assembly or a queued fragment and no head is taken or discarded. It restarts
-at every take or discard and expires after ``RX_LOSS_TIMER`` cycles.
+assembly or a queued fragment and no head is taken or discarded. The reserve
+owner's frame counts as a frame in assembly from the time it becomes the
+owner until it completes or is dropped, also while it holds no fragment. The
+timer restarts at every take or discard and expires after ``RX_LOSS_TIMER``
+cycles.
+
+When the owner's frame is dropped while it holds no fragment, the copy of
+fragment E that is being received on a reserve page is rolled back. Its pages
+return at once, and its remaining bytes are dropped and counted stale. (model)
+Without the roll-back, each owner dropped in this way left the pages of its
+fragment in progress below the reserve, and with a pool of two pages the
+loopback model found reserve pages in use by a group that no longer owned
+the reserve.
 
 A taken fragment leaves the descriptor FIFO and becomes a fragment record of
 its frame, in SN order. Taken fragments must leave the FIFO, since a one-line
@@ -318,18 +329,17 @@ cycle that it takes the frame over instead of reading it through.
 
 A third model, ``rx_loopback``, checks the loss timer of the RTL, which
 stands still while the buffer holds its group back (RX path, section
-Resequencer), against a far end that loops the transmit path back. The
-constant ``TIMER_STOPS_FOR_E_ONLY`` selects the rule of release 1.1, where
-every page wait of a member line stops the timer, or of release 1.2, where
-only the page wait of fragment E does. Two more constants give rules that
-neither release has: the first rule tried for release 1.2
-(``TIMER_RUNS_WHILE_OWNER_BUILDS``) and a candidate in which the owner's frame
-counts for the timer before it holds a fragment
-(``OWNER_EMPTY_FRAME_COUNTS``). ``make -C murphi model`` runs both releases' rules, and requires the deadlock
-with release 1.1's rule and no error with release 1.2's. ``make -C murphi
-candidate`` runs the candidate. The model follows the message
-model, one fragment a page, with these rules of the RTL in place of the
-protocol's:
+Resequencer), against a far end that loops the transmit path back. Its
+constants select the rule. By default the model has the rule of the RTL: only
+the page wait of fragment E stops the timer (``TIMER_STOPS_FOR_E_ONLY``), the
+owner's frame counts before it holds a fragment
+(``OWNER_EMPTY_FRAME_COUNTS``), and the drop of that empty frame rolls back
+fragment E (``EMPTY_OWNER_DROP_ROLLS_BACK``). ``make -C murphi model`` runs
+it, and also requires the deadlock with release 1.2's rule, which has neither
+of the last two. ``make -C murphi sizes`` runs the rule with three frames a
+group, a pool of two pages, and a far end that holds any line. The model
+follows the message model, one fragment a page, with these rules of the RTL
+in place of the protocol's:
 
 - A fragment takes its page at its first byte and enters its line's FIFO at
   its end.
@@ -354,14 +364,12 @@ that a group other than the owner's holds no more reserve pages than it has
 lines and that the owner frame's next fragment always finds a free page. Two
 frames of two fragments a group, a general pool of one page and one hold are
 the smallest size at which the pool runs out. At that size release 1.2's rule
-deadlocks on the trace that deadlocks release 1.1's, an owner whose frame
-holds no fragment yet and whose line the far end stops (design review row
-38), so ``make -C murphi model`` fails. The candidate passes at that size and
-with three frames a group, and deadlocks with a pool of two pages. The run
-record of the models has the traces and the sizes tried.
+deadlocks on an owner whose frame holds no fragment yet and whose line the
+far end stops. The run record of the models has the traces and the sizes
+tried.
 
 The runs of ``make -C murphi model`` recorded in the run record of the
 models, each on 2 threads, found no error in ``rx_messages`` (6,259,284
-states, 350 s) and ``rx_pipeline`` (326,415 states, 260 s), and proved
-liveness. ``rx_loopback`` deadlocks with release 1.1's timer, as required,
-and with release 1.2's (1,835 states), which fails the run.
+states, 404 s), ``rx_pipeline`` (326,415 states, 257 s) and ``rx_loopback``
+(82,203 states, 3 s), and proved liveness. With release 1.2's rule the
+loopback model deadlocks, as required.

@@ -340,8 +340,12 @@ complete frames that wait for the check, and while the entitled line of the
 group waits for a page. The entitled line is the one on which the resequencer
 has found fragment E in progress with room for it in the frame, while no copy
 of E waits at a head and no other copy is entitled. The timer expires after
-``RX_LOSS_TIMER`` cycles. A frame that grows past 26 fragments or 1,626 bytes
-is dropped and counted in ``RX_INVALID_DROPS``.
+``RX_LOSS_TIMER`` cycles. The frame that holds the page reserve counts as a
+frame in assembly from the time it takes the reserve, also while it holds no
+fragment. When such a frame is dropped empty, the copy of fragment E that the
+entitled line is receiving is dropped as well, and counted in
+``RX_STALE_FRAGMENTS`` if it ends good. A frame that grows past 26 fragments
+or 1,626 bytes is dropped and counted in ``RX_INVALID_DROPS``.
 
 A far end can hold fragment E back until a line of another group, or another
 line of the same group, takes bytes again. A TX path that is looped back to
@@ -376,8 +380,8 @@ in which a line of the group whose E is held back also waits for a page then
 lasted for as long as the far end held E back. In the stalls of the looped-back
 TX path that the testbench met, no line of the owner's group waited for a page,
 and both releases end them in the same way. An owner whose frame holds no
-fragment yet, and whose line stops in mid-fragment, still stalls every group
-in release 1.2 (design review row 38).
+fragment yet, and whose line stops in mid-fragment, stalled every group in
+releases 1.1 and 1.2, because its timer did not run.
 
 A frame is complete when its end fragment is taken. Complete frames are
 checked one at a time, in the order in which they complete, so the frames of

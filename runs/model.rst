@@ -8,7 +8,7 @@ rumur 2025.02.02 (Debian package), the verifier compiled with
 ``rx_pipeline`` check the protocol given in the RX protocol unit document, and
 every change below is in it. ``rx_loopback`` checks the loss timer of the RTL
 (RX path, section Resequencer) against a far end that holds a line, with the
-timer rule of release 1.1 and of release 1.2.
+timer rule of release 1.3, and with release 1.2's, which must deadlock.
 
 Final runs
 ----------
@@ -24,45 +24,33 @@ Final runs
    * - ``rx_messages``
      - 6,259,284
      - 28,712,666
-     - 350 s
+     - 404 s
      - no error, liveness proved
    * - ``rx_pipeline``
      - 326,415
      - 12,535,204
-     - 260 s
+     - 257 s
      - no error, liveness proved
-   * - ``rx_loopback``, timer of release 1.2
-     - 1,310
-     - 3,071
-     - 0 s
-     - **deadlock: fails** (the owner with an empty frame, below)
-   * - ``rx_loopback_1_1``, timer of release 1.1
-     - 1,026
-     - 2,338
-     - 0 s
-     - deadlock, the expected result
-   * - ``rx_loopback_empty_owner``, the third rule tried (not in the design)
-     - 105,562
-     - 322,835
-     - 4 s
+   * - ``rx_loopback``, timer of release 1.3
+     - 82,203
+     - 236,317
+     - 3 s
      - no error, liveness proved
+   * - ``rx_loopback_1_2``, timer of release 1.2
+     - 686
+     - 1,444
+     - 0 s
+     - deadlock, the expected result (the owner with an empty frame, below)
 
-``rx_messages`` and ``rx_pipeline`` are the models with the two checked stages
-of ``rx_check`` (see Checked stages below), unchanged since release 1.1. They
-were run once more and explored the same states as before (338 s and 262 s
-then). That ``make -C murphi model`` took 13 min 5 s in all, generation and
-compilation included, on a machine that other jobs shared (load average 9 to
-16 on 15 cores). It ran a draft of ``rx_loopback.m`` with four more checks
-that no state of the model reaches, removed since, with the same state counts.
-The loopback rows are from the three loopback
-runs of ``murphi/Makefile`` at ``b9488d0`` on 2 threads, 91 s with generation
-and compilation, made while a sign-off run shared the machine; the first
-deadlock that a thread reaches differs from run to run (1,835 states for
-release 1.2's rule at ``99f8a13``). ``make model`` therefore fails on
-``rx_loopback``, a listed miss. On 4
-threads the two loopback runs took 61 s with generation and compilation. The
-release 1.1 run stops at the first deadlock that a thread reaches, after 1,064
-to 1,588 states in the four runs made.
+These are the runs of ``make -C murphi model`` on the release 1.3 RTL's
+models, 13 min 40 s in all with generation and compilation, on 2 threads of a
+machine that other jobs shared (load average 9 to 12 on 15 cores).
+``rx_messages`` and ``rx_pipeline`` are the models with the two checked
+stages of ``rx_check`` (see Checked stages below), unchanged since release
+1.1, and explored the same states as in every run before (350 s and 260 s at
+release 1.2). The release 1.2 run stops at the first deadlock that a thread
+reaches, so its state count differs from run to run (671 to 1,835 states in
+the runs recorded here).
 
 Size checked
 ------------
@@ -365,11 +353,11 @@ again once a frame of another group has left the buffer. Its constants select
 the rule: ``TIMER_STOPS_FOR_E_ONLY`` true is release 1.2's and false release
 1.1's, ``TIMER_RUNS_WHILE_OWNER_BUILDS`` true is the first rule tried for
 release 1.2 (no page wait stops the timer while the owner frame assembles),
-and ``OWNER_EMPTY_FRAME_COUNTS`` true is a candidate that neither release has
-(the owner's frame counts for the timer before it holds a fragment). ``make
--C murphi model`` runs release 1.2's rule as ``rx_loopback``, which must pass,
-and release 1.1's as ``rx_loopback_1_1``, which must end in a deadlock. ``make
--C murphi candidate`` runs the candidate.
+and ``OWNER_EMPTY_FRAME_COUNTS`` true is the third (the owner's frame counts
+for the timer before it holds a fragment). At release 1.2, ``make -C murphi
+model`` ran release 1.2's rule as ``rx_loopback``, which had to pass, and
+release 1.1's, which had to end in a deadlock, and a separate target ran the
+third rule. These runs are from that time:
 
 .. list-table::
    :header-rows: 1
@@ -452,8 +440,8 @@ Three rules were tried for release 1.2: the first (no page wait stops a timer
 while the owner frame assembles) lost frames where the far end held nothing
 back; the second (only fragment E's page wait stops it) is release 1.2's and
 deadlocks here; the third, the candidate, deadlocks with a pool of two pages
-(below) and needs new cells. Release 1.2 keeps the second, and the stall stays
-open in the sign-off pending list (row ``eco1-recovery``).
+(below) and needs new cells. Release 1.2 kept the second, with the stall
+open in its sign-off pending list, and release 1.3 builds a fourth (below).
 
 Sizes and rules
 ---------------
@@ -516,10 +504,11 @@ of this group) and ``passed`` set on the group's entitled line in the cycle of
 the owner's release, an estimated 35 to 45 cells from reading
 ``rx_reseq.sv`` and no new flop. It was not written in RTL or simulated, and
 is not part of release 1.2, since it needs new cells (an all-layer ECO) and
-a new sign-off of the changed layout. ``make -C murphi rollback`` runs it;
-``HOLD_ANY_LINE`` lets the far end hold any line behind another group's frame,
-not only the owner's. Runs at ``37da3c1`` plus the Makefile targets, 2
-threads, 14 min 5 s for these and the candidate and release 1.1 runs:
+a new sign-off of the changed layout. Release 1.3 builds it (see Release
+1.3: the owner with an empty frame). ``HOLD_ANY_LINE`` lets the far end hold
+any line behind another group's frame, not only the owner's. Runs at
+``37da3c1`` plus the Makefile targets, 2 threads, 14 min 5 s for these and
+the candidate and release 1.1 runs:
 
 .. list-table::
    :header-rows: 1
@@ -667,9 +656,121 @@ both, as it does now on ``rx_loopback`` with release 1.2's rule.
      - release 1.1's rule with deadlock detection off
      - violated, after all 57,874 states
 
-``make -C murphi open`` runs the model with three frames a group
-(``rx_loopback_3_frames``) and fails while release 1.2's rule deadlocks
-there.
+At release 1.2 a separate target ran the model with three frames a group
+and failed while release 1.2's rule deadlocked there.
+
+Release 1.3: the owner with an empty frame
+------------------------------------------
+
+The RTL of release 1.3 has the fourth rule. A group's loss timer also runs
+while the group owns the reserve with a frame that is not held, and the drop
+of that frame while it is empty marks the group's entitled line passed, so
+that the line writer rolls fragment E back and returns its pages. The
+constants ``OWNER_EMPTY_FRAME_COUNTS`` and ``EMPTY_OWNER_DROP_ROLLS_BACK``
+are now true in ``rx_loopback.m``, so ``make -C murphi model`` runs this rule
+as ``rx_loopback``. The run that must deadlock is now release 1.2's rule
+(``rx_loopback_1_2``, the two constants false), whose trace ends with group 0
+owning the reserve and the far end holding line 0::
+
+    The following is the error trace for the error:
+
+            deadlock
+    ...
+    Rule "far end holds the owner's line", l: 0 fired.
+
+``make -C murphi sizes`` runs the rule at the other sizes of the table above.
+The runs of release 1.2's and 1.1's rules at those sizes, the third rule's
+target and the three-frame target are no longer in the Makefile. Runs of the
+release 1.3 models, 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Far end holds
+     - Frames a group
+     - Pool
+     - States
+     - Time
+     - Result
+   * - ``rx_loopback``
+     - the owner's line
+     - 2
+     - 1
+     - 82,203
+     - 3 s
+     - pass, liveness proved
+   * - ``rx_loopback_2_2``
+     - the owner's line
+     - 2
+     - 2
+     - 396,104
+     - 15 s
+     - pass, liveness proved
+   * - ``rx_loopback_3_1``
+     - the owner's line
+     - 3
+     - 1
+     - 619,467
+     - 22 s
+     - pass, liveness proved
+   * - ``rx_loopback_3_2``
+     - the owner's line
+     - 3
+     - 2
+     - 3,294,080
+     - 130 s
+     - pass, liveness proved
+   * - ``rx_loopback_any_2_1``
+     - any line
+     - 2
+     - 1
+     - 221,714
+     - 7 s
+     - pass, liveness proved
+   * - ``rx_loopback_any_2_2``
+     - any line
+     - 2
+     - 2
+     - 882,237
+     - 33 s
+     - pass, liveness proved
+   * - ``rx_loopback_any_3_1``
+     - any line
+     - 3
+     - 1
+     - 1,118,436
+     - 45 s
+     - pass, liveness proved
+   * - ``rx_loopback_any_3_2``
+     - any line
+     - 3
+     - 2
+     - 5,756,821
+     - 256 s
+     - pass, liveness proved
+
+``make -C murphi sizes`` took 11 min 4 s with generation and compilation.
+The figures equal those of the fourth rule at ``37da3c1`` above, as they
+must, since only the defaults of the constants changed. The RX unit test
+``owner_empty`` is the bench test of the trace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2
+     - Release 1.3
+   * - ``rx_loopback``, the owner's line, two frames, a pool of one
+     - deadlock, 686 states
+     - pass, 82,203 states
+   * - ``owner_empty`` (bound 9,096 cycles, ``RX_LOSS_TIMER`` of 5,000)
+     - stall of 39,488 cycles, nothing lost
+     - stall of 4,501 cycles, one frame lost, 26 fragments stale
+
+The model leaves the roll-back's delay out: in the RTL the walker returns the
+pages a few cycles after the drop, where the model returns them in the same
+step. Larger sizes (three lines a group, a pool of three) were not run.
 
 Not checked
 -----------
@@ -681,5 +782,4 @@ of dropped fragments, the release pass of a failed frame (one cycle in
 modelled, and the reserve size R = 33 is derived, not model-checked: the
 models use their own R, the bound of their largest frame. ``rx_loopback``
 uses a fixed R as well, not the reserve of the RTL that shrinks while the
-owner frame assembles, and no bench test of the loopback stall has been run
-on either release.
+owner frame assembles.

@@ -17,10 +17,10 @@ scratch simulations of the RX unit bench and the top-level bench on the RTL
 of release 1.1 and on a patched copy. Its scratch tests were not kept. Every
 row below is fixed in the plan, the specification or the RTL, except row 16,
 which has no fix within the requirements, rows 25 and 32, which stay open,
-row 28, which rests on reasoning, rows 34 and 38, which are open, and row
-39, which is a property of the rule (rows 35 and 42 found no fault). Rows 36,
-37, 40 and 41 were fixed in the interface and the RX unit chapter after the
-review.
+row 28, which rests on reasoning, row 34, which is open, and row 39, which
+is a property of the rule (rows 35 and 42 found no fault). Rows 36, 37, 40
+and 41 were fixed in the interface and the RX unit chapter after the review,
+and row 38 in the RTL of release 1.3.
 
 Runs that cover the rows
 ------------------------
@@ -464,18 +464,17 @@ Findings
        37,189 to 47,151 cycles and nothing is lost, on release 1.1 and with
        the rule alike.
      - medium
-     - Open, and not covered by the rule. A fix would count the empty frame
-       of an owner that is not held as a frame in assembly for the loss
-       timer, so that its expiry sends the group to SYNC and gives the
-       reserve back, as a group event on an empty frame already does. That
-       rule was tried as the third for release 1.2: it ended this stall in
-       the RX unit bench, but deadlocks the loopback model with a pool of
-       two pages and needs new cells. Release 1.2 ships with the row open
-       (sign-off pending list, ``eco1-recovery``).
-     - RX unit test ``owner_empty`` (fails on both releases, passes with the
-       third rule); loopback model ``rx_loopback`` (deadlocks on release
-       1.2's rule) and ``make -C murphi candidate`` (run record "Murphi runs
-       of the RX protocol")
+     - Fixed in the RTL of release 1.3. The loss timer of a group also runs
+       while the group owns the reserve with a frame that is not held, so
+       the timer's expiry sends the group to SYNC and gives the reserve back.
+       The drop of that empty frame marks the group's entitled line passed,
+       and the line writer rolls fragment E back, so that its reserve pages
+       come back too. In the test the stall now lasts 4,501 cycles, within
+       the bound of 9,096, and the frame that the far end held is lost.
+     - RX unit test ``owner_empty`` (fails on releases 1.1 and 1.2, passes on
+       release 1.3); loopback model ``rx_loopback`` (deadlocks on release
+       1.2's rule, passes on release 1.3's at every size of ``make -C murphi
+       sizes``; run record "Murphi runs of the RX protocol")
    * - 39
      - More frames lost than on release 1.1. The rule makes every group whose
        E is behind the stalled host stream lose it, also a group whose frame

@@ -989,9 +989,11 @@ a plusarg::
     rtl/rx_*.sv tb/unit/rx/rx_path_tb.sv
   build/rx/tb/rx_path_tb +test=all
 
-with ``KIT`` = ``$PDK_ROOT/ihp-sg13g2/libs.ref``. The full run reports 340
-checks passed and none failed, in Verilator and in the four-state simulator
-(seeds 1 and 2). ``owner_stall`` fails on the RTL with the fixed reserve and
+with ``KIT`` = ``$PDK_ROOT/ihp-sg13g2/libs.ref``. On the RTL of release 1.3
+the full run reports 703 checks passed and 9 failed in Verilator, and 704
+passed and 8 failed in the four-state simulator (seed 1). The failures are
+the end check of free pages in ``owner_pair`` (below), a listed miss, which
+passes in one setting in the four-state simulator. ``owner_stall`` fails on the RTL with the fixed reserve and
 64 records, ``held`` fails with a 6-bit count of held fragments, and
 ``owner_wait`` fails when the reserve keeps 38 pages for the next owner
 whatever the other frames still need.

@@ -1,9 +1,9 @@
 module tx_line_encoder_miter (
   input logic        clk,
   input logic        flush,
-  input logic [6:0]  cfg_frag_size,
   input logic        desc_push,
   input logic [13:0] desc_push_sn,
+  input logic [6:0]  desc_push_len,
   input logic        desc_push_first,
   input logic        desc_push_go,
   input logic        desc_close,
@@ -34,16 +34,16 @@ module tx_line_encoder_miter (
   logic [7:0] data_a, data_b;
   logic [218:0] dbg_a, dbg_b;
 
-  tx_line_encoder a (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .flush(flush), .cfg_frag_size(cfg_frag_size),
-    .desc_push(desc_push), .desc_push_sn(desc_push_sn), .desc_push_first(desc_push_first), .desc_push_go(desc_push_go),
+  tx_line_encoder a (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .flush(flush), .desc_push(desc_push),
+    .desc_push_sn(desc_push_sn), .desc_push_len(desc_push_len), .desc_push_first(desc_push_first), .desc_push_go(desc_push_go),
     .desc_close(desc_close), .desc_close_len(desc_close_len), .desc_close_end(desc_close_end),
     .desc_close_abort(desc_close_abort), .desc_go(desc_go), .desc_count(count_a), .snoop_valid(snoop_valid),
     .snoop_data(snoop_data), .wr_count(wr_count), .read_turn(read_turn), .read_slot_held(read_slot_held),
     .read_req(req_a), .read_word(word_a), .read_entry(entry_a), .fill_valid(fill_valid), .fill_entry(fill_entry),
     .fill_data(fill_data), .fetch_count(fetch_a), .want_phase(want_a), .line_ready(line_ready), .line_valid(valid_a),
     .line_data(data_a), .dbg(dbg_a));
-  tx_line_encoder_mutant b (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .flush(flush), .cfg_frag_size(cfg_frag_size),
-    .desc_push(desc_push), .desc_push_sn(desc_push_sn), .desc_push_first(desc_push_first), .desc_push_go(desc_push_go),
+  tx_line_encoder_mutant b (.clk(clk), .rst_n(rst_n), .scan_en(1'b0), .flush(flush), .desc_push(desc_push),
+    .desc_push_sn(desc_push_sn), .desc_push_len(desc_push_len), .desc_push_first(desc_push_first), .desc_push_go(desc_push_go),
     .desc_close(desc_close), .desc_close_len(desc_close_len), .desc_close_end(desc_close_end),
     .desc_close_abort(desc_close_abort), .desc_go(desc_go), .desc_count(count_b), .snoop_valid(snoop_valid),
     .snoop_data(snoop_data), .wr_count(wr_count), .read_turn(read_turn), .read_slot_held(read_slot_held),
@@ -70,7 +70,7 @@ module tx_line_encoder_miter (
 
   // the splitter: F of 64 to 89, a push only into a free descriptor, a close only of an open one
   always_comb begin
-    assume (cfg_frag_size >= 7'd64 && cfg_frag_size <= 7'd89);
+    assume (desc_push_len >= 7'd64 && desc_push_len <= 7'd89);
     if (started) begin
       assume (!desc_push || qc_a != 2'd2);
       assume (!desc_close || (qc_a != 2'd0 && !open_done));

@@ -448,7 +448,9 @@ has wait states while it crosses to the core domain.
      - ``FRAG_SIZE``
      - RW
      - 64
-     - [6:0] F; a write outside 64 to 89 ends with ERROR and is not applied
+     - [6:0] F; a write outside 64 to 89 ends with ERROR and is not applied.
+       Each frame takes ``FRAG_SIZE`` at its set-up, and a write applies to
+       later frames.
    * - 008
      - ``TX_TIMEOUT``
      - RW

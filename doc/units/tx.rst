@@ -63,9 +63,9 @@ accept of a keystream job to its ``tx_ks_valid``.
      - ``line_tx_valid`` and ``line_tx_data`` are registers. ``line_tx_ready``
        also feeds the line-down counters.
    * - ``cfg_*``
-     - read directly, the association check through one register. A change
-       of ``cfg_frag_size`` also gives back the first fragments dealt ahead
-       (see Dealing).
+     - read directly, the association check through one register.
+       ``cfg_frag_size`` is taken by each frame at its first beat (see Frame
+       contexts).
    * - ``tx_events``
      - registered pulses, one cycle after the PN response (bit 0), the first
        beat of a discarded frame (1), the beat that aborts a frame (2), the
@@ -116,21 +116,28 @@ frame's GHASH accumulator is context g of the crypto unit's multiplier.
      - Content
    * - host state
      - idle, open or drop, byte count of the frame, slot being filled,
-       reserved slots, AN of the frame
+       reserved slots, AN and fragment size of the frame
    * - frame in the engine
-     - PN, AN and salt of the frame whose jobs are issued, parity that tells
-       its units from those of the next frame, outstanding jobs
+     - PN, AN, salt and fragment size of the frame whose jobs are issued,
+       parity that tells its units from those of the next frame, outstanding
+       jobs
    * - end of frame
-     - tag or abort pending, end handed over, frame length
+     - tag or abort pending, end handed over, frame length, tag inside the
+       first fragment
    * - commit side
-     - fragment receiving commits and its line, commit position, next
-       fragment and its line, drop
+     - fragment receiving commits and its line, fragment size of the frame,
+       commit position, next fragment and its line, drop
    * - dealing
      - sequence number, first fragment dealt ahead and its line, next line
        checked, charge pending, line of the last fragment
    * - drain
-     - two-entry fragment queue (line, lost, drop, first), bytes left in the
-       fragment being written, partial word
+     - two-entry fragment queue (line, lost, drop, first, size), bytes left
+       in the fragment being written, partial word
+
+A frame takes ``cfg_frag_size`` at its first beat and carries that size to
+the engine side with its packet number, to the commit side with its first
+fragment, and on to the fragment queue and the line descriptors. A
+``FRAG_SIZE`` write therefore applies to later frames only.
 
 The host may start the next frame of a group while the previous one is still
 in the engine. Its beats wait in the plaintext slots with the other parity and
@@ -306,7 +313,9 @@ while it is in a codeword or has a fragment to start, so at most four lines
 send codewords at a time. A word written to a partition whose line has read
 everything before it goes straight into the line buffer. An encoder starts a
 codeword when the head fragment can start: a closed fragment, or a first
-fragment whose go has come. It keeps ``line_tx_valid`` high to octet 64.
+fragment whose go has come. It keeps ``line_tx_valid`` high to octet 64. A
+descriptor takes the frame's fragment size when it is pushed and the closed
+length when it is closed, so an open cut-through fragment counts as full.
 
 Dealing
 -------
@@ -325,9 +334,11 @@ its registered usable bit is set.
 
 A first fragment is dealt ahead, as soon as the group's previous frame is
 charged, to the line with the least charge, once that line has a free
-descriptor and room for a whole fragment. The deal is given back when
-``FRAG_SIZE``, a ``LINE_CFG`` register or the usable lines change before the
-frame starts.
+descriptor and room for a whole fragment. The deal is given back when a
+``LINE_CFG`` register or the usable lines change before the frame starts. It
+is also given back, and its header held, while its size differs from the one
+the frame takes, which is ``FRAG_SIZE`` until the frame requests its packet
+number and the frame's own size after that.
 Right after the deal the dealer works out, with the first fragment's charge
 added to a copy of its line's charge, the line that will take the second
 fragment, and checks that this line has a free descriptor and 5 free words.
@@ -353,8 +364,11 @@ bytes, the bytes of the secure frame and the partial last word. The room of a
 line is counted as words written and not yet read by its encoder plus words
 promised to committed bytes. A first fragment is promised whole when dealt,
 (F + 5) / 4 words, and gives back the unused part when it is closed. Later
-fragments are promised word by word as bytes are committed. A commit is taken
-only if both lines it touches stay within 32 words.
+fragments are promised word by word as bytes are committed. The partial last
+word of a fragment is promised once, by the commit that reaches the fragment's
+end, and not again by a commit that crosses from there into the next
+fragment. A commit is taken only if both lines it touches stay within 32
+words.
 
 The encoder reads a fragment's words in order and uses the closed length to
 know where the fragment ends. The write pointer and the read pointer of each

@@ -89,7 +89,11 @@
       "+test=bist",
       "+test=backpressure",
       "+test=registers",
-      "+test=checked_stages"
+      "+test=checked_stages",
+      "+test=tx_an_switch",
+      "+test=tx_install_others",
+      "+test=tx_odd_frag_size",
+      "+test=tx_short_frames"
     ]
   },
   "spec": "doc/interface.rst",

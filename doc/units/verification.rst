@@ -342,6 +342,31 @@ Test plan
        lost; a core reset with six frames held, after which none of them
        comes out
      - 23, 24
+   * - ``tx_an_switch``
+     - groups 0 (line 0) and 6 (line 6) with AN 0 and AN 1 installed;
+       ``TX_AN[6]`` rewritten four times while group 6's 400-byte frame is
+       still on its line, each followed by a 300-byte frame; 30 switches at
+       idle, after which group 6's 300-byte frame starts 0 to 116 cycles into
+       a 200- or 90-byte frame of group 0, and two behind a 1,600-byte frame
+       of group 0 already taken from the host; 16 pairs of frames with both
+       groups' AN drawn at random (Host TX stream, Registers)
+     -
+   * - ``tx_install_others``
+     - 80 installs on association 20 (group 5, TX, AN 0), which has no line,
+       while groups 0 (lines 0 and 1) and 3 (line 3) are kept loaded with
+       frames of 64 to 364 bytes (Key commands, Secure frame)
+     -
+   * - ``tx_odd_frag_size``
+     - 14 frames of 1,600 bytes queued at once on group 2, alone on line 3,
+       at F = 89, 77, 65, 88 and 64 in turn (Fragments)
+     -
+   * - ``tx_short_frames``
+     - six rounds of 60 frames queued at once, alternately for group 0
+       (line 0) and group 3 (lines 3 and 5), 30% of 1 to 4 bytes, 30% of 5 to
+       63 and the rest of 64 to 300, so that the host changes group at each
+       frame end and a short frame ends while a PN request is in flight;
+       three rounds at F = 64 and three at F = 89 (Host TX stream)
+     -
 
 Run time
 --------
@@ -533,6 +558,34 @@ octets) is accepted.
      - PASS with seeds 1 to 6 on the RTL with the two checked stages, and
        with seed 1 in the project's simulator
 
+The four TX runs added for release 1.3 stop as soon as ``host_tx_tready``
+holds a beat back for 10,000 cycles, because every later phase would fail
+behind it. On release 1.2's RTL all four fail in the project's simulator with
+seed 1. They stay in the list as misses of that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Result on release 1.2's RTL
+   * - ``tx_an_switch``
+     - FAIL at cycle 11,417: after the first switch to AN 1 the 300-byte
+       frame never completes on line 6 and ``host_tx_tready`` stays low at
+       its byte 72. With the switches during fragments left out, the first
+       switch at idle stops group 6 in the same way (cycle 10,948), while
+       the same interleaving with no switch passes.
+   * - ``tx_install_others``
+     - FAIL: 11 of 68 frames of groups 0 and 3 differ from the first tag
+       byte on (secure byte L + 10), with correct ciphertext, the first at
+       cycle 2,510
+   * - ``tx_odd_frag_size``
+     - FAIL at F = 89: ``host_tx_tready`` stays low at byte 1,112 of the
+       eighth frame, which never completes on the line
+   * - ``tx_short_frames``
+     - FAIL: aborted first fragments with the end bit set, ``line_tx_valid``
+       falling inside a codeword on line 3 and bad sync octets, then
+       ``host_tx_tready`` low for good in the first round
 .. list-table::
    :header-rows: 1
 

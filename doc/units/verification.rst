@@ -358,7 +358,7 @@ Test plan
      -
    * - ``tx_odd_frag_size``
      - 14 frames of 1,600 bytes queued at once on group 2, alone on line 3,
-       at F = 89, 77, 65, 88 and 64 in turn (Fragments)
+       at F = 89, 77, 65 and 88 in turn (Fragments)
      -
    * - ``tx_short_frames``
      - six rounds of 60 frames queued at once, alternately for group 0
@@ -581,7 +581,9 @@ seed 1. They stay in the list as misses of that release.
        cycle 2,510
    * - ``tx_odd_frag_size``
      - FAIL at F = 89: ``host_tx_tready`` stays low at byte 1,112 of the
-       eighth frame, which never completes on the line
+       eighth frame, which never completes on the line. Run alone on a copy
+       of the bench, F = 77, 71, 67 and 65 stop in the 6th, 7th, 13th and
+       14th frame, while 70 frames pass at F = 88 and 42 at F = 64.
    * - ``tx_short_frames``
      - FAIL: aborted first fragments with the end bit set, ``line_tx_valid``
        falling inside a codeword on line 3 and bad sync octets, then

@@ -583,7 +583,7 @@ seed 1. They stay in the list as misses of that release.
      - FAIL at F = 89: ``host_tx_tready`` stays low at byte 1,112 of the
        eighth frame, which never completes on the line. Run alone on a copy
        of the bench, F = 77, 71, 67 and 65 stop in the 6th, 7th, 13th and
-       14th frame, while 70 frames pass at F = 88 and 42 at F = 64.
+       14th frame, while 70 frames pass at F = 88 and 56 at F = 64.
    * - ``tx_short_frames``
      - FAIL: aborted first fragments with the end bit set, ``line_tx_valid``
        falling inside a codeword on line 3 and bad sync octets, then

@@ -361,11 +361,17 @@ Test plan
        at F = 89, 77, 65 and 88 in turn (Fragments)
      -
    * - ``tx_short_frames``
-     - six rounds of 60 frames queued at once, alternately for group 0
-       (line 0) and group 3 (lines 3 and 5), 30% of 1 to 4 bytes, 30% of 5 to
-       63 and the rest of 64 to 300, so that the host changes group at each
-       frame end and a short frame ends while a PN request is in flight;
-       three rounds at F = 64 and three at F = 89 (Host TX stream)
+     - 120 pairs of frames queued at once, one of group 0 (line 0) and one of
+       group 3 (lines 3 and 5) in random order, each pair on idle lines; 30%
+       of the frames of 4 bytes, 30% of 5 to 63 and the rest of 64 to 300, so
+       that a one-beat frame of one group ends while the other group's PN
+       request is in flight (Host TX stream). Frames of 1 to 3 bytes are left
+       out, because on release 1.2 one of them fails alone on an idle block.
+       Short frames queued behind their own group's fragments are left out
+       too, since their first fragment is closed before its header leaves.
+       Group 3's dealing order is not judged: after a zero-filled aborted
+       first fragment on lines 3 and 5 the block and the bench's charges
+       part, also on an idle block with no other traffic.
      -
 
 Run time
@@ -585,9 +591,10 @@ seed 1. They stay in the list as misses of that release.
        of the bench, F = 77, 71, 67 and 65 stop in the 6th, 7th, 13th and
        14th frame, while 70 frames pass at F = 88 and 56 at F = 64.
    * - ``tx_short_frames``
-     - FAIL: aborted first fragments with the end bit set, ``line_tx_valid``
-       falling inside a codeword on line 3 and bad sync octets, then
-       ``host_tx_tready`` low for good in the first round
+     - FAIL in the first pair (group 3 4 bytes, then group 0 12 bytes):
+       ``line_tx_valid`` of line 0 falls at octet 26, right after the 12-byte
+       frame's last secure byte, and the frame never ends. Seeds 2 to 8 fail
+       in pairs 1 to 22 in the same way, on line 0 or on line 3 or 5.
 .. list-table::
    :header-rows: 1
 

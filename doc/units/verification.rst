@@ -367,6 +367,9 @@ Test plan
        that a one-beat frame of one group ends while the other group's PN
        request is in flight (Host TX stream). Frames of 1 to 3 bytes are left
        out, because on release 1.2 one of them fails alone on an idle block.
+       So are frames of F - 10 bytes (54), whose abort falls on the end of
+       the first fragment, where the block adds no aborting fragment and the
+       scoreboard waits for one.
        Short frames queued behind their own group's fragments are left out
        too, since their first fragment is closed before its header leaves.
        Group 3's dealing order is not judged: after a zero-filled aborted
@@ -591,10 +594,13 @@ seed 1. They stay in the list as misses of that release.
        of the bench, F = 77, 71, 67 and 65 stop in the 6th, 7th, 13th and
        14th frame, while 70 frames pass at F = 88 and 56 at F = 64.
    * - ``tx_short_frames``
-     - FAIL in the first pair (group 3 4 bytes, then group 0 12 bytes):
-       ``line_tx_valid`` of line 0 falls at octet 26, right after the 12-byte
-       frame's last secure byte, and the frame never ends. Seeds 2 to 8 fail
-       in pairs 1 to 22 in the same way, on line 0 or on line 3 or 5.
+     - FAIL in pair 19 (group 0 7 bytes, then group 3 4 bytes): group 3's
+       frame never reaches its lines, and TX stops. Seeds 2 to 8 fail in
+       pairs 1 to 11, each behind a first frame of 4 to 16 bytes, either in
+       the same way or with ``line_tx_valid`` falling right after the second
+       frame's last secure byte (octet 18 for 4 bytes). With each pair's
+       second frame queued only once the first has drained, the same run
+       passes on release 1.2 with seeds 1 to 4 (83,000 to 87,000 cycles).
 .. list-table::
    :header-rows: 1
 

@@ -582,12 +582,14 @@ seed 1. They stay in the list as misses of that release.
      - FAIL at cycle 11,417: after the first switch to AN 1 the 300-byte
        frame never completes on line 6 and ``host_tx_tready`` stays low at
        its byte 72. With the switches during fragments left out, the first
-       switch at idle stops group 6 in the same way (cycle 10,948), while
-       the same interleaving with no switch passes.
+       switch at idle stops group 6 in the same way (cycle 10,948). With
+       every ``TX_AN`` write keeping AN 0, the whole run passes (59,846
+       cycles).
    * - ``tx_install_others``
      - FAIL: 11 of 68 frames of groups 0 and 3 differ from the first tag
        byte on (secure byte L + 10), with correct ciphertext, the first at
-       cycle 2,510
+       cycle 2,510. With the key registers written but no install command,
+       the same traffic passes.
    * - ``tx_odd_frag_size``
      - FAIL at F = 89: ``host_tx_tready`` stays low at byte 1,112 of the
        eighth frame, which never completes on the line. Run alone on a copy

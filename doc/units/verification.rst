@@ -570,7 +570,28 @@ octets) is accepted.
 The four TX runs added for release 1.3 stop as soon as ``host_tx_tready``
 holds a beat back for 10,000 cycles, because every later phase would fail
 behind it. On release 1.2's RTL all four fail in the project's simulator with
-seed 1. They stay in the list as misses of that release.
+seed 1, and in Verilator at the same cycles. They stay in the list as misses
+of that release. On RTL with the TX repairs of release 1.3 (the salt and H of
+a frame after an AN switch or an install, the partial last word at odd F, the
+end decisions of a short frame and the end bit of an aborted first fragment)
+all four pass with seeds 1 to 3, and the twelve older runs pass with seed 1.
+With seed 1 they take the cycles below, each in 2 to 8 s of wall time in the
+project's simulator with two threads on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20
+
+   * - Run
+     - Cycles
+   * - ``tx_an_switch``
+     - 59,846
+   * - ``tx_install_others``
+     - 18,339
+   * - ``tx_odd_frag_size``
+     - 156,090
+   * - ``tx_short_frames``
+     - 55,030
 
 .. list-table::
    :header-rows: 1

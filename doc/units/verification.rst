@@ -575,7 +575,7 @@ of that release. On RTL with the TX repairs of release 1.3 (the salt and H of
 a frame after an AN switch or an install, the partial last word at odd F, the
 end decisions of a short frame and the end bit of an aborted first fragment)
 all four pass with seeds 1 to 3, and the twelve older runs pass with seed 1.
-With seed 1 they take the cycles below, each in 2 to 8 s of wall time in the
+With seed 1 they take the cycles below, each in 1.8 to 7.3 s of wall time in the
 project's simulator with two threads on a loaded machine.
 
 .. list-table::

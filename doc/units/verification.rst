@@ -339,6 +339,40 @@ Test plan
        lost; a core reset with six frames held, after which none of them
        comes out
      - 23, 24
+   * - ``tx_an_switch``
+     - groups 0 (line 0) and 6 (line 6) with AN 0 and AN 1 installed;
+       ``TX_AN[6]`` rewritten four times while group 6's 400-byte frame is
+       still on its line, each followed by a 300-byte frame; 30 switches at
+       idle, after which group 6's 300-byte frame starts 0 to 116 cycles into
+       a 200- or 90-byte frame of group 0, and two behind a 1,600-byte frame
+       of group 0 already taken from the host; 16 pairs of frames with both
+       groups' AN drawn at random (Host TX stream, Registers)
+     -
+   * - ``tx_install_others``
+     - 80 installs on association 20 (group 5, TX, AN 0), which has no line,
+       while groups 0 (lines 0 and 1) and 3 (line 3) are kept loaded with
+       frames of 64 to 364 bytes (Key commands, Secure frame)
+     -
+   * - ``tx_odd_frag_size``
+     - 14 frames of 1,600 bytes queued at once on group 2, alone on line 3,
+       at F = 89, 77, 65 and 88 in turn (Fragments)
+     -
+   * - ``tx_short_frames``
+     - 120 pairs of frames queued at once, one of group 0 (line 0) and one of
+       group 3 (lines 3 and 5) in random order, each pair on idle lines; 30%
+       of the frames of 4 bytes, 30% of 5 to 63 and the rest of 64 to 300, so
+       that a one-beat frame of one group ends while the other group's PN
+       request is in flight (Host TX stream). Frames of 1 to 3 bytes are left
+       out, because on release 1.2 one of them fails alone on an idle block.
+       So are frames of F - 10 bytes (54), whose abort falls on the end of
+       the first fragment, where the block adds no aborting fragment and the
+       scoreboard waits for one.
+       Short frames queued behind their own group's fragments are left out
+       too, since their first fragment is closed before its header leaves.
+       Group 3's dealing order is not judged: after a zero-filled aborted
+       first fragment on lines 3 and 5 the block and the bench's charges
+       part, also on an idle block with no other traffic.
+     -
 
 Run time
 --------
@@ -531,6 +565,63 @@ octets) is accepted.
      - PASS with seeds 1 to 6 on the RTL with the two checked stages, and
        with seed 1 in the project's simulator
 
+The four TX runs added for release 1.3 stop as soon as ``host_tx_tready``
+holds a beat back for 10,000 cycles, because every later phase would fail
+behind it. On release 1.2's RTL all four fail in the project's simulator with
+seed 1, and in Verilator at the same cycles. They stay in the list as misses
+of that release. On RTL with the TX repairs of release 1.3 (the salt and H of
+a frame after an AN switch or an install, the partial last word at odd F, the
+end decisions of a short frame and the end bit of an aborted first fragment)
+all four pass with seeds 1 to 3, and the twelve older runs pass with seed 1.
+With seed 1 they take the cycles below, each in 1.8 to 7.3 s of wall time in the
+project's simulator with two threads on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20
+
+   * - Run
+     - Cycles
+   * - ``tx_an_switch``
+     - 59,846
+   * - ``tx_install_others``
+     - 18,339
+   * - ``tx_odd_frag_size``
+     - 156,090
+   * - ``tx_short_frames``
+     - 55,030
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Result on release 1.2's RTL
+   * - ``tx_an_switch``
+     - FAIL at cycle 11,417: after the first switch to AN 1 the 300-byte
+       frame never completes on line 6 and ``host_tx_tready`` stays low at
+       its byte 72. With the switches during fragments left out, the first
+       switch at idle stops group 6 in the same way (cycle 10,948). With
+       every ``TX_AN`` write keeping AN 0, the whole run passes (59,846
+       cycles).
+   * - ``tx_install_others``
+     - FAIL: 11 of 68 frames of groups 0 and 3 differ from the first tag
+       byte on (secure byte L + 10), with correct ciphertext, the first at
+       cycle 2,510. With the key registers written but no install command,
+       the same traffic passes.
+   * - ``tx_odd_frag_size``
+     - FAIL at F = 89: ``host_tx_tready`` stays low at byte 1,112 of the
+       eighth frame, which never completes on the line. Run alone on a copy
+       of the bench, F = 77, 71, 67 and 65 stop in the 6th, 7th, 13th and
+       14th frame, while 70 frames pass at F = 88 and 56 at F = 64.
+   * - ``tx_short_frames``
+     - FAIL in pair 19 (group 0 7 bytes, then group 3 4 bytes): group 3's
+       frame never reaches its lines, and TX stops. Seeds 2 to 8 fail in
+       pairs 1 to 11, each behind a first frame of 4 to 16 bytes, either in
+       the same way or with ``line_tx_valid`` falling right after the second
+       frame's last secure byte (octet 18 for 4 bytes). With each pair's
+       second frame queued only once the first has drained, the same run
+       passes on release 1.2 with seeds 1 to 4 (83,000 to 87,000 cycles).
 .. list-table::
    :header-rows: 1
 

@@ -89,7 +89,8 @@
       "+test=bist",
       "+test=backpressure",
       "+test=registers",
-      "+test=checked_stages"
+      "+test=checked_stages",
+      "+test=fabric_reset_write"
     ]
   },
   "spec": "doc/interface.rst",

@@ -90,7 +90,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=checked_stages",
-      "+test=fabric_reset_write"
+      "+test=fabric_reset_write",
+      "+test=rx_repairs"
     ]
   },
   "spec": "doc/interface.rst",

@@ -104,7 +104,10 @@ cycle of an ERROR response. After a fabric reset the master waits until the
 reset has ended, so that its first address phase is sampled at the third rising
 ``clk_fabric`` edge after the pin rises. The ``resets`` run can also have a
 transfer sampled at a chosen rising edge, in or out of reset, and the next one
-as soon as the first has ended. The BIST driver presents one access a cycle and
+as soon as the first has ended. In ``fabric_reset_write`` the master is not
+reset, as a master outside the block's reset is not: it carries on through the
+fabric reset and takes the idle slave's OKAY as the end of its transfers. The
+BIST driver presents one access a cycle and
 checks read data four cycles later. It keeps its own copy of every word of the
 ten macros, the two ports of a two-port macro sharing one, and reads every port
 against that copy once all of them have been written.
@@ -342,6 +345,27 @@ Test plan
        lost; a core reset with six frames held, after which none of them
        comes out
      - 23, 24
+   * - ``fabric_reset_write``
+     - 52 pairs of pipelined writes, the first to ``SALT``, ``PN_INIT_LO``,
+       ``KEY1`` or ``PN_INIT_HI`` and the second to ``PN_INIT_HI``,
+       ``TX_TIMEOUT`` or ``RX_LOSS_TIMER``, each cut by a fabric reset of
+       minimum length that falls 20 to 32 ns after the first address phase,
+       in 1 ns steps, that is after the core has sampled the request and
+       before the next ``clk_fabric`` edge (Clocks, resets and test)
+     -
+   * - ``rx_repairs``
+     - on a one-line group, a 300-byte frame without its end fragment and a
+       200-byte frame from SN = E, then 1,000 and 64 bytes; a 1,700-byte
+       frame of the block's own TX aborted at F = 70, where the abort falls
+       on a fragment boundary, and a 300-byte frame behind it, looped back
+       (plan, RX reorder and hold); ``LINE_CFG[4]`` rewritten with its own
+       value while line 4 receives the first fragment of a 400-byte frame in
+       80-byte fragments, with three frames behind it, at three times 6
+       cycles apart, and the same on line 6, in no group (RX path); 100
+       frames of 64 to 313 bytes on one-line group 7, each followed by a copy
+       of one of its fragments once its last fragment is in, with RX traffic
+       on group 0 and ``host_rx_tready`` low one cycle in four (RX path)
+     -
 
 Run time
 --------
@@ -428,6 +452,12 @@ build, 48.6 s in all against 47.1 s for the bench without the added phases, and
 sign-off's own bench step took 30.0 s. A phase that stops moving ends 10,000
 cycles later, so a failing run takes little longer than a passing one.
 
+``fabric_reset_write`` and ``rx_repairs`` were timed in the project's
+simulator with two threads, seed 1, on the RTL of release 1.2, where both
+fail: 4,220 and 114,897 cycles, 1.0 s and 7.6 s with the build, 0.5 s and
+2.9 s with the build kept from an earlier run. Each failing phase of
+``rx_repairs`` waits 10,000 quiet cycles before it gives up.
+
 The end fragments of ``latency_f89`` and the stale fragments of ``line_loss``,
 added after release 1.1, bring those runs to 23,866 and 91,105 cycles (11,123
 and 78,476 before). In sign-off's bench step on ``83e6cd3`` they took 1.6 s
@@ -479,6 +509,21 @@ reading.
   filled with zero octets so that its TC-CRC takes octets 63 and 64, and the
   next codeword has k = 0 (Host TX stream). The end bit 0, the zero octets
   and the fragment's length are checked.
+- A frame aborted on a fragment boundary (more than 1,600 bytes at F = 70)
+  sends no aborting fragment. The TX scoreboard ends it at the group's next
+  start fragment.
+- A start fragment with SN = E taken while a frame is in assembly drops that
+  frame and begins the next one. The specification does not name the counter
+  of a frame dropped in assembly for a missing end, so the bench counts it in
+  ``RX_INVALID_DROPS``, as a frame dropped in assembly for its length is.
+- A ``LINE_CFG`` write that lands while the line receives the first fragment
+  of a frame drops that frame. The fragment still arriving may count stale
+  or not at all, and if the block keeps it, the whole frame may be released
+  with no fragment stale. On a line in no group that fragment may or may not
+  count in ``RX_FOREIGN_FRAGMENTS``, and every later one must.
+- Of two pipelined writes cut by a fabric reset, each register holds its old
+  value or the data of its own write afterwards. The responses that the
+  master sees are not judged.
 
 Results
 -------
@@ -555,6 +600,46 @@ octets) is accepted.
 In the sustained phase the RX lines were held back in 89% of their cycles and
 had nothing to send in 3.6%, so the RX side of the block, not the bench, set
 the rate.
+
+Runs added for release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fabric_reset_write`` and ``rx_repairs`` were written from the specification
+for the faults that release 1.3 repairs, and were run with seed 1 in the
+project's simulator. On the RTL of release 1.2 both fail with the faults'
+symptoms, and they stay in as listed misses of that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run and phase
+     - Release 1.2
+     - Repaired RTL
+   * - ``fabric_reset_write``
+     - FAIL: in 44 of the 52 pairs the second register holds the first
+       write's data (``PN_INIT_HI`` reads A5A50000 after writes of A5A50000
+       to ``SALT`` and 3C3C0000 to ``PN_INIT_HI``)
+     - PASS on the AHB slave repair (a1806a7)
+   * - ``rx_repairs``, start at SN = E inside a frame
+     - FAIL in all three cases: the next frame is lost, its other fragments
+       count stale and ``RX_INVALID_DROPS`` does not move
+     - not yet run
+   * - ``rx_repairs``, ``LINE_CFG`` rewritten in a fragment
+     - FAIL at the first time: no frame of line 4 is released and no counter
+       moves, and on line 6 no fragment counts in ``RX_FOREIGN_FRAGMENTS``
+     - not yet run
+   * - ``rx_repairs``, copies behind the frames of group 7
+     - FAIL: 8 of the 100 frames are lost, ``RX_LOST_FRAGMENTS`` 10 and 27
+       fragments stale beyond the 100 copies
+     - not yet run
+
+Without the copies the last phase loses no frame on release 1.2 (seeds 1 to
+3). The loss follows a copy in about one frame in twelve and moves with the
+timing of the other phases, hence the 100 frames. After the miss with
+``LINE_CFG[4]``, a second write of ``LINE_CFG[4]`` with the line idle did not
+bring line 4 back in an earlier form of the run, so the phase stops at its
+first miss.
 
 Mutants
 ~~~~~~~

@@ -607,11 +607,15 @@ Runs added for release 1.3
 ``fabric_reset_write`` and ``rx_repairs`` were written from the specification
 for the faults that release 1.3 repairs, and were run with seed 1 in the
 project's simulator. On the RTL of release 1.2 both fail with the faults'
-symptoms, and they stay in as listed misses of that RTL.
+symptoms, and they stay in as listed misses of that RTL. They were also run on
+each repair alone and on the three merged into release 1.2 (AHB slave and
+register file at ``ceafd25``, deframer and resequencer at ``4b52532``,
+resequencer at ``3c9adf6``), where the twelve other runs pass as well.
+Verilator gives the same errors as the project's simulator on release 1.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 26 37 37
 
    * - Run and phase
      - Release 1.2
@@ -620,26 +624,33 @@ symptoms, and they stay in as listed misses of that RTL.
      - FAIL: in 44 of the 52 pairs the second register holds the first
        write's data (``PN_INIT_HI`` reads A5A50000 after writes of A5A50000
        to ``SALT`` and 3C3C0000 to ``PN_INIT_HI``)
-     - PASS on the AHB slave repair (a1806a7)
+     - PASS on the AHB slave repair (``a1806a7`` and ``ceafd25``) and on
+       the merged repairs
    * - ``rx_repairs``, start at SN = E inside a frame
      - FAIL in all three cases: the next frame is lost, its other fragments
        count stale and ``RX_INVALID_DROPS`` does not move
-     - not yet run
+     - PASS on ``4b52532`` and on the merged repairs
    * - ``rx_repairs``, ``LINE_CFG`` rewritten in a fragment
      - FAIL at the first time: no frame of line 4 is released and no counter
        moves, and on line 6 no fragment counts in ``RX_FOREIGN_FRAGMENTS``
-     - not yet run
+     - PASS on ``4b52532`` and on the merged repairs. At each of the three
+       times the frame in assembly is dropped, its 5 later fragments count
+       stale and the fragment in progress is not counted, and on line 6
+       11 of the 12 fragments count as foreign
    * - ``rx_repairs``, copies behind the frames of group 7
      - FAIL: 8 of the 100 frames are lost, ``RX_LOST_FRAGMENTS`` 10 and 27
        fragments stale beyond the 100 copies
-     - not yet run
+     - PASS on ``c3dcbc7``, ``3c9adf6`` and the merged repairs; FAIL on
+       ``4b52532`` alone, which does not repair it (3 frames lost)
 
 Without the copies the last phase loses no frame on release 1.2 (seeds 1 to
 3). The loss follows a copy in about one frame in twelve and moves with the
 timing of the other phases, hence the 100 frames. After the miss with
 ``LINE_CFG[4]``, a second write of ``LINE_CFG[4]`` with the line idle did not
 bring line 4 back in an earlier form of the run, so the phase stops at its
-first miss.
+first miss. On the merged repairs ``rx_repairs`` takes 79,069 cycles, 5.2 s
+with the build and 3.3 s with the build kept, and ``fabric_reset_write``
+4,220 cycles and 0.6 s.
 
 Mutants
 ~~~~~~~

@@ -93,7 +93,9 @@
       "+test=tx_an_switch",
       "+test=tx_install_others",
       "+test=tx_odd_frag_size",
-      "+test=tx_short_frames"
+      "+test=tx_short_frames",
+      "+test=fabric_reset_write",
+      "+test=rx_repairs"
     ]
   },
   "spec": "doc/interface.rst",

@@ -89,7 +89,8 @@
       "+test=bist",
       "+test=backpressure",
       "+test=registers",
-      "+test=checked_stages"
+      "+test=checked_stages",
+      "+test=tx_short_aborts"
     ]
   },
   "spec": "doc/interface.rst",

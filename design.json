@@ -90,6 +90,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=checked_stages",
+      "+test=tx_abort_dry",
+      "+test=tx_tag_dry",
       "+test=tx_short_aborts"
     ]
   },

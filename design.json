@@ -92,6 +92,7 @@
       "+test=checked_stages",
       "+test=tx_abort_dry",
       "+test=tx_tag_dry",
+      "+test=tx_frag_size_write",
       "+test=tx_short_aborts"
     ]
   },

@@ -93,6 +93,7 @@
       "+test=tx_abort_dry",
       "+test=tx_tag_dry",
       "+test=tx_frag_size_write",
+      "+test=tx_line_cfg_write",
       "+test=tx_short_aborts"
     ]
   },

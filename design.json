@@ -89,13 +89,7 @@
       "+test=bist",
       "+test=backpressure",
       "+test=registers",
-      "+test=checked_stages",
-      "+test=tx_an_switch",
-      "+test=tx_install_others",
-      "+test=tx_odd_frag_size",
-      "+test=tx_short_frames",
-      "+test=fabric_reset_write",
-      "+test=rx_repairs"
+      "+test=checked_stages"
     ]
   },
   "spec": "doc/interface.rst",

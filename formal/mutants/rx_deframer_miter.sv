@@ -13,8 +13,8 @@ module rx_deframer_miter (
   logic ready_a, ready_b, valid_a, valid_b;
   logic [1:0] kind_a, kind_b;
   logic [9:0] data_a, data_b;
-  logic [56:0] dbg_a, dbg_b;
-  // pos, control, skip, in_frag, end_left, crc, in_valid, spare_valid, in_byte, spare_byte, frag_count
+  logic [57:0] dbg_a, dbg_b;
+  // muted, pos, control, skip, in_frag, end_left, crc, in_valid, spare_valid, in_byte, spare_byte, frag_count
   logic [6:0] pos_a;
   logic control_a, skip_a, in_frag_a;
   logic [6:0] count_a, count_b;
@@ -41,7 +41,7 @@ module rx_deframer_miter (
       assert (data_a == data_b);
     end
     // every register but the count, which may differ only where no fragment is in progress
-    assert (dbg_a[56:7] == dbg_b[56:7]);
+    assert (dbg_a[57:7] == dbg_b[57:7]);
     assert (!in_frag_a || count_a == count_b);
     // invariants of the parser
     assert (!skip_a || !in_frag_a);

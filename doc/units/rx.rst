@@ -122,6 +122,11 @@ fragment in progress and an unknown octet where no fragment is in progress are
 skipped without an event. The TC-CRC runs over every fragment byte, and a good
 fragment leaves the residue 1D0F and has 1 to 89 payload bytes.
 
+A flush (a ``LINE_CFG`` write) keeps the input queue and the codeword count.
+The fragment in progress ends without an event, and its remaining octets are
+parsed but give no events, so that a fragment starting behind it in the same
+codeword is received.
+
 The deframer hands the writer one event for each byte at most, and holds the
 byte while the writer does not take it:
 

@@ -325,6 +325,9 @@ queued fragment (the head) of each member line:
 - A head with 1 <= (E - SN) mod 2^14 < 2^13 is stale (a duplicate or late
   fragment): it is discarded and counted in ``RX_STALE_FRAGMENTS``.
 - A head with SN = E is taken into the frame in assembly, and E advances.
+  If it is a start fragment and the frame in assembly already holds
+  fragments, that frame is dropped and counted in ``RX_INVALID_DROPS``, and
+  the start fragment begins the next frame.
 - When every member line has a head and none has SN = E, or when the group's
   loss timer expires, fragment E is lost: ``RX_LOST_FRAGMENTS`` counts it, and
   the frame in assembly is dropped.

@@ -416,9 +416,11 @@ action sees its group's state as the one before it left it.
    since the first was found is taken, E becomes SN + 1 and the group
    assembles. Assembling, a stale head is discarded and counted, a head with
    SN = E is taken and E advances, and a head ahead of E is marked. A
-   non-start taken into an empty frame, or a start taken into a frame that is
-   not empty, drops the frame with it, and the group goes to SYNC. A taken end
-   fragment completes the frame, which enters the frame queue. A head with SN
+   non-start taken into an empty frame drops the frame with it, and the group
+   goes to SYNC. A start with SN = E that finds the frame not empty closes
+   that frame as a drop, counted invalid by the checker, and is taken as the
+   first fragment of the next frame in the same step. A taken end fragment
+   completes the frame, which enters the frame queue. A head with SN
    = E that would make the frame's 27th fragment or take it past 1,626 bytes
    is not taken: the frame is dropped, counted invalid by the checker, and
    the group goes to SYNC. The fragment in progress is marked passed when it
@@ -475,11 +477,12 @@ to the second, and the release stage takes it from there, so at most four
 frames are in ``rx_check``.
 
 1. Header. A frame with the drop flag goes to the release at once, counted
-   invalid if it is overlong and silent otherwise. Any other frame is read by
-   the tag-pass channel, and beats 0 to 2 give AN, group and PN. A frame is
-   invalid when its length is outside 90 to 1,626 bytes, its group field
-   differs from its group, PN is 0, or association {g, 1, AN} is not valid; it
-   is read to its end and handed on as a drop.
+   invalid if it is overlong or was ended by a start fragment, and silent
+   otherwise. Any other frame is read by the tag-pass channel, and beats 0 to
+   2 give AN, group and PN. A frame is invalid when its length is outside 90
+   to 1,626 bytes, its group field differs from its group, PN is 0, or
+   association {g, 1, AN} is not valid; it is read to its end and handed on as
+   a drop.
 2. Set-up. H and the salt of the association are read, GHASH is loaded with
    H, and the header block (bytes 0 to 9, zero padded) is offered. The job for
    E(K, J0), J0 = salt || PN || 1, is issued.
@@ -870,6 +873,12 @@ these differences.
    * - ``LINE_CFG`` write
      - also drops the frame in assembly of the group that the line joins. The
        write pointer stays where it is.
+   * - start fragment with SN = E and a frame in assembly
+     - drops only the frame in assembly, counted invalid, and the start
+       fragment begins the next frame. A TX path of this kind that aborts a
+       frame on a fragment boundary sends no end fragment (a frame of more
+       than 1,600 bytes at F = 70, for example), and the frame behind it is
+       intact.
 
 Verification
 ------------

@@ -284,7 +284,8 @@ formed. The length block and the read run beside the next frame's blocks, but
 another frame of the same group waits for the read. H comes from a set-up read: at the
 first beat when nothing else waits for GHASH, otherwise when GHASH reaches a
 frame whose H is not held. A group whose association has no salt in the cache
-reads it while idle.
+reads it while idle. That read is for the salt alone and leaves the H
+register as it is.
 
 Splitter
 ~~~~~~~~

@@ -284,8 +284,10 @@ formed. The length block and the read run beside the next frame's blocks, but
 another frame of the same group waits for the read. H comes from a set-up read: at the
 first beat when nothing else waits for GHASH, otherwise when GHASH reaches a
 frame whose H is not held. A group whose association has no salt in the cache
-reads it while idle. That read is for the salt alone and leaves the H
-register as it is.
+reads it while idle. A frame in the engine without its salt, because its AN
+differs from the cached one and it missed the read at its first beat, has its
+salt read as soon as no other read is outstanding. These two reads are for the
+salt alone and leave the H register as it is.
 
 Splitter
 ~~~~~~~~

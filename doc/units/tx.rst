@@ -121,7 +121,8 @@ frame's GHASH accumulator is context g of the crypto unit's multiplier.
      - PN, AN and salt of the frame whose jobs are issued, parity that tells
        its units from those of the next frame, outstanding jobs
    * - end of frame
-     - tag or abort pending, end handed over, frame length
+     - tag or abort pending, end handed over, frame length, parity of the
+       ending frame
    * - commit side
      - fragment receiving commits and its line, commit position, next
        fragment and its line, drop
@@ -264,6 +265,12 @@ only for this, no other unit is chosen, but tag jobs are. While a
 started first fragment has units left, neither other units nor tag jobs
 without bytes in a first fragment are chosen. The reasons are given under
 Cut-through.
+
+The end of a frame is recorded at its last beat, which can come before the
+frame has its packet number. Its tag job and the commit of its abort wait
+until the frame is the one in the engine (the parity of the ending frame
+equals that of the job side), and the commit of an abort also waits for the
+frame's header.
 
 The tag mask job follows the frame's last unit. It is issued once no other
 frame can reach its end in GHASH first, which holds when GHASH is at this
@@ -513,7 +520,9 @@ Abort, discard and exhausted
 A frame is aborted at its ``tlast`` when L < 64 and at its 1,601st byte. Once
 the jobs issued for it are back, an abort item closes the fragment in
 progress, with the end bit and the check octets not inverted, and the rest of
-the frame is dropped. No tag job is issued. When the abort falls on a
+the frame is dropped. No tag job is issued. The abort is committed only once
+the frame's header has gone to the splitter, so its abort item always follows
+the header. When the abort falls on a
 fragment boundary there is no fragment in progress and none is added. The
 first fragment of an aborted frame has already sent its header with the end
 bit clear. If it would end inside its first codeword, it is filled with zero

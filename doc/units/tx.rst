@@ -259,12 +259,14 @@ issue, because a first fragment uses one block every 16 cycles and the engine
 gives one every 10, so two of them at once would both run short. It is also
 held until the job register is free and no issue is under way, at most two
 blocks are out or in the block FIFO (the room an ordinary unit needs), no
-frame has all its units issued while its tag job is not, and no tag that is
-due inside its own first fragment waits to be written. While a lead waits
+frame has all its units issued while its tag job is not, no tag that is
+due inside its own first fragment waits to be written, and, with F of 75 or
+more, no tag in the tag register waits to be written. While a lead waits
 only for this, no other unit is chosen, but tag jobs are. While a
 started first fragment has units left, neither other units nor tag jobs
-without bytes in a first fragment are chosen. The reasons are given under
-Cut-through.
+without bytes in a first fragment are chosen. While ``tx_gh_urgent`` is high
+(a frame whose tag may fall in its first fragment), no ordinary unit is
+chosen. The reasons are given under Cut-through.
 
 The end of a frame is recorded at its last beat, which can come before the
 frame has its packet number. Its tag job and the commit of its abort wait
@@ -407,7 +409,17 @@ leaves 6k cycles for unit k and none for the first.
 - A tag due inside its first fragment is written before another lead starts.
   The units of a second fragment return every 10 cycles, and the drain gate
   for header, tag and abort items would stay shut between them, so the tag
-  would miss its octets on the line.
+  would miss its octets on the line. For the same reason, with F of 75 or
+  more a lead waits until any tag in the tag register is written. Its own tag
+  job needs that register about 50 cycles after the lead, and a tag formed
+  while the lead's units return would not be written before the units end.
+- The tag job of a frame whose tag falls in its first fragment is due about
+  A + 50. An ordinary unit issued after the lead's last unit would wait in the
+  job register for an ordinary TX turn and hold the tag job behind it, and
+  the tag job also waits for the jobs of other groups to come back. Ordinary
+  units are therefore not chosen while ``tx_gh_urgent`` is high, which is
+  kept for the frame itself, even when the group's next frame is already
+  queued.
 - GHASH does not stop at the end of a frame for a tag job that the fragment
   holds back, since a lead waits until every frame whose units are out has its
   tag job out. Without this, the first fragment could wait for blocks that

@@ -260,9 +260,10 @@ gives one every 10, so two of them at once would both run short. It is also
 held until the job register is free and no issue is under way, at most two
 blocks are out or in the block FIFO (the room an ordinary unit needs), no
 frame has all its units issued while its tag job is not, no tag that is
-due inside its own first fragment waits to be written, and, with F of 75 or
-more, no tag in the tag register waits to be written. While a lead waits
-only for this, no other unit is chosen, but tag jobs are. While a
+due inside its own first fragment waits to be written, and no aborted frame
+with all its units issued waits for its abort item. With F of 75 or more it
+also waits until any tag in the tag register has been written. While a lead
+waits only for this, no other unit is chosen, but tag jobs are. While a
 started first fragment has units left, neither other units nor tag jobs
 without bytes in a first fragment are chosen. While ``tx_gh_urgent`` is high
 (a frame whose tag may fall in its first fragment), no ordinary unit is
@@ -413,6 +414,10 @@ leaves 6k cycles for unit k and none for the first.
   more a lead waits until any tag in the tag register is written. Its own tag
   job needs that register about 50 cycles after the lead, and a tag formed
   while the lead's units return would not be written before the units end.
+- An abort item of a frame with all its units issued is written before
+  another lead starts. It closes the fragment and writes the partial last word
+  of the frame's last unit, which the drain keeps until then, so the gate
+  must not stay shut ahead of it.
 - The tag job of a frame whose tag falls in its first fragment is due about
   A + 50. An ordinary unit issued after the lead's last unit would wait in the
   job register for an ordinary TX turn and hold the tag job behind it, and
@@ -540,6 +545,15 @@ first fragment of an aborted frame has already sent its header with the end
 bit clear. If it would end inside its first codeword, it is filled with zero
 octets to octet 62 and its check octets take octets 63 and 64, so that its
 end is coded in the next codeword with k = 0.
+
+The abort item comes at least one cycle after the frame's last unit, and the
+partial last word of that unit is written only with it, two cycles later than
+a unit's words. A frame of 16 bytes or fewer that is known to be aborted when
+its only unit is issued would therefore run dry on the line, so its go is
+given ``KS_LATENCY`` cycles after the job is taken instead of at once, when
+the unit is back. The fragment then starts with its header as a cut-through
+one and is closed by the abort item before its first ciphertext octet is due.
+Its first ciphertext octet goes out 13 cycles later than that of a good frame.
 
 A packet-number response with ``tx_pn_rsp_exhausted`` drops the frame where it
 stands: its units are skipped, no header or sequence number is used, and the

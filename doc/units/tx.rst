@@ -285,6 +285,9 @@ Items go to the splitter in the order their bytes are written. A unit item is
 pushed when its keystream arrives. A header, tag or abort item is pushed to an
 empty item queue only when no urgent keystream returns in the next six
 cycles, or behind one other item only when none returns in the next eleven.
+An abort item goes ahead of header and tag items, because the partial last
+word of its frame's last unit waits for it in the drain and no lead starts
+before it is written.
 
 GHASH takes the block FIFO in order. At a frame's first block it loads H (init)
 and hashes the header block, then the ciphertext blocks (the last one masked

@@ -121,8 +121,7 @@ frame's GHASH accumulator is context g of the crypto unit's multiplier.
      - PN, AN and salt of the frame whose jobs are issued, parity that tells
        its units from those of the next frame, outstanding jobs
    * - end of frame
-     - tag or abort pending, end handed over, frame length, parity of the
-       ending frame
+     - tag or abort pending, end handed over, frame length
    * - commit side
      - fragment receiving commits and its line, commit position, next
        fragment and its line, drop
@@ -270,10 +269,10 @@ without bytes in a first fragment are chosen. While ``tx_gh_urgent`` is high
 chosen. The reasons are given under Cut-through.
 
 The end of a frame is recorded at its last beat, which can come before the
-frame has its packet number. Its tag job and the commit of its abort wait
-until the frame is the one in the engine (the parity of the ending frame
-equals that of the job side), and the commit of an abort also waits for the
-frame's header.
+frame has its packet number. The parity of the ending frame is kept with its
+end, and its tag job and the commit of its abort wait until that parity
+equals the one of the job side, that is until the frame is the one in the
+engine. The commit of an abort also waits for the frame's header.
 
 The tag mask job follows the frame's last unit. It is issued once no other
 frame can reach its end in GHASH first, which holds when GHASH is at this

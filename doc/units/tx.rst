@@ -655,8 +655,9 @@ prints the handshakes.
      - F of 89, 82, 76 and 75, frames of group 0 with the tag in the first
        fragment between long frames of groups 1 and 2 on lines of their own,
        RX taking every other engine block and GHASH multiply, 24 frames each
-     - pass at 4 cycles a multiply. At 8, F = 75 fails (line 0 runs dry at
-       cycle 39,747), a narrower digit than the design's
+     - pass at 4 and at 8 cycles a multiply. Before ordinary units were
+       held while ``tx_gh_urgent`` is high, F = 75 failed at 8 (line 0 ran dry
+       at cycle 39,747)
 
 The keystream stand-in gives urgent jobs every slot, and the GHASH stand-in
 starts no RX multiply while ``tx_gh_urgent`` is high, as the crypto unit does.

@@ -265,12 +265,21 @@ issue, because a first fragment uses one block every 16 cycles and the engine
 gives one every 10, so two of them at once would both run short. It is also
 held until the job register is free and no issue is under way, at most two
 blocks are out or in the block FIFO (the room an ordinary unit needs), no
-frame has all its units issued while its tag job is not, and no tag that is
-due inside its own first fragment waits to be written. While a lead waits
-only for this, no other unit is chosen, but tag jobs are. While a
+frame has all its units issued while its tag job is not, no tag that is
+due inside its own first fragment waits to be written, and no aborted frame
+with all its units issued waits for its abort item. With F of 75 or more it
+also waits until any tag in the tag register has been written. While a lead
+waits only for this, no other unit is chosen, but tag jobs are. While a
 started first fragment has units left, neither other units nor tag jobs
-without bytes in a first fragment are chosen. The reasons are given under
-Cut-through.
+without bytes in a first fragment are chosen. While ``tx_gh_urgent`` is high
+(a frame whose tag may fall in its first fragment), no ordinary unit is
+chosen. The reasons are given under Cut-through.
+
+The end of a frame is recorded at its last beat, which can come before the
+frame has its packet number. The parity of the ending frame is kept with its
+end, and its tag job and the commit of its abort wait until that parity
+equals the one of the job side, that is until the frame is the one in the
+engine. The commit of an abort also waits for the frame's header.
 
 The tag mask job follows the frame's last unit. It is issued once no other
 frame can reach its end in GHASH first, which holds when GHASH is at this
@@ -282,6 +291,9 @@ Items go to the splitter in the order their bytes are written. A unit item is
 pushed when its keystream arrives. A header, tag or abort item is pushed to an
 empty item queue only when no urgent keystream returns in the next six
 cycles, or behind one other item only when none returns in the next eleven.
+An abort item goes ahead of header and tag items, because the partial last
+word of its frame's last unit waits for it in the drain and no lead starts
+before it is written.
 
 GHASH takes the block FIFO in order. At a frame's first block it loads H (init)
 and hashes the header block, then the ciphertext blocks (the last one masked
@@ -291,7 +303,10 @@ formed. The length block and the read run beside the next frame's blocks, but
 another frame of the same group waits for the read. H comes from a set-up read: at the
 first beat when nothing else waits for GHASH, otherwise when GHASH reaches a
 frame whose H is not held. A group whose association has no salt in the cache
-reads it while idle.
+reads it while idle. A frame in the engine without its salt, because its AN
+differs from the cached one and it missed the read at its first beat, has its
+salt read as soon as no other read is outstanding. These two reads are for the
+salt alone and leave the H register as it is.
 
 Splitter
 ~~~~~~~~
@@ -411,7 +426,21 @@ leaves 6k cycles for unit k and none for the first.
 - A tag due inside its first fragment is written before another lead starts.
   The units of a second fragment return every 10 cycles, and the drain gate
   for header, tag and abort items would stay shut between them, so the tag
-  would miss its octets on the line.
+  would miss its octets on the line. For the same reason, with F of 75 or
+  more a lead waits until any tag in the tag register is written. Its own tag
+  job needs that register about 50 cycles after the lead, and a tag formed
+  while the lead's units return would not be written before the units end.
+- An abort item of a frame with all its units issued is written before
+  another lead starts. It closes the fragment and writes the partial last word
+  of the frame's last unit, which the drain keeps until then, so the gate
+  must not stay shut ahead of it.
+- The tag job of a frame whose tag falls in its first fragment is due about
+  A + 50. An ordinary unit issued after the lead's last unit would wait in the
+  job register for an ordinary TX turn and hold the tag job behind it, and
+  the tag job also waits for the jobs of other groups to come back. Ordinary
+  units are therefore not chosen while ``tx_gh_urgent`` is high, which is
+  kept for the frame itself, even when the group's next frame is already
+  queued.
 - GHASH does not stop at the end of a frame for a tag job that the fragment
   holds back, since a lead waits until every frame whose units are out has its
   tag job out. Without this, the first fragment could wait for blocks that
@@ -524,15 +553,25 @@ Abort, discard and exhausted
 A frame is aborted at its ``tlast`` when L < 64 and at its 1,601st byte. Once
 the jobs issued for it are back, an abort item closes the fragment in
 progress, with the end bit and the check octets not inverted, and the rest of
-the frame is dropped. No tag job is issued. When the abort falls on a
-fragment boundary there is no fragment in progress and none is added, except
-for a frame of L = F - 10, whose ``tlast`` ends its first fragment exactly:
-that fragment is closed by the abort item with the check octets not inverted.
-The
+the frame is dropped. No tag job is issued. The abort is committed only once
+the frame's header has gone to the splitter, so its abort item always follows
+the header. When the abort falls on a fragment boundary there is no fragment
+in progress and none is added, except for a frame of L = F - 10, whose
+``tlast`` ends its first fragment exactly: that fragment is closed by the
+abort item with the check octets not inverted. The
 first fragment of an aborted frame has already sent its header with the end
 bit clear. If it would end inside its first codeword, it is filled with zero
 octets to octet 62 and its check octets take octets 63 and 64, so that its
 end is coded in the next codeword with k = 0.
+
+The abort item comes at least one cycle after the frame's last unit, and the
+partial last word of that unit is written only with it, two cycles later than
+a unit's words. A frame of 16 bytes or fewer that is known to be aborted when
+its only unit is issued would therefore run dry on the line, so its go is
+given ``KS_LATENCY`` cycles after the job is taken instead of at once, when
+the unit is back. The fragment then starts with its header as a cut-through
+one and is closed by the abort item before its first ciphertext octet is due.
+Its first ciphertext octet goes out 13 cycles later than that of a good frame.
 
 A packet-number response with ``tx_pn_rsp_exhausted`` drops the frame where it
 stands: its units are skipped, no header or sequence number is used, and the
@@ -632,8 +671,9 @@ prints the handshakes.
      - F of 89, 82, 76 and 75, frames of group 0 with the tag in the first
        fragment between long frames of groups 1 and 2 on lines of their own,
        RX taking every other engine block and GHASH multiply, 24 frames each
-     - pass at 4 cycles a multiply. At 8, F = 75 fails (line 0 runs dry at
-       cycle 39,747), a narrower digit than the design's
+     - pass at 4 and at 8 cycles a multiply. Before ordinary units were
+       held while ``tx_gh_urgent`` is high, F = 75 failed at 8 (line 0 ran dry
+       at cycle 39,747)
 
 The keystream stand-in gives urgent jobs every slot, and the GHASH stand-in
 starts no RX multiply while ``tx_gh_urgent`` is high, as the crypto unit does.

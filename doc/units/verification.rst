@@ -137,9 +137,11 @@ Checks
        per group without gaps and in order on each line, the line that the
        charges give, aborted frames, latency
    * - aborted frames
-     - the aborting fragment ends at once with the TC-CRC not inverted. An
+     - the aborting fragment ends at once with the TC-CRC inverted. An
        aborted first fragment keeps the end bit 0, and when it would end inside
-       its first codeword it is filled with zero octets (Host TX stream)
+       its first codeword it is filled with zero octets (Host TX stream). The
+       dealing model charges an aborted fragment with the secure-frame bytes
+       up to the frame's end, without those zero octets
    * - RX scoreboard
      - frames on ``host_rx`` in order within a group, byte for byte, with
        ``tkeep`` and ``tdest``; frames marked to be dropped never released;
@@ -363,18 +365,16 @@ Test plan
    * - ``tx_short_frames``
      - 120 pairs of frames queued at once, one of group 0 (line 0) and one of
        group 3 (lines 3 and 5) in random order, each pair on idle lines; 30%
-       of the frames of 4 bytes, 30% of 5 to 63 and the rest of 64 to 300, so
-       that a one-beat frame of one group ends while the other group's PN
-       request is in flight (Host TX stream). Frames of 1 to 3 bytes are left
-       out, because on release 1.2 one of them fails alone on an idle block.
-       So are frames of F - 10 bytes (54), whose abort falls on the end of
-       the first fragment, where the block adds no aborting fragment and the
-       scoreboard waits for one.
+       of the frames of 1 to 4 bytes, 30% of 5 to 63 and the rest of 64 to
+       300, so that a one-beat frame of one group ends while the other
+       group's PN request is in flight (Host TX stream). Both groups' dealing
+       order is judged, so the zero-filled aborted first fragments on lines 3
+       and 5 check the charge of an aborted fragment (Dealing over lines).
+       Frames of F - 10 bytes (54) are left out, because their abort falls on
+       the end of the first fragment, where the block adds no aborting
+       fragment and the scoreboard waits for one.
        Short frames queued behind their own group's fragments are left out
        too, since their first fragment is closed before its header leaves.
-       Group 3's dealing order is not judged: after a zero-filled aborted
-       first fragment on lines 3 and 5 the block and the bench's charges
-       part, also on an idle block with no other traffic.
    * - ``fabric_reset_write``
      - 52 pairs of pipelined writes, the first to ``SALT``, ``PN_INIT_LO``,
        ``KEY1`` or ``PN_INIT_HI`` and the second to ``PN_INIT_HI``,
@@ -574,7 +574,10 @@ after both resets ends with OKAY). The check of the charge that a ``LINE_CFG``
 write gives a line that stays usable fails in ``tx_lines`` when the bench's
 dealing model leaves the charge as it was, and the check of the filled first
 fragment fails on the block when only the specification's form (61 payload
-octets) is accepted.
+octets) is accepted. When the dealing model also charges the zero octets of
+an aborted first fragment, ``tx_short_frames`` fails with seed 1 on group 3's
+dealing order (42 errors, the first at SN 16, dealt to line 5 where the
+charges give line 3).
 
 .. list-table::
    :header-rows: 1

@@ -297,6 +297,8 @@ Test plan
      - 64- and 70-byte frames at F = 89 on idle lines; 63, 1,601, 20 and
        1,700 bytes at F = 89 and 63 and 1,601 bytes at F = 64; at F = 89 the
        63- and 20-byte frames abort in their first fragment (Host TX stream);
+       frames of F - 10 bytes, 54 at F = 64 on groups 0 and 1 and 63 at
+       F = 73 on group 0, each followed by a frame of its group;
        a 100-byte frame on each of eight one-line groups in turn at F = 64
        and 89, each line held for 200 cycles before the last octet of a
        fragment, so that the end fragment is complete when the first one ends
@@ -370,9 +372,6 @@ Test plan
        group's PN request is in flight (Host TX stream). Both groups' dealing
        order is judged, so the zero-filled aborted first fragments on lines 3
        and 5 check the charge of an aborted fragment (Dealing over lines).
-       Frames of F - 10 bytes (54) are left out, because their abort falls on
-       the end of the first fragment, where the block adds no aborting
-       fragment and the scoreboard waits for one.
        Short frames queued behind their own group's fragments are left out
        too, since their first fragment is closed before its header leaves.
    * - ``fabric_reset_write``
@@ -542,7 +541,8 @@ reading.
   and the fragment's length are checked.
 - A frame aborted on a fragment boundary (more than 1,600 bytes at F = 70)
   sends no aborting fragment. The TX scoreboard ends it at the group's next
-  start fragment.
+  start fragment. A frame of F - 10 bytes ends with its first fragment, which
+  must carry F bytes with the TC-CRC not inverted and the end bit 0.
 - A start fragment with SN = E taken while a frame is in assembly drops that
   frame and begins the next one. The specification does not name the counter
   of a frame dropped in assembly for a missing end, so the bench counts it in
@@ -577,7 +577,9 @@ fragment fails on the block when only the specification's form (61 payload
 octets) is accepted. When the dealing model also charges the zero octets of
 an aborted first fragment, ``tx_short_frames`` fails with seed 1 on group 3's
 dealing order (42 errors, the first at SN 16, dealt to line 5 where the
-charges give line 3).
+charges give line 3). The check of a frame of F - 10 bytes fails in
+``latency_f89`` when the first fragment of such a frame is marked with an
+inverted TC-CRC as it reaches the scoreboard (4 frames, at F = 64 and 73).
 
 .. list-table::
    :header-rows: 1

@@ -525,6 +525,12 @@ reading.
   Frames between a fault and that frame may be lost.
 - A frame that grows past 1,626 bytes may leave its last fragment to be
   counted stale.
+- A frame lost in the loopback of ``backpressure`` leaves 1 to n - 1 of its
+  n fragments stale, since its start was taken and the fragment declared lost
+  arrives later. The reserve owner's frame may instead be lost while it holds
+  no fragment, and then all n are counted stale (RX path). There is one owner
+  and its drop ends the stall, so the bench allows n for one lost frame in
+  each stall that holds a loss.
 - The pages of a dropped fragment are free once it is dropped, also while a
   later fragment of its line waits at the head. Line 3 of ``line_loss`` then
   finds at least 62 pages beside the reserve (116 less 46 and at most 8 held

@@ -920,7 +920,10 @@ bit. After each test it checks that at most one page a line is still held,
 that every fragment record is free and that the reserve has no owner. It
 follows the page grants and frees and checks, 200 cycles after every owner
 frame has left, that at most 8 of the pages it took from the reserve are still
-in use. Reset is low from time 0, without an edge, as at power-up.
+in use. Reset is low from time 0, without an edge, as at power-up. A
+``LINE_CFG`` write is a one-cycle pulse of ``cfg_line_cfg_wr`` driven from one
+falling edge to the next, away from the rising edge at which the RX path
+samples it.
 
 .. list-table::
    :header-rows: 1
@@ -958,7 +961,7 @@ in use. Reset is low from time 0, without an edge, as at power-up.
    * - reserve8
      - one group on eight lines, sixteen 1,600-byte frames, F = 89, host ready
        12%
-     - pass, 12 reserve pages, at most 1 held
+     - pass, 15 reserve pages, at most 1 held
    * - owner_stall
      - four one-line groups, 1,600-byte frames on line 0 and 600-byte frames
        on lines 1 to 3, F = 89; the far end stops the owner's line for 40,000
@@ -985,7 +988,8 @@ in use. Reset is low from time 0, without an edge, as at power-up.
      - two groups, host ready 10%
      - pass
    * - flush
-     - a ``LINE_CFG`` write in mid-frame, then a core reset in mid-traffic
+     - a ``LINE_CFG`` write of line 1 while group 1 has a frame in assembly,
+       which must reach the RX path, then a core reset in mid-traffic
      - pass
    * - bist
      - BIST writes through port A and reads through both ports of the four
@@ -1005,11 +1009,12 @@ a plusarg::
   build/rx/tb/rx_path_tb +test=all
 
 with ``KIT`` = ``$PDK_ROOT/ihp-sg13g2/libs.ref``. On the RTL of release 1.3
-the full run reports 703 checks passed and 9 failed in Verilator, and 704
-passed and 8 failed in the four-state simulator (seed 1). The failures are
-the end check of free pages in ``owner_pair`` (below), a listed miss, which
-passes in one setting in the four-state simulator. ``owner_stall`` fails on the RTL with the fixed reserve and
-64 records, ``held`` fails with a 6-bit count of held fragments, and
+the full run reports 704 checks passed and 9 failed in Verilator. The
+four-state simulator gave 704 passed and 8 failed (seed 1) before the
+``LINE_CFG`` pulse was driven at falling edges, and was not run again. The
+failures are the end check of free pages in ``owner_pair`` (below), a listed
+miss, which passes in one setting in the four-state simulator.
+``owner_stall`` fails on the RTL with the fixed reserve and 64 records, ``held`` fails with a 6-bit count of held fragments, and
 ``owner_wait`` fails when the reserve keeps 38 pages for the next owner
 whatever the other frames still need.
 
@@ -1047,7 +1052,7 @@ every frame that does not arrive is counted lost:
        line in its first fragment (the trace of the loopback model)
      - fails: a stall of 39,488 cycles, as on release 1.1 (design review
        row 38)
-     - pass: a stall of 4,501 cycles, one frame lost, its 26 fragments
+     - pass: a stall of 4,499 cycles, one frame lost, its 26 fragments
        counted stale, 2 reserve pages taken and none held after the owner
        left
 

@@ -760,14 +760,28 @@ module rx_path_tb;
   int errors = 0;
   int checks = 0;
 
+  // The pulse is driven at falling edges. Driven right behind a rising edge, as after a wait on a count that the
+  // line drivers update there, it was taken down again at the next edge before the RX path sampled it.
   task automatic set_line(input int n, input int g, input bit enable);
+    @(negedge clk);
     cfg_line_group[3*n +: 3] = 3'(g);
     cfg_line_member[n] = enable;
     cfg_line_cfg_wr = 8'd0;
     cfg_line_cfg_wr[n] = 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     cfg_line_cfg_wr = 8'd0;
   endtask
+
+  // LINE_CFG pulses as registered by the RX path
+  int line_cfg_taken [8];
+
+  always @(negedge clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (rst_n && dut.line_cfg_wr[n]) begin
+        line_cfg_taken[n]++;
+      end
+    end
+  end
 
   task automatic start_test(input string name);
     $display("TEST %s", name);
@@ -1122,6 +1136,7 @@ module rx_path_tb;
   initial begin
     int lines [$];
     int total;
+    int taken;
     bytes_t p;
     bytes_t s;
 
@@ -1460,7 +1475,11 @@ module rx_path_tb;
       frame(1, 600, 3, lines, 0);
       code_all();
       wait (line_sent[0] > 800);
+      taken = line_cfg_taken[1];
+      check(dut.u_reseq.bytes[1] != 0, "flush: frame of group 1 in assembly at the write");
       set_line(1, 1, 1'b1);
+      @(negedge clk);
+      check(line_cfg_taken[1] == taken + 1, "flush: LINE_CFG write to line 1 taken in mid-frame");
       wait_idle(200000);
       check(got_frames.size() >= 1, "frame before the flush released");
       lines = '{1, 0};

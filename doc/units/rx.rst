@@ -1009,12 +1009,11 @@ a plusarg::
   build/rx/tb/rx_path_tb +test=all
 
 with ``KIT`` = ``$PDK_ROOT/ihp-sg13g2/libs.ref``. On the RTL of release 1.3
-the full run reports 704 checks passed and 9 failed in Verilator. The
-four-state simulator gave 704 passed and 8 failed (seed 1) before the
-``LINE_CFG`` pulse was driven at falling edges, and was not run again. The
-failures are the end check of free pages in ``owner_pair`` (below), a listed
-miss, which passes in one setting in the four-state simulator.
-``owner_stall`` fails on the RTL with the fixed reserve and 64 records, ``held`` fails with a 6-bit count of held fragments, and
+the full run reports 704 checks passed and 9 failed, in Verilator and in the
+four-state simulator (seed 1). Before the ``LINE_CFG`` pulse was driven at
+falling edges the four-state simulator gave 8 failures. The failures are the
+end check of free pages in ``owner_pair`` in all nine settings (below), a
+listed miss. ``owner_stall`` fails on the RTL with the fixed reserve and 64 records, ``held`` fails with a 6-bit count of held fragments, and
 ``owner_wait`` fails when the reserve keeps 38 pages for the next owner
 whatever the other frames still need.
 

@@ -206,7 +206,7 @@ bit a cycle. A ``LINE_CFG[n]`` write stores group, enable and weight at once,
 and reads return them at once. With the divider free the new cost, its weight
 and the one-cycle ``cfg_line_cfg_wr[n]`` pulse come 18 core cycles after the
 write. Writes of other lines queue, lowest line first, and a new write of a
-line under division restarts it. The bench measured at most 27 cycles for
+line under division restarts it. The bench measured at most 28 cycles for
 back-to-back writes of all lines.
 
 A write that leaves line n enabled in its group with a nonzero weight keeps it
@@ -516,9 +516,11 @@ the simulator in four states. The RAM is the kit's functional model.
      - ``ahb_slave``, ``cfg_regs`` and ``pn_store`` with stand-ins for the
        key expansion and the busy bits: reset values, writes and read-back,
        every ERROR case and its two cycles, counters and status bits, a set and
-       a clear in one cycle, line costs of every weight, key commands with
+       a clear in one cycle, line costs of every weight, ``cfg_line_member``
+       in every cycle against the writes that keep a line in its group and
+       those that take it out until its cost is written, key commands with
        late busy bits, exhaustion, and the reset sweep at 8 fabric cycles
-     - 110,148 checks passed, 942 reset runs
+     - 117,091 checks passed (117,099 in four states), 942 reset runs
    * - ``pn_store_tb``
      - increments across every 16-bit boundary and into bit 63, 2^64 - 1 and
        exhaustion, replay compare, priority, 2,000 random operations against
@@ -535,7 +537,23 @@ equal, install ahead of the replay check, a read returned a cycle early, a
 wrong port source, a wrong enable decode, a guard of 2 cycles, a status clear
 winning over a set, a ``FRAG_SIZE`` limit of 90, a key taken from the host
 registers instead of the copy, a request kept high in a core reset (the bench
-then stops on its time limit), and a one-cycle ERROR.
+then stops on its time limit), and a one-cycle ERROR. ``ctrl_tb`` also fails
+when every ``LINE_CFG`` write takes its line out of ``cfg_line_member`` (584
+cycles in which a kept line is out) and when every write keeps it in (5,055
+cycles in which a moved or newly enabled line is a member before its cost is
+written). Before that check the bench passed on both.
+
+``ctrl_tb`` is built and run in Verilator from the project's root with
+``KIT`` = ``$PDK_ROOT/ihp-sg13g2/libs.ref``::
+
+  verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module ctrl_tb \
+    --Mdir build/ctrl/tb -o ctrl_tb tb/unit/ctrl/ctrl_tb.sv \
+    rtl/reset_sync.sv rtl/ahb_slave.sv rtl/cfg_regs.sv rtl/pn_store.sv \
+    rtl/sram_pn.sv rtl/sync2.sv rtl/reset_level_sync.sv rtl/clock_gate.sv \
+    $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+    $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+  build/ctrl/tb/ctrl_tb
 
 The formal check ``formal/pn_increment.sby`` runs on smtbmc with z3. Task
 ``step`` proves by induction (depth 8) that the PN handed out is the word

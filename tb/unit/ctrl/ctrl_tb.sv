@@ -301,6 +301,66 @@ module ctrl_tb;
     end
   end
 
+  // Line membership. A write that leaves a member enabled in its group with a nonzero weight keeps it in
+  // cfg_line_member, and any other write takes the line out until its cost is written.
+  bit          member_model [8];
+  bit          enable_model [8];
+  logic [2:0]  group_model [8];
+  bit          write_coming [8];
+  logic [31:0] write_data [8];
+  int          kept_writes = 0;
+  int          out_writes = 0;
+  int          out_cycles_max = 0;
+  int          out_cycles [8];
+
+  always @(negedge clk_core) begin
+    for (int n = 0; n < 8; n++) begin
+      write_coming[n] = 1'b0;
+      if (!rst_core_sync_n) begin
+        member_model[n] = 1'b0;
+        enable_model[n] = 1'b0;
+        group_model[n] = 3'd0;
+        out_cycles[n] = 0;
+      end else begin
+        if (cfg_line_cfg_wr[n]) begin
+          member_model[n] = enable_model[n];
+          out_cycles[n] = 0;
+        end
+        if (member_model[n] && !cfg_line_member[n]) begin
+          check(0, $sformatf("line %0d out of its group after a write that keeps it", n));
+        end else if (!member_model[n] && cfg_line_member[n]) begin
+          check(0, $sformatf("line %0d a member before its cost is written", n));
+        end
+        if (!member_model[n] && enable_model[n]) begin
+          out_cycles[n]++;
+          if (out_cycles[n] > out_cycles_max) begin
+            out_cycles_max = out_cycles[n];
+          end
+        end
+        write_coming[n] = u_cfg.line_write[n];
+        write_data[n] = u_cfg.access_wdata;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    bit kept;
+    for (int n = 0; n < 8; n++) begin
+      if (write_coming[n] && rst_core_sync_n) begin
+        kept = member_model[n] && write_data[n][3] && write_data[n][2:0] == group_model[n]
+               && write_data[n][15:8] != 8'd0;
+        member_model[n] = kept;
+        enable_model[n] = write_data[n][3];
+        group_model[n] = write_data[n][2:0];
+        if (kept) begin
+          kept_writes++;
+        end else begin
+          out_writes++;
+        end
+      end
+    end
+  end
+
   // record of the accesses the core performed; an access takes effect at the
   // rising edge that ends its cycle, unless the core reset came first
   typedef struct {
@@ -781,6 +841,45 @@ module ctrl_tb;
     for (int n = 0; n < 8; n++) begin
       write_ok(A_LINE_CFG + 12'(4 * n), 32'd0);
     end
+    core_cycles(200);
+
+    // each line enabled, kept with a new weight and with its own value, moved, set to weight 0 and disabled
+    for (int n = 0; n < 8; n++) begin
+      write_ok(A_LINE_CFG + 12'(4 * n), {16'd0, 8'(n * 31 + 3), 4'd0, 1'b1, 3'(n)});
+      core_cycles(30);
+      check(cfg_line_member[n], $sformatf("line %0d enabled", n));
+      write_ok(A_LINE_CFG + 12'(4 * n), {16'd0, 8'(n * 17 + 40), 4'd0, 1'b1, 3'(n)});
+      core_cycles(30);
+      write_ok(A_LINE_CFG + 12'(4 * n), {16'd0, 8'(n * 17 + 40), 4'd0, 1'b1, 3'(n)});
+      core_cycles(30);
+      check(cfg_line_member[n] && cfg_line_cost[16 * n +: 16] == line_cost_of(8'(n * 17 + 40)),
+            $sformatf("line %0d kept with weight %0d", n, n * 17 + 40));
+      write_ok(A_LINE_CFG + 12'(4 * n), {16'd0, 8'(n * 17 + 40), 4'd0, 1'b1, 3'((n + 3) % 8)});
+      core_cycles(30);
+      write_ok(A_LINE_CFG + 12'(4 * n), {16'd0, 8'd0, 4'd0, 1'b1, 3'((n + 3) % 8)});
+      core_cycles(30);
+      write_ok(A_LINE_CFG + 12'(4 * n), {16'd0, 8'd90, 4'd0, 1'b1, 3'((n + 3) % 8)});
+      core_cycles(30);
+      write_ok(A_LINE_CFG + 12'(4 * n), {16'd0, 8'd90, 4'd0, 1'b0, 3'((n + 3) % 8)});
+      core_cycles(30);
+      check(!cfg_line_member[n], $sformatf("line %0d disabled", n));
+    end
+
+    // every line rewritten back to back in its group, so that the last cost comes after seven divisions
+    for (int n = 0; n < 8; n++) begin
+      write_ok(A_LINE_CFG + 12'(4 * n), {16'd0, 8'(n + 1), 4'd0, 1'b1, 3'(n % 3)});
+    end
+    core_cycles(200);
+    for (int n = 0; n < 8; n++) begin
+      write_ok(A_LINE_CFG + 12'(4 * n), {16'd0, 8'(200 - n), 4'd0, 1'b1, 3'(n % 3)});
+    end
+    core_cycles(200);
+    for (int n = 0; n < 8; n++) begin
+      check(cfg_line_member[n] && cfg_line_cost[16 * n +: 16] == line_cost_of(8'(200 - n)),
+            $sformatf("line %0d kept through queued divisions", n));
+      write_ok(A_LINE_CFG + 12'(4 * n), 32'd0);
+    end
+    core_cycles(200);
   endtask
 
   // key commands
@@ -1087,6 +1186,9 @@ module ctrl_tb;
     $display("ctrl_tb: %0d reset runs of %.1f fabric cycles", sweep_runs, reset_length);
     $display("ctrl_tb: data phase of an OKAY transfer %0d to %0d fabric cycles", data_cycles_min, data_cycles_max);
     $display("ctrl_tb: LINE_CFG write to cost written at most %0d core cycles", cost_latency_max);
+    $display("ctrl_tb: %0d LINE_CFG writes kept their line, %0d took it out, out for at most %0d core cycles",
+             kept_writes, out_writes, out_cycles_max);
+    check(kept_writes >= 24 && out_writes >= 40, "LINE_CFG writes of both kinds");
 
     $display("ctrl_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

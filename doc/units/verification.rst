@@ -644,7 +644,7 @@ project's simulator with two threads on a loaded machine.
    * - ``tx_odd_frag_size``
      - 156,090
    * - ``tx_short_frames``
-     - 55,030
+     - 55,184
 
 .. list-table::
    :header-rows: 1

@@ -137,9 +137,11 @@ Checks
        per group without gaps and in order on each line, the line that the
        charges give, aborted frames, latency
    * - aborted frames
-     - the aborting fragment ends at once with the TC-CRC not inverted. An
+     - the aborting fragment ends at once with the TC-CRC inverted. An
        aborted first fragment keeps the end bit 0, and when it would end inside
-       its first codeword it is filled with zero octets (Host TX stream)
+       its first codeword it is filled with zero octets (Host TX stream). The
+       dealing model charges an aborted fragment with the secure-frame bytes
+       up to the frame's end, without those zero octets
    * - RX scoreboard
      - frames on ``host_rx`` in order within a group, byte for byte, with
        ``tkeep`` and ``tdest``; frames marked to be dropped never released;
@@ -295,6 +297,8 @@ Test plan
      - 64- and 70-byte frames at F = 89 on idle lines; 63, 1,601, 20 and
        1,700 bytes at F = 89 and 63 and 1,601 bytes at F = 64; at F = 89 the
        63- and 20-byte frames abort in their first fragment (Host TX stream);
+       frames of F - 10 bytes, 54 at F = 64 on groups 0 and 1 and 63 at
+       F = 73 on group 0, each followed by a frame of its group;
        a 100-byte frame on each of eight one-line groups in turn at F = 64
        and 89, each line held for 200 cycles before the last octet of a
        fragment, so that the end fragment is complete when the first one ends
@@ -363,18 +367,13 @@ Test plan
    * - ``tx_short_frames``
      - 120 pairs of frames queued at once, one of group 0 (line 0) and one of
        group 3 (lines 3 and 5) in random order, each pair on idle lines; 30%
-       of the frames of 4 bytes, 30% of 5 to 63 and the rest of 64 to 300, so
-       that a one-beat frame of one group ends while the other group's PN
-       request is in flight (Host TX stream). Frames of 1 to 3 bytes are left
-       out, because on release 1.2 one of them fails alone on an idle block.
-       So are frames of F - 10 bytes (54), whose abort falls on the end of
-       the first fragment, where the block adds no aborting fragment and the
-       scoreboard waits for one.
+       of the frames of 1 to 4 bytes, 30% of 5 to 63 and the rest of 64 to
+       300, so that a one-beat frame of one group ends while the other
+       group's PN request is in flight (Host TX stream). Both groups' dealing
+       order is judged, so the zero-filled aborted first fragments on lines 3
+       and 5 check the charge of an aborted fragment (Dealing over lines).
        Short frames queued behind their own group's fragments are left out
        too, since their first fragment is closed before its header leaves.
-       Group 3's dealing order is not judged: after a zero-filled aborted
-       first fragment on lines 3 and 5 the block and the bench's charges
-       part, also on an idle block with no other traffic.
    * - ``fabric_reset_write``
      - 52 pairs of pipelined writes, the first to ``SALT``, ``PN_INIT_LO``,
        ``KEY1`` or ``PN_INIT_HI`` and the second to ``PN_INIT_HI``,
@@ -526,6 +525,12 @@ reading.
   Frames between a fault and that frame may be lost.
 - A frame that grows past 1,626 bytes may leave its last fragment to be
   counted stale.
+- A frame lost in the loopback of ``backpressure`` leaves 1 to n - 1 of its
+  n fragments stale, since its start was taken and the fragment declared lost
+  arrives later. The reserve owner's frame may instead be lost while it holds
+  no fragment, and then all n are counted stale (RX path). There is one owner
+  and its drop ends the stall, so the bench allows n for one lost frame in
+  each stall that holds a loss.
 - The pages of a dropped fragment are free once it is dropped, also while a
   later fragment of its line waits at the head. Line 3 of ``line_loss`` then
   finds at least 62 pages beside the reserve (116 less 46 and at most 8 held
@@ -542,7 +547,8 @@ reading.
   and the fragment's length are checked.
 - A frame aborted on a fragment boundary (more than 1,600 bytes at F = 70)
   sends no aborting fragment. The TX scoreboard ends it at the group's next
-  start fragment.
+  start fragment. A frame of F - 10 bytes ends with its first fragment, which
+  must carry F bytes with the TC-CRC not inverted and the end bit 0.
 - A start fragment with SN = E taken while a frame is in assembly drops that
   frame and begins the next one. The specification does not name the counter
   of a frame dropped in assembly for a missing end, so the bench counts it in
@@ -574,7 +580,12 @@ after both resets ends with OKAY). The check of the charge that a ``LINE_CFG``
 write gives a line that stays usable fails in ``tx_lines`` when the bench's
 dealing model leaves the charge as it was, and the check of the filled first
 fragment fails on the block when only the specification's form (61 payload
-octets) is accepted.
+octets) is accepted. When the dealing model also charges the zero octets of
+an aborted first fragment, ``tx_short_frames`` fails with seed 1 on group 3's
+dealing order (42 errors, the first at SN 16, dealt to line 5 where the
+charges give line 3). The check of a frame of F - 10 bytes fails in
+``latency_f89`` when the first fragment of such a frame is marked with an
+inverted TC-CRC as it reaches the scoreboard (4 frames, at F = 64 and 73).
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +644,7 @@ project's simulator with two threads on a loaded machine.
    * - ``tx_odd_frag_size``
      - 156,090
    * - ``tx_short_frames``
-     - 55,030
+     - 55,184
 
 .. list-table::
    :header-rows: 1

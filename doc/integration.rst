@@ -78,14 +78,6 @@ layout). Software that may loop the block's TX path back to its RX lines
 must set ``RX_LOSS_TIMER`` below ``TX_TIMEOUT`` by the margin that the
 interface gives, since both reset to 65,535.
 
-One stall that a far end can cause is not ended by release 1.2's rule
-(design review row 38). When a group's first fragment takes a page of the
-reserve before its frame holds a fragment, and the far end then stops that
-line in the middle of the fragment, the group has no frame for its loss timer
-while the other groups' lines wait for pages, so no port moves until the far
-end sends on that line again. No register setting ends it. The item is on
-the sign-off pending list (``eco1-recovery``).
-
 Views
 -----
 

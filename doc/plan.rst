@@ -306,11 +306,11 @@ checker, one released, two checked and one in its tag pass. The exact rules, eac
 that forced it, are in the protocol chapter below.
 
 A far end that loops TX back to RX can hold a group's next fragment behind a
-line that waits for a page. In release 1.1 a wait for a page on any member
-line stopped the group's loss timer, so such a stall did not end (design
-review row 25). Release 1.2 (ECO 1) lets only the wait of the line that
-carries fragment E stop it, so a group whose fragment E is held back loses it
-when its timer expires. Two other rules were weighed. Letting every group's
+line that waits for a page. Only the wait of the line that carries fragment
+E stops the group's loss timer, so a group whose fragment E is held back
+loses it when its timer expires. A wait on any member line, as first built,
+let such a stall last for as long as the far end held E back (design review
+row 25). Two other rules were weighed. Letting every group's
 timer run through page waits while the reserve owner frame assembles ended
 the stall too, but lost frames where the far end held nothing back: on that
 RTL the top-level runs ``checked_stages`` (frames held behind ``host_rx``,
@@ -320,21 +320,20 @@ a frame whose remaining need fits ends a stall without a loss only where that
 frame's own bytes are not held back too, and it needs each waiting frame's
 need compared with the free count in the page grant, new logic on the grant
 path that spare gates cannot hold. The rule taken declares a loss only where a
-group's next fragment is missing, which is what the timer is for, and is eight
-gates on the spares.
+group's next fragment is missing, which is what the timer is for.
 
-The rule taken leaves one stall that a far end can cause (design review row
+That rule alone leaves one stall that a far end can cause (design review row
 38): an owner whose frame holds no fragment yet, with its line stopped in the
 middle of that fragment, has no timer running, while the other groups' lines
-carry their fragment E and wait for a page. A third rule was tried for it:
-the empty frame of an owner that is not held counts as a frame in assembly
-for the loss timer, so that its expiry sends the group to SYNC and gives the
-reserve back. It ended that stall in the RX unit bench (``owner_empty``, 4,503
-cycles, one loss) and passes the loopback model at its smallest size, but the
-model deadlocks with a pool of two pages, and it changes the timers' restart
-logic (176 compare points), which needs new cells and an all-layer ECO.
-Release 1.2 keeps the second rule; the stall of row 38 stays open in the
-sign-off pending list.
+carry their fragment E and wait for a page. Release 1.3 therefore counts the
+empty frame of an owner that is not held as a frame in assembly for the loss
+timer, so that its expiry drops the frame and gives the reserve back, and
+rolls back fragment E on the group's entitled line when that empty frame is
+dropped. Without the roll-back the loopback model deadlocks with a pool of
+two pages, because the pages of dropped empty owners add up. With it the
+model passes at every size run, and the RX unit bench's ``owner_empty`` ends
+its stall at the owner's timer (4,501 cycles, one frame lost). The run record
+"Murphi runs of the RX protocol" has the figures.
 
 Eight KB hold fewer than five maximum secure frames (26 pages each), so with
 many slow lines receiving long frames at once the buffer, not the lines, sets

@@ -399,16 +399,19 @@ Test plan
 Run time
 --------
 
-Sign-off repeats every run for gate-level simulation and mutants, so the
-twelve runs are held to 40 s together, with 30 s as the aim. Phases that
-repeat the same stimulus are kept short: the ``rx_eight_groups`` lines send a
-byte every 4 cycles, ``ready_high`` loads the block for 15,000 cycles, the
-``resets`` traffic runs 1,500 cycles before each reset with 384-byte frames,
-and a drain ends 100 quiet cycles after the traffic. The workload's windows
-are not shortened. The times are CPU seconds of the binary built as in
-``tb/README.rst``, one run at a time with seed 1, on the RTL of the results
-below, except ``checked_stages``, which was timed on the RTL with the checked
-stages of the RX checker.
+Sign-off repeats every run for gate-level simulation and mutants, and asks
+for the twelve runs to take under 40 s together. Phases that repeat the same
+stimulus are kept short: the ``rx_eight_groups`` lines send a byte every 4
+cycles, ``ready_high`` loads the block for 15,000 cycles, the ``resets``
+traffic runs 1,500 cycles before each reset with 384-byte frames, and a drain
+ends 100 quiet cycles after the traffic. The workload's window is not
+shortened, since its length sets how far the window's edges move
+``cycles_per_block``. The times below are wall-clock seconds of the project's
+simulator with eight threads and its build kept, one run at a time with seed
+1, on a loaded machine, on the RTL and bench of commit ``dc9a1ed``. The runs
+take about 50 s together, over the 40 s that sign-off asks for, mostly for
+the workload's window and the parts of release 1.3; sign-off notes this and
+passes the bench.
 
 .. list-table::
    :header-rows: 1
@@ -419,78 +422,60 @@ stages of the RX checker.
      - Time (s)
      - Longest phases
    * - ``workload``
-     - 91,702
-     - 4.4
-     - 30,000-cycle window, three of 9,000, drain of 12,500
+     - 239,122
+     - 13.0
+     - 180,000-cycle window, three of 9,000, drain
    * - ``rx_eight_groups``
-     - 79,716
-     - 3.8
-     - 1,600-byte frames on eight groups (38,700)
+     - 79,553
+     - 3.0
+     - 1,600-byte frames on eight groups
    * - ``line_loss``
-     - 78,788
-     - 3.8
-     - three fills of the buffer to the reserve (14,000 to 17,000 each)
+     - 172,365
+     - 6.2
+     - three fills of the buffer to the reserve; part ``rx_repairs``
    * - ``tx_lines``
-     - 56,934
-     - 2.2
-     - interleaved groups (27,600)
+     - 343,612
+     - 8.0
+     - parts ``tx_odd_frag_size`` (156,000) and ``tx_frag_size_write``
    * - ``resets``
-     - 30,833
-     - 1.3
-     - two drains of traffic (5,500 each)
+     - 33,746
+     - 2.0
+     - two drains of traffic; part ``fabric_reset_write``
    * - ``keys``
-     - 22,597
-     - 1.0
-     - frames dropped at the check (4,500)
+     - 99,814
+     - 3.8
+     - parts ``tx_an_switch`` and ``tx_install_others``
    * - ``latency_f89``
-     - 11,146
-     - 0.6
-     - 1,601- and 1,700-byte aborts
+     - 133,948
+     - 4.8
+     - parts ``tx_short_frames`` and ``tx_tag_dry``
    * - ``ready_high``
-     - 32,890
-     - 1.8
-     - 15,000 loaded cycles, drain of 14,500
+     - 31,031
+     - 2.4
+     - 15,000 loaded cycles and the drain
    * - ``bist``
      - 31,080
-     - 1.2
+     - 1.6
      - 29,983 BIST cycles
    * - ``backpressure``
-     - 56,392
+     - 54,667
      - 2.9
-     - 11,000 loaded cycles, drains of 10,400 and 13,500
+     - 11,000 loaded cycles and two drains
    * - ``registers``
      - 6,518
-     - 0.3
-     -
+     - 0.5
+     - 
    * - ``checked_stages``
-     - 48,100
-     - 4.9
+     - 47,855
+     - 1.9
      - hold of 20,000 cycles, drain of the held frames
    * - total
-     - 546,700
-     - 28.2
+     - 1,273,311
+     - 50.1
      -
 
-Times vary by up to a third from one measurement to the next with the load of
-the machine. The times above are the better of two measurements on a loaded
-machine, taken in turn with the bench as it stood before the phases added for
-the mutant check, which took 23.6 s there. Those phases add 3% to the cycles.
-They were measured before the TX path's wide registers were loaded through
-clock gates. With that change every run takes about twice as long in this
-build, 48.6 s in all against 47.1 s for the bench without the added phases, and
-sign-off's own bench step took 30.0 s. A phase that stops moving ends 10,000
-cycles later, so a failing run takes little longer than a passing one.
-
-``fabric_reset_write`` and ``rx_repairs`` were timed in the project's
-simulator with two threads, seed 1, on the RTL of release 1.2, where both
-fail: 4,220 and 114,897 cycles, 1.0 s and 7.6 s with the build, 0.5 s and
-2.9 s with the build kept from an earlier run. Each failing phase of
-``rx_repairs`` waits 10,000 quiet cycles before it gives up.
-
-The end fragments of ``latency_f89`` and the stale fragments of ``line_loss``,
-added after release 1.1, bring those runs to 23,866 and 91,105 cycles (11,123
-and 78,476 before). In sign-off's bench step on ``83e6cd3`` they took 1.6 s
-and 6.3 s, and the twelve runs 39.5 s.
+A phase that stops moving ends 10,000 cycles later, so a failing run takes
+little longer than a passing one.
 
 Readings of the specification
 -----------------------------

@@ -392,3 +392,21 @@ and macros over the core, fill left out.
      - incremental, 46 nets rerouted
      - sign-off DRC 3 of 3, LVS 13 of 13 on both
      - 65.0%
+   * - layout of the repaired RTL of ``cf5bec7``, 105,669 cells at synthesis
+     - Release 1.3
+     - final, GDS and views; sign-off ``--only slack``
+     - flow +0.059 (global route +0.113); sign-off +0.122 (36 of 36)
+     - flow 0; sign-off 0
+     - flow +0.073; sign-off +0.091
+     - 0
+     - router 0
+     - 55.1% at synthesis
+   * - layout of ``ee16b3a`` (the lead's tag wait on the frames' own sizes)
+     - Release 1.3: repairs at the ports
+     - global route, stopped below -0.5 ns
+     - flow -1.546 at global route (first repair round -0.738)
+     - flow -118.97
+     - flow +0.029
+     - 0
+     -
+     -

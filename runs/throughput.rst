@@ -562,3 +562,39 @@ Open
   (``make place``, slow corner) the worst ``clk_core`` setup slack is +0.392
   ns, and the worst path into GHASH (``active_context`` through the H select
   and the multiplier to ``operand``) has +1.009 ns.
+
+Windows of 180,000 cycles (release 1.3)
+---------------------------------------
+
+A window of 30,000 cycles credits about 3,000 blocks, so the few blocks under
+way at its edges move the figure by up to 0.3%, and seed 1 read 9.985 below
+what a full engine can give. The workload's window is now 180,000 cycles
+(about 18,000 blocks), and ``make throughput`` runs it at seeds 1 to 8 with
+the mixed load of the workload and with ``+bonded`` (groups 0 and 1 of four
+lines each, frames of whole blocks, half of them 1,600 bytes and the rest 4
+to 100 blocks, 15,000 cycles of warm-up). On the RTL of ``ec9d41e`` and of
+release 1.3 (``de22791``) the figures are the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Seeds 1 to 8, cycles per block
+     - Largest edge share
+   * - mixed
+     - 9.997, 10.003, 9.999, 10.004, 10.001, 9.998, 10.001, 10.000
+     - 0.030%
+   * - bonded
+     - 10.004, 10.001, 10.004, 10.004, 10.003, 10.003, 10.001, 10.004
+     - 0.034%
+
+The worst, 10.004, misses the specification's 10.0 (pending row
+``cycles-per-block``). The engine starts one block every 10 cycles at most,
+so every empty slot counts. With the probe on the bonded load (150,000-cycle
+windows, seeds 1 to 4, RTL of ``ec9d41e``) the engine took 14,992 to 14,995
+jobs and was idle 54 to 83 cycles. Nearly all of them fall where TX's head
+unit waits for its set-up or PN read while the RX release has issued its
+frame and waits for the tag pass of the next one; a few are TX cut-through
+order and GHASH busy. Filling those slots needs the next frame's PN read
+ahead of its first beat or keystream for a frame still in its tag pass, a
+change of the TX set-up or the RX release that release 1.3 does not make.

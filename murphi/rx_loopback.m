@@ -12,6 +12,7 @@ const
   RESERVE: FRAME_PAGES + LINES;
   PAGES: RESERVE + 1;
   HOLDS: 1;
+  ABORTS: 1;
 
   -- true: no page wait stops the timer while the owner frame assembles, the
   -- first rule tried for release 1.2 and dropped
@@ -129,6 +130,7 @@ var
   owner: owner_t;
   hold: hold_t;
   holds: 0..HOLDS;
+  aborts: 0..ABORTS;
   lost: boolean;
   released: array [group_t] of record
     any: boolean;
@@ -410,6 +412,7 @@ begin
   hold.active := false;
   undefine hold.line;
   holds := 0;
+  aborts := 0;
   lost := false;
 end;
 
@@ -435,6 +438,19 @@ ruleset g: group_t; l: line_t do
     else
       sender[g].part := 1;
     endif;
+  end;
+endruleset;
+
+-- The far end aborts a frame on a fragment boundary and sends no end
+-- fragment. The abort is no loss, so the next frame must be released.
+ruleset g: group_t do
+  rule "far end aborts a frame"
+    aborts < ABORTS & sender[g].part = 1 & sender[g].next_frame + 1 < FRAMES
+  ==>
+  begin
+    aborts := aborts + 1;
+    sender[g].part := 0;
+    sender[g].next_frame := sender[g].next_frame + 1;
   end;
 endruleset;
 
@@ -613,10 +629,20 @@ ruleset l: line_t do
     f := receiver[l].fifo[0];
     pop_fifo(l);
     reseq[g].expected := (reseq[g].expected + 1) % SNMOD;
-    if f.start != (reseq[g].assembly.count = 0) then
+    if !f.start & reseq[g].assembly.count = 0 then
       free_pages := free_pages + 1;
       drop_assembly(g);
       settle_owner();
+    elsif f.start & reseq[g].assembly.count > 0 then
+      -- the frame in assembly is dropped and keeps an owner until its
+      -- release, and the start begins the next one
+      frame_done(g, reseq[g].assembly);
+      reseq[g].assembly.drop := true;
+      push_queue(reseq[g].assembly);
+      clear_frame(reseq[g].assembly);
+      reseq[g].assembly.group := g;
+      reseq[g].assembly.part[0] := f;
+      reseq[g].assembly.count := 1;
     else
       reseq[g].assembly.group := g;
       reseq[g].assembly.part[reseq[g].assembly.count] := f;

@@ -19,6 +19,7 @@ const
   RESERVE_ONE_COPY: true;
   OWNER_UNTIL_PAGES_FREE: true;
   REPLAY_BEFORE_NEXT: true;
+  OWNER_PASSES_TO_NEXT_FRAME: true;
 
 type
   line_t: 0..LINES-1;
@@ -127,6 +128,7 @@ var
     pn: pn_t;
   end;
   faults: 0..FAULTS;
+  aborts: 0..FAULTS;
   resets: 0..RESETS;
 
 function group_of(line: line_t): group_t;
@@ -368,6 +370,7 @@ begin
   for g: group_t do assoc_valid[g] := true; endfor;
   key_epoch := 0;
   faults := 0;
+  aborts := 0;
   resets := 0;
 end;
 
@@ -397,10 +400,27 @@ ruleset g: group_t; l: line_t do
   end;
 endruleset;
 
+-- The far end aborts a frame on a fragment boundary and sends no end
+-- fragment. An abort shares the fault budget but is no loss, so the timer
+-- stays off and the next frame must be released. It waits until the group
+-- assembles, since a start-up in SYNC can discard the next frame's end ahead
+-- of its start.
+ruleset g: group_t do
+  rule "far end aborts a frame"
+    faults + aborts < FAULTS & sender[g].part = 1
+    & sender[g].next_frame + 1 < FRAMES & reseq[g].state = ASSEMBLING
+  ==>
+  begin
+    aborts := aborts + 1;
+    sender[g].part := 0;
+    sender[g].next_frame := sender[g].next_frame + 1;
+  end;
+endruleset;
+
 -- faults on the lines
 ruleset l: line_t do
   rule "lose fragment"
-    faults < FAULTS & wire[l].count > 0
+    faults + aborts < FAULTS & wire[l].count > 0
   ==>
   begin
     faults := faults + 1;
@@ -408,7 +428,7 @@ ruleset l: line_t do
   end;
 
   rule "corrupt frame data under a good TC-CRC"
-    faults < FAULTS & wire[l].count > 0 & !wire[l].entry[wire[l].count - 1].forged
+    faults + aborts < FAULTS & wire[l].count > 0 & !wire[l].entry[wire[l].count - 1].forged
   ==>
   begin
     faults := faults + 1;
@@ -418,7 +438,7 @@ endruleset;
 
 ruleset l: line_t; m: line_t do
   rule "duplicate fragment"
-    faults < FAULTS & wire[l].count > 0 & member(m, group_of(l))
+    faults + aborts < FAULTS & wire[l].count > 0 & member(m, group_of(l))
     & wire[m].count < WIRE_DEPTH
   ==>
   begin
@@ -430,7 +450,7 @@ endruleset;
 -- an attacker resends an accepted frame under fresh sequence numbers
 ruleset g: group_t do
   rule "replay accepted frame"
-    faults < FAULTS & released[g].any & sender[g].part = 0 & span(g) < 2
+    faults + aborts < FAULTS & released[g].any & sender[g].part = 0 & span(g) < 2
     & released[g].pn <= FRAMES
   ==>
   var f: fragment;
@@ -461,7 +481,7 @@ endruleset;
 
 -- core reset in mid-traffic, then a key install at both ends
 rule "core reset and new key"
-  resets < RESETS & faults < FAULTS
+  resets < RESETS & faults + aborts < FAULTS
 ==>
 begin
   resets := resets + 1;
@@ -587,10 +607,23 @@ ruleset l: line_t do
     f := fifo[l].entry[0];
     pop_fifo(l);
     reseq[g].expected := (reseq[g].expected + 1) % SNMOD;
-    if f.start != (reseq[g].assembly.count = 0) then
+    if !f.start & reseq[g].assembly.count = 0 then
       free_pages := free_pages + 1;
       drop_assembly(g);
       settle_owner();
+    elsif f.start & reseq[g].assembly.count > 0 then
+      -- the frame in assembly is dropped, and the start begins the next one
+      -- and takes over the reserve from an owner frame
+      if OWNER_PASSES_TO_NEXT_FRAME & owner.valid & owner.group = g
+         & owner.start = reseq[g].assembly.part[0].sn then
+        owner.start := f.sn;
+      endif;
+      reseq[g].assembly.drop := true;
+      push_queue(reseq[g].assembly);
+      clear_frame(reseq[g].assembly);
+      reseq[g].assembly.group := g;
+      reseq[g].assembly.part[0] := f;
+      reseq[g].assembly.count := 1;
     else
       reseq[g].assembly.group := g;
       reseq[g].assembly.part[reseq[g].assembly.count] := f;

@@ -13,7 +13,7 @@ const
   STAGES: 2;
   FRAMES: 3;
   UNITS: 5;
-  SCENARIOS: 5;
+  SCENARIOS: 6;
 
   -- protocol switches, all true in the specified protocol
   FREE_BY_COUNT: true;
@@ -21,6 +21,7 @@ const
   RESERVE_NEXT_ONLY: true;
   SERIAL_CLAIM: true;
   FREE_IDLE_TAIL: true;
+  OWNER_PASSES_TO_NEXT_FRAME: true;
 
 type
   line_t: 0..LINES-1;
@@ -141,7 +142,9 @@ var
   reset_done: boolean;
 
 -- traffic: group 0 sends frame 0 (SN 14, 15, 0) and frame 1 (SN 1, 2) over
--- lines 0 and 1; group 1 sends frame 2 (SN 0, 1, 2) on line 2
+-- lines 0 and 1; group 1 sends frame 2 (SN 0, 1, 2) on line 2. In scenario 5
+-- the far end aborts frame 0 after SN 15 (line 0), and frame 1 is SN 0 and 1
+-- (line 1), so that a start-up in SYNC can't discard SN 15 ahead of its start.
 function script(s: scenario_t; l: line_t; i: script_index): spec;
 var f: spec;
 begin
@@ -150,6 +153,16 @@ begin
     if i < 3 then
       f.sn := i; f.start := i = 0; f.last := i = 2; f.frame := 2;
       f.unit := 2 * i; f.length := (i = 2 ? 1 : 2);
+    endif;
+  elsif s = 5 then
+    if l = 0 & i = 0 then
+      f.sn := 14; f.start := true; f.last := false; f.frame := 0; f.unit := 0; f.length := 2;
+    elsif l = 0 & i = 1 then
+      f.sn := 15; f.start := false; f.last := false; f.frame := 0; f.unit := 2; f.length := 2;
+    elsif i = 0 then
+      f.sn := 0; f.start := true; f.last := false; f.frame := 1; f.unit := 0; f.length := 2;
+    elsif i = 1 then
+      f.sn := 1; f.start := false; f.last := true; f.frame := 1; f.unit := 2; f.length := 1;
     endif;
   elsif l = 0 then
     if i = 0 then
@@ -184,6 +197,7 @@ end;
 
 function script_length(s: scenario_t; l: line_t): script_index;
 begin
+  if s = 5 & l = 0 then return 2; endif;
   if l = 1 then
     if s = 1 then return 1; elsif s = 2 then return 3; else return 2; endif;
   endif;
@@ -580,7 +594,20 @@ begin
           pop_fifo(l);
           acted := true;
           expected[g] := (expected[g] + 1) % SNMOD;
-          if d.start != (assembly[g].count = 0) | assembly[g].count = PARTS then
+          if d.start & assembly[g].count > 0 then
+            -- the frame in assembly is dropped, and the start begins the next
+            -- one and takes over the reserve from an owner frame
+            if OWNER_PASSES_TO_NEXT_FRAME & owner_valid & owner_group = g
+               & owner_start = assembly[g].part[0].sn then
+              owner_start := d.sn;
+            endif;
+            assembly[g].drop := true;
+            push_queue(assembly[g]);
+            clear_frame(assembly[g]);
+            assembly[g].group := g;
+            assembly[g].part[0] := d;
+            assembly[g].count := 1;
+          elsif !d.start & (assembly[g].count = 0 | assembly[g].count = PARTS) then
             discard(l, d);
             drop_assembly(g);
           else

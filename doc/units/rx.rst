@@ -898,12 +898,12 @@ these differences.
    * - ``LINE_CFG`` write
      - also drops the frame in assembly of the group that the line joins. The
        write pointer stays where it is.
-   * - start fragment with SN = E and a frame in assembly
-     - drops only the frame in assembly, counted invalid, and the start
-       fragment begins the next frame. A TX path of this kind that aborts a
-       frame on a fragment boundary sends no end fragment (a frame of more
-       than 1,600 bytes at F = 70, for example), and the frame behind it is
-       intact.
+   * - owner passed to the frame that a start fragment begins when it closes
+       the owner frame
+     - the owner stays with the dropped frame until its release, and the next
+       frame then claims the reserve again. The start's pages and record may
+       come from the owner's reserve, since the start is fragment E of the
+       owner's group.
 
 Verification
 ------------

@@ -119,6 +119,13 @@ the frame has gone. Releasing the owner at that point let a frame of the other
 group take reserve pages while these were still in use, so two frames shared
 a reserve sized for one.
 
+When a start fragment closes the owner frame (Resequencing, step 2), the frame
+that it begins becomes the owner, recorded with the start's SN. (model) The
+start can hold a reserve page already, since as fragment E it was eligible
+while the owner frame assembled. With the owner left on the dropped frame,
+that page kept the owner in place, no fragment of the new frame could take a
+reserve page, and both protocol models stalled on lossless lines.
+
 Pages are handed out in line order within a cycle, and a reserve claim by a
 lower-numbered line is seen by the higher-numbered lines in the same cycle.
 (model) Deciding every line's claim on the state at the start of the cycle let
@@ -161,10 +168,12 @@ most one decision a group a cycle:
 1. In ASSEMBLING, a head with 1 <= (E - SN) mod 2^14 < 2^13 is stale. It is
    discarded and counted.
 2. In ASSEMBLING, a head with SN = E is taken into the frame in assembly and E
-   advances. If it is not a start fragment and the frame in assembly is empty,
-   or it is a start fragment and the frame is not empty, the frame is dropped
-   and the group goes to SYNC. A taken end fragment completes the frame, which
-   is queued for the checker, and the group stays in ASSEMBLING.
+   advances. A taken end fragment completes the frame, which is queued for the
+   checker, and the group stays in ASSEMBLING. A start fragment that finds the
+   frame not empty closes that frame as dropped, counted in
+   ``RX_INVALID_DROPS`` by the checker, and is the first fragment of the next
+   frame in the same step. The group stays in ASSEMBLING. A non-start that
+   finds the frame empty is dropped, and the group goes to SYNC.
 3. In ASSEMBLING, when every member line has a head and none has SN = E, or
    the loss timer expires, fragment E is lost. It is counted in
    ``RX_LOST_FRAGMENTS``, the frame in assembly (if it has any fragment) is
@@ -188,6 +197,9 @@ Without the roll-back, each owner dropped in this way left the pages of its
 fragment in progress below the reserve, and with a pool of two pages the
 loopback model found reserve pages in use by a group that no longer owned
 the reserve.
+
+A far end that aborts a frame on a fragment boundary sends no end fragment,
+and the next frame follows at the next SN. Only the aborted frame is lost.
 
 A taken fragment leaves the descriptor FIFO and becomes a fragment record of
 its frame, in SN order. Taken fragments must leave the FIFO, since a one-line
@@ -316,16 +328,19 @@ atomic. It leaves out bytes within pages and page sharing, the duration of the
 tag pass (header check and tag pass are one step), key installs other than the
 one that follows a core reset, ``LINE_CFG`` flushes, bad TC-CRC fragments
 (a lost fragment stands for them), foreign lines, and frames of more than two
-fragments.
+fragments. Its far end may abort a frame after the start fragment, within
+the fault budget, once the group assembles. The abort is no loss, so the
+frame behind it must still be released.
 
-The pipeline model runs fixed traffic (five scenarios, with one core reset in
-any cycle, the loss timer in any cycle of a lossy scenario and
-``host_rx_tready`` at random). It leaves out bank conflicts between the tag
-pass and the release (each reads one unit a cycle without stalls), the macro
-read latency, the header check, bad TC-CRC fragments, ``LINE_CFG`` flushes and
-key installs. It consumes a dropped or discarded fragment within one cycle
-instead of one page a cycle, and the release consumes a failed frame in the
-cycle that it takes the frame over instead of reading it through.
+The pipeline model runs fixed traffic in six scenarios, one of which aborts a
+frame after its second fragment, with one core reset in any cycle, the loss
+timer in any cycle of a lossy scenario and ``host_rx_tready`` at random. It
+leaves out bank conflicts between the tag pass and the release (each reads
+one unit a cycle without stalls), the macro read latency, the header check,
+bad TC-CRC fragments, ``LINE_CFG`` flushes and key installs. It consumes a
+dropped or discarded fragment within one cycle instead of one page a cycle,
+and the release consumes a failed frame in the cycle that it takes the frame
+over instead of reading it through.
 
 A third model, ``rx_loopback``, checks the loss timer of the RTL, which
 stands still while the buffer holds its group back (RX path, section
@@ -351,8 +366,8 @@ in place of the protocol's:
 The far end holds the line of the owner group once, while the owner frame
 assembles and a frame of another group holds pages, and sends on it again when
 a frame of another group has left the buffer. It holds no other line, loses
-nothing and deals each group's fragments over its lines in any order. The
-timer value is abstracted. Once the far end has held a line, a group's timer
+nothing, aborts at most one frame after its start fragment and deals each
+group's fragments over its lines in any order. The timer value is abstracted. Once the far end has held a line, a group's timer
 may expire in any state in which it runs, is not held back and no head of the
 group can be taken or discarded. Both groups start assembling, as on a link
 that has run before, and the start-up in SYNC is left to the message model.
@@ -369,7 +384,7 @@ far end stops. The run record of the models has the traces and the sizes
 tried.
 
 The runs of ``make -C murphi model`` recorded in the run record of the
-models, each on 2 threads, found no error in ``rx_messages`` (6,259,284
-states, 404 s), ``rx_pipeline`` (326,415 states, 257 s) and ``rx_loopback``
-(82,203 states, 3 s), and proved liveness. With release 1.2's rule the
+models, each on 2 threads, found no error in ``rx_messages`` (6,621,166
+states, 374 s), ``rx_pipeline`` (373,214 states, 297 s) and ``rx_loopback``
+(212,987 states, 6 s), and proved liveness. With release 1.2's rule the
 loopback model deadlocks, as required.

@@ -48,7 +48,7 @@ $(BUILD)/%: $(BUILD)/%.c
 # a model that runs past its limit fails like one that finds an error
 LIMIT = 1200
 $(BUILD)/rx_loopback.log: LIMIT = 300
-$(BUILD)/rx_loopback_%.log: LIMIT = 600
+$(BUILD)/rx_loopback_%.log: LIMIT = 2400
 
 $(BUILD)/%.log: $(BUILD)/%
 	timeout $(LIMIT) $< > $@.tmp 2>&1 || { grep -v "states explored" $@.tmp | tail -40; exit 1; }

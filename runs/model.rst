@@ -8,7 +8,9 @@ rumur 2025.02.02 (Debian package), the verifier compiled with
 ``rx_pipeline`` check the protocol given in the RX protocol unit document, and
 every change below is in it. ``rx_loopback`` checks the loss timer of the RTL
 (RX path, section Resequencer) against a far end that holds a line, with the
-timer rule of release 1.3, and with release 1.2's, which must deadlock.
+timer rule of release 1.3, and with release 1.2's, which must deadlock. All
+three take a start fragment as release 1.3 does (Release 1.3: a start that
+closes a frame).
 
 Final runs
 ----------
@@ -22,35 +24,33 @@ Final runs
      - Time
      - Result
    * - ``rx_messages``
-     - 6,259,284
-     - 28,712,666
-     - 404 s
+     - 6,621,166
+     - 30,089,669
+     - 374 s
      - no error, liveness proved
    * - ``rx_pipeline``
-     - 326,415
-     - 12,535,204
-     - 257 s
+     - 373,214
+     - 14,031,811
+     - 297 s
      - no error, liveness proved
    * - ``rx_loopback``, timer of release 1.3
-     - 82,203
-     - 236,317
-     - 3 s
+     - 212,987
+     - 633,519
+     - 6 s
      - no error, liveness proved
    * - ``rx_loopback_1_2``, timer of release 1.2
-     - 686
-     - 1,444
+     - 923
+     - 2,033
      - 0 s
      - deadlock, the expected result (the owner with an empty frame, below)
 
 These are the runs of ``make -C murphi model`` on the release 1.3 RTL's
-models, 13 min 40 s in all with generation and compilation, on 2 threads of a
-machine that other jobs shared (load average 9 to 12 on 15 cores).
-``rx_messages`` and ``rx_pipeline`` are the models with the two checked
-stages of ``rx_check`` (see Checked stages below), unchanged since release
-1.1, and explored the same states as in every run before (350 s and 260 s at
-release 1.2). The release 1.2 run stops at the first deadlock that a thread
-reaches, so its state count differs from run to run (671 to 1,835 states in
-the runs recorded here).
+models with the start take and the far end's abort, 14 min 8 s in all with
+generation and compilation, on 2 threads of a machine that other jobs shared
+(load average 10 to 14 on 15 cores). The release 1.2 run stops at the first
+deadlock that a thread reaches, so its state count differs from run to run
+(671 to 1,835 states in the runs recorded here, 923 in this one, with the far
+end holding line 2).
 
 Size checked
 ------------
@@ -90,13 +90,15 @@ All models have two groups: group 0 on lines 0 and 1, group 1 on line 2.
      - check and replay update (one step), two checked stages, release
    * - faults
      - any two of: loss, duplicate on either line, forged data, a replayed
-       copy of an accepted frame, a core reset with a new key
+       copy of an accepted frame, a core reset with a new key, a frame
+       aborted by the far end
      - one traffic scenario each: normal, SN 7 lost, SN 7 duplicated, SN 7
-       late behind the next frame, frame 0 forged with frame 1 reusing its PN;
-       a core reset in any cycle, the loss timer in any cycle of a lossy
-       scenario, ``host_rx_tready`` at random
+       late behind the next frame, frame 0 forged with frame 1 reusing its
+       PN, frame 0 aborted after its second fragment; a core reset in any
+       cycle, the loss timer in any cycle of a lossy scenario,
+       ``host_rx_tready`` at random
      - the far end holds the owner group's line once, the loss timer after
-       that; no loss on the lines
+       that, and aborts one frame; no loss on the lines
 
 Both buffers are smaller than two largest frames. The checks are: every page
 counted in exactly one place (free count against the page table, no page
@@ -750,9 +752,10 @@ release 1.3 models, 2 threads:
      - 256 s
      - pass, liveness proved
 
-``make -C murphi sizes`` took 11 min 4 s with generation and compilation.
-The figures equal those of the fourth rule at ``37da3c1`` above, as they
-must, since only the defaults of the constants changed. The RX unit test
+``make -C murphi sizes`` took 11 min 4 s with generation and compilation. The
+figures equal those of the fourth rule at ``37da3c1`` above, as they must,
+since only the defaults of the constants changed. They are from before the far
+end's abort, and the runs with it follow in the next section. The RX unit test
 ``owner_empty`` is the bench test of the trace:
 
 .. list-table::
@@ -772,14 +775,187 @@ The model leaves the roll-back's delay out: in the RTL the walker returns the
 pages a few cycles after the drop, where the model returns them in the same
 step. Larger sizes (three lines a group, a pool of three) were not run.
 
+Release 1.3: a start that closes a frame
+----------------------------------------
+
+In release 1.3 a start fragment with SN = E that finds the frame in assembly
+not empty closes that frame as dropped and is the first fragment of the next
+frame, and the group stays assembling. In release 1.2 the start was dropped
+with the frame and the group went to SYNC. The three models had release 1.2's
+take, but none could reach it. Their far ends sent every end fragment, and a
+lost end fragment leaves a gap in the SNs, so the start behind it is ahead of
+E. A far end that aborts a frame on a fragment boundary, as the block's own
+TX does, sends the case on lossless lines. Each model now has the new take
+and a far end that aborts a frame after its start fragment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Abort
+     - Owner when its frame is closed by a start
+   * - ``rx_messages``
+     - any frame but the last, once the group assembles, within the budget
+       of two faults
+     - passes to the new frame (``OWNER_PASSES_TO_NEXT_FRAME``)
+   * - ``rx_pipeline``
+     - scenario 5: group 0's frame 0 ends after SN 15, frame 1 is SN 0 and 1
+     - passes to the new frame (``OWNER_PASSES_TO_NEXT_FRAME``)
+   * - ``rx_loopback``
+     - at most one frame (``ABORTS``), any but the last
+     - held with the dropped frame until its release, as in the RTL
+
+An abort is no loss. It does not let the loss timer run and does not excuse a
+missing frame, so the frame behind the aborted one must be released. The
+message model aborts only once the group assembles, because at start-up in
+SYNC the end of the next frame can be discarded before its start arrives,
+which loses that frame as any start-up can. Scenario 5 sends SN 14 and 15 on
+one line for the same reason.
+
+Owner passed to the new frame (``rx_messages`` and ``rx_pipeline``,
+``OWNER_PASSES_TO_NEXT_FRAME``). While the owner frame assembles, the start is
+fragment E and can take a reserve page as a fragment of the owner frame. With
+the owner left on the dropped frame, known by its start SN, that page kept the
+owner after the dropped frame had gone, and no fragment of the new frame could
+take a reserve page. The owner now passes to the new frame at the take. In the
+full models a fault or a core reset is always left to end such a stall, by the
+loss timer, so it was found in scratch copies with the abort as the only
+event: the message model without line faults and core resets and with both
+groups assembling from the start, the pipeline model with scenario 5 alone and
+no core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch copy
+     - Switch true
+     - Switch false
+   * - ``rx_messages``, aborts only
+     - no error, 14,510 states, 1 s
+     - liveness "buffer drains" violated, 12,171 states
+   * - ``rx_pipeline``, scenario 5 without a core reset
+     - no error, 3,018 states, 5 s
+     - liveness "every frame completes or is dropped" violated, 2,604 states
+
+The pipeline trace ends in this state. Group 0's frame 0 holds SN 14 on a
+general page and SN 15 on a reserve page, and owns the reserve (group 0, start
+SN 14). SN 0 has closed it, and it waits in checked stage c as a failed frame.
+Frame 1 holds SN 0 on a reserve page, with E = 1, and group 1's SN 0 waits in
+line 2's FIFO on a general page. One page is free. Once frame 0 is consumed,
+three pages are free, which is R. SN 1 of group 0 is not a fragment of the
+owner frame, SN 1 of group 1 is not of the owner group, and SN 0's reserve
+page keeps the owner, so neither line can take a page::
+
+    liveness property "every frame completes or is dropped" violated
+
+The message model stalls in the same way. A second run of its scratch copy
+with deadlock detection set to ``stuttering`` gave the whole trace (14 steps):
+group 0's SN 6 takes a general page, the far end aborts frame 0, SN 7 takes a
+reserve page as fragment E of the owner frame (group 0, start SN 6) and
+closes it, and the dropped frame is released. Two pages are free, which is R,
+SN 7 keeps the owner, and neither group 0's SN 0 nor group 1's SN 3 may take
+a page::
+
+    The following is the error trace for the error:
+
+            deadlock
+
+The loopback model has the owner of the RTL, which leaves with its frame. A
+start that closes the owner frame holds the owner until the dropped frame's
+release, and the new frame claims the reserve afresh. A scratch copy with an
+assertion against a start on a reserve page closing the owner frame failed
+after 2,720 states, so the model reaches the case in which the new frame's
+first page comes from the owner's reserve. Its checks (reserve pages outside
+the owner group, the owner frame finds a page, every page in one place,
+liveness) hold with it.
+
+Fragment records are in none of the models. In the RTL the start's record
+can come from the owner's record reserve, 26 - c for an owner of c
+fragments. A frame without its end fragment holds at most 25 fragments,
+since a 26th fragment that is not an end passes 1,626 bytes (each has at
+least 64), so that reserve holds at least one record when a start closes the
+frame. When the dropped frame is released, its c records return and at least
+25 are free, the most that the new frame can still take, and while no group
+owns the reserve the other groups take records only above 26.
+
+The runs of ``make -C murphi model`` are in Final runs above. ``make -C
+murphi sizes`` runs the loopback model with the abort at the other sizes, 2
+threads. Before is the release 1.3 run without the abort (Release 1.3: the
+owner with an empty frame).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+     - Result after
+   * - ``rx_messages``
+     - 6,259,284 states, 404 s
+     - 6,621,166 states, 374 s
+     - pass, liveness proved
+   * - ``rx_pipeline``
+     - 326,415 states, 257 s
+     - 373,214 states, 297 s
+     - pass, liveness proved
+   * - ``rx_loopback``
+     - 82,203 states, 3 s
+     - 212,987 states, 6 s
+     - pass, liveness proved
+   * - ``rx_loopback_1_2``
+     - deadlock, 686 states
+     - deadlock, 923 states
+     - the expected deadlock
+   * - ``rx_loopback_2_2``
+     - 396,104 states, 15 s
+     - 907,578 states, 35 s
+     - pass, liveness proved
+   * - ``rx_loopback_3_1``
+     - 619,467 states, 22 s
+     - 2,419,864 states, 94 s
+     - pass, liveness proved
+   * - ``rx_loopback_3_2``
+     - 3,294,080 states, 130 s
+     - 12,669,260 states, 583 s
+     - pass, liveness proved
+   * - ``rx_loopback_any_2_1``
+     - 221,714 states, 7 s
+     - 558,575 states, 21 s
+     - pass, liveness proved
+   * - ``rx_loopback_any_2_2``
+     - 882,237 states, 33 s
+     - 2,024,675 states, 78 s
+     - pass, liveness proved
+   * - ``rx_loopback_any_3_1``
+     - 1,118,436 states, 45 s
+     - 4,737,973 states, 202 s
+     - pass, liveness proved
+   * - ``rx_loopback_any_3_2``
+     - 5,756,821 states, 256 s
+     - 22,893,220 states, 1,037 s
+     - pass, liveness proved
+
+With three frames a group either of the first two can be aborted, so the
+three-frame runs grew about four times. ``rx_loopback_3_2`` came within 17 s
+of the old limit of 600 s, and ``rx_loopback_any_3_2`` was expected near
+1,400 s, so the limit of the loopback variants in ``murphi/Makefile`` was
+raised to 2,400 s. ``make -C murphi sizes`` took 37 min 40 s with generation
+and compilation. It ran with the limit of 1,200 s up to
+``rx_loopback_any_3_2``, and was stopped and started again with 2,400 s as
+that run began.
+
 Not checked
 -----------
 
 The models leave out what the unit document lists for each. In particular
 bank conflicts between the two read passes, the one-page-a-cycle consumption
 of dropped fragments, the release pass of a failed frame (one cycle in
-``rx_pipeline``), ``LINE_CFG`` flushes and key installs under traffic are not
-modelled, and the reserve size R = 33 is derived, not model-checked: the
-models use their own R, the bound of their largest frame. ``rx_loopback``
-uses a fixed R as well, not the reserve of the RTL that shrinks while the
-owner frame assembles.
+``rx_pipeline``), ``LINE_CFG`` flushes, key installs under traffic and
+fragment records are not modelled, and the reserve size R = 33 is derived,
+not model-checked: the models use their own R, the bound of their largest
+frame. ``rx_loopback`` uses a fixed R as well, not the reserve of the RTL that
+shrinks while the owner frame assembles. The models' frames have two or three
+fragments, so the 26-fragment and 1,626-byte limits are never reached, also
+not by a start that closes a frame. In ``rx_messages`` and ``rx_pipeline`` a
+stall on lossless lines shows in liveness only where no fault or core reset
+is left to end it through the loss timer.

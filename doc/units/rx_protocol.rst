@@ -124,7 +124,8 @@ that it begins becomes the owner, recorded with the start's SN. (model) The
 start can hold a reserve page already, since as fragment E it was eligible
 while the owner frame assembled. With the owner left on the dropped frame,
 that page kept the owner in place, no fragment of the new frame could take a
-reserve page, and both protocol models stalled on lossless lines.
+reserve page, and both protocol models stalled on lossless lines when the
+abort was the only event.
 
 Pages are handed out in line order within a cycle, and a reserve claim by a
 lower-numbered line is seen by the higher-numbered lines in the same cycle.
@@ -367,21 +368,21 @@ The far end holds the line of the owner group once, while the owner frame
 assembles and a frame of another group holds pages, and sends on it again when
 a frame of another group has left the buffer. It holds no other line, loses
 nothing, aborts at most one frame after its start fragment and deals each
-group's fragments over its lines in any order. The timer value is abstracted. Once the far end has held a line, a group's timer
-may expire in any state in which it runs, is not held back and no head of the
-group can be taken or discarded. Both groups start assembling, as on a link
-that has run before, and the start-up in SYNC is left to the message model.
-Fragment records are not modelled (a take waits only for a frame queue
-entry), the reserve is fixed instead of shrinking while the owner frame
-assembles, and the checker is one step followed by the two checked stages and
-the release. Instead of one group at a time on the reserve, the model checks
-that a group other than the owner's holds no more reserve pages than it has
-lines and that the owner frame's next fragment always finds a free page. Two
-frames of two fragments a group, a general pool of one page and one hold are
-the smallest size at which the pool runs out. At that size release 1.2's rule
-deadlocks on an owner whose frame holds no fragment yet and whose line the
-far end stops. The run record of the models has the traces and the sizes
-tried.
+group's fragments over its lines in any order. The timer value is abstracted.
+Once the far end has held a line, a group's timer may expire in any state in
+which it runs, is not held back and no head of the group can be taken or
+discarded. Both groups start assembling, as on a link that has run before, and
+the start-up in SYNC is left to the message model. Fragment records are not
+modelled (a take waits only for a frame queue entry), the reserve is fixed
+instead of shrinking while the owner frame assembles, and the checker is one
+step followed by the two checked stages and the release. Instead of one group
+at a time on the reserve, the model checks that a group other than the owner's
+holds no more reserve pages than it has lines and that the owner frame's next
+fragment always finds a free page. Two frames of two fragments a group, a
+general pool of one page and one hold are the smallest size at which the pool
+runs out. At that size release 1.2's rule deadlocks on an owner whose frame
+holds no fragment yet and whose line the far end stops. The run record of the
+models has the traces and the sizes tried.
 
 The runs of ``make -C murphi model`` recorded in the run record of the
 models, each on 2 threads, found no error in ``rx_messages`` (6,621,166

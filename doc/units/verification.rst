@@ -248,16 +248,21 @@ Test plan
        fragment, fragments of 0, 90 and 130 payload bytes, of two octets and
        with start and end set, an unknown control character on an idle line
        and in place of an end code (exactly one fragment bad, one lost and
-       four stale), a TC-CRC error, a bad codeword, a line stopped past the
-       loss timer (400 cycles), late fragments inside and past the timer, and
-       the bench tests of the Murphi counterexamples (a copy of fragment E
-       beside a buffer filled to the reserve, two due fragments in one cycle
-       at the reserve, a frame dropped while a fragment is on a reserve page,
-       a lost start after a core reset, a late fragment behind a start);
-       seven fragments of a frame whose start is lost, queued on line 1 ahead
-       of a fragment of the next frame and made stale by that frame's start
-       on line 0, then line 3 filling the buffer with ``host_rx_tready`` low
-       while the fragment on line 1 still waits (Buffer pages and ready)
+       four stale), a TC-CRC error, a bad codeword, the end fragments of two
+       frames on the one line of group 1 started behind an unknown control
+       character and behind a bad sync octet in the same codeword, which the
+       receiver skips, so that both frames are lost and the end code 90 of
+       the next codeword ends no fragment (Codewords on the line), a line
+       stopped past the loss timer (400 cycles), late fragments inside and
+       past the timer, and the bench tests of the Murphi counterexamples (a
+       copy of fragment E beside a buffer filled to the reserve, two due
+       fragments in one cycle at the reserve, a frame dropped while a
+       fragment is on a reserve page, a lost start after a core reset, a late
+       fragment behind a start); seven fragments of a frame whose start is
+       lost, queued on line 1 ahead of a fragment of the next frame and made
+       stale by that frame's start on line 0, then line 3 filling the buffer
+       with ``host_rx_tready`` low while the fragment on line 1 still waits
+       (Buffer pages and ready)
      - 1, 2
    * - ``tx_lines``
      - four groups at line rates 1, 1/2, 3/4 with 1/2 and 1/4, and 1/3, weights
@@ -430,7 +435,7 @@ passes the bench.
      - 3.0
      - 1,600-byte frames on eight groups
    * - ``line_loss``
-     - 172,365
+     - 175,522
      - 6.2
      - three fills of the buffer to the reserve; part ``rx_repairs``
    * - ``tx_lines``
@@ -470,9 +475,15 @@ passes the bench.
      - 1.9
      - hold of 20,000 cycles, drain of the held frames
    * - total
-     - 1,273,311
+     - 1,276,468
      - 50.1
      -
+
+The phase of skipped codewords in ``line_loss`` was added after these times
+were taken and adds 3,157 cycles. With two threads on a loaded machine the
+run took 5.0 and 5.4 s before it and 4.8 to 7.0 s with it, within the spread
+of the machine. The twelve runs took 62 s together in that setting, each
+with its build.
 
 A phase that stops moving ends 10,000 cycles later, so a failing run takes
 little longer than a passing one.
@@ -502,6 +513,9 @@ reading.
   rises, which holds in a simulation without delays wherever the pin rises.
 - A fragment of fewer than four octets fails its TC-CRC and counts in
   ``RX_BAD_FRAGMENTS``.
+- An end code (90 + k) with no fragment in progress is skipped with the rest
+  of its codeword and counts in no counter, as an unknown control character
+  on an idle line does.
 - A group waiting for a start fragment discards a non-start head while no
   other member line holds a start fragment at its head. The far end therefore
   sends the first frame after a reset, a change of lines or a fault on one
@@ -816,6 +830,40 @@ mutants of release 1.1").
      - Not caught. The lead waits for the free register anyway, so the pick
        moves by a cycle inside the same engine slot and the ports showed no
        difference.
+
+On the RTL of release 1.3 the check catches 29 of 30 and 15 of 20. Its
+survivors are 3 and 90 from the draw of release 1.1 and four new ones, each
+run on a copy of its file with the one change, beside the design, in the
+project's simulator with seed 1 (run record "Surviving mutants of release
+1.3"). One is caught by a phase added to ``line_loss``. The others change
+nothing that the specification rules on, or were not traced to the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor of release 1.3
+     - Verdict
+   * - 102, ``rx_deframer``, a skipped codeword skips one octet only
+     - Caught by the end fragments in skipped codewords in ``line_loss``. The
+       copy releases both frames, whose end fragments start behind an
+       unknown control character and behind a bad sync octet.
+   * - 104, ``tx_ingress``, pipeline clear while a job waits in the job
+       register
+     - Visible at the ports only in when ``host_tx_tready`` takes beats. The
+       lines and ``host_rx`` carry the same octets in the same cycles, and
+       the specification does not fix when a beat past the first F - 10 bytes
+       is taken.
+   * - 98, ``tx_ingress``, every unit held by the lead rule
+     - Visible at the ports as timing and as the octet at which fragments
+       start, within what the specification allows. It is the change of
+       release 1.1's mutant 97.
+   * - 93, ``tx_splitter``, the dealer's fragment length loaded in every
+       state
+     - Not decided. A first fragment dealt with another length is given back
+       before a header can use it. The check of the next line behind a first
+       fragment can run with another length, and whether that reaches a port
+       was not found.
 
 Not covered
 -----------

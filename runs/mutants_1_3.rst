@@ -37,7 +37,8 @@ design or the copy counted the cycles in which the change decides.
    * - 93
      - ``tx_splitter`` line 671, ``deal_len`` loaded from the request in
        every dealer state
-     - not decided
+     - visible (a first fragment runs dry) in scratch runs at some seeds,
+       not caught
 
 Caught
 ------
@@ -64,8 +65,9 @@ to 3. The copy fails at seeds 1 and 2 with the same lines::
    ERROR [cycle 10770] group 1: frame 29 was released but must be dropped
    ERROR [cycle 11155] end fragments behind an unknown control character and a bad sync octet: RX_LOST_FRAGMENTS moved by 0, expected 2 to 2
 
-The end code 90 after an idle line is skipped with its codeword and counted
-nowhere on the design, which the phase also holds it to.
+On the design, the end code 90 in the codeword after the skipped one finds no
+fragment in progress, so that codeword is skipped too and counts nowhere,
+which the phase also checks.
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +130,8 @@ some of them (probe on the design):
      - 262
      - same
 
-A lead is still only picked into a free job register, so pipe_clear rising a
-cycle early rarely moves a pick. In ``latency_f89`` 170 beats of group 0 are
+A lead is still only picked into a free job register, so ``pipe_clear``
+rising a cycle early rarely moves a pick. In ``latency_f89`` 170 beats of group 0 are
 taken 3 cycles later than on the design, in 16 spells from byte 168 to byte
 268 of frames of part ``tx_short_frames``. Every line carries the same octets
 in the same cycles as on the design. The specification leaves open when the
@@ -139,27 +141,31 @@ written.
 Mutant 98 holds every unit, not only a lead, while another first fragment has
 urgent units left or the pipeline is not clear. It is the change of release
 1.1's mutant 97. The port logs differ from the design's in all six TX runs.
-In ``latency_f89``, whose traffic does not depend on the block's timing,
+In ``latency_f89``, where the copy and the design are sent the same frames,
 every line carries the same fragments in the same order, and 10 of them start
 at another octet of their codeword (behind an end or in a new codeword). In
 ``workload`` ``cycles_per_block`` reads 9.998 against 9.997. The bench's
 checks pass, and the specification allows both orders of issue.
 
-Not decided
------------
+Visible, not caught
+-------------------
 
 Mutant 93 loads ``deal_len`` whenever a request is presented, also while the
 dealer is busy. The product of a charge or a next fragment is taken in the
 cycle after the load, so it keeps the design's length. Later the length is
-read in two places only. The first is where a first fragment lands (room in the partition, the promised
-words and ``frag_size``). A first fragment that lands with another length
-does not fit its frame's size, and ``first_ready`` needs that fit, so no
-header can use it. It is given back in the next cycle, and the words promised
-and the descriptor reserved for it are given back with the same length. The
-deal is then made again. The second is the check of the next line that
-follows a first fragment, whose trial charge uses the length. With another
-length the check may let the first fragment go before the line of the next
-fragment is known to have room. The probe counted:
+read in two places only. The first is where a first fragment lands (room in
+the partition, the promised words and ``frag_size``). A first fragment that
+lands with another length does not fit its frame's size, and ``first_ready``
+needs that fit, so no header can use it. It is given back in the next cycle,
+with the words promised and the descriptor reserved for it, and dealt again.
+The second is the check of the next line that follows a first fragment,
+whose trial charge uses the length. The other length comes from a request
+that is presented in the very cycle in which the first fragment lands right:
+a next fragment of a frame cut at another F, or the charge at a frame's end.
+A shorter length can make the check pick the first fragment's own line where
+the design picks the other line, which has no room. The first fragment then
+starts before the line of its next fragment has room, and runs dry at the
+crossing into it. In the six TX runs the probe counted:
 
 .. list-table::
    :header-rows: 1
@@ -193,17 +199,55 @@ fragment is known to have room. The probe counted:
      - 0
      - 0
 
-The port logs of all six runs equal the design's. The other length comes
-from a request that arrives while the first fragment is dealt, in practice
-the charge of another group's frame end. Whether a wrong check result reaches
-a port was not found. That needs such a charge in the cycle in which a first
-fragment lands, while the next line of a two-line group has less than five
-words of room, and no stimulus was built for it.
+The port logs of those runs equal the design's, so a scratch run was written
+for the check. ``FRAG_SIZE`` is 64 while a 1,600-byte frame of one group
+starts and is written to 89 after its first 80 bytes, and then short frames
+of a two-line group are queued, whose second line is slow. Frames of 79 to
+100 bytes, two fragments each with the tag out of the first, leave the two
+charges apart by close to a fragment, which is where the two lengths pick
+different lines. Two settings failed on the copy and passed on the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Copy
+     - Design
+   * - group 0 on line 0 at half rate; group 1 on lines 2 and 3 of weight
+       100, line 3 ready 10% of cycles at random; 15 rounds of 20 frames of
+       79 to 83 bytes; seed 1
+     - FAIL at cycle 31,802, line 2 runs dry, 234 cycles after the one
+       wrong check
+     - PASS, 292,157 cycles
+   * - group 6 on line 6; group 2 on lines 2 (weight 150) and 3 (weight 100,
+       a byte every 4 cycles); 6 rounds of 20 frames of 79 to 100 bytes;
+       seed 2
+     - FAIL at cycle 31,406, line 2 runs dry, 234 cycles after the one
+       wrong check, then TX stops
+     - PASS, 43,230 cycles
+
+::
+
+   M93 cycle 31172: check of group 2 passes, the design's would hold (pick 2, design pick 3, used 26), landing right 1
+   M93 cycle 31204: go of group 2 after a wrong check, next line used 25 26 desc_ok 10110011 nx_ready 00000000
+   ERROR [cycle 31406] line 2: line_tx_valid fell inside a codeword or fragment (octet 15); last 32 cycles, newest right: valid 11111111111111111111111111111110 ready 11111111111111111111111111111111
+
+The second setting passes on the copy at seeds 1 and 3. A request presented
+in the cycle in which a first fragment lands right was met 0 to 2 times in
+40 to 120 frames in the settings tried, also with the weights and frame
+lengths that keep the charges apart at nearly every first fragment, with
+host gaps, and with 1- to 4-byte frames on six other groups for their
+charges. A wrong check also needs the second line to be full then, so a
+phase of the length that the runs allow would catch the copy only at some
+seeds. No phase was added.
 
 Open
 ----
 
-- Mutant 93 is not decided.
-- Sign-off's mutant check was not run on the new bench. Since 102 fails it,
-  the draw is expected to read 29 of 30 and 16 of 20, not measured.
-- Only ``line_loss`` was run at seeds 2 and 3.
+- Mutant 93 is not caught. A phase that catches it at every seed needs a way
+  to present a request in the cycle in which a first fragment lands, which was
+  not found.
+- Sign-off's mutant check was not run on the new bench. With 102 caught, the
+  same draw should read 29 of 30 and 16 of 20, which was not measured.
+- Only ``line_loss`` was run at seeds 2 and 3. The scratch runs of 93 were
+  made in the build folder and are not kept.

@@ -65,6 +65,16 @@ to 3. The copy fails at seeds 1 and 2 with the same lines::
    ERROR [cycle 10770] group 1: frame 29 was released but must be dropped
    ERROR [cycle 11155] end fragments behind an unknown control character and a bad sync octet: RX_LOST_FRAGMENTS moved by 0, expected 2 to 2
 
+The sign-off command mutates one instance, and its draw puts mutant 102 in
+the deframer of line 6: a landing run on ``1186b29`` still listed it as a
+survivor (15 of 20 in control logic). The phase now sends the same two frames
+on group 3, alone on line 6, as well (``RX_LOST_FRAGMENTS`` by 4). On a copy
+with the mutant in every deframer the line 6 part fails too, since its end
+fragments are then counted stale::
+
+   ERROR [cycle 11193] end fragments behind an unknown control character and a bad sync octet: RX_LOST_FRAGMENTS moved by 2, expected 4 to 4
+   ERROR [cycle 11193] end fragments behind an unknown control character and a bad sync octet: RX_STALE_FRAGMENTS moved by 2, expected 0 to 0
+
 On the design, the end code 90 in the codeword after the skipped one finds no
 fragment in progress, so that codeword is skipped too and counts nowhere,
 which the phase also checks.

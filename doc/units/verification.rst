@@ -249,7 +249,7 @@ Test plan
        with start and end set, an unknown control character on an idle line
        and in place of an end code (exactly one fragment bad, one lost and
        four stale), a TC-CRC error, a bad codeword, the end fragments of two
-       frames on the one line of group 1 started behind an unknown control
+       frames on the one line of group 1 and of group 3 started behind an unknown control
        character and behind a bad sync octet in the same codeword, which the
        receiver skips, so that both frames are lost and the end code 90 of
        the next codeword ends no fragment (Codewords on the line), a line

@@ -2,81 +2,52 @@ Shendi-BEF integration
 ======================
 
 Shendi-BEF is delivered to the chip as one hard block, ``shendi_bef``, on IHP
-SG13G2. The die is 2,800.64 x 1,875.98 um with its lower left corner at
-(0, 0). It holds the ten SRAM macros of the design and the 101,685 standard
-cells of its synthesis (96,412 without buffers and ties), of which 17,532
-are flops. Signal pins are on Metal2 to Metal5 at the four edges, the supply
-is on TopMetal1 straps, and TopMetal2 is left to the chip. The ports,
-registers and protocols are given in the interface specification. This
-document gives what the chip needs to place, connect, clock, supply and test
-the block.
+SG13G2. Release 1.3 is a new layout of the repaired RTL, built from synthesis
+on the outline, pin order, power grid and macro places of the earlier
+releases. The die is 2,800.64 x 1,875.98 um with its lower left corner at
+(0, 0). It holds the ten SRAM macros of the design and the 134,826 standard
+cells of its final netlist, fill left out. Synthesis gave 105,669 standard
+cells (100,782 without buffers), of which 17,903 are flops. Signal pins are on
+Metal2 to Metal5 at the four edges, the supply is on TopMetal1 straps, and
+TopMetal2 is left to the chip. The ports, registers and protocols are given in
+the interface specification. This document gives what the chip needs to
+place, connect, clock, supply and test the block.
 
-Release 1.2 (tag ``v1.2``, runs made on commit ``b9488d0``) hands off
-release 1.1's layout with ECO 1, described in the next section with its own figures; its views are in
-``views/eco1/``. Release 1.2's release run rebuilt release 1.1's layout byte
-for byte (DEF and netlist), so the figures of release 1.1 below hold for it
-unless the ECO section says otherwise.
+Release 1.3 is commit ``d8273d6``. Each figure names the run it comes from:
 
-The figures are those of the final layout of release 1.1, whose RTL, flow,
-constraints and views are those of commit ``a6819eb``, and each names the run
-it comes from:
+- the release run of ``d8273d6``, which made every stage from synthesis, ran
+  the sign-off command whole and then the own checks (``make signoff``),
+  recorded in the run record "Release 1.3";
+- the own checks of that run (``make -k checks`` on its final layout);
+- the hand-off views committed at ``d8273d6``, which the release run's rebuilt
+  check compares with the views of its own build.
 
-- the release run of commit ``a6819eb``: every stage from synthesis, the
-  sign-off command whole and the own checks (``make signoff``), recorded in
-  the run record "Release 1.1";
-- the own checks and views of the same layout in the project's build, which
-  is the same byte for byte (DEF, netlist, SPEF, abstract, timing models and
-  pin order);
-- for figures not taken again on release 1.1, which the text names, the runs
-  of release 1.0 (run record "Release 1.0") and the whole sign-off runs of
-  commits ``41ecde0`` and ``84e7bc0``.
+Release 1.3 against release 1.2
+-------------------------------
 
-The pin order, the outline, the grid and the macro places are those of
-release 1.0. The port budgets now count from a mean clock arrival 0.17 ns
-later (see Clocks).
+Release 1.2 handed off release 1.1's layout with a metal-only ECO. Release 1.3
+replaces it with a layout of the repaired RTL. Against release 1.2's views
+(``views/eco1/`` at ``b9488d0``), the constraints of both modes and the pin
+order are the same byte for byte. The LEF abstract keeps its outline, pins,
+obstructions and supply shapes and differs only in the antenna figures of 453
+of the 564 signal pins. The timing models keep their 1,124 arcs, pin for pin,
+with new values. At the port loads of the constraints the data ports' figures
+moved by up to 1.48 ns at the slow corner (``mbist_dout[33]``, earlier) and
+0.49 ns at the fast one, and the setup arc of ``rst_fabric_n`` grew by
+2.51 ns. The clock tree path of ``clk_core`` now spans 1.49 to 2.73 ns slow
+and 0.70 to 1.29 ns fast, against 1.75 to 2.80 and 0.83 to 1.33 ns. Software
+sees four changes of behaviour, whose rules are in the interface
+specification:
 
-Release 1.2 (ECO 1)
--------------------
+- each frame takes ``FRAG_SIZE`` at its set-up
+- a start fragment with SN = E ends the frame in assembly, which is dropped
+  and counted in ``RX_INVALID_DROPS``
+- a ``LINE_CFG`` write that keeps a line in its group keeps it usable
+- the page reserve owner's empty frame counts for the loss timer
 
-Release 1.2 is the final layout of release 1.1 with ECO 1, a metal-only
-change of the RX buffer's loss timers (the interface, RX path: a wait for a
-page stops a group's timer only on the line that carries its fragment E). It
-takes 16 of the spare gates, the NAND2 and inverter pairs of clusters 27,
-28, 42, 43 and 44, all in the resequencer's area east of the key island
-between y = 476 and 665 um, and rewires them with new metal. No cell is
-added, removed, moved or resized, and the base layers are unchanged
-(sign-off's frozen check). Its views are in ``views/eco1/``. In release
-1.2's release run the worst setup and hold slack of both modes at the three
-corners came out within 0.1 ps of release 1.1's (func setup +0.1887 ns slow,
-hold +0.0851 ns fast), the clock port skew within 0.03 ps, the workload power
-83.77 mW against 83.72 mW and the static drop unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Against release 1.1
-   * - LEF abstract, pin order, constraints of both modes
-     - the same, byte for byte
-   * - timing models
-     - the same arcs, with values that differ by at most 0.1 ps on the line
-       ports, 3 ps on the scan outputs and 38 ps on the BIST read data
-       (``mbist_dout[26]``, slow corner; 7 ps at the fast corner), none on
-       the host, AHB and clock ports (``make eco1-lib-delta``)
-   * - GDS, netlist, SPEF
-     - the 16 spare gates wired in and 46 nets routed again
-   * - spares left
-     - 93 of the 98 clusters untouched; clusters 27 and 44 keep one NAND2
-       and one inverter each, and every cluster keeps its NOR, buffer, mux and
-       XOR gates (``make check-spare-ties`` on the changed netlist: 1,642
-       spare inputs on their tie nets, 16 gates in use)
-
-The clock tree, the clock insertion and skew, the supply, the feed points
-and the scan chains are those of release 1.1 (own checks on the changed
-layout). Software that may loop the block's TX path back to its RX lines
-must set ``RX_LOSS_TIMER`` below ``TX_TIMEOUT`` by the margin that the
-interface gives, since both reset to 65,535.
+Release 1.2's ECO scripts and views (``eco/``, ``flow/eco1.tcl``,
+``signoff/shendi_bef_eco1.toml`` and ``views/eco1/``) stay in the tree only to
+rebuild release 1.2 from commit ``b9488d0``.
 
 Views
 -----
@@ -85,8 +56,9 @@ Views
 LEF, the two timing models, the constraints of each mode and the pin order are
 also committed under ``views/`` (copied by ``make views-commit``), and the
 sign-off command's rebuilt check holds each committed file equal to the one
-that a build makes. The first line of each of these views names the views
-stage; the versions of the tools that made them are in ``tools/README.rst``.
+that a build makes. In the release run all six were equal. The first line of
+each of these views names the views stage, and the tools that made them are
+listed with their versions in the document "Tools".
 
 .. list-table::
    :header-rows: 1
@@ -132,14 +104,14 @@ hold no arc for ``test_mode`` and ``scan_en``, which the functional mode holds
 at 0, and none for ``ahb_htrans[0]``, which the logic does not read. The shift
 mode has no timing model and is given by its constraints only.
 
-The LEF carries ``ANTENNAGATEAREA`` on the 333 inputs that reach a gate and
-``ANTENNADIFFAREA`` on the 230 outputs and on the 4 inputs that have an
-antenna diode (``test_mode``, ``scan_in[1]``, ``scan_in[2]`` and
-``scan_in[3]``). It also gives the partial metal and cut areas of the
-block's own wires at each pin and their cumulative ratios, to which the chip's
-check adds its own wires. The gate and diffusion areas equal the sums over the
-cell pins that each port's net reaches in the DEF, taken from the kit's cell
-and memory LEFs. The chip's antenna check can use them as they are.
+The LEF committed at ``d8273d6`` carries ``ANTENNAGATEAREA`` on the 333 inputs
+that reach a gate and ``ANTENNADIFFAREA`` on the 230 outputs and on the 3
+inputs that have an antenna diode (``mbist_men``, ``scan_in[6]`` and
+``test_mode``). It also gives the partial metal and cut areas of the block's
+own wires at each pin and their cumulative ratios, to which the chip's check
+adds its own wires. The gate and diffusion areas equal the sums over the cell
+pins that each port's net reaches in the DEF, taken from the kit's cell and
+memory LEFs. The chip's antenna check can use them as they are.
 
 The LEF outline is the die. Its ``SIZE`` is 2,800.64 x 1,875.98 um from the
 origin, the same as the GDS, and every signal pin lies on the outline's edge.
@@ -170,13 +142,8 @@ The views are checked by ``flow/check_views.py`` against the final DEF:
 
 Each prints ``check <name>: ok`` or ``check <name>: FAIL`` with a detail, and
 exits with 1 when any item fails, when a file is missing or when a line cannot
-be read. On the views of the layout of release 1.1 every item passed
-(``make check-views``), the outline among them:
-
-.. code-block:: text
-
-   check lef_outline: ok outline (0.000 0.000) (2800.640 1875.980), die (0.000 0.000) (2800.640 1875.980)
-   check lef_pins: ok 564 pins equal in layer, edge and position (east 160, north 296, south 24, west 84)
+be read. In the own checks of the release run (``make check-views``)
+FIGURE-PENDING.
 
 Clocks
 ------
@@ -205,91 +172,90 @@ each other.
      -
      - constraints
    * - mean arrival at the port registers
-     - 2.606 ns
-     - 1.075 ns
+     - FIGURE-PENDING
+     - FIGURE-PENDING
      - slow
      - release run, clocks group
    * -
-     - 1.737 ns
-     - 0.747 ns
+     - FIGURE-PENDING
+     - FIGURE-PENDING
      - typical
      - release run, clocks group
    * -
-     - 1.233 ns
-     - 0.551 ns
+     - FIGURE-PENDING
+     - FIGURE-PENDING
      - fast
      - release run, clocks group
    * - registers' arrival, earliest to latest
-     - 2.405 to 2.826 ns
-     - 1.060 to 1.091 ns
+     - FIGURE-PENDING
+     - FIGURE-PENDING
      - slow
      - own clock check
    * -
-     - 1.078 to 1.333 ns
-     - 0.543 to 0.549 ns
+     - FIGURE-PENDING
+     - FIGURE-PENDING
      - fast
      - own clock check
    * - largest distance from the mean
-     - 0.230 ns
-     - 0.023 ns
+     - FIGURE-PENDING
+     - FIGURE-PENDING
      - slow
      - own clock check (0.3 ns allowed)
    * -
-     - 0.147 ns
-     - 0.004 ns
+     - FIGURE-PENDING
+     - FIGURE-PENDING
      - fast
      - own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
-     - 0.234 ns (1,156 registers)
-     - 0.024 ns (80 registers)
+     - FIGURE-PENDING
+     - FIGURE-PENDING
      - slow
      - release run, clocks group (0.5 ns allowed)
    * -
-     - 0.130 ns
-     - 0.002 ns
+     - FIGURE-PENDING
+     - FIGURE-PENDING
      - fast
      - release run, clocks group (0.5 ns allowed)
    * - minimum period in the timing model
-     - 8.407 ns
-     - 3.886 ns
+     - 8.441 ns
+     - 3.793 ns
      - slow
-     - views of the layout
+     - views committed at ``d8273d6``
    * -
-     - 3.613 ns
-     - 1.727 ns
+     - 3.485 ns
+     - 1.674 ns
      - fast
-     - views of the layout
+     - views committed at ``d8273d6``
 
-The own clock check (``make check-clocks`` on the layout of release 1.1)
-counts the 17,444 ``clk_core`` and 88 ``clk_fabric`` registers and puts their
-mean insertion delay at 2.595 and 1.068 ns at the slow corner and 1.225 and
-0.547 ns at the fast one. The clocks
-group of sign-off reports a clock slew of at most 76.7 ps at the typical
-corner (150 ps allowed) in the release run. Both
-modes take a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold,
-and derates of 5% early and 5% late on cells and nets. The memory clock pins
-are left out of the insertion figures and each is clocked no later than its
-capture flops at both corners (own clock check). The timing models also give
-the clock tree path from each clock pin (``clk_core`` 1.76 to 2.80 ns slow and
-0.83 to 1.33 ns fast at a clock slew of 0).
+The own clock check (``make check-clocks`` in the release run) counts the
+FIGURE-PENDING ``clk_core`` and FIGURE-PENDING ``clk_fabric`` registers and
+puts their mean insertion delay at FIGURE-PENDING and FIGURE-PENDING ns at the
+slow corner and FIGURE-PENDING and FIGURE-PENDING ns at the fast one. The
+clocks group of the release run reports a clock slew of at most
+FIGURE-PENDING ps at the typical corner (150 ps allowed). Both modes take a
+clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of
+5% early and 5% late on cells and nets. The memory clock pins are left out of
+the insertion figures, and the own clock check holds each of them to be
+clocked no later than the mean of its capture flops at both corners
+(FIGURE-PENDING). The timing models committed at ``d8273d6`` also give the
+clock tree path from each clock pin (``clk_core`` 1.49 to 2.73 ns slow and
+0.70 to 1.29 ns fast at a clock slew of 0).
 
 The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
-about 2.6 ns (slow) and 1.2 ns (fast) ahead of the chip's registers at its
-ports. Timed from the pin itself, the BIST read data leaves the block up to
-5.76 ns after the clock edge at the slow corner (an estimate, see Port
-budgets), which does not fit the 4.25 ns left by its budget. The chip's timing
-with the models gives the same figures, and the clock tree path arcs of the
-models give the chip's clock tree builder the lead to keep.
+about FIGURE-PENDING ns (slow) and FIGURE-PENDING ns (fast) ahead of the
+chip's registers at its ports. Timed from the pin itself, the BIST read data
+leaves the block up to 5.55 ns after the clock edge at the slow corner (slow
+model committed at ``d8273d6``, an estimate, see Port budgets), which does
+not fit the 4.25 ns left by its budget. The chip's timing with the models
+gives the same figures, and the clock tree path arcs of the models give the
+chip's clock tree builder the lead to keep.
 
-``clk_core`` registers arrive within 0.230 ns of the mean at the slow corner
-and 0.147 ns at the fast one, inside the own check's 0.3 ns. Each clock gate
-and its registers are kept to one side of the key island, so that no gated
-clock net passes it (layout document, section Gated clock groups). On release
-1.0 the registers behind gates with loads on both sides arrived up to 0.438
-ns from the mean. The mean insertion delay is 0.17 ns later than on release
-1.0 at both corners.
+Each clock gate and its registers are kept to one side of the key island, so
+that no gated clock net passes it (layout document, section Gated clock
+groups). The placement of the release run found no gated clock net with loads
+on both sides.
 
 Resets
 ------
@@ -359,23 +325,23 @@ carry 10 fF, and the line and BIST outputs 20 fF.
    * - ``host_*``
      - ``clk_core``
      - 3.0 ns
-     - 3.524 (5.250), -0.407 (-0.050)
-     - 1.856 (5.250), 0.368 (0.050)
+     - FIGURE-PENDING (5.250), FIGURE-PENDING (-0.050)
+     - FIGURE-PENDING (5.250), FIGURE-PENDING (0.050)
    * - ``line_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.843 (4.000), -0.493 (-0.050)
-     - 1.630 (4.000), 0.336 (0.050)
+     - FIGURE-PENDING (4.000), FIGURE-PENDING (-0.050)
+     - FIGURE-PENDING (4.000), FIGURE-PENDING (0.050)
    * - ``mbist_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.790 (4.000), -0.735 (-0.050)
-     - 3.164 (4.000), 0.621 (0.050), estimates
+     - FIGURE-PENDING (4.000), FIGURE-PENDING (-0.050)
+     - FIGURE-PENDING (4.000), FIGURE-PENDING (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
-     - 2.408 (8.917), -0.192 (-0.050)
-     - 0.836 (8.917), 0.173 (0.050)
+     - FIGURE-PENDING (8.917), FIGURE-PENDING (-0.050)
+     - FIGURE-PENDING (8.917), FIGURE-PENDING (0.050)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
      - ``clk_core``
      - 4.25 ns
@@ -387,31 +353,29 @@ carry 10 fF, and the line and BIST outputs 20 fF.
      -
      -
 
-The block's figures, in ns, are read from the timing models of the layout of
-release 1.1 by ``check_views.py liberty`` (``make check-views``), setup and the
-latest output from the slow model and hold and the earliest output from the
-fast one. An input's figure is its largest setup or hold value with the clock
-and data slews from 0 to 0.33 ns, plus the clock's mean insertion delay. An
-output's figure is its latest or earliest clock to output delay at its load
-with the clock slew from 0 to 0.33 ns, less the mean insertion delay. The
-insertion delays are those of the own clock check of the same layout:
-``clk_core`` 2.595 ns slow and 1.225 ns fast, ``clk_fabric`` 1.068 ns and 0.547
-ns. The setup limits are the period less the budget and the 0.25 ns setup
-uncertainty, and the hold limits keep the 0.05 ns hold uncertainty. The line
-inputs are the tightest, with 0.157 ns to spare at these slews
-(``line_tx_ready[3]``). The BIST read data figures are estimates, because they
-rest on the kit's memory timing models, whose fast views are at -55 C.
+The block's figures, in ns, are read from the timing models of release 1.3 by
+``check_views.py liberty`` in the own checks of the release run (``make
+check-views``), setup and the latest output from the slow model and hold and
+the earliest output from the fast one. An input's figure is its largest setup
+or hold value with the clock and data slews from 0 to 0.33 ns, plus the
+clock's mean insertion delay. An output's figure is its latest or earliest
+clock to output delay at its load with the clock slew from 0 to 0.33 ns, less
+the mean insertion delay. The insertion delays are those of the own clock
+check of the same run (see Clocks). The setup limits are the period less the
+budget and the 0.25 ns setup uncertainty, and the hold limits keep the
+0.05 ns hold uncertainty. FIGURE-PENDING (tightest port group and its spare
+time). The BIST read data figures are estimates, because they rest on the
+kit's memory timing models, whose fast views are at -55 C.
 
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
 must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
-period. At the slow corner it reached the port 0.516 ns after the mean
-``clk_core`` arrival at the registers on the layout of release 1.0 (timing
-model of ``41ecde0``, clock slew up to 0.33 ns); this figure was not read
-again on release 1.1. The scan ports keep their budgets in
-the functional mode, where ``scan_en`` at 0 leaves them unused, and the timing
-models do not cover them in shift. In shift every port has 10 ns on the clock
-of its domain.
+period. The slow model committed at ``d8273d6`` gives it 2.91 ns from the
+``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is FIGURE-PENDING ns
+after the mean ``clk_core`` arrival at the registers. The scan ports keep
+their budgets in the functional mode, where ``scan_en`` at 0 leaves them
+unused, and the timing models do not cover them in shift. In shift every port
+has 10 ns on the clock of its domain.
 
 Pin order
 ---------
@@ -419,9 +383,9 @@ Pin order
 Signal pins are on Metal3 on the west and east edges, and alternately on
 Metal2 and Metal4 on the north and south edges. An edge is closed to pins
 wherever a macro with its halo stands within 100 um of it, and for 20 um at
-each corner. The spans below are those of the layout of ``41ecde0``, and the
-pin order of release 1.1 is the same (own pin-order check against the final
-DEF).
+each corner. The spans below are those of the pin order view of the release
+run, which is the same file as the one committed at ``d8273d6`` and as that of
+releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -467,16 +431,16 @@ connect to ``VDD``.
 
 The chip's TopMetal2 straps are taken to run west to east. Every crossing of a
 chip strap with a block strap of the same net is a feed point, 75.6 um apart
-along the chip strap. The own feed-point check (``make check-feed-points`` on
-the layout of release 1.1) took chip straps of each net 200 um apart, VDD first
-at 100 um above the die's south edge and VSS 100 um above each VDD strap, and
-found 333 feed points on 9 straps for each net, none more than 200 um from the
-next along its strap.
+along the chip strap. The own feed-point check takes chip straps of each net
+200 um apart, VDD first at 100 um above the die's south edge and VSS 100 um
+above each VDD strap. In the release run (``make check-feed-points``) it
+found FIGURE-PENDING.
 
 The static drop is limited to 2% of the supply on each rail. Sign-off measures
 the block's own part of it, from ideal supplies on all 37 TopMetal1 pin shapes
 of the net. The drop of the chip's grid down to the feed points comes on top
-of it and must fit in the rest, about 1.8% on each rail by the figures below.
+of it and must fit in the rest, FIGURE-PENDING on each rail by the figures
+below.
 
 .. list-table::
    :header-rows: 1
@@ -486,32 +450,33 @@ of it and must fit in the rest, about 1.8% on each rail by the figures below.
      - Limit
      - Run
    * - VDD
-     - 0.196% (2.36 mV)
+     - FIGURE-PENDING
      - 2%
      - release run, estimate
    * - VSS
-     - 0.124% (1.48 mV)
+     - FIGURE-PENDING
      - 2%
      - release run, estimate
 
 Both figures are estimates. They rest on the power of the workload at the
-typical corner only (83.7 mW at 1.2 V, power group of the same run; the
-memories' share comes from their typical models) and on supplies spread
-along the whole straps rather than at the feed points.
+typical corner only (FIGURE-PENDING mW at 1.2 V, power group of the release
+run; the memories' share comes from their typical models) and on supplies
+spread along the whole straps rather than at the feed points.
 
 TopMetal2
 ---------
 
-The block has no shape on TopMetal2 or TopVia2 (``make check-top-metal`` on the
-GDS of the layout of ``41ecde0``), and its LEF has no obstruction or pin there.
-The chip may route over the whole block on TopMetal2. Straps over the block
-must keep the spacing of rule TM2.bR of the SG13G2 layout rules (section 5.25,
-TopMetal2): 5.0 um between TopMetal2 lines where at least one of them is wider
-than 5.0 um and they run in parallel for more than 50 um. Every strap that
-crosses the block runs more than 50 um beside its neighbours, so wide straps
-over the block need 5.0 um, not the 2.0 um of TM2.b. The chip's TopVia2 on the
-2.2 um straps must keep the 0.5 um TopMetal1 enclosure of TV2.c, which leaves
-room for one 0.9 um via (TV2.a) across the strap.
+The block has no shape on TopMetal2 or TopVia2 (FIGURE-PENDING, ``make
+check-top-metal`` on the GDS of the release run), and its LEF has no
+obstruction or pin there. The chip may route over the whole block on
+TopMetal2. Straps over the block must keep the spacing of rule TM2.bR of the
+SG13G2 layout rules (section 5.25, TopMetal2): 5.0 um between TopMetal2 lines
+where at least one of them is wider than 5.0 um and they run in parallel for
+more than 50 um. Every strap that crosses the block runs more than 50 um
+beside its neighbours, so wide straps over the block need 5.0 um, not the
+2.0 um of TM2.b. The chip's TopVia2 on the 2.2 um straps must keep the 0.5 um
+TopMetal1 enclosure of TV2.c, which leaves room for one 0.9 um via (TV2.a)
+across the strap.
 
 Memory BIST
 -----------
@@ -570,22 +535,26 @@ chain n and its last flop drives ``scan_out[n]``.
    * - Chain
      - Clock
      - Flops
-   * - 0, 2, 4, 6
+   * - 0, 3, 5, 6, 7
      - ``clk_core``
-     - 2,181 each
-   * - 1, 3, 5, 7
+     - 2,227 each
+   * - 1
      - ``clk_core``
-     - 2,180 each
+     - 2,229
+   * - 2
+     - ``clk_core``
+     - 2,225
+   * - 4
+     - ``clk_core``
+     - 2,226
    * - 8
      - ``clk_fabric``
      - 88
 
-The lengths are those of the chains stitched in the final layout. The own
-scan check (``make check-scan``), which traces every chain in the final
-netlist and shifts patterns through it at 25 MHz with the kit's cell models,
-passed on the layout of release 1.1 in its release run, with 0 wrong
-bits in each of the nine chains (2,437 or 2,438 bits compared in chains 0 to
-7, 4,530 in chain 8).
+The lengths are those of the chains stitched by the placement of the release
+run, 17,903 flops in all. The own scan check (``make check-scan``), which
+traces every chain in the final netlist and shifts patterns through it at
+25 MHz with the kit's cell models, FIGURE-PENDING in the release run.
 
 In scan test ``test_mode`` is 1, so that each reset is taken from its pin and
 the memories' functional and BIST enables are held low. ``scan_en`` is 1 for
@@ -595,19 +564,20 @@ captures. Shift runs at 25 MHz (40 ns on both clocks), with both resets held
 high, and the shift constraints hold ``scan_en``, ``test_mode`` and both
 resets at 1. Clock gates open in shift, because their test enable is on
 ``scan_en``. In functional operation ``scan_en`` and ``test_mode`` are held
-low. The release run of release 1.1 timed shift with setup slack of 6.46 ns
-and more and hold slack of 0.085 ns at the fast corner.
+low. The release run timed shift with setup slack of FIGURE-PENDING ns and
+more and hold slack of FIGURE-PENDING ns at the fast corner.
 
 Spare cells
 -----------
 
-The layout carries spare gates for metal-only repairs. There are 98 clusters
-of 13 cells, 1,274 cells in all, about 1% of the 101,239 synthesized cells
-(layout of release 1.1). Each cluster is one row of ten gates and three
+The layout carries spare gates for metal-only repairs. The placement of the
+release run put 99 clusters of 13 cells, 1,287 cells in all, on a square
+lattice of 188.3 um pitch, about 1% of the 105,669 synthesized cells. Every
+spare is unused in release 1.3. Each cluster is one row of ten gates and three
 ``sg13g2_tielo`` cells that hold every input low, and no gate output is
 connected. NAND and NOR gates with inverters build any small function, the
-buffers mend a slew or a hold path, and the mux and XOR cover a changed
-select or parity with one cell each.
+buffers mend a slew or a hold path, and the mux and XOR cover a changed select
+or parity with one cell each.
 
 .. list-table::
    :header-rows: 1
@@ -637,49 +607,48 @@ select or parity with one cell each.
      - ``sg13g2_tielo``
      - drive ``spare_<n>_tie_0`` to ``spare_<n>_tie_2``
 
-The cluster number n runs from 0 to 97 and the last number is the cell's
+The cluster number n runs from 0 to 98 and the last number is the cell's
 place in its row, west to east. Each tie net drives at most eight inputs, the
 cells' fanout limit, and is kept from repair, so every spare input hangs
-straight on its tie cell (``make check-spare-ties``: 1,666 inputs on 294 tie
-nets). A gate taken into use is cut from its tie net. A search for the
-instance pattern ``spare_*`` in the final DEF or netlist finds every spare.
+straight on its tie cell. The own spare-ties check (``make check-spare-ties``
+in the release run) FIGURE-PENDING. A gate taken into use is cut from its tie
+net. A search for the instance pattern ``spare_*`` in the final DEF or
+netlist finds every spare.
 
-The clusters are fixed before placement on a square lattice of 186.5 um
-pitch, clear of the macros and their halos, the key channel, its mouths and
-the 140 um gap between the key island's columns. None is in a scan chain.
-There are no spare flops, because a flop with its clock tied is an unclocked
-register, which the constraint checks refuse.
+The clusters are fixed before placement, clear of the macros and their halos,
+the key channel, its mouths and the 140 um gap between the key island's
+columns. None is in a scan chain. There are no spare flops, because a flop
+with its clock tied is an unclocked register, which the constraint checks
+refuse.
 
 Fill and density
 ----------------
 
 The block's rows are filled with the kit's plain filler cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``); decap cells are left out because
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out because
 they break Metal1 spacing beside some cells. The GDS has no metal, active or
-poly fill shapes. Sign-off's DRC ran the kit's main rules (and its extra rules
-in the whole runs, not at the release) without its density rules, which are
-an option for a filled layout, and says so (``note: density was not
-checked``). The chip's fill step must therefore cover the block's area on the
-merged GDS, keeping out of the block's cells and wires, and the chip's density
-check covers the block. The LEF blocks Metal1 to Metal5 over the whole die, so
-a fill step that follows the abstract alone leaves the block empty.
+poly fill shapes. Sign-off's DRC runs the kit's main rules without its density
+rules, which are an option for a filled layout, and says so (``note: density
+was not checked``). In the release run FIGURE-PENDING. The chip's fill step
+must therefore cover the block's area on the merged GDS, keeping out of the
+block's cells and wires, and the chip's density check covers the block. The
+LEF blocks Metal1 to Metal5 over the whole die, so a fill step that follows
+the abstract alone leaves the block empty.
 
 Sign-off
 --------
 
-Release 1.2 (tag ``v1.2``, runs made on commit ``b9488d0``) is signed off: its release run (``make
-signoff SIGNOFF_ARGS="-j 4 --record"`` on a clean clone with the locked
-specification beside it) ended SIGNOFF PASS for ``shendi_bef`` (30 groups)
-and for ``shendi_bef_eco1`` (31 groups, the frozen check among them), with
-every own check passing on both layouts, and its release-bar runs on the
-same build ended SIGNOFF PASS for both, with nothing open (run record
-"Release 1.2"). The owner with an empty frame stays open (interface, RX
-path; design review row 38; pending row ``eco1-recovery``). Release 1.1 is
-signed off. Its release run ended SIGNOFF PASS with 29 groups
-passed and nothing open, and every own check passed; the release-bar run on
-a second build of the same commit ended SIGNOFF PASS with 30 groups passed (run record
-"Release 1.1"). Release 1.0 (commit ``7bfc140``) was not signed off. Items
-that stay open without being sign-off items:
+Release 1.3 (commit ``d8273d6``) FIGURE-PENDING. Its release run (``make
+signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean clone) ended
+FIGURE-PENDING, and its own checks FIGURE-PENDING. The release-bar run
+(``signoff run signoff/shendi_bef.toml --release`` on the same build) ended
+FIGURE-PENDING (run record "Release 1.3").
+
+Release 1.2 (tag ``v1.2``) was signed off at commit ``b9488d0``, release 1.1
+(tag ``v1.1``) at ``a6819eb``. Release 1.0 (tag ``v1.0``, commit ``7bfc140``)
+was not signed off.
+
+Items that stay open without being sign-off items:
 
 .. list-table::
    :header-rows: 1
@@ -689,21 +658,24 @@ that stay open without being sign-off items:
      - State
      - Run
    * - clock insertion
-     - the mean insertion at the registers is 0.17 ns later than in release
-       1.0 (2.595 and 1.225 ns against 2.424 and 1.050 ns), so the chip's
-       lead on ``clk_core`` grows by that much (see Clocks)
+     - FIGURE-PENDING
      - own clock check of the release run
-   * - RX backpressure
-     - release 1.1: the ``backpressure`` run stalls at seeds 4 and 6 of 1 to
-       25 in its loopback phase with the reset value of ``RX_LOSS_TIMER``.
-       Release 1.2 with the timer set as the interface asks: seeds 1 to 100
-       recover within the bound (longest stall 16,519 cycles against
-       20,096); the owner with an empty frame still stalls (design review
-       row 38)
-     - ``backpressure`` at seeds 1 to 25 on release 1.1's RTL (run record
-       "Release 1.1"); the patched bench at seeds 1 to 100 (run record
-       "Bench of release 1.2: the loss timer ECO")
    * - density
-     - not checked in the block; no fill shapes in its GDS (see Fill and
+     - not checked in the block, and no fill shapes in its GDS (see Fill and
        density)
      - DRC notes of the release run
+   * - starting utilization
+     - synthesized cells and macros take 55.1% of the core against the
+       specification's 53%, because the die keeps its outline (pending row
+       ``utilization-start``)
+     - floorplan stage of the release run
+   * - cycles per block
+     - 10.004 at worst against the specification's 10.0, at seed 1 of the
+       bonded load, and 9.997 to 10.004 over seeds 1 to 8 of both loads
+       (pending row ``cycles-per-block``)
+     - ``make throughput`` on the RTL of ``d8273d6``
+   * - loss timer setting
+     - software must set ``RX_LOSS_TIMER`` below the far end's ``TX_TIMEOUT``
+       by the margin that the interface specification gives, because both
+       reset to 65,535
+     - interface specification, RX path

@@ -142,8 +142,13 @@ The views are checked by ``flow/check_views.py`` against the final DEF:
 
 Each prints ``check <name>: ok`` or ``check <name>: FAIL`` with a detail, and
 exits with 1 when any item fails, when a file is missing or when a line cannot
-be read. In the own checks of the release run (``make check-views``)
-FIGURE-PENDING.
+be read. In the own checks of the release run (``make check-views``) every
+item passed, the outline among them:
+
+.. code-block:: text
+
+   check lef_outline: ok outline (0.000 0.000) (2800.640 1875.980), die (0.000 0.000) (2800.640 1875.980)
+   check lef_pins: ok 564 pins equal in layer, edge and position (east 160, north 296, south 24, west 84)
 
 Clocks
 ------
@@ -172,48 +177,48 @@ each other.
      -
      - constraints
    * - mean arrival at the port registers
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 2.370 ns
+     - 1.136 ns
      - slow
      - release run, clocks group
    * -
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 1.537 ns
+     - 0.763 ns
      - typical
      - release run, clocks group
    * -
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 1.054 ns
+     - 0.547 ns
      - fast
      - release run, clocks group
    * - registers' arrival, earliest to latest
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 2.205 to 2.767 ns
+     - 1.126 to 1.131 ns
      - slow
      - own clock check
    * -
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 0.980 to 1.296 ns
+     - 0.541 to 0.543 ns
      - fast
      - own clock check
    * - largest distance from the mean
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 0.401 ns
+     - 0.003 ns
      - slow
      - own clock check (0.3 ns allowed)
    * -
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 0.246 ns
+     - 0.001 ns
      - fast
      - own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 0.097 ns (1,157 registers)
+     - 0.002 ns (80 registers)
      - slow
      - release run, clocks group (0.5 ns allowed)
    * -
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+     - 0.054 ns
+     - 0.001 ns
      - fast
      - release run, clocks group (0.5 ns allowed)
    * - minimum period in the timing model
@@ -228,34 +233,37 @@ each other.
      - views committed at ``d8273d6``
 
 The own clock check (``make check-clocks`` in the release run) counts the
-FIGURE-PENDING ``clk_core`` and FIGURE-PENDING ``clk_fabric`` registers and
-puts their mean insertion delay at FIGURE-PENDING and FIGURE-PENDING ns at the
-slow corner and FIGURE-PENDING and FIGURE-PENDING ns at the fast one. The
-clocks group of the release run reports a clock slew of at most
-FIGURE-PENDING ps at the typical corner (150 ps allowed). Both modes take a
-clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of
-5% early and 5% late on cells and nets. The memory clock pins are left out of
-the insertion figures, and the own clock check holds each of them to be
-clocked no later than the mean of its capture flops at both corners
-(FIGURE-PENDING). The timing models committed at ``d8273d6`` also give the
-clock tree path from each clock pin (``clk_core`` 1.49 to 2.73 ns slow and
-0.70 to 1.29 ns fast at a clock slew of 0).
+17,815 ``clk_core`` and 88 ``clk_fabric`` registers and puts their mean
+insertion delay at 2.366 and 1.129 ns at the slow corner and 1.050 and 0.542 ns
+at the fast one. The clocks group of the release run reports a clock slew of at
+most 70.4 ps at the typical corner (150 ps allowed). Both modes take a clock
+uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5% early
+and 5% late on cells and nets. The memory clock pins are left out of the
+insertion figures, and the own clock check holds each of them to be clocked no
+later than the mean of its capture flops at both corners, which it did in the
+release run. The timing models committed at ``d8273d6`` also give the clock
+tree path from each clock pin (``clk_core`` 1.49 to 2.73 ns slow and 0.70 to
+1.29 ns fast at a clock slew of 0).
 
 The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
-about FIGURE-PENDING ns (slow) and FIGURE-PENDING ns (fast) ahead of the
-chip's registers at its ports. Timed from the pin itself, the BIST read data
+about 2.4 ns (slow) and 1.05 ns (fast) ahead of the chip's registers at its
+ports. Timed from the pin itself, the BIST read data
 leaves the block up to 5.55 ns after the clock edge at the slow corner (slow
 model committed at ``d8273d6``, an estimate, see Port budgets), which does
 not fit the 4.25 ns left by its budget. The chip's timing with the models
 gives the same figures, and the clock tree path arcs of the models give the
 chip's clock tree builder the lead to keep.
 
-Each clock gate and its registers are kept to one side of the key island, so
-that no gated clock net passes it (layout document, section Gated clock
-groups). The placement of the release run found no gated clock net with loads
-on both sides.
+The ``clk_core`` registers arrive within 0.401 ns of their mean at the slow
+corner and 0.246 ns at the fast one. At the slow corner this is outside the
+own check's 0.3 ns, and the check fails in the release run. The port
+registers, which set the port budgets, arrive within 0.097 ns of their mean,
+inside the 0.5 ns of sign-off's clocks group. Each clock gate and its
+registers are kept to one side of the key island, so that no gated clock net
+passes it (layout document, section Gated clock groups), and the placement of
+the release run found no gated clock net with loads on both sides.
 
 Resets
 ------
@@ -325,23 +333,23 @@ carry 10 fF, and the line and BIST outputs 20 fF.
    * - ``host_*``
      - ``clk_core``
      - 3.0 ns
-     - FIGURE-PENDING (5.250), FIGURE-PENDING (-0.050)
-     - FIGURE-PENDING (5.250), FIGURE-PENDING (0.050)
+     - 3.450 (5.250), -0.489 (-0.050)
+     - 2.652 (5.250), 0.267 (0.050)
    * - ``line_*``
      - ``clk_core``
      - 4.25 ns
-     - FIGURE-PENDING (4.000), FIGURE-PENDING (-0.050)
-     - FIGURE-PENDING (4.000), FIGURE-PENDING (0.050)
+     - 3.443 (4.000), -0.271 (-0.050)
+     - 1.302 (4.000), 0.290 (0.050)
    * - ``mbist_*``
      - ``clk_core``
      - 4.25 ns
-     - FIGURE-PENDING (4.000), FIGURE-PENDING (-0.050)
-     - FIGURE-PENDING (4.000), FIGURE-PENDING (0.050), estimates
+     - 3.315 (4.000), -0.734 (-0.050)
+     - 3.187 (4.000), 0.727 (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
-     - FIGURE-PENDING (8.917), FIGURE-PENDING (-0.050)
-     - FIGURE-PENDING (8.917), FIGURE-PENDING (0.050)
+     - 1.956 (8.917), -0.171 (-0.050)
+     - 0.899 (8.917), 0.176 (0.050)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
      - ``clk_core``
      - 4.25 ns
@@ -357,22 +365,24 @@ The block's figures, in ns, are read from the timing models of release 1.3 by
 ``check_views.py liberty`` in the own checks of the release run (``make
 check-views``), setup and the latest output from the slow model and hold and
 the earliest output from the fast one. An input's figure is its largest setup
-or hold value with the clock and data slews from 0 to 0.33 ns, plus the
-clock's mean insertion delay. An output's figure is its latest or earliest
-clock to output delay at its load with the clock slew from 0 to 0.33 ns, less
-the mean insertion delay. The insertion delays are those of the own clock
-check of the same run (see Clocks). The setup limits are the period less the
-budget and the 0.25 ns setup uncertainty, and the hold limits keep the
-0.05 ns hold uncertainty. FIGURE-PENDING (tightest port group and its spare
-time). The BIST read data figures are estimates, because they rest on the
-kit's memory timing models, whose fast views are at -55 C.
+or hold value with the clock and data slews from 0 to 0.33 ns, plus the clock's
+mean insertion delay. An output's figure is its latest or earliest clock to
+output delay at its load with the clock slew from 0 to 0.33 ns, less the mean
+insertion delay. The insertion delays are those of the own clock check of the
+same run, ``clk_core`` 2.366 ns slow and 1.050 ns fast and ``clk_fabric`` 1.129
+ns and 0.542 ns. The setup limits are the period less the budget and the 0.25
+ns setup uncertainty, and the hold limits keep the 0.05 ns hold uncertainty.
+For setup the line inputs are the tightest, with 0.557 ns to spare
+(``line_tx_ready[0]``), and for hold the AHB inputs, with 0.121 ns
+(``ahb_haddr[1]``). The BIST read data figures are estimates, because they rest
+on the kit's memory timing models, whose fast views are at -55 C.
 
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
 must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
 period. The slow model committed at ``d8273d6`` gives it 2.91 ns from the
-``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is FIGURE-PENDING ns
-after the mean ``clk_core`` arrival at the registers. The scan ports keep
+``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.540 ns after
+the mean ``clk_core`` arrival at the registers. The scan ports keep
 their budgets in the functional mode, where ``scan_en`` at 0 leaves them
 unused, and the timing models do not cover them in shift. In shift every port
 has 10 ns on the clock of its domain.
@@ -433,13 +443,14 @@ The chip's TopMetal2 straps are taken to run west to east. Every crossing of a
 chip strap with a block strap of the same net is a feed point, 75.6 um apart
 along the chip strap. The own feed-point check takes chip straps of each net
 200 um apart, VDD first at 100 um above the die's south edge and VSS 100 um
-above each VDD strap. In the release run (``make check-feed-points``) it
-found FIGURE-PENDING.
+above each VDD strap. In the release run (``make check-feed-points``) it found
+333 feed points on 9 straps for each net, none more than 200 um from the next
+along its strap.
 
 The static drop is limited to 2% of the supply on each rail. Sign-off measures
 the block's own part of it, from ideal supplies on all 37 TopMetal1 pin shapes
 of the net. The drop of the chip's grid down to the feed points comes on top
-of it and must fit in the rest, FIGURE-PENDING on each rail by the figures
+of it and must fit in the rest, about 1.8% on each rail by the figures
 below.
 
 .. list-table::
@@ -450,24 +461,24 @@ below.
      - Limit
      - Run
    * - VDD
-     - FIGURE-PENDING
+     - 0.163% (1.96 mV)
      - 2%
      - release run, estimate
    * - VSS
-     - FIGURE-PENDING
+     - 0.210% (2.52 mV)
      - 2%
      - release run, estimate
 
 Both figures are estimates. They rest on the power of the workload at the
-typical corner only (FIGURE-PENDING mW at 1.2 V, power group of the release
-run; the memories' share comes from their typical models) and on supplies
-spread along the whole straps rather than at the feed points.
+typical corner only (87.5 mW at 1.2 V, power group of the release run; the
+memories' share comes from their typical models) and on supplies spread along
+the whole straps rather than at the feed points.
 
 TopMetal2
 ---------
 
-The block has no shape on TopMetal2 or TopVia2 (FIGURE-PENDING, ``make
-check-top-metal`` on the GDS of the release run), and its LEF has no
+The block has no shape on TopMetal2 or TopVia2 (``make check-top-metal`` on
+the GDS of the release run), and its LEF has no
 obstruction or pin there. The chip may route over the whole block on
 TopMetal2. Straps over the block must keep the spacing of rule TM2.bR of the
 SG13G2 layout rules (section 5.25, TopMetal2): 5.0 um between TopMetal2 lines
@@ -554,7 +565,9 @@ chain n and its last flop drives ``scan_out[n]``.
 The lengths are those of the chains stitched by the placement of the release
 run, 17,903 flops in all. The own scan check (``make check-scan``), which
 traces every chain in the final netlist and shifts patterns through it at
-25 MHz with the kit's cell models, FIGURE-PENDING in the release run.
+25 MHz with the kit's cell models, passed in the release run with 0 wrong
+bits in each of the nine chains (2,485 to 2,489 bits compared in chains 0 to
+7, 4,626 in chain 8).
 
 In scan test ``test_mode`` is 1, so that each reset is taken from its pin and
 the memories' functional and BIST enables are held low. ``scan_en`` is 1 for
@@ -564,16 +577,16 @@ captures. Shift runs at 25 MHz (40 ns on both clocks), with both resets held
 high, and the shift constraints hold ``scan_en``, ``test_mode`` and both
 resets at 1. Clock gates open in shift, because their test enable is on
 ``scan_en``. In functional operation ``scan_en`` and ``test_mode`` are held
-low. The release run timed shift with setup slack of FIGURE-PENDING ns and
-more and hold slack of FIGURE-PENDING ns at the fast corner.
+low. The release run timed shift with setup slack of 6.62 ns and more and
+hold slack of 0.091 ns at the fast corner.
 
 Spare cells
 -----------
 
 The layout carries spare gates for metal-only repairs. The placement of the
 release run put 99 clusters of 13 cells, 1,287 cells in all, on a square
-lattice of 188.3 um pitch, about 1% of the 105,669 synthesized cells. Every
-spare is unused in release 1.3. Each cluster is one row of ten gates and three
+lattice of 188.3 um pitch, about 1% of the 105,669 synthesized cells. None
+of them is in use. Each cluster is one row of ten gates and three
 ``sg13g2_tielo`` cells that hold every input low, and no gate output is
 connected. NAND and NOR gates with inverters build any small function, the
 buffers mend a slew or a hold path, and the mux and XOR cover a changed select
@@ -607,13 +620,14 @@ or parity with one cell each.
      - ``sg13g2_tielo``
      - drive ``spare_<n>_tie_0`` to ``spare_<n>_tie_2``
 
-The cluster number n runs from 0 to 98 and the last number is the cell's
-place in its row, west to east. Each tie net drives at most eight inputs, the
-cells' fanout limit, and is kept from repair, so every spare input hangs
-straight on its tie cell. The own spare-ties check (``make check-spare-ties``
-in the release run) FIGURE-PENDING. A gate taken into use is cut from its tie
-net. A search for the instance pattern ``spare_*`` in the final DEF or
-netlist finds every spare.
+The cluster number n runs from 0 to 98 and the last number is the cell's place
+in its row, west to east. Each tie net drives at most eight inputs, the cells'
+fanout limit, and is kept from repair, so every spare input hangs straight on
+its tie cell. The own spare-ties check (``make check-spare-ties``) found 1,683
+spare inputs on 297 tie nets in the final netlist of the release run, each net
+driven by its tie cell, and 0 spare gates in use. A gate taken into use is cut
+from its tie net. A search for the instance pattern ``spare_*`` in the final
+DEF or netlist finds every spare.
 
 The clusters are fixed before placement, clear of the macros and their halos,
 the key channel, its mouths and the 140 um gap between the key island's
@@ -629,7 +643,8 @@ The block's rows are filled with the kit's plain filler cells
 they break Metal1 spacing beside some cells. The GDS has no metal, active or
 poly fill shapes. Sign-off's DRC runs the kit's main rules without its density
 rules, which are an option for a filled layout, and says so (``note: density
-was not checked``). In the release run FIGURE-PENDING. The chip's fill step
+was not checked``). In the release run it ran 862 rules, the extra rules
+among them, with no marker. The chip's fill step
 must therefore cover the block's area on the merged GDS, keeping out of the
 block's cells and wires, and the chip's density check covers the block. The
 LEF blocks Metal1 to Metal5 over the whole die, so a fill step that follows
@@ -638,11 +653,15 @@ the abstract alone leaves the block empty.
 Sign-off
 --------
 
-Release 1.3 (commit ``d8273d6``) FIGURE-PENDING. Its release run (``make
-signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean clone) ended
-FIGURE-PENDING, and its own checks FIGURE-PENDING. The release-bar run
-(``signoff run signoff/shendi_bef.toml --release`` on the same build) ended
-FIGURE-PENDING (run record "Release 1.3").
+Release 1.3 (commit ``d8273d6``) is FIGURE-PENDING. Its release run (``make
+signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean clone) ended SIGNOFF PASS
+for ``shendi_bef`` with 30 groups passed, and frozen, levels, faults and record
+not applicable. Every own check passed but the clock skew check, which found
+the ``clk_core`` registers up to 0.401 ns from their mean at the slow corner
+against its 0.3 ns (see Clocks), so ``make signoff`` exited with 2 after
+7,375 s. The release-bar run (``signoff run signoff/shendi_bef.toml
+--release`` on the same build) ended FIGURE-PENDING (run record "Release
+1.3").
 
 Release 1.2 (tag ``v1.2``) was signed off at commit ``b9488d0``, release 1.1
 (tag ``v1.1``) at ``a6819eb``. Release 1.0 (tag ``v1.0``, commit ``7bfc140``)
@@ -657,8 +676,10 @@ Items that stay open without being sign-off items:
    * - Item
      - State
      - Run
-   * - clock insertion
-     - FIGURE-PENDING
+   * - clock skew
+     - the ``clk_core`` registers arrive up to 0.401 ns from their mean at the
+       slow corner against the own check's 0.3 ns, and 0.246 ns at the fast
+       corner. The port registers stay within 0.097 ns.
      - own clock check of the release run
    * - density
      - not checked in the block, and no fill shapes in its GDS (see Fill and

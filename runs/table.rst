@@ -400,7 +400,7 @@ and macros over the core, fill left out.
      - flow +0.073; sign-off +0.091
      - 0
      - router 0
-     - 55.1% at synthesis
+     - 55.1% at synthesis, 63.0% placed
    * - layout of ``ee16b3a`` (the lead's tag wait on the frames' own sizes)
      - Release 1.3: repairs at the ports
      - global route, stopped below -0.5 ns
@@ -410,3 +410,12 @@ and macros over the core, fill left out.
      - 0
      -
      -
+   * - release run of release 1.3 (``d8273d6``), the same layout as the first run above, 134,826 cells placed
+     - Release 1.3
+     - final, GDS and views; sign-off run whole, SIGNOFF PASS; own clock skew check failed (0.401 ns at the slow corner)
+     - flow +0.059; sign-off +0.122 (36 of 36)
+     - flow 0; sign-off 0
+     - flow +0.073; sign-off +0.091
+     - 0
+     - router 0; sign-off DRC 3 of 3, LVS 13 of 13
+     - 65.5%

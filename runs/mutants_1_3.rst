@@ -25,7 +25,9 @@ design or the copy counted the cycles in which the change decides.
      - Verdict
    * - 102
      - ``rx_deframer`` line 128, ``skip_next`` cleared in a skipped codeword
-     - caught by the end fragments in skipped codewords, ``line_loss``
+     - not caught by the sign-off draw, although the end fragments in
+       skipped codewords of ``line_loss`` fail on a copy with the mutant in
+       every deframer
    * - 104
      - ``tx_ingress`` line 604, ``pipe_clear`` ignores a job waiting in the
        job register
@@ -40,8 +42,8 @@ design or the copy counted the cycles in which the change decides.
      - visible (a first fragment runs dry) in scratch runs at some seeds,
        not caught
 
-Caught
-------
+Failing on a copy, surviving the draw
+-------------------------------------
 
 Mutant 102 ends the skip of a codeword after one octet. The specification has
 the receiver skip to the end of the codeword after a bad sync octet, an
@@ -257,7 +259,9 @@ Open
 - Mutant 93 is not caught. A phase that catches it at every seed needs a way
   to present a request in the cycle in which a first fragment lands, which was
   not found.
-- Sign-off's mutant check was not run on the new bench. With 102 caught, the
-  same draw should read 29 of 30 and 16 of 20, which was not measured.
+- Sign-off's mutant check on the bench with the phase on lines 2 and 6 (the
+  landing run on ``da45fe5``) still lists 102 as a survivor, 29 of 30 and 15
+  of 20. The copy used here puts the change in every deframer and fails the
+  phase, so the sign-off mutant differs from it in a way that was not traced.
 - Only ``line_loss`` was run at seeds 2 and 3. The scratch runs of 93 were
   made in the build folder and are not kept.

@@ -121,9 +121,10 @@ command.
      - 9.997 (180,000-cycle window), 24 and 25
      - 9.985 (30,000-cycle window), 24 and 25
 
-The surviving mutants were 3 (all) and 90, 93, 98, 102 and 104 (control). The
-bench after ``d8273d6`` catches 102 (run record "Surviving mutants of release
-1.3"); 98 and 104 change only timing that the specification leaves open, and
+The surviving mutants were 3 (all) and 90, 93, 98, 102 and 104 (control). A
+bench phase added after ``d8273d6`` fails on a copy with 102 in every
+deframer, but sign-off's draw of 102 still survives it (run record
+"Surviving mutants of release 1.3"); 98 and 104 change only timing that the specification leaves open, and
 93 was seen to break a rule only in rare scratch runs.
 
 Own checks
@@ -149,7 +150,32 @@ The late registers were not traced in this run. A repair needs a change of
 the clock tree on the routed database (an ECO of the tree buffers that drive
 the latest leaves) and a new sign-off run.
 
-@BAR@
+Release-bar run
+---------------
+
+``signoff run signoff/shendi_bef.toml --release -j 6 --out
+build/signoff_release`` on the same build, with the ``runs/signoff.csv`` that
+the release run wrote, took 4,363 s with exit 0:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 831 s
+   PASS  slack        36 of 36 items passed, 1873 s
+   PASS  lvs          13 of 13 items passed, 2470 s
+   PASS  drc          3 of 3 items passed, 3238 s
+   PASS  clocks       16 of 16 items passed, 3396 s
+   PASS  rtl          7 of 7 items passed, 3484 s
+   PASS  gatesim      24 of 24 items passed, 3857 s
+   PASS  mutants      2 of 2 items passed, 4349 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS shendi_bef: 31 passed; not applicable: frozen, levels, faults
+
+The other groups passed as well, with the release run's figures. Nothing was
+open. At the times read, 27 to 35 GB of memory were available, with a
+landing run beside it for part of the run.
 
 Open
 ----

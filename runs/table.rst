@@ -412,7 +412,7 @@ and macros over the core, fill left out.
      -
    * - release run of release 1.3 (``d8273d6``), the same layout as the first run above, 134,826 cells placed
      - Release 1.3
-     - final, GDS and views; sign-off run whole, SIGNOFF PASS; own clock skew check failed (0.401 ns at the slow corner)
+     - final, GDS and views; sign-off run whole, SIGNOFF PASS, and release-bar run SIGNOFF PASS; own clock skew check failed (0.401 ns at the slow corner)
      - flow +0.059; sign-off +0.122 (36 of 36)
      - flow 0; sign-off 0
      - flow +0.073; sign-off +0.091

@@ -377,8 +377,9 @@ Test plan
        group's PN request is in flight (Host TX stream). Both groups' dealing
        order is judged, so the zero-filled aborted first fragments on lines 3
        and 5 check the charge of an aborted fragment (Dealing over lines).
-       Short frames queued behind their own group's fragments are left out
-       too, since their first fragment is closed before its header leaves.
+       Short frames queued behind their own group's fragments are left out,
+       since their first fragment is closed before its header leaves.
+     -
    * - ``fabric_reset_write``
      - 52 pairs of pipelined writes, the first to ``SALT``, ``PN_INIT_LO``,
        ``KEY1`` or ``PN_INIT_HI`` and the second to ``PN_INIT_HI``,
@@ -846,9 +847,9 @@ runs too rarely for a phase of the length that the runs allow.
    * - Survivor of release 1.3
      - Verdict
    * - 102, ``rx_deframer``, a skipped codeword skips one octet only
-     - Caught by the end fragments in skipped codewords in ``line_loss``. The
-       copy releases both frames, whose end fragments start behind an
-       unknown control character and behind a bad sync octet.
+     - Not caught by sign-off's draw. The end fragments in skipped codewords
+       in ``line_loss`` fail on a copy with the change in every deframer,
+       which releases the frames of line 2 and counts those of line 6 stale.
    * - 104, ``tx_ingress``, pipeline clear while a job waits in the job
        register
      - Visible at the ports only in when ``host_tx_tready`` takes beats. The

@@ -83,7 +83,8 @@ cts_inputs := $(BUILD)/place/place.odb flow/corners.tcl flow/cts.tcl flow/buffer
 repair_inputs := $(BUILD)/cts/cts.odb flow/corners.tcl flow/repair.tcl
 groute_inputs := $(BUILD)/repair/repair.odb flow/corners.tcl flow/groute.tcl $(LAYOUT_HOOKS)
 route_inputs := $(BUILD)/groute/groute.odb flow/corners.tcl flow/route.tcl
-eco_inputs := $(BUILD)/route/route.odb flow/corners.tcl flow/eco.tcl $(LAYOUT_HOOKS)
+eco_inputs := $(BUILD)/route/route.odb flow/corners.tcl flow/eco.tcl flow/clock_checks.tcl flow/clock_balance.tcl \
+	$(LAYOUT_HOOKS)
 antenna_inputs := $(BUILD)/eco/eco.odb flow/corners.tcl flow/antenna.tcl
 fill_inputs := $(BUILD)/antenna/antenna.odb flow/corners.tcl flow/fill.tcl
 final_inputs := $(BUILD)/fill/fill.odb flow/corners.tcl flow/final.tcl

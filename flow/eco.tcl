@@ -1,4 +1,6 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_checks.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 # Engineering change on the routed database: setup, slew, load and hold
 # repair on extracted wires, with only the nets that change routed again.
@@ -66,6 +68,25 @@ set_max_transition 2.0 [current_design]
 # since the wires that a round adds can break a limit of their own.
 file copy -force [file dirname $::env(STAGE_IN)]/drc.rpt $stage_dir/drc.rpt
 memory_hold_margin
+
+# Late clock subtrees first, since the repair rounds time against the tree.
+# A subtree more than 0.15 ns late at the slow corner is moved; the own check
+# allows 0.3 ns off the mean. Pins within 400 um are tried, and the cells'
+# fanout limit of 8 holds.
+extract_wires eco_clock
+report_clock_spread clk_core slow "eco: clock before"
+report_clock_spread clk_core fast "eco: clock before"
+global_route -start_incremental
+set touched [balance_clock_subtrees clk_core slow 0.15 400 8]
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+if {[llength $touched]} {
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+}
+puts "eco: [llength $touched] clock nets routed again"
 for {set round 0} {1} {incr round} {
     extract_wires eco_$round
     report_slacks eco_$round
@@ -82,6 +103,8 @@ if {[timing_misses]} {
     report_slacks eco_last
 }
 
+report_clock_spread clk_core slow "eco: clock after"
+report_clock_spread clk_core fast "eco: clock after"
 set violations [route_violations]
 puts "eco: $violations violations left by the router"
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $stage_dir/setup.rpt

@@ -1,0 +1,161 @@
+# late clock subtrees on the routed database
+# The tree is built on estimated wires. A branch that routes far longer than
+# its estimate reaches its buffer late and with a slow edge, so every register
+# below is late by the same amount. The subtree's top buffer is hung on
+# another tree net that reaches a pin near it at about the time it needs, so
+# only two clock nets are routed again.
+# Needs clock_checks.tcl (clock_arrival, net_driver, net_fanout).
+
+# registers and memories below a clock net, walking through buffers and gates
+# as {inst_name ...}; memories are left out
+proc clock_tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set out ""
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set out [$other getNet] }
+        }
+        set name [$master getName]
+        if {$out ne "" && ([string match sg13g2_buf_* $name] || [string match sg13g2_*lgcp_* $name])} {
+            lappend sinks {*}[clock_tree_sinks $out]
+        } elseif {[$master isSequential]} {
+            lappend sinks [$inst getName]
+        }
+    }
+    return $sinks
+}
+
+# tree buffers below a clock net, as {inst ...}, gates' outputs followed too
+proc clock_tree_buffers {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $name] && ![string match sg13g2_*lgcp_* $name]} continue
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                if {[string match sg13g2_buf_* $name]} { lappend buffers $inst }
+                lappend buffers {*}[clock_tree_buffers [$other getNet]]
+            }
+        }
+    }
+    return $buffers
+}
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    list $x $y
+}
+
+# Hangs each late subtree of the clock on a nearer-the-time tree net. A
+# subtree is late when its registers' mean arrival at the corner is more than
+# late_limit ns after the mean of all the clock's registers; only the topmost
+# such buffer of a branch is moved. The net is chosen among tree nets with
+# room under the fanout limit whose buffer-input pins lie within reach um of
+# the buffer, as the one whose pin's arrival is nearest the arrival that the
+# buffer's input needs; it must lie outside the subtree itself, and be nearer
+# that arrival than half the lateness. Returns the nets whose pins changed.
+proc balance_clock_subtrees {clock corner late_limit reach fanout} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set port [$block findBTerm $clock]
+    set root [$port getNet]
+
+    # arrival of every register below the root, and their mean
+    array set arrival {}
+    set sum 0.0
+    foreach name [clock_tree_sinks $root] {
+        set pin [get_pins -quiet $name/CLK]
+        if {![llength $pin]} continue
+        set value [clock_arrival $pin $corner]
+        if {$value eq ""} continue
+        set arrival($name) $value
+        set sum [expr {$sum + $value}]
+    }
+    set count [array size arrival]
+    if {!$count} { error "clock_balance: $clock reaches no register" }
+    set mean [expr {$sum / $count}]
+    puts [format "clock_balance: %s %s mean %.3f ns over %d registers" $clock $corner $mean $count]
+
+    # buffers whose subtree is late, topmost first
+    set buffers [clock_tree_buffers $root]
+    set late {}
+    set inside {}
+    foreach buffer $buffers {
+        if {[$buffer getName] in $inside} continue
+        set below {}
+        foreach name [clock_tree_sinks [[$buffer findITerm X] getNet]] {
+            if {[info exists arrival($name)]} { lappend below $arrival($name) }
+        }
+        if {[llength $below] < 8} continue
+        set below_mean [expr {[tcl::mathop::+ {*}$below] / [llength $below]}]
+        if {$below_mean - $mean <= $late_limit} continue
+        lappend late [list $buffer [expr {$below_mean - $mean}] [llength $below]]
+        foreach inner [clock_tree_buffers [[$buffer findITerm X] getNet]] { lappend inside [$inner getName] }
+    }
+
+    set touched {}
+    foreach row $late {
+        lassign $row buffer lateness below
+        set input [$buffer findITerm A]
+        set own [$input getNet]
+        set now [clock_arrival [get_pins [$buffer getName]/A] $corner]
+        set want [expr {$now - $lateness}]
+        lassign [pin_location $input] bx by
+        set subtree [lmap inner [clock_tree_buffers [[$buffer findITerm X] getNet]] { [$inner findITerm X] getNet }]
+        lappend subtree [[$buffer findITerm X] getNet]
+        set best ""
+        foreach candidate $buffers {
+            if {$candidate eq $buffer} continue
+            set net [[$candidate findITerm A] getNet]
+            if {$net eq $own || $net in $subtree || [net_fanout $net] >= $fanout} continue
+            lassign [pin_location [$candidate findITerm A]] cx cy
+            set distance [expr {(abs($cx - $bx) + abs($cy - $by)) / double($dbu)}]
+            if {$distance > $reach} continue
+            set value [clock_arrival [get_pins [$candidate getName]/A] $corner]
+            if {$value eq ""} continue
+            set error [expr {abs($value - $want)}]
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error $net $candidate $value $distance]
+            }
+        }
+        if {$best eq "" || [lindex $best 0] >= $lateness / 2} {
+            puts [format "clock_balance: %s (%d registers, %.3f ns late) left, no tree net near %.3f ns within %d um" \
+                [$buffer getName] $below $lateness $want $reach]
+            continue
+        }
+        lassign $best error net candidate value distance
+        puts [format "clock_balance: %s (%d registers, %.3f ns late, input at %.3f ns) hung on %s, whose pin %s \
+            %.0f um away is reached at %.3f ns" [$buffer getName] $below $lateness $now [$net getName] \
+            [$candidate getName] $distance $value]
+        $input disconnect
+        $input connect $net
+        lappend touched $own $net
+    }
+    return [lsort -unique $touched]
+}
+
+# least, mean and most arrival of the clock's registers at the corner
+proc report_clock_spread {clock corner label} {
+    set block [ord::get_db_block]
+    set values {}
+    foreach name [clock_tree_sinks [[$block findBTerm $clock] getNet]] {
+        set pin [get_pins -quiet $name/CLK]
+        if {![llength $pin]} continue
+        set value [clock_arrival $pin $corner]
+        if {$value ne ""} { lappend values $value }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set least [tcl::mathfunc::min {*}$values]
+    set most [tcl::mathfunc::max {*}$values]
+    puts [format "%s: %s %s registers %d, %.3f to %.3f ns, mean %.3f, %.3f ns off the mean at most" $label $clock \
+        $corner [llength $values] $least $most $mean [expr {max($most - $mean, $mean - $least)}]]
+}

@@ -55,19 +55,18 @@ proc pin_location {iterm} {
     list $x $y
 }
 
-# Hangs each late subtree of the clock on a nearer-the-time tree net. A
-# subtree is late when its registers' mean arrival at the corner is more than
-# late_limit ns after the mean of all the clock's registers; only the topmost
-# such buffer of a branch is moved. The net is chosen among tree nets with
-# room under the fanout limit whose buffer-input pins lie within reach um of
-# the buffer, as the one whose pin's arrival is nearest the arrival that the
-# buffer's input needs; it must lie outside the subtree itself, and be nearer
-# that arrival than half the lateness. Returns the nets whose pins changed.
+# Hangs late subtrees of the clock on nearer-the-time tree nets. A subtree is
+# late when its registers' mean arrival at the corner is more than late_limit
+# ns after the mean of all the clock's registers. Buffers are taken from the
+# root down. A late one is hung on the tree net, with room under the fanout
+# limit, whose buffer-input pin within reach um is reached nearest the arrival
+# that its input needs, if that is nearer than half the lateness and the net
+# lies outside every subtree moved so far. Where no net serves, the buffers
+# below are tried. Returns the nets whose pins changed.
 proc balance_clock_subtrees {clock corner late_limit reach fanout} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set port [$block findBTerm $clock]
-    set root [$port getNet]
+    set root [[$block findBTerm $clock] getNet]
 
     # arrival of every register below the root, and their mean
     array set arrival {}
@@ -85,38 +84,33 @@ proc balance_clock_subtrees {clock corner late_limit reach fanout} {
     set mean [expr {$sum / $count}]
     puts [format "clock_balance: %s %s mean %.3f ns over %d registers" $clock $corner $mean $count]
 
-    # buffers whose subtree is late, topmost first
     set buffers [clock_tree_buffers $root]
-    set late {}
-    set inside {}
+    set moved {}
+    set frozen {}
+    set touched {}
     foreach buffer $buffers {
-        if {[$buffer getName] in $inside} continue
+        if {[$buffer getName] in $moved} continue
+        set output [[$buffer findITerm X] getNet]
         set below {}
-        foreach name [clock_tree_sinks [[$buffer findITerm X] getNet]] {
+        foreach name [clock_tree_sinks $output] {
             if {[info exists arrival($name)]} { lappend below $arrival($name) }
         }
         if {[llength $below] < 8} continue
-        set below_mean [expr {[tcl::mathop::+ {*}$below] / [llength $below]}]
-        if {$below_mean - $mean <= $late_limit} continue
-        lappend late [list $buffer [expr {$below_mean - $mean}] [llength $below]]
-        foreach inner [clock_tree_buffers [[$buffer findITerm X] getNet]] { lappend inside [$inner getName] }
-    }
+        set lateness [expr {[tcl::mathop::+ {*}$below] / [llength $below] - $mean}]
+        if {$lateness <= $late_limit} continue
 
-    set touched {}
-    foreach row $late {
-        lassign $row buffer lateness below
         set input [$buffer findITerm A]
         set own [$input getNet]
         set now [clock_arrival [get_pins [$buffer getName]/A] $corner]
         set want [expr {$now - $lateness}]
         lassign [pin_location $input] bx by
-        set subtree [lmap inner [clock_tree_buffers [[$buffer findITerm X] getNet]] { [$inner findITerm X] getNet }]
-        lappend subtree [[$buffer findITerm X] getNet]
+        set inner [clock_tree_buffers $output]
+        set subtree [list $output {*}[lmap cell $inner { [$cell findITerm X] getNet }]]
         set best ""
         foreach candidate $buffers {
-            if {$candidate eq $buffer} continue
+            if {$candidate eq $buffer || [$candidate getName] in $moved} continue
             set net [[$candidate findITerm A] getNet]
-            if {$net eq $own || $net in $subtree || [net_fanout $net] >= $fanout} continue
+            if {$net eq $own || $net in $subtree || $net in $frozen || [net_fanout $net] >= $fanout} continue
             lassign [pin_location [$candidate findITerm A]] cx cy
             set distance [expr {(abs($cx - $bx) + abs($cy - $by)) / double($dbu)}]
             if {$distance > $reach} continue
@@ -129,16 +123,18 @@ proc balance_clock_subtrees {clock corner late_limit reach fanout} {
         }
         if {$best eq "" || [lindex $best 0] >= $lateness / 2} {
             puts [format "clock_balance: %s (%d registers, %.3f ns late) left, no tree net near %.3f ns within %d um" \
-                [$buffer getName] $below $lateness $want $reach]
+                [$buffer getName] [llength $below] $lateness $want $reach]
             continue
         }
         lassign $best error net candidate value distance
         puts [format "clock_balance: %s (%d registers, %.3f ns late, input at %.3f ns) hung on %s, whose pin %s \
-            %.0f um away is reached at %.3f ns" [$buffer getName] $below $lateness $now [$net getName] \
+            %.0f um away is reached at %.3f ns" [$buffer getName] [llength $below] $lateness $now [$net getName] \
             [$candidate getName] $distance $value]
         $input disconnect
         $input connect $net
         lappend touched $own $net
+        lappend moved [$buffer getName] {*}[lmap cell $inner { $cell getName }]
+        lappend frozen {*}$subtree
     }
     return [lsort -unique $touched]
 }

@@ -72,7 +72,8 @@ memory_hold_margin
 # Late clock subtrees first, since the repair rounds time against the tree.
 # A subtree more than 0.15 ns late at the slow corner is moved; the own check
 # allows 0.3 ns off the mean. Pins within 400 um are tried, and the cells'
-# fanout limit of 8 holds.
+# fanout limit of 8 holds. One pass only: further passes on a fresh
+# extraction moved more subtrees each time and did not converge.
 extract_wires eco_clock
 report_clock_spread clk_core slow "eco: clock before"
 report_clock_spread clk_core fast "eco: clock before"
@@ -87,6 +88,7 @@ if {[llength $touched]} {
     detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 }
 puts "eco: [llength $touched] clock nets routed again"
+
 for {set round 0} {1} {incr round} {
     extract_wires eco_$round
     report_slacks eco_$round

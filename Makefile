@@ -361,7 +361,7 @@ clean:
 	$(BUILD)/views $(BUILD)/check $(BUILD)/equivalence
 
 # function checks of the sign-off command, each with its own output folder
-.PHONY: function function-eco1 coverage throughput model proof mutant-proofs ci
+.PHONY: function function-eco1 coverage throughput tag-size-write model proof mutant-proofs ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
 
@@ -387,6 +387,20 @@ throughput:
 	    +bonded +period_ns=8.5 > $(THROUGHPUT)/bonded_seed$$seed.log 2>&1; \
 	done; true
 	python3 tb/throughput.py $(THROUGHPUT)
+
+# FRAG_SIZE written down under frames whose tag falls in their first fragment,
+# at three seeds. Outside CI and the sign-off runs: it fails on the RTL, whose
+# lead tag wait reads FRAG_SIZE as written (listed miss).
+TAG_SIZE_WRITE := $(BUILD)/tag_size_write
+tag-size-write:
+	@rm -rf $(TAG_SIZE_WRITE)
+	@mkdir -p $(TAG_SIZE_WRITE)
+	@status=0; for seed in 1 2 3; do \
+	  $(SIMULATOR) --cache $(TAG_SIZE_WRITE)/cache -f tb/files.f --top shendi_bef_tb +test=tx_tag_size_write \
+	    +seed=$$seed +period_ns=8.5 > $(TAG_SIZE_WRITE)/seed$$seed.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(TAG_SIZE_WRITE)/seed$$seed.log; then echo "seed $$seed: pass"; \
+	  else status=1; echo "seed $$seed: FAIL"; grep -m1 "ERROR" $(TAG_SIZE_WRITE)/seed$$seed.log; fi; \
+	done; exit $$status
 
 # protocol models and the formal proofs run outside CI
 model:

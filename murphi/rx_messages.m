@@ -21,6 +21,21 @@ const
   REPLAY_BEFORE_NEXT: true;
   OWNER_PASSES_TO_NEXT_FRAME: true;
 
+  -- true: a start that closes the owner frame leaves the owner held by the
+  -- dropped frame, no reserve page is taken while it is held, and the owner
+  -- leaves at that frame's release whatever reserve pages are still in use,
+  -- as in the RTL; needs OWNER_PASSES_TO_NEXT_FRAME false
+  OWNER_HELD_TO_RELEASE: false;
+
+  -- false: no check that a reserve page in use has an owner of its group,
+  -- since the RTL keeps no reserve flag on a page
+  RESERVE_OWNER_CHECKED: true;
+
+  -- true: the far end's abort is the only event, with no line fault, no
+  -- replay and no core reset, and both groups assemble from the start, so
+  -- that no loss timer can end a stall
+  ABORTS_ONLY: false;
+
 type
   line_t: 0..LINES-1;
   group_t: 0..GROUPS-1;
@@ -103,6 +118,7 @@ type
 
   owner_t: record
     valid: boolean;
+    held: boolean;
     group: group_t;
     start: sn_t;
   end;
@@ -232,13 +248,26 @@ begin
 end;
 
 -- the reserve is free again once no reserve page is in use
+procedure release_owner();
+begin
+  owner.valid := false;
+  owner.held := false;
+  undefine owner.group;
+  undefine owner.start;
+end;
+
 procedure settle_owner();
 begin
-  if owner.valid & (OWNER_UNTIL_PAGES_FREE -> reserve_in_use() = 0) then
-    owner.valid := false;
-    undefine owner.group;
-    undefine owner.start;
+  if owner.valid & !owner.held
+     & (OWNER_UNTIL_PAGES_FREE -> reserve_in_use() = 0) then
+    release_owner();
   endif;
+end;
+
+function owner_frame(f: held_frame): boolean;
+begin
+  return owner.valid & f.count > 0 & owner.group = f.group
+         & f.part[0].start & owner.start = f.part[0].sn;
 end;
 
 procedure clear_frame(var f: held_frame);
@@ -253,15 +282,15 @@ procedure free_frame(var f: held_frame);
 begin
   assert free_pages + f.count <= PAGES "page freed twice";
   free_pages := free_pages + f.count;
+  if owner.held & owner_frame(f) then
+    release_owner();
+  endif;
   if OWNER_UNTIL_PAGES_FREE then
     clear_frame(f);
     settle_owner();
   else
-    if owner.valid & f.count > 0 & owner.group = f.group
-       & f.part[0].start & owner.start = f.part[0].sn then
-      owner.valid := false;
-      undefine owner.group;
-      undefine owner.start;
+    if owner_frame(f) then
+      release_owner();
     endif;
     clear_frame(f);
   endif;
@@ -344,13 +373,13 @@ begin
   undefine replay_response;
   replay_response.full := false;
   free_pages := PAGES;
-  owner.valid := false;
-  undefine owner.group;
-  undefine owner.start;
+  release_owner();
 end;
 
 startstate
 begin
+  assert !(OWNER_PASSES_TO_NEXT_FRAME & OWNER_HELD_TO_RELEASE)
+         "two owner rules for a start that closes a frame";
   for g: group_t do
     sender[g].next_frame := 0;
     sender[g].part := 0;
@@ -367,7 +396,13 @@ begin
     wire[l].count := 0;
   endfor;
   reset_receiver();
-  for g: group_t do assoc_valid[g] := true; endfor;
+  for g: group_t do
+    assoc_valid[g] := true;
+    if ABORTS_ONLY then
+      reseq[g].state := ASSEMBLING;
+      reseq[g].expected := sender[g].sn;
+    endif;
+  endfor;
   key_epoch := 0;
   faults := 0;
   aborts := 0;
@@ -420,7 +455,7 @@ endruleset;
 -- faults on the lines
 ruleset l: line_t do
   rule "lose fragment"
-    faults + aborts < FAULTS & wire[l].count > 0
+    !ABORTS_ONLY & faults + aborts < FAULTS & wire[l].count > 0
   ==>
   begin
     faults := faults + 1;
@@ -428,7 +463,7 @@ ruleset l: line_t do
   end;
 
   rule "corrupt frame data under a good TC-CRC"
-    faults + aborts < FAULTS & wire[l].count > 0 & !wire[l].entry[wire[l].count - 1].forged
+    !ABORTS_ONLY & faults + aborts < FAULTS & wire[l].count > 0 & !wire[l].entry[wire[l].count - 1].forged
   ==>
   begin
     faults := faults + 1;
@@ -438,7 +473,7 @@ endruleset;
 
 ruleset l: line_t; m: line_t do
   rule "duplicate fragment"
-    faults + aborts < FAULTS & wire[l].count > 0 & member(m, group_of(l))
+    !ABORTS_ONLY & faults + aborts < FAULTS & wire[l].count > 0 & member(m, group_of(l))
     & wire[m].count < WIRE_DEPTH
   ==>
   begin
@@ -450,7 +485,7 @@ endruleset;
 -- an attacker resends an accepted frame under fresh sequence numbers
 ruleset g: group_t do
   rule "replay accepted frame"
-    faults + aborts < FAULTS & released[g].any & sender[g].part = 0 & span(g) < 2
+    !ABORTS_ONLY & faults + aborts < FAULTS & released[g].any & sender[g].part = 0 & span(g) < 2
     & released[g].pn <= FRAMES
   ==>
   var f: fragment;
@@ -481,7 +516,7 @@ endruleset;
 
 -- core reset in mid-traffic, then a key install at both ends
 rule "core reset and new key"
-  resets < RESETS & faults + aborts < FAULTS
+  !ABORTS_ONLY & resets < RESETS & faults + aborts < FAULTS
 ==>
 begin
   resets := resets + 1;
@@ -543,11 +578,13 @@ ruleset l: line_t do
         eligible := !copy_stored(g, f.sn);
       endif;
       if eligible & owner.valid then
-        eligible := owner.group = g & owner.start = frame_start(g, f);
+        eligible := !owner.held & owner.group = g
+                    & owner.start = frame_start(g, f);
       endif;
       if eligible then
         if !owner.valid then
           owner.valid := true;
+          owner.held := false;
           owner.group := g;
           owner.start := frame_start(g, f);
         endif;
@@ -612,11 +649,15 @@ ruleset l: line_t do
       drop_assembly(g);
       settle_owner();
     elsif f.start & reseq[g].assembly.count > 0 then
-      -- the frame in assembly is dropped, and the start begins the next one
-      -- and takes over the reserve from an owner frame
-      if OWNER_PASSES_TO_NEXT_FRAME & owner.valid & owner.group = g
+      -- the frame in assembly is dropped, and the start begins the next one;
+      -- an owner frame passes the reserve on or holds it until its release
+      if owner.valid & owner.group = g
          & owner.start = reseq[g].assembly.part[0].sn then
-        owner.start := f.sn;
+        if OWNER_PASSES_TO_NEXT_FRAME then
+          owner.start := f.sn;
+        elsif OWNER_HELD_TO_RELEASE then
+          owner.held := true;
+        endif;
       endif;
       reseq[g].assembly.drop := true;
       push_queue(reseq[g].assembly);
@@ -917,16 +958,17 @@ invariant "every page in one place"
   free_pages + held_pages() = PAGES;
 
 invariant "reserve pages belong to the owner"
-  reserve_in_use() > 0 -> owner.valid;
+  RESERVE_OWNER_CHECKED -> (reserve_in_use() > 0 -> owner.valid);
 
 invariant "reserve used by one group at a time"
-  forall l: line_t do forall m: line_t do
-    forall i: fifo_index do forall j: fifo_index do
-      (i < fifo[l].count & j < fifo[m].count
-       & fifo[l].entry[i].reserve & fifo[m].entry[j].reserve)
-      -> group_of(l) = group_of(m)
-    endforall endforall
-  endforall endforall;
+  RESERVE_OWNER_CHECKED
+  -> forall l: line_t do forall m: line_t do
+       forall i: fifo_index do forall j: fifo_index do
+         (i < fifo[l].count & j < fifo[m].count
+          & fifo[l].entry[i].reserve & fifo[m].entry[j].reserve)
+         -> group_of(l) = group_of(m)
+       endforall endforall
+     endforall endforall;
 
 invariant "sequence range covers the fragments in flight"
   forall g: group_t do span(g) * 2 + 1 <= SNMOD endforall;
@@ -935,7 +977,7 @@ invariant "checked frames leave in tag-pass order"
   checker_in_order();
 
 invariant "reserve pages in the checker belong to the owner group"
-  checker_reserve_owned();
+  RESERVE_OWNER_CHECKED -> checker_reserve_owned();
 
 liveness "buffer drains"
   free_pages = PAGES & queue_count = 0

@@ -23,6 +23,20 @@ const
   FREE_IDLE_TAIL: true;
   OWNER_PASSES_TO_NEXT_FRAME: true;
 
+  -- true: a start that closes the owner frame leaves the owner held by the
+  -- dropped frame, no reserve page is taken while it is held, and the owner
+  -- leaves when the release consumes that frame, whatever reserve pages are
+  -- still in use, as in the RTL; needs OWNER_PASSES_TO_NEXT_FRAME false
+  OWNER_HELD_TO_RELEASE: false;
+
+  -- false: no check that a reserve page in use has an owner of its group,
+  -- since the RTL keeps no reserve flag on a page
+  RESERVE_OWNER_CHECKED: true;
+
+  -- true: scenario 5 alone, with no core reset, so that the abort is the
+  -- only event and no loss timer can end a stall
+  ABORTS_ONLY: false;
+
 type
   line_t: 0..LINES-1;
   group_t: 0..GROUPS-1;
@@ -135,6 +149,7 @@ var
   release: pass_state;
   highest: array [group_t] of 0..FRAMES;
   owner_valid: boolean;
+  owner_held: boolean;
   owner_group: group_t;
   owner_start: sn_t;
   released_any: array [group_t] of boolean;
@@ -279,7 +294,7 @@ begin
   endif;
   if copy_stored(g, sn, l) then return false; endif;
   if owner_valid then
-    return owner_group = g & owner_start = frame_start(g, sn);
+    return !owner_held & owner_group = g & owner_start = frame_start(g, sn);
   endif;
   return true;
 end;
@@ -352,6 +367,14 @@ begin
   endfor;
   undefine line[l].fifo[line[l].count - 1];
   line[l].count := line[l].count - 1;
+end;
+
+procedure release_owner();
+begin
+  owner_valid := false;
+  owner_held := false;
+  undefine owner_group;
+  undefine owner_start;
 end;
 
 procedure clear_frame(var f: frame_entry);
@@ -429,15 +452,15 @@ begin
   tag_pass := false;
   for c: stage_index do clear_stage(checked[c]); endfor;
   clear_pass(release);
-  owner_valid := false;
-  undefine owner_group;
-  undefine owner_start;
+  release_owner();
 end;
 
 ruleset s: scenario_t do
   startstate
   begin
-    scenario := s;
+    assert !(OWNER_PASSES_TO_NEXT_FRAME & OWNER_HELD_TO_RELEASE)
+           "two owner rules for a start that closes a frame";
+    scenario := (ABORTS_ONLY ? 5 : s);
     for l: line_t do
       line[l].position := 0;
       line[l].sent := 0;
@@ -502,6 +525,7 @@ begin
       page[p].reserve := act = RESERVED;
       if act = RESERVED & !owner_valid then
         owner_valid := true;
+        owner_held := false;
         owner_group := group_of(l);
         owner_start := claim;
       endif;
@@ -596,10 +620,15 @@ begin
           expected[g] := (expected[g] + 1) % SNMOD;
           if d.start & assembly[g].count > 0 then
             -- the frame in assembly is dropped, and the start begins the next
-            -- one and takes over the reserve from an owner frame
-            if OWNER_PASSES_TO_NEXT_FRAME & owner_valid & owner_group = g
+            -- one; an owner frame passes the reserve on or holds it until
+            -- its release
+            if owner_valid & owner_group = g
                & owner_start = assembly[g].part[0].sn then
-              owner_start := d.sn;
+              if OWNER_PASSES_TO_NEXT_FRAME then
+                owner_start := d.sn;
+              elsif OWNER_HELD_TO_RELEASE then
+                owner_held := true;
+              endif;
             endif;
             assembly[g].drop := true;
             push_queue(assembly[g]);
@@ -685,10 +714,8 @@ begin
       free_count := free_count + 1;
     endif;
   endfor;
-  if owner_valid & reserve_in_use() = 0 then
-    owner_valid := false;
-    undefine owner_group;
-    undefine owner_start;
+  if owner_valid & !owner_held & reserve_in_use() = 0 then
+    release_owner();
   endif;
 end;
 
@@ -705,7 +732,7 @@ end;
 ruleset v0: boolean; v1: boolean; v2: boolean; host_ready: boolean;
         timer: boolean; reset: boolean do
   rule "clock"
-    (timer -> lossy(scenario)) & (reset -> !reset_done) & !finished()
+    (timer -> lossy(scenario)) & (reset -> !reset_done & !ABORTS_ONLY) & !finished()
   ==>
   var free_now: 0..PAGES;
   var g: group_t;
@@ -740,6 +767,7 @@ ruleset v0: boolean; v1: boolean; v2: boolean; host_ready: boolean;
           -- a lower line's claim of the reserve is seen by the higher lines
           if SERIAL_CLAIM & act[l] = RESERVED & !owner_valid then
             owner_valid := true;
+            owner_held := false;
             owner_group := group_of(l);
             owner_start := claim[l];
           endif;
@@ -790,6 +818,10 @@ ruleset v0: boolean; v1: boolean; v2: boolean; host_ready: boolean;
         else
           -- a failed frame is consumed in one cycle, not read through
           consume_frame(checked[0].frame);
+          if owner_held & checked[0].frame.group = owner_group
+             & checked[0].frame.part[0].sn = owner_start then
+            release_owner();
+          endif;
         endif;
         clear_stage(checked[0]);
       endif;
@@ -958,9 +990,10 @@ invariant "page owned by its writer only"
   endforall;
 
 invariant "one group on the reserve"
-  forall p: page_t do
-    (page_used[p] & page[p].reserve) -> owner_valid & group_of(page[p].line) = owner_group
-  endforall;
+  RESERVE_OWNER_CHECKED
+  -> forall p: page_t do
+       (page_used[p] & page[p].reserve) -> owner_valid & group_of(page[p].line) = owner_group
+     endforall;
 
 invariant "frames in the checker keep their pages"
   forall c: stage_index do
@@ -972,9 +1005,10 @@ invariant "checked frames leave in tag-pass order"
   checker_in_order();
 
 invariant "reserve pages of checked frames count for the owner"
-  forall c: stage_index do
-    checked[c].valid -> frame_reserve_owned(checked[c].frame)
-  endforall;
+  RESERVE_OWNER_CHECKED
+  -> forall c: stage_index do
+       checked[c].valid -> frame_reserve_owned(checked[c].frame)
+     endforall;
 
 liveness "every frame completes or is dropped"
   finished();

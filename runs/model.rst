@@ -944,6 +944,130 @@ and compilation. It ran with the limit of 1,200 s up to
 ``rx_loopback_any_3_2``, and was stopped and started again with 2,400 s as
 that run began.
 
+The RTL's owner at a start that closes a frame
+----------------------------------------------
+
+The RTL does not pass the owner on. The start is taken as an early start
+(``rx_reseq.sv`` line 504) with a take and a close (lines 565 to 570), and
+the closed frame enters the frame queue with the owner mark
+``x_owner_mine`` (lines 474 and 669). The close sets ``owner_held`` with the
+group unchanged (``rx_buffer.sv`` lines 306 and 307). While the owner is
+held no line may take a reserve page (``rx_buffer.sv`` line 124), the page
+reserve is the whole 46 and the record reserve the whole 26 (``rx_reseq.sv``
+lines 450, 451 and 476), and no claim is made (line 477). The owner leaves
+when the release ends on the marked frame (``rx_check.sv`` line 779,
+``rx_buffer.sv`` lines 302 and 303), whatever pages the new frame holds under
+the reserve, and the next reserve page or record claim sets a new owner of
+any group (``rx_buffer.sv`` lines 309 to 316).
+
+``OWNER_HELD_TO_RELEASE`` true in ``rx_messages.m`` and ``rx_pipeline.m``
+gives this handover, with ``OWNER_PASSES_TO_NEXT_FRAME`` false. The rest of
+the protocol's owner rule is kept, so the owner of a frame that completes or
+is dropped by the timer still stays until no reserve page is in use.
+``RESERVE_OWNER_CHECKED`` false leaves out the checks that every reserve page
+in use has an owner of its group, which the RTL has no flag for, and
+``ABORTS_ONLY`` true makes the abort the only event (no line fault, replay or
+core reset, both groups assembling from the start), so that no loss timer
+can end a stall. With ``ABORTS_ONLY`` the message model gives the figures of
+the scratch copies above (14,510 states with the owner passed on, liveness
+violated after 12,171 without), and so does the pipeline model (3,018 and
+2,604). ``make -C murphi owner-held`` runs the six variants, 2 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - ``rx_messages_owner_held``
+     - 74,089
+     - 2 s
+     - invariant "reserve pages belong to the owner" failed, as required
+   * - ``rx_messages_owner_held_rtl``
+     - 6,606,834
+     - 280 s
+     - pass, liveness proved
+   * - ``rx_messages_owner_held_aborts``
+     - 14,774
+     - 1 s
+     - **liveness "buffer drains" violated: fails**
+   * - ``rx_pipeline_owner_held``
+     - 143,226
+     - 29 s
+     - invariant "one group on the reserve" failed, as required
+   * - ``rx_pipeline_owner_held_rtl``
+     - 371,302
+     - 303 s
+     - pass, liveness proved
+   * - ``rx_pipeline_owner_held_aborts``
+     - 2,830
+     - 3 s
+     - pass, liveness proved
+
+The target took 6 min 50 s and fails on ``rx_messages_owner_held_aborts``.
+The two runs with the reserve checks must fail, because the start keeps its
+reserve page after the owner has left. The shortest trace (one thread,
+12 steps): group 0's SN 6 takes a general page, the far end aborts frame 0,
+SN 7 arrives with 2 pages free (R) and takes a reserve page as fragment E,
+which makes group 0 the owner with start SN 6, SN 7 closes frame 0, and the
+release of frame 0 frees its page and ends the owner while SN 7 is still on
+a reserve page. The pipeline model fails in the same way in scenario 5 (12
+cycles, SN 0 on a reserve page of line 1 when frame 0 is consumed).
+
+The message model stalls with the abort as the only event. The shortest
+trace (stuttering deadlock detection, one thread, 19 steps): group 1's SN 3
+takes a reserve page with 2 free and owns the reserve, the far end aborts
+group 1's frame 0, and its SN 4 takes the last page as fragment E and closes
+it. The release of frame 0 frees one page and ends the owner. Group 0's SN 6
+then finds 1 page free and no owner, takes it and owns the reserve. Its end
+SN 7 needs a page and none is free, group 1's SN 5 may not take one, group
+0's SN 0 waits on a general page ahead of E, and no rule is enabled.
+
+This stall is the model's and not the RTL's. The model's R is the largest
+frame (2 pages) with nothing for a page left under the reserve by a departed
+owner, while the RTL's R of 46 keeps 8 pages for them. With one more page in
+R and in the buffer, the same run stalls in a second way that the RTL does
+not have: group 0's frame completes and is released on a reserve page, and
+the protocol's owner then stays on group 0 for as long as group 1's start
+holds its reserve page, so neither group may take a page. In the RTL that
+owner leaves with its frame. Scratch copies with ``ABORTS_ONLY``, the held
+owner and the reserve checks left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - R, pages
+     - Owner leaves
+     - Result
+   * - 2, 3
+     - once no reserve page is in use
+     - liveness violated, 14,774 states
+   * - 3, 4
+     - once no reserve page is in use
+     - liveness violated, 15,328 states
+   * - 2, 3
+     - with its frame, as in the RTL
+     - liveness violated, 14,741 states
+   * - 3, 4
+     - with its frame, as in the RTL
+     - pass, 15,237 states
+   * - 3, 4
+     - owner passed on (release 1.3 protocol)
+     - pass, 16,078 states
+
+The models do not show that the RTL's 8 pages are enough. In the RTL the
+start is fragment E on the entitled line and can take up to two new pages
+of 60 bytes, besides the page that it shares with the last fragment of the
+dropped frame on its line, and the other member lines keep one page each.
+With 38 pages counted for a group without a frame in assembly,
+``next_pages`` is capped at 46, so these pages are covered only if they come
+to 8 at most. A bench run at the ports for the case, not run: fill the buffer to the
+reserve with an eight-line group whose frame needs 38 pages, let a second
+group own the reserve, abort its frame after a fragment that ends near a page
+end, and send the next start (89 bytes) on that line. Expected: both groups'
+frames are released and ``line_rx_ready`` does not stay low.
+
 Not checked
 -----------
 

@@ -24,10 +24,10 @@ design or the copy counted the cycles in which the change decides.
      - Change
      - Verdict
    * - 102
-     - ``rx_deframer`` line 128, ``skip_next`` cleared in a skipped codeword
-     - not caught by the sign-off draw, although the end fragments in
-       skipped codewords of ``line_loss`` fail on a copy with the mutant in
-       every deframer
+     - ``rx_deframer`` of line 6, ``frag_start`` raised in a skipped
+       codeword (the command's note quotes line 128)
+     - changes no output: the same change as mutant 101 of the frozen RTL,
+       proved equal at the unit's ports (``m101``)
    * - 104
      - ``tx_ingress`` line 604, ``pipe_clear`` ignores a job waiting in the
        job register
@@ -42,66 +42,65 @@ design or the copy counted the cycles in which the change decides.
      - visible (a first fragment runs dry) in scratch runs at some seeds,
        not caught
 
-Failing on a copy, surviving the draw
--------------------------------------
+What the draw of 102 changes
+----------------------------
 
-Mutant 102 ends the skip of a codeword after one octet. The specification has
-the receiver skip to the end of the codeword after a bad sync octet, an
-unknown control character, a data codeword with no fragment in progress or a
-start inside a fragment (Codewords on the line). On the copy, the octets after
-the skipped one are parsed again, so an S later in the codeword starts a
-fragment. No earlier phase gives the copy such an S followed by a whole good
-fragment.
+The sign-off command reads the RTL flattened and numbers each candidate
+change in that netlist. Its row for 102 reads::
 
-``line_loss`` now sends two 200-byte frames on group 1, alone on line 2. The
-end fragment of each (34 payload bytes) is sent only in a codeword of its own,
-behind an unknown control character at octet 1 in the first frame and behind
-a bad sync octet in the second, placed so that it ends at octet 64. The next
-codeword carries the end code 90 and idle octets, and a 150-byte frame
-follows. Both end fragments must be lost when the next start reaches the
-head, so ``RX_LOST_FRAGMENTS`` moves by 2, no other RX counter moves but
-``RX_FRAMES``, and neither frame is released. The design passes with seeds 1
-to 3. The copy fails at seeds 1 and 2 with the same lines::
+   rtl/rx_deframer.sv:128: bit 0 of a constant inverted in 'skip_next = 1'b1;', in the logic of u_rx.u_lines.g_line[6].u_deframer.frag_start
 
-   ERROR [cycle 10158] group 1: frame 27 was released but must be dropped
-   ERROR [cycle 10770] group 1: frame 29 was released but must be dropped
-   ERROR [cycle 11155] end fragments behind an unknown control character and a bad sync octet: RX_LOST_FRAGMENTS moved by 0, expected 2 to 2
+In the mutated netlist the change is the skip branch's input of the
+multiplexer that drives ``frag_start`` of line 6's deframer. The multiplexer
+carries the source line of the branch's first statement, which is why the
+note quotes the ``skip_next`` assignment. Raising ``frag_start`` only clears
+the fragment's byte count. No fragment is in progress while a codeword is
+skipped, and the next fragment begins only at a start character, which
+clears the count anyway, so no output changes. This is the change of mutant
+101 of the frozen RTL, and ``make mutant-proofs MUTANT_PROOFS=m101
+MUTANT_WRONG=m5_wrong`` proved it again (PASS in 2 s, the wrong copy failing
+at step 70). The sign-off command's own proof takes the whole flattened block
+and does not decide it within its limit, so 102 stays in its survivor list.
+With the simulator, a copy with the change in line 6's deframer passes
+``line_loss`` (171,751 cycles, as the design), and so does the command's own
+build with ``+signoff_mutant=102``.
 
-The sign-off command mutates one instance, and its draw puts mutant 102 in
-the deframer of line 6: a landing run on ``1186b29`` still listed it as a
-survivor (15 of 20 in control logic). The phase now sends the same two frames
-on group 3, alone on line 6, as well (``RX_LOST_FRAGMENTS`` by 4). On a copy
-with the mutant in every deframer the line 6 part fails too, since its end
-fragments are then counted stale::
-
-   ERROR [cycle 11193] end fragments behind an unknown control character and a bad sync octet: RX_LOST_FRAGMENTS moved by 2, expected 4 to 4
-   ERROR [cycle 11193] end fragments behind an unknown control character and a bad sync octet: RX_STALE_FRAGMENTS moved by 2, expected 0 to 0
-
-On the design, the end code 90 in the codeword after the skipped one finds no
-fragment in progress, so that codeword is skipped too and counts nowhere,
-which the phase also checks.
+An earlier reading took 102 to end the skip of a codeword after one octet,
+and the bench was extended against that change, which the specification
+does forbid (Codewords on the line: after a bad sync octet, an unknown
+control character, a data codeword with no fragment in progress or a start
+inside a fragment, the receiver skips to the end of the codeword).
+``line_loss`` sends, on every line, frames whose end fragment sits in a
+codeword of its own behind an unknown control character or a bad sync
+octet, placed so that it ends at octet 64. Both must be lost when the next
+start reaches the head. Lines 2 and 6 carry two such frames each, lines 0,
+1, 3, 4 and 5 one frame of the line's own group each (behind an unknown
+control character on even lines, a bad sync octet on odd ones), and
+``RX_LOST_FRAGMENTS`` must move by 9. Copies with the skip ended after one
+octet:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``line_loss``, seed 1
-     - Before
-     - With the phase
-   * - cycles
-     - 172,365
-     - 175,522
-   * - wall time, two threads, with the build (s)
-     - 5.0, 5.4
-     - 4.8 to 7.0
-   * - result on the design
-     - PASS
-     - PASS
-   * - result on the copy of 102
-     - PASS
-     - FAIL
+   * - Copy (seed 1)
+     - Bench of ``d8273d6``
+     - Bench with every line
+   * - skip ended after one octet on line 0, 1, 3, 4 or 5
+     - passes (line 0 run)
+     - fails: a frame is released that must be dropped, ``RX_LOST_FRAGMENTS`` 8 of 9
+   * - skip ended after one octet on line 6
+     - fails (``RX_STALE_FRAGMENTS`` by 2)
+     - fails
+   * - sign-off's 102 (``frag_start`` on line 6)
+     - passes
+     - passes
 
-The twelve runs pass on the design with seed 1 with the new bench, in 62 s
-together with two threads, each with its build.
+``line_loss`` takes 178,161 cycles at seed 1 (171,751 before); the twelve runs
+1,279,107 cycles against 1,272,697. Of the 6,410 cycles added, 1,178 are the
+new frames, and the rest come from the ``rx_repairs`` part, whose random
+frames change with the draws that the new frames take. A ``--only mutants``
+run on the extended bench (1,598 s at ``-j 4``) passed the twelve runs
+unmutated and gave every mutant the verdict it had before.
 
 Visible only as timing
 ----------------------
@@ -259,9 +258,7 @@ Open
 - Mutant 93 is not caught. A phase that catches it at every seed needs a way
   to present a request in the cycle in which a first fragment lands, which was
   not found.
-- Sign-off's mutant check on the bench with the phase on lines 2 and 6 (the
-  landing run on ``da45fe5``) still lists 102 as a survivor, 29 of 30 and 15
-  of 20. The copy used here puts the change in every deframer and fails the
-  phase, so the sign-off mutant differs from it in a way that was not traced.
+- Sign-off's mutant check lists 102 as a survivor, 29 of 30 and 15 of 20. It
+  changes no output (above); the project's proof of ``m101`` stands for it.
 - Only ``line_loss`` was run at seeds 2 and 3. The scratch runs of 93 were
   made in the build folder and are not kept.

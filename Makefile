@@ -361,7 +361,7 @@ clean:
 	$(BUILD)/views $(BUILD)/check $(BUILD)/equivalence
 
 # function checks of the sign-off command, each with its own output folder
-.PHONY: function function-eco1 coverage throughput tag-size-write model proof mutant-proofs ci
+.PHONY: function function-eco1 coverage throughput tag-size-write start-reserve model proof mutant-proofs ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
 
@@ -401,6 +401,18 @@ tag-size-write:
 	  if grep -q "^BENCH PASS" $(TAG_SIZE_WRITE)/seed$$seed.log; then echo "seed $$seed: pass"; \
 	  else status=1; echo "seed $$seed: FAIL"; grep -m1 "ERROR" $(TAG_SIZE_WRITE)/seed$$seed.log; fi; \
 	done; exit $$status
+
+# A start at E on the reserve owner's line after the far end aborted its frame,
+# in ten settings. Outside CI and the sign-off runs.
+START_RESERVE := $(BUILD)/start_reserve
+start-reserve:
+	@rm -rf $(START_RESERVE)
+	@mkdir -p $(START_RESERVE)
+	@$(SIMULATOR) --cache $(START_RESERVE)/cache -f tb/files.f --top shendi_bef_tb +test=rx_start_reserve \
+	  +period_ns=8.5 > $(START_RESERVE)/run.log 2>&1; \
+	grep -E "^  setting .*drained" $(START_RESERVE)/run.log; \
+	if grep -q "^BENCH PASS" $(START_RESERVE)/run.log; then echo "pass"; \
+	else grep -m1 "ERROR" $(START_RESERVE)/run.log; echo "FAIL"; exit 1; fi
 
 # protocol models and the formal proofs run outside CI
 model:

@@ -1062,11 +1062,22 @@ of 60 bytes, besides the page that it shares with the last fragment of the
 dropped frame on its line, and the other member lines keep one page each.
 With 38 pages counted for a group without a frame in assembly,
 ``next_pages`` is capped at 46, so these pages are covered only if they come
-to 8 at most. A bench run at the ports for the case, not run: fill the buffer to the
-reserve with an eight-line group whose frame needs 38 pages, let a second
-group own the reserve, abort its frame after a fragment that ends near a page
-end, and send the next start (89 bytes) on that line. Expected: both groups'
-frames are released and ``line_rx_ready`` does not stay low.
+to 8 at most. The case was then run at the ports as ``make start-reserve`` (bench part
+``rx_start_reserve``, outside the twelve runs; probe
+``tb/probe/reserve_probe.sv`` for the free pages). Group 1 owns the reserve,
+the far end aborts its frame after a fragment that ends at word 7, 13, 14 or
+15 of its page, and an 89-byte start with SN = E follows on that line. In
+seven settings the buffer is filled by group 0's complete frames held with
+``host_rx_tready`` low, in three by unfinished frames of groups 0, 2 and 3
+(``RX_LOSS_TIMER`` 20,000). All ten pass: every frame released intact,
+``RX_INVALID_DROPS`` 1, no lost, stale or bad fragment, the longest stall
+after the host's release 988 to 1,770 cycles (bound 9,096) and 1,617 to
+4,905 cycles (bound 24,096). In the three tight settings the held owner left
+with 35 or 36 pages free and the new owner took the reserve at 34, with
+about 28 pages still needed, where the need the documents give is 36. So the
+8 tail pages are not shown to suffice in the worst case: that needs the
+aborted group on five or more lines and a new frame of many short fragments
+that round badly on every line, which was not built.
 
 Not checked
 -----------

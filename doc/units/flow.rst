@@ -42,9 +42,9 @@ the stage before and writes its own database and DEF under
      - ``flow/route.tcl``
      - detailed route, repair on extracted wires
    * - eco
-     - ``flow/eco.tcl``
-     - setup, hold, slew and load repaired on the routed wires, changed nets
-       routed again
+     - ``flow/eco.tcl``, ``flow/clock_balance.tcl``
+     - late clock subtrees moved, then setup, hold, slew and load repaired on
+       the routed wires, changed nets routed again
    * - antenna
      - ``flow/antenna.tcl``
      - antenna check, diodes and rerouting where needed
@@ -553,8 +553,22 @@ extraction. The stage fails on any violation that the router leaves, and
 stops before the first extraction if the first route is not clean, because
 extraction refuses a layout with shorts.
 
-The eco stage works on the routed database. It extracts the wires, and
-while a setup or hold path misses or a pin is over a slew, load or fanout
+The eco stage works on the routed database. It first moves late clock
+subtrees. The tree builder does not see the key island: Metal4 is blocked
+over the memories and Metal5 runs east to west, so a tree net from north of
+the island to a buffer south of it is routed round the island and reaches
+that buffer late, with a slow edge. On the extracted wires, the tree buffers
+are taken from the root down, and each one whose registers' mean arrival at
+the slow corner is more than 0.15 ns after the clock's mean is hung on
+another tree net. That net is the one, among those with fewer than eight
+loads and outside every subtree moved so far, whose buffer-input pin within
+400 um is reached nearest the arrival that the buffer needs, if nearer than
+half the lateness. Where no net serves, the buffers below are tried. Only
+the nets whose pins changed are routed again. One pass is made, because
+further passes on fresh extractions moved more subtrees each time and did
+not converge (run record "Release 1.3.1").
+
+The stage then extracts the wires afresh, and while a setup or hold path misses or a pin is over a slew, load or fanout
 limit, it repairs, routes the changed nets again and extracts afresh, three
 rounds at most. A round is the tool layer's routed repair (``tools/``), which
 keeps 0.4 ns of setup in hand because its own extraction takes no corner's

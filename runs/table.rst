@@ -419,3 +419,21 @@ and macros over the core, fill left out.
      - 0
      - router 0; sign-off DRC 3 of 3, LVS 13 of 13
      - 65.5%
+   * - layout of release 1.3's RTL with the clock balance of the eco stage (``f5a3485``'s flow, project build)
+     - Release 1.3.1
+     - final, GDS and views; sign-off ``--only slack,clocks``
+     - flow +0.027; sign-off +0.087 (slack 36 of 36, clocks 16 of 16)
+     - flow 0; sign-off 0
+     - flow +0.071; sign-off +0.091
+     - 0
+     - router 0
+     - 55.1% at synthesis, 65.5% repaired
+   * - layout of ``ee16b3a`` with the same flow and a third global-route round (own build)
+     - Release 1.3.1
+     - final, GDS and views; no sign-off run
+     - flow -0.250 at global route (rounds -0.738, -1.546, -0.250), -0.591 routed, +0.095 after the eco stage
+     - flow 0
+     - flow +0.029
+     - 0
+     - router 0
+     - own clock check 0.722 ns off the mean at the slow corner

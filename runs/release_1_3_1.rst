@@ -1,0 +1,121 @@
+Release 1.3.1
+=============
+
+Release 1.3.1 is release 1.3's RTL and constraints laid out by a flow whose
+routed ECO stage first moves late clock subtrees. It mends release 1.3's own
+clock check, which failed at the slow corner (0.401 ns off the mean against
+the project's 0.3 ns). The RTL, the constraints, the floorplan, the pin order
+and every stage up to detailed routing are those of release 1.3, so the
+layout is release 1.3's up to the ECO stage (final DEF of ``d8273d6``
+``66b45fd3...``).
+
+Late clock subtree
+------------------
+
+The arrivals at the 17,815 ``clk_core`` registers of release 1.3 (flow
+extraction, slow corner) fell in two groups. The late one, 740 registers
+between 2.65 and 2.77 ns against a mean of 2.366 ns, was every register below
+``clkbuf_5_4__f_clk_core``: the key store's round-key read-back, the salt
+registers of the eight TX contexts, of the RX check and of the key store,
+and the read side of RX buffer 0.
+
+.. code-block:: text
+
+   clkbuf_4_3_0_clk_core out@1.252 net clknet_4_3_0_clk_core
+       -> clkbuf_5_3_0_clk_core sg13g2_buf_16 (1561,1478) @1.319 slew 0.255
+       -> clkbuf_5_4__f_clk_core sg13g2_buf_16 (1488,344) @1.562 slew 0.647
+       -> clkbuf_5_5__f_clk_core sg13g2_buf_16 (903,1414) @1.322 slew 0.260
+   clkbuf_5_4__f_clk_core out@1.878 net clknet_5_4__f_clk_core
+
+The tree builder hung that buffer, south of the key island, on a level-4 net
+north of it. Metal4 is blocked over the memories and Metal5 runs east to
+west, so the routed branch went round the island: it reached the buffer
+0.24 ns after its siblings, and its 0.65 ns slew added another 0.1 ns in the
+buffer itself.
+
+The ECO stage (``flow/eco.tcl``, ``flow/clock_balance.tcl``) now extracts the
+routed wires, takes the tree buffers from the root down, and moves each one
+whose registers' mean arrival is more than 0.15 ns after the clock's mean. It
+is hung on the tree net whose buffer-input pin within 400 um is reached
+nearest the arrival that its input needs, if that net has room under the
+fanout limit of 8. Only the two nets whose pins changed are routed again,
+and the stage's repair rounds then follow as before. Here one buffer moved:
+
+.. code-block:: text
+
+   eco: clock before: clk_core slow registers 17815, 2.205 to 2.767 ns, mean 2.366, 0.401 ns off the mean at most
+   clock_balance: clkbuf_5_4__f_clk_core (740 registers, 0.336 ns late, input at 1.561 ns) hung on clknet_4_2__f_clk_core, whose pin clkbuf_5_0__f_clk_core  351 um away is reached at 1.324 ns
+   eco: 2 clock nets routed again
+   eco_0: worst of all groups setup slow -0.188 to u_tx.u_ingress.g_context[0].u_salt_gate.u_cell/GATE hold fast 0.071 to u_rx.u_buffer.u_rb1.rd_q[0]$_DFF_P_/SCD
+   eco_1: worst of all groups setup slow 0.027 to u_pn.u_ram.u_macro/A_BIST_BM[1] hold fast 0.071 to u_rx.u_buffer.u_rb1.rd_q[0]$_DFF_P_/SCD
+   eco: clock after: clk_core slow registers 17815, 2.205 to 2.521 ns, mean 2.343, 0.178 ns off the mean at most
+
+The gated clock of a salt register now starts earlier, so its enable lost
+setup (-0.188 ns), which the first repair round mended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (project build, ``f5a3485``'s flow)
+     - Release 1.3
+     - Release 1.3.1
+   * - own clock check, clk_core slow: range, off the mean (ns)
+     - 2.205 to 2.767, 0.401 (FAIL)
+     - 2.205 to 2.521, 0.178
+   * - own clock check, clk_core fast: range, off the mean (ns)
+     - 0.980 to 1.296, 0.246
+     - 0.980 to 1.118, 0.076
+   * - mean insertion, slow / fast (ns)
+     - 2.366 / 1.050
+     - 2.343 / 1.042
+   * - ECO stage, flow extraction: setup slow / hold fast (ns)
+     - +0.059 / +0.073
+     - +0.027 / +0.071
+   * - sign-off slack group alone: func setup slow / typ / fast (ns)
+     - +0.122 / +0.688 / +0.795
+     - +0.087 / +0.688 / +0.795
+   * - sign-off slack group alone: func hold fast (ns), shift setup slow (ns)
+     - +0.091, +6.623
+     - +0.091, +6.621
+
+The sign-off command's slack and clocks groups (``signoff run --only
+slack,clocks``, 864 s at ``-j 6``) passed 36 of 36 and 16 of 16 items on the
+project build. A second build of the flow on
+``d0fca9d`` gave the same final DEF. The timing models moved by up to
+0.09 ns (clock-to-output of ports clocked below the moved subtree); LEF,
+constraints and pin order are unchanged.
+
+Layout of the per-frame tag wait
+--------------------------------
+
+The RTL change that lets the lead's tag wait follow each frame's own
+fragment size (``ee16b3a``) was laid out again with this flow, in a build of
+its own. Global route reached -0.738 ns after its first repair round and
+-1.546 ns after the second (RX check to key expansion, a net of 0.669 pF
+round the key island). A third round, tried in that build only, reached
+-0.250 ns, and detailed routing -0.591 ns. Its clock tree crossed the island
+four times on one branch, and the registers below came out up to 0.725 ns
+after the mean at the slow corner (0.446 ns fast). The clock balance moved 17
+subtrees and the ECO rounds met setup (+0.095 ns) and hold (+0.029 ns), but
+the spread stayed at 0.722 ns. Three passes on fresh extractions moved 17,
+27 and 32 nets and ended at 0.844 ns, so the stage keeps one pass and the
+change is not in this release. The bench part that shows the miss
+(``tx_tag_size_write``) stays in the bench outside the twelve runs, and
+``make tag-size-write`` fails on the RTL (a line runs dry at the word of the
+first tag byte, seeds 1 to 3).
+
+Release run
+-----------
+
+FIGURE-PENDING
+
+Open
+----
+
+- the lead's tag wait reads ``FRAG_SIZE`` as written (above). The clock
+  tree's crossings of the key island, which the tree builder does not see,
+  must be kept out at the tree stage before that layout can close;
+- starting utilization 55.1% and cycles per block 10.004 at worst, listed in
+  ``signoff/pending``;
+- the items left open by the repairs (run record "Release 1.3: repairs at
+  the ports").

@@ -107,6 +107,89 @@ first tag byte, seeds 1 to 3).
 Release run
 -----------
 
+``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean clone of
+``f5a3485`` with the locked specification beside it (HOME set) rebuilt the
+layout from synthesis, ran the sign-off command on ``shendi_bef`` and the own
+checks, and ended with exit 0 in 7,623 s. Its final DEF (``553a9795...``)
+equals the project build's, so the views committed at ``f5a3485`` passed the
+rebuilt check.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 4 s
+   PASS  equiv        6 of 6 items passed, 610 s
+   PASS  lvs          13 of 13 items passed, 2852 s
+   PASS  slack        36 of 36 items passed, 2951 s
+   PASS  clocks       16 of 16 items passed, 3707 s
+   PASS  bench        16 of 16 items passed, 3908 s
+   PASS  coverage     3 of 3 items passed, 4029 s
+   PASS  gatesim      24 of 24 items passed, 5551 s
+   PASS  rtl          7 of 7 items passed, 5596 s
+   PASS  mutants      2 of 2 items passed, 6412 s
+   PASS  drc          3 of 3 items passed, 6520 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS shendi_bef: 30 passed; not applicable: frozen, levels, faults, record
+
+The other groups (design, size, structure, grid, antenna, placement,
+crossings, electrical, parasitics, corners, exceptions, constrained, sdc,
+power, routing, ir, macros) passed as well. Every own check passed:
+
+.. code-block:: text
+
+   check skew func slow: ok, clk_core from 2.205 to 2.521 ns, 0.316 ns apart, 0.178 ns off the mean at most, limit 0.3 ns
+   check skew func fast: ok, clk_core from 0.980 to 1.118 ns, 0.138 ns apart, 0.076 ns off the mean at most, limit 0.3 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1
+     - Release 1.3
+   * - func setup, slow / typical / fast (ns)
+     - +0.087 / +0.688 / +0.795
+     - +0.122 / +0.688 / +0.795
+   * - func hold, fast / typical / slow (ns)
+     - +0.091 / +0.170 / +0.299
+     - +0.091 / +0.170 / +0.299
+   * - shift setup, slow (ns)
+     - +6.621
+     - +6.623
+   * - own clock check, clk_core off the mean, slow / fast (ns)
+     - 0.178 / 0.076
+     - 0.401 (FAIL) / 0.246
+   * - sign-off clock skew; port skew; clock slew
+     - 0.313 ns; 0.116 ns; 70.4 ps
+     - 0.568 ns; 0.097 ns; 70.4 ps
+   * - static drop, worst rail
+     - 0.151% (1.81 mV, VSS)
+     - 0.210% (2.52 mV, VSS, at ``clkbuf_4_3_0_clk_core``)
+   * - power on the workload, typical (mW)
+     - 87.5
+     - 87.5
+   * - mutants, all and control
+     - 29 of 30, 15 of 20
+     - 29 of 30, 15 of 20
+   * - coverage, lines and branches
+     - 99.28%, 98.60%
+     - 99.28%, 98.60%
+   * - RTL check, compare points on random cycles
+     - 1,505 of 56,892
+     - 1,505 of 56,892
+   * - ``cycles_per_block``, TX latency at F = 64 and 89
+     - 9.997, 24 and 25
+     - 9.997, 24 and 25
+
+The worst setup path is now the memory BIST path from ``u_mbist.mb_bm[1]``
+to the PN memory's ``A_BIST_BM[1]``. The survivors are 3 (all) and 90, 93,
+98, 102 and 104 (control), as before; 102 changes no output (run record
+"Surviving mutants of release 1.3"). The bench of this run is that of
+``f5a3485``; the bench parts added after it (skipped-codeword frames on every
+line in ``line_loss``) ran in a ``--only mutants`` run with the same verdicts.
+
+Release-bar run
+---------------
+
 FIGURE-PENDING
 
 Open

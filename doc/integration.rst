@@ -2,10 +2,11 @@ Shendi-BEF integration
 ======================
 
 Shendi-BEF is delivered to the chip as one hard block, ``shendi_bef``, on IHP
-SG13G2. Release 1.3 is a new layout of the repaired RTL, built from synthesis
-on the outline, pin order, power grid and macro places of the earlier
+SG13G2. Release 1.3.1 is the RTL and constraints of release 1.3 laid out again
+by a flow whose routed ECO stage moves late clock subtrees. It is built from
+synthesis on the outline, pin order, power grid and macro places of the earlier
 releases. The die is 2,800.64 x 1,875.98 um with its lower left corner at
-(0, 0). It holds the ten SRAM macros of the design and the 134,826 standard
+(0, 0). It holds the ten SRAM macros of the design and the 134,825 standard
 cells of its final netlist, fill left out. Synthesis gave 105,669 standard
 cells (100,782 without buffers), of which 17,903 are flops. Signal pins are on
 Metal2 to Metal5 at the four edges, the supply is on TopMetal1 straps, and
@@ -13,37 +14,61 @@ TopMetal2 is left to the chip. The ports, registers and protocols are given in
 the interface specification. This document gives what the chip needs to
 place, connect, clock, supply and test the block.
 
-Release 1.3 is commit ``d8273d6``. Each figure names the run it comes from:
+Release 1.3.1 is commit ``f5a3485``, at which its views were committed. Each
+figure names the run it comes from:
 
-- the release run of ``d8273d6``, which made every stage from synthesis, ran
+- the release run of ``f5a3485``, which made every stage from synthesis, ran
   the sign-off command whole and then the own checks (``make signoff``),
-  recorded in the run record "Release 1.3";
+  recorded in the run record "Release 1.3.1";
 - the own checks of that run (``make -k checks`` on its final layout);
-- the hand-off views committed at ``d8273d6``, which the release run's rebuilt
+- the hand-off views committed at ``f5a3485``, which the release run's rebuilt
   check compares with the views of its own build.
 
-Release 1.3 against release 1.2
--------------------------------
+Release 1.3.1 against release 1.3
+---------------------------------
 
-Release 1.2 handed off release 1.1's layout with a metal-only ECO. Release 1.3
-replaces it with a layout of the repaired RTL. Against release 1.2's views
-(``views/eco1/`` at ``b9488d0``), the constraints of both modes and the pin
-order are the same byte for byte. The LEF abstract keeps its outline, pins,
-obstructions and supply shapes and differs only in the antenna figures of 453
-of the 564 signal pins. The timing models keep their 1,124 arcs, pin for pin,
-with new values. At the port loads of the constraints the data ports' figures
-moved by up to 1.48 ns at the slow corner (``mbist_dout[33]``, earlier) and
-0.49 ns at the fast one, and the setup arc of ``rst_fabric_n`` grew by
-2.51 ns. The clock tree path of ``clk_core`` now spans 1.49 to 2.73 ns slow
-and 0.70 to 1.29 ns fast, against 1.75 to 2.80 and 0.83 to 1.33 ns. Software
-sees four changes of behaviour, whose rules are in the interface
-specification:
+Release 1.3.1 has the RTL, constraints and sign-off configuration of release
+1.3 (``d8273d6``). Its synthesis and its layout up to detailed routing are the
+same files as release 1.3's in the two release runs. The routed ECO stage now
+finds clock subtrees whose registers arrive more than 0.15 ns after the mean
+at the slow corner, hangs the top buffer of each on a nearer tree net reached
+closer to the time it needs, and routes the two nets again before the repair
+rounds (``ce89d4f``, one pass since ``d0fca9d``). In the release run it moved
+one subtree, the 740 registers below ``clkbuf_5_4__f_clk_core`` (0.336 ns
+late), onto ``clknet_4_2__f_clk_core``. The ``clk_core`` registers now arrive
+within 0.178 ns of their mean at the slow corner and 0.076 ns at the fast one
+(own clock check of the release run), against 0.401 and 0.246 ns in the
+release run of ``d8273d6`` (run record "Release 1.3").
 
-- each frame takes ``FRAG_SIZE`` at its set-up
-- a start fragment with SN = E ends the frame in assembly, which is dropped
-  and counted in ``RX_INVALID_DROPS``
-- a ``LINE_CFG`` write that keeps a line in its group keeps it usable
-- the page reserve owner's empty frame counts for the loss timer
+Against release 1.3's views (committed at ``d8273d6``), the LEF, the
+constraints of both modes and the pin order are the same byte for byte. The
+timing models keep their 1,124 arcs, pin for pin, with new values in 2,355 of
+the 3,166 tables of the slow model and 2,306 of the fast one
+(``flow/lib_delta.py``). The largest changes are on the ``clk_core`` pin. Its
+clock tree path now spans 1.45 to 2.48 ns slow and 0.69 to 1.11 ns fast at a
+clock slew of 0, against 1.49 to 2.73 and 0.70 to 1.29 ns, so the latest path
+is 0.25 ns (slow) and 0.18 ns (fast) shorter, and 0.30 ns on the falling edge
+at the slow corner. Its minimum period grew from 8.441 to 8.473 ns slow and
+from 3.485 to 3.566 ns fast. The ``clk_fabric`` arcs are unchanged. At the
+port loads of the constraints, with clock and data slews up to 0.33 ns, the
+clock to output at the slow corner came 0.093 ns earlier on ``ahb_irq``, 0.090
+ns on ``host_tx_tready`` and up to 0.094 ns on ``scan_out[3]`` to
+``scan_out[6]``, and went up to 0.075 ns later on 35 of the BIST read data
+outputs (``mbist_dout[51]``). The setup arcs of the BIST inputs grew by up to
+0.152 ns (``mbist_din[62]``) and their hold arcs fell by as much. At the fast
+corner no port's figure moved by more than 0.042 ns. Some tables are given at
+other slews or loads than before (eight clock-to-output tables of the slow
+model have a row more or less, which ``lib_delta.py`` reports as a change of
+size), so these figures compare the two models at the points that both tables
+hold.
+
+Software sees the behaviour of release 1.3, which changed four rules against
+release 1.2 (interface specification). Each frame takes ``FRAG_SIZE`` at its
+set-up, and a start fragment with SN = E ends the frame in assembly, which is
+dropped and counted in ``RX_INVALID_DROPS``. A ``LINE_CFG`` write that keeps a
+line in its group keeps it usable, and the page reserve owner's empty frame
+counts for the loss timer. The lead's tag wait does not yet follow the first
+of these rules (see Sign-off).
 
 Release 1.2's ECO scripts and views (``eco/``, ``flow/eco1.tcl``,
 ``signoff/shendi_bef_eco1.toml`` and ``views/eco1/``) stay in the tree only to
@@ -52,13 +77,13 @@ rebuild release 1.2 from commit ``b9488d0``.
 Views
 -----
 
-``make all`` writes the views from the final database of the layout. The
-LEF, the two timing models, the constraints of each mode and the pin order are
-also committed under ``views/`` (copied by ``make views-commit``), and the
-sign-off command's rebuilt check holds each committed file equal to the one
-that a build makes. In the release run all six were equal. The first line of
-each of these views names the views stage, and the tools that made them are
-listed with their versions in the document "Tools".
+``make all`` writes the views from the final database of the layout. The LEF,
+the two timing models, the constraints of each mode and the pin order are also
+committed under ``views/`` (copied by ``make views-commit``), and the sign-off
+command's rebuilt check holds each committed file equal to the one that a
+build makes. In the release run of ``f5a3485`` all six were equal. The first
+line of each of these views names the views stage, and the tools that made
+them are listed with their versions in the document "Tools".
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +129,8 @@ hold no arc for ``test_mode`` and ``scan_en``, which the functional mode holds
 at 0, and none for ``ahb_htrans[0]``, which the logic does not read. The shift
 mode has no timing model and is given by its constraints only.
 
-The LEF committed at ``d8273d6`` carries ``ANTENNAGATEAREA`` on the 333 inputs
+The LEF committed at ``f5a3485``, the same file as release 1.3's, carries
+``ANTENNAGATEAREA`` on the 333 inputs
 that reach a gate and ``ANTENNADIFFAREA`` on the 230 outputs and on the 3
 inputs that have an antenna diode (``mbist_men``, ``scan_in[6]`` and
 ``test_mode``). It also gives the partial metal and cut areas of the block's
@@ -177,93 +203,94 @@ each other.
      -
      - constraints
    * - mean arrival at the port registers
-     - 2.370 ns
+     - 2.347 ns
      - 1.136 ns
      - slow
      - release run, clocks group
    * -
-     - 1.537 ns
+     - 1.524 ns
      - 0.763 ns
      - typical
      - release run, clocks group
    * -
-     - 1.054 ns
+     - 1.046 ns
      - 0.547 ns
      - fast
      - release run, clocks group
    * - registers' arrival, earliest to latest
-     - 2.205 to 2.767 ns
+     - 2.205 to 2.521 ns
      - 1.126 to 1.131 ns
      - slow
      - own clock check
    * -
-     - 0.980 to 1.296 ns
+     - 0.980 to 1.118 ns
      - 0.541 to 0.543 ns
      - fast
      - own clock check
    * - largest distance from the mean
-     - 0.401 ns
+     - 0.178 ns
      - 0.003 ns
      - slow
      - own clock check (0.3 ns allowed)
    * -
-     - 0.246 ns
+     - 0.076 ns
      - 0.001 ns
      - fast
      - own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
-     - 0.097 ns (1,157 registers)
+     - 0.116 ns (1,157 registers)
      - 0.002 ns (80 registers)
      - slow
      - release run, clocks group (0.5 ns allowed)
    * -
-     - 0.054 ns
+     - 0.052 ns
      - 0.001 ns
      - fast
      - release run, clocks group (0.5 ns allowed)
    * - minimum period in the timing model
-     - 8.441 ns
+     - 8.473 ns
      - 3.793 ns
      - slow
-     - views committed at ``d8273d6``
+     - views committed at ``f5a3485``
    * -
-     - 3.485 ns
+     - 3.566 ns
      - 1.674 ns
      - fast
-     - views committed at ``d8273d6``
+     - views committed at ``f5a3485``
 
 The own clock check (``make check-clocks`` in the release run) counts the
 17,815 ``clk_core`` and 88 ``clk_fabric`` registers and puts their mean
-insertion delay at 2.366 and 1.129 ns at the slow corner and 1.050 and 0.542 ns
+insertion delay at 2.343 and 1.129 ns at the slow corner and 1.042 and 0.542 ns
 at the fast one. The clocks group of the release run reports a clock slew of at
 most 70.4 ps at the typical corner (150 ps allowed). Both modes take a clock
 uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5% early
 and 5% late on cells and nets. The memory clock pins are left out of the
 insertion figures, and the own clock check holds each of them to be clocked no
 later than the mean of its capture flops at both corners, which it did in the
-release run. The timing models committed at ``d8273d6`` also give the clock
-tree path from each clock pin (``clk_core`` 1.49 to 2.73 ns slow and 0.70 to
-1.29 ns fast at a clock slew of 0).
+release run. The timing models committed at ``f5a3485`` also give the clock
+tree path from each clock pin (``clk_core`` 1.45 to 2.48 ns slow and 0.69 to
+1.11 ns fast at a clock slew of 0).
 
 The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
-about 2.4 ns (slow) and 1.05 ns (fast) ahead of the chip's registers at its
-ports. Timed from the pin itself, the BIST read data
-leaves the block up to 5.55 ns after the clock edge at the slow corner (slow
-model committed at ``d8273d6``, an estimate, see Port budgets), which does
-not fit the 4.25 ns left by its budget. The chip's timing with the models
+about 2.34 ns (slow) and 1.04 ns (fast) ahead of the chip's registers at its
+ports. Timed from the pin itself, the BIST read data leaves the block up to
+5.62 ns after the clock edge at the slow corner (slow model committed at
+``f5a3485``, an estimate, see Port budgets), which does not fit the 4.25 ns
+left by its budget. The chip's timing with the models
 gives the same figures, and the clock tree path arcs of the models give the
 chip's clock tree builder the lead to keep.
 
-The ``clk_core`` registers arrive within 0.401 ns of their mean at the slow
-corner and 0.246 ns at the fast one. At the slow corner this is outside the
-own check's 0.3 ns, and the check fails in the release run. The port
-registers, which set the port budgets, arrive within 0.097 ns of their mean,
-inside the 0.5 ns of sign-off's clocks group. Each clock gate and its
-registers are kept to one side of the key island, so that no gated clock net
-passes it (layout document, section Gated clock groups), and the placement of
-the release run found no gated clock net with loads on both sides.
+The ``clk_core`` registers arrive within 0.178 ns of their mean at the slow
+corner and 0.076 ns at the fast one, inside the own check's 0.3 ns, since the
+routed ECO stage moved the late subtree (see Release 1.3.1 against release
+1.3). The port registers, which set the port budgets, arrive within 0.116 ns
+of their mean, inside the 0.5 ns of sign-off's clocks group. Each clock gate
+and its registers are kept to one side of the key island, so that no gated
+clock net passes it (layout document, section Gated clock groups), and the
+placement of the release run found no gated clock net with loads on both
+sides.
 
 Resets
 ------
@@ -333,18 +360,18 @@ carry 10 fF, and the line and BIST outputs 20 fF.
    * - ``host_*``
      - ``clk_core``
      - 3.0 ns
-     - 3.450 (5.250), -0.489 (-0.050)
-     - 2.652 (5.250), 0.267 (0.050)
+     - 3.427 (5.250), -0.481 (-0.050)
+     - 2.675 (5.250), 0.275 (0.050)
    * - ``line_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.443 (4.000), -0.271 (-0.050)
-     - 1.302 (4.000), 0.290 (0.050)
+     - 3.420 (4.000), -0.263 (-0.050)
+     - 1.325 (4.000), 0.298 (0.050)
    * - ``mbist_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.315 (4.000), -0.734 (-0.050)
-     - 3.187 (4.000), 0.727 (0.050), estimates
+     - 3.292 (4.000), -0.727 (-0.050)
+     - 3.276 (4.000), 0.773 (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
@@ -361,7 +388,7 @@ carry 10 fF, and the line and BIST outputs 20 fF.
      -
      -
 
-The block's figures, in ns, are read from the timing models of release 1.3 by
+The block's figures, in ns, are read from the timing models of release 1.3.1 by
 ``check_views.py liberty`` in the own checks of the release run (``make
 check-views``), setup and the latest output from the slow model and hold and
 the earliest output from the fast one. An input's figure is its largest setup
@@ -369,10 +396,10 @@ or hold value with the clock and data slews from 0 to 0.33 ns, plus the clock's
 mean insertion delay. An output's figure is its latest or earliest clock to
 output delay at its load with the clock slew from 0 to 0.33 ns, less the mean
 insertion delay. The insertion delays are those of the own clock check of the
-same run, ``clk_core`` 2.366 ns slow and 1.050 ns fast and ``clk_fabric`` 1.129
+same run, ``clk_core`` 2.343 ns slow and 1.042 ns fast and ``clk_fabric`` 1.129
 ns and 0.542 ns. The setup limits are the period less the budget and the 0.25
 ns setup uncertainty, and the hold limits keep the 0.05 ns hold uncertainty.
-For setup the line inputs are the tightest, with 0.557 ns to spare
+For setup the line inputs are the tightest, with 0.580 ns to spare
 (``line_tx_ready[0]``), and for hold the AHB inputs, with 0.121 ns
 (``ahb_haddr[1]``). The BIST read data figures are estimates, because they rest
 on the kit's memory timing models, whose fast views are at -55 C.
@@ -380,8 +407,8 @@ on the kit's memory timing models, whose fast views are at -55 C.
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
 must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
-period. The slow model committed at ``d8273d6`` gives it 2.91 ns from the
-``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.540 ns after
+period. The slow model committed at ``f5a3485`` gives it 2.81 ns from the
+``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.471 ns after
 the mean ``clk_core`` arrival at the registers. The scan ports keep
 their budgets in the functional mode, where ``scan_en`` at 0 leaves them
 unused, and the timing models do not cover them in shift. In shift every port
@@ -394,8 +421,8 @@ Signal pins are on Metal3 on the west and east edges, and alternately on
 Metal2 and Metal4 on the north and south edges. An edge is closed to pins
 wherever a macro with its halo stands within 100 um of it, and for 20 um at
 each corner. The spans below are those of the pin order view of the release
-run, which is the same file as the one committed at ``d8273d6`` and as that of
-releases 1.1 and 1.2.
+run, which is the same file as the one committed at ``f5a3485`` and as that of
+releases 1.1, 1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +477,7 @@ along its strap.
 The static drop is limited to 2% of the supply on each rail. Sign-off measures
 the block's own part of it, from ideal supplies on all 37 TopMetal1 pin shapes
 of the net. The drop of the chip's grid down to the feed points comes on top
-of it and must fit in the rest, about 1.8% on each rail by the figures
+of it and must fit in the rest, about 1.85% on each rail by the figures
 below.
 
 .. list-table::
@@ -461,11 +488,11 @@ below.
      - Limit
      - Run
    * - VDD
-     - 0.163% (1.96 mV)
+     - 0.101% (1.22 mV)
      - 2%
      - release run, estimate
    * - VSS
-     - 0.210% (2.52 mV)
+     - 0.151% (1.81 mV)
      - 2%
      - release run, estimate
 
@@ -653,17 +680,16 @@ the abstract alone leaves the block empty.
 Sign-off
 --------
 
-Release 1.3 (commit ``d8273d6``) is signed off by the sign-off command. Its release run (``make
-signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean clone) ended SIGNOFF PASS
-for ``shendi_bef`` with 30 groups passed, and frozen, levels, faults and record
-not applicable. Every own check passed but the clock skew check, which found
-the ``clk_core`` registers up to 0.401 ns from their mean at the slow corner
-against its 0.3 ns (see Clocks), so ``make signoff`` exited with 2 after
-7,375 s. The release-bar run (``signoff run signoff/shendi_bef.toml
---release`` on the same build) ended SIGNOFF PASS with 31 groups passed,
-record 27 of 27 and nothing open (run record "Release 1.3").
+Release 1.3.1 (commit ``f5a3485``) goes through the sign-off command twice.
+Its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
+clone) ended SIGNOFF PASS for ``shendi_bef`` with 30 groups passed, and
+frozen, levels, faults and record not applicable. Every own check passed, the
+clock skew check among them (see Clocks), and ``make signoff`` exited with 0
+after 7,623 s. The release-bar run (``signoff run signoff/shendi_bef.toml
+--release`` on the same build) follows it: FIGURE-PENDING.
 
-Release 1.2 (tag ``v1.2``) was signed off at commit ``b9488d0``, release 1.1
+Release 1.3 (tag ``v1.3``) was signed off at commit ``d8273d6`` (run record
+"Release 1.3"), release 1.2 (tag ``v1.2``) at ``b9488d0`` and release 1.1
 (tag ``v1.1``) at ``a6819eb``. Release 1.0 (tag ``v1.0``, commit ``7bfc140``)
 was not signed off.
 
@@ -676,11 +702,6 @@ Items that stay open without being sign-off items:
    * - Item
      - State
      - Run
-   * - clock skew
-     - the ``clk_core`` registers arrive up to 0.401 ns from their mean at the
-       slow corner against the own check's 0.3 ns, and 0.246 ns at the fast
-       corner. The port registers stay within 0.097 ns.
-     - own clock check of the release run
    * - density
      - not checked in the block, and no fill shapes in its GDS (see Fill and
        density)
@@ -694,7 +715,16 @@ Items that stay open without being sign-off items:
      - 10.004 at worst against the specification's 10.0, at seed 1 of the
        bonded load, and 9.997 to 10.004 over seeds 1 to 8 of both loads
        (pending row ``cycles-per-block``)
-     - ``make throughput`` on the RTL of ``d8273d6``
+     - ``make throughput`` on the RTL of ``d8273d6``, which release 1.3.1
+       keeps
+   * - tag wait after a ``FRAG_SIZE`` write
+     - the lead's tag wait reads ``FRAG_SIZE`` as written rather than the size
+       that each frame took at its set-up. When the size is written down
+       while frames whose tag falls in their first fragment start behind a
+       longer frame on one-line groups, a line runs dry at the word of the
+       first tag byte. A listed miss.
+     - bench part ``tx_tag_size_write`` (``make tag-size-write``), fails at
+       seeds 1 to 3 on the RTL of release 1.3
    * - loss timer setting
      - software must set ``RX_LOSS_TIMER`` below the far end's ``TX_TIMEOUT``
        by the margin that the interface specification gives, because both

@@ -81,9 +81,15 @@ setup (-0.188 ns), which the first repair round mended.
 The sign-off command's slack and clocks groups (``signoff run --only
 slack,clocks``, 864 s at ``-j 6``) passed 36 of 36 and 16 of 16 items on the
 project build. A second build of the flow on
-``d0fca9d`` gave the same final DEF. The timing models moved by up to
-0.09 ns (clock-to-output of ports clocked below the moved subtree); LEF,
-constraints and pin order are unchanged.
+``d0fca9d`` gave the same final DEF. In the timing models, the
+clock-to-output of ports clocked below the moved subtree came up to 0.094 ns
+earlier at the slow corner (``scan_out[3]`` to ``[6]``, ``ahb_irq``,
+``host_tx_tready``), 35 BIST read outputs up to 0.075 ns later
+(``mbist_dout[51]``), the BIST input setup arcs grew by up to 0.152 ns
+(``mbist_din[62]``), and at the fast corner no port moved more than
+0.042 ns. These compare the table points that both models share, since
+``flow/lib_delta.py`` compares raw values and some tables gained a row or
+moved their load index. LEF, constraints and pin order are unchanged.
 
 Layout of the per-frame tag wait
 --------------------------------

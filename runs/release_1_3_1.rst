@@ -196,7 +196,58 @@ line in ``line_loss``) ran in a ``--only mutants`` run with the same verdicts.
 Release-bar run
 ---------------
 
-FIGURE-PENDING
+``signoff run signoff/shendi_bef.toml --release -j 6 --out
+build/signoff_release`` on the same build, with the ``runs/signoff.csv`` that
+the release run wrote, took 5,560 s with exit 0:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 126 s
+   PASS  equiv        6 of 6 items passed, 661 s
+   PASS  antenna      1 of 1 items passed, 705 s
+   PASS  placement    3 of 3 items passed, 744 s
+   PASS  grid         7 of 7 items passed, 804 s
+   PASS  bench        16 of 16 items passed, 808 s
+   PASS  crossings    10 of 10 items passed, 884 s
+   PASS  parasitics   3 of 3 items passed, 3286 s
+   PASS  electrical   19 of 19 items passed, 3286 s
+   PASS  slack        36 of 36 items passed, 3290 s
+   PASS  corners      12 of 12 items passed, 3290 s
+   PASS  drc          3 of 3 items passed, 3461 s
+   PASS  coverage     3 of 3 items passed, 4018 s
+   PASS  lvs          13 of 13 items passed, 4254 s
+   PASS  routing      6 of 6 items passed, 4276 s
+   PASS  power        4 of 4 items passed, 4399 s
+   PASS  rtl          7 of 7 items passed, 4760 s
+   PASS  ir           2 of 2 items passed, 4780 s
+   PASS  macros       19 of 19 items passed, 4872 s
+   PASS  exceptions   3 of 3 items passed, 4872 s
+   PASS  constrained  19 of 19 items passed, 4872 s
+   PASS  clocks       16 of 16 items passed, 4872 s
+   PASS  sdc          21 of 21 items passed, 4873 s
+   PASS  gatesim      24 of 24 items passed, 5010 s
+   PASS  mutants      2 of 2 items passed, 5543 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS shendi_bef: 31 passed; not applicable: frozen, levels, faults
+
+Nothing was open.
+
+Landing dry run
+---------------
+
+``.ci/run`` on a clean clone of ``fabcef4`` (HOME unset), beside the
+release-bar run, ended with exit 2 in 2,004 s: the equivalence of the placed
+netlist against the RTL ran out of its 1,800 s wall budget with 12 compare
+points undecided (INCONCLUSIVE). The same check had taken about 1,400 s in
+the landing run of release 1.3. Its budget is now 3,600 s (``tools/``). No
+landing dry run of the final commit was made; every other landing check of
+that run passed (function, coverage, placement, floorplan with the listed
+utilization miss, early).
 
 Open
 ----

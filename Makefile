@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan pins scan grid place cts repair groute route eco antenna fill final gds views \
 	equivalence equivalence-synth early check-floorplan checks check-scan check-reset check-clocks check-top-metal \
-	check-feed-points check-spare-ties signoff picture layout-picture unit-sizes unit-table views-commit clean FORCE
+	check-feed-points check-spare-ties signoff ci ci-first picture layout-picture unit-sizes unit-table views-commit clean FORCE
 .DELETE_ON_ERROR:
 
 # A stage is redone only when the content of its inputs changes: each stage
@@ -452,4 +452,9 @@ $(MUTANT_DIR)/%/result: FORCE
 	@mv $@.new $@
 
 # landing checks
-ci: function coverage place check-floorplan equivalence early
+# The equivalence of the placed netlist runs alone, after the others: its search
+# took 875 to 1,393 s beside the flow alone, and ran out of its 3,600 s budget
+# beside the function and coverage checks (landing run of b922ea2).
+ci-first: function coverage place check-floorplan early
+ci: ci-first
+	$(MAKE) equivalence

@@ -453,8 +453,8 @@ $(MUTANT_DIR)/%/result: FORCE
 
 # landing checks
 # The equivalence of the placed netlist runs alone, after the others: its search
-# took 875 to 1,393 s beside the flow alone, and ran out of its 3,600 s budget
-# beside the function and coverage checks (landing run of b922ea2).
+# took 1,270 s alone and ran out of a 3,600 s budget beside the function and
+# coverage checks (landing run of b922ea2).
 ci-first: function coverage place check-floorplan early
 ci: ci-first
 	$(MAKE) equivalence

@@ -285,6 +285,111 @@ The new checks were seen to fail, in a scratch copy of the bench with release
 Not run: ``owner_empty`` in the project's simulator, the whole unit bench on
 release 1.1 and on the candidate, and the top-level bench with the candidate.
 
+Free pages at the end of ``owner_pair``
+---------------------------------------
+
+The end check of ``owner_pair`` fails on an RTL fault of the free walker. It
+is not a reserve or a hold that the check should allow for. At the end the
+reserve has no owner, no frame is held, every ring is empty and every line
+holds no fragment of a frame. The RX unit document (section Freeing pages)
+then moves each line's free pointer to its commit pointer, and the interface
+(section Buffer pages and ready) frees a page once its data has been
+released or dropped. One page a line is left, so 108 of 116 is the right
+figure for eight lines.
+
+The trace was ``+test=owner_pair`` alone in the project's simulator at seed
+1 on the RTL at ``52ffb07``, with a probe beside the bench (not committed)
+that followed every page grant and free and the walker's jobs. In every
+setting the owner group's frame is lost and its last fragments (SN 24 on the
+group's first line, SN 25 on its second) are discarded in SYNC. The page left
+over is the start page of such a discarded fragment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Owner group
+     - Free pages
+     - Pages left over (line: page)
+   * - 1,200/1,000, 1,200/1,800
+     - 0
+     - 107
+     - 0: 10; 0: 4
+   * - 1,200/2,600
+     - 0
+     - 106
+     - 0: 17, 4: 84
+   * - 1,400/1,000
+     - 2
+     - 106
+     - 2: 96, 6: 107
+   * - 1,400/1,800, 1,400/2,600
+     - 2
+     - 107
+     - 6: 106; 2: 94
+   * - 1,600/1,000, 1,600/1,800
+     - 2
+     - 106
+     - 2: 66, 6: 100; 2: 72, 6: 103
+   * - 1,600/2,600
+     - 2
+     - 107
+     - 2: 75
+
+A line that holds no fragment of a frame is walked to the start page of its
+head, read from the head's descriptor, and the walk's end marks the line
+settled, which stops further walks until its queue changes. On line 0 of
+setting 1,200/1,000 the walker picked the line at cycle 11,358 with the head
+of SN 24 queued. The resequencer discarded that head at 11,364, and the walk
+to its start page 10 ended at 11,367 and marked the line settled, with the
+commit pointer on page 17::
+
+    PT 11358 walker state 0 -> 1 target 17 front 1 slot 4
+    PT 11364 head_pop slot 4 take 0
+    PT 11366 fp 4 -> 10
+    PT 11367 settled -> 1 (head_valid 0 commit 17)
+
+The pop had cleared the mark in mid-walk, and the walk's end set it again.
+No later fragment arrives on the line, so page 10 stays in use. The next
+fragment on the line clears the mark, which is why one more frame a group
+brought the count back to 108. A descriptor write or a flush in mid-walk
+leaves the same stale mark.
+
+A fix was tried in a copy of the RTL, not in ``rtl/``. The walker marks the
+line settled when it picks it, and a pop, descriptor write, flush or first
+page of that line in any cycle of the walk clears the mark, so the line is
+walked again to its new target. The register that marked a walk of this kind
+goes, so the RX path has one flop fewer. Runs at seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL at ``52ffb07``
+     - With the fix
+   * - ``owner_pair`` alone, project's simulator
+     - 171 passed, 9 failed
+     - 180 passed, 0 failed, 108 free in all nine
+   * - unit bench ``+test=all``, project's simulator
+     - 704 passed, 9 failed
+     - 713 passed, 0 failed
+   * - unit bench ``+test=all``, Verilator
+     - 704 passed, 9 failed
+     - 713 passed, 0 failed
+   * - top-level bench, the twelve runs
+     - 12 pass
+     - 12 pass, every ``FIGURE`` line unchanged
+   * - ``rx_start_reserve``
+     - not run
+     - pass in all ten settings
+
+With the fix the pages come back sooner. In ``+test=all`` the longest stall
+of nine ``owner_wait`` and ``owner_pair`` settings is 51 to 350 cycles
+shorter (``owner_wait`` 1,600/2,600: 2,481 to 2,131 cycles). Not run with the fix:
+other seeds, the sign-off bench in Verilator, coverage, mutants, synthesis,
+equivalence and the protocol models. The bench is right and stays as it is.
+The check remains a listed miss until the walker is changed in ``rtl/``.
+
 Failures and open points
 ------------------------
 
@@ -296,6 +401,8 @@ Failures and open points
   fragment keeps its free pointer behind its commit pointer while the lines
   are quiet. In a scratch run one more frame a group brought the free count
   back to 108, so the page is not lost. The check stays in as a listed miss.
+  The cause is a walk of the free walker that ends after its target was
+  discarded (section Free pages at the end of ``owner_pair``).
 - The first rule tried for release 1.2 (every page wait ignored while the
   owner frame assembles) made ``line_loss`` and ``checked_stages`` lose
   frames at seeds 1 to 5 where the far end held nothing back. It was dropped

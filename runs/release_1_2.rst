@@ -247,7 +247,11 @@ Open at release 1.2
   bound once ``RX_LOSS_TIMER`` is set as the interface asks; the reset values
   do not meet it.
 - ``owner_pair``'s end check of free pages (106 or 107 of 108) fails in all
-  nine settings, a listed miss; the page comes back with the next frame.
+  nine settings, a listed miss; the page comes back with the next frame. It
+  was later traced to an RTL fault of the free walker, which keeps a line's
+  free pointer at the start of a fragment discarded during its walk (run
+  record "Bench of release 1.2: the loss timer ECO", section Free pages at
+  the end of ``owner_pair``).
 - Surviving mutants: 3, 5, 90, 97, 101 and 103 in ``shendi_bef``; 3, 90, 97,
   101 and 103 in ``shendi_bef_eco1``. 3, 5 and 101 are proved equivalent at
   their units' ports (``make mutant-proofs``); 90, 97 and 103 are not told

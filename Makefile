@@ -78,7 +78,7 @@ pins_inputs := $(BUILD)/floorplan/floorplan.odb flow/setup.tcl flow/pins.tcl flo
 scan_inputs := $(BUILD)/pins/pins.odb flow/setup.tcl flow/scan.tcl
 grid_inputs := $(BUILD)/scan/scan.odb flow/setup.tcl flow/grid.tcl
 place_inputs := $(BUILD)/grid/grid.odb flow/setup.tcl flow/place.tcl flow/scan_chains.tcl flow/spare_cells.tcl flow/clock_sides.tcl
-cts_inputs := $(BUILD)/place/place.odb flow/corners.tcl flow/cts.tcl flow/buffer_tree.tcl flow/clock_checks.tcl \
+cts_inputs := $(BUILD)/place/place.odb flow/corners.tcl flow/cts.tcl flow/buffer_tree.tcl flow/clock_checks.tcl flow/clock_sides.tcl flow/clock_halves.tcl \
 	$(LAYOUT_HOOKS)
 repair_inputs := $(BUILD)/cts/cts.odb flow/corners.tcl flow/repair.tcl
 groute_inputs := $(BUILD)/repair/repair.odb flow/corners.tcl flow/groute.tcl $(LAYOUT_HOOKS)

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/buffer_tree.tcl
 source [file dirname [info script]]/clock_checks.tcl
+source [file dirname [info script]]/clock_sides.tcl
+source [file dirname [info script]]/clock_halves.tcl
 
 load_stage $::env(STAGE_IN)
 set block [ord::get_db_block]
@@ -47,8 +49,16 @@ foreach inst [$block getInsts] {
 }
 set wall [odb::dbBlockage_create $block [$channel xMin] [$channel yMin] [$channel xMax] [$channel yMax]]
 
+# clk_core in two halves, north and south of the key island
+set halves [split_clock_by_side $block clk_core sg13g2_buf_16]
+detailed_placement
 estimate_parasitics -placement
 build_clock_trees
+foreach net [dict values $halves] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] setPlacementStatus PLACED }
+    }
+}
 detailed_placement
 
 # constraints again with the tree in place

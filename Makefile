@@ -389,8 +389,7 @@ throughput:
 	python3 tb/throughput.py $(THROUGHPUT)
 
 # FRAG_SIZE written down under frames whose tag falls in their first fragment,
-# at three seeds. Outside CI and the sign-off runs: it fails on the RTL, whose
-# lead tag wait reads FRAG_SIZE as written (listed miss).
+# alone at three seeds (latency_f89 runs it at the bench's seed)
 TAG_SIZE_WRITE := $(BUILD)/tag_size_write
 tag-size-write:
 	@rm -rf $(TAG_SIZE_WRITE)

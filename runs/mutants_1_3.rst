@@ -39,8 +39,8 @@ design or the copy counted the cycles in which the change decides.
    * - 93
      - ``tx_splitter`` line 671, ``deal_len`` loaded from the request in
        every dealer state
-     - visible (a first fragment runs dry) in scratch runs at some seeds,
-       not caught
+     - a first fragment runs dry; caught by the part ``tx_next_line_check``
+       of ``latency_f89`` (below), added after the check's run
 
 What the draw of 102 changes
 ----------------------------
@@ -250,15 +250,143 @@ lengths that keep the charges apart at nearly every first fragment, with
 host gaps, and with 1- to 4-byte frames on six other groups for their
 charges. A wrong check also needs the second line to be full then, so a
 phase of the length that the runs allow would catch the copy only at some
-seeds. No phase was added.
+seeds. No phase was added then.
+
+A part for mutant 93
+--------------------
+
+Only the check that follows a landing first fragment reads a length loaded in
+the landing cycle. In that cycle some request is always presented, since the
+landing group still asks for its first fragment, so the copy differs only
+when a request of higher rank and another length is presented first in that
+very cycle. A request that comes a cycle earlier gives the first fragment
+itself the other length, and it is given back. A first fragment is mostly
+dealt 8 cycles after its group's frame end. Another frame's end, a tag job,
+can't follow 7 cycles after it, since the engine takes at most one job in 10
+cycles, which is why the random settings met the cycle so rarely.
+
+The part ``tx_next_line_check`` of ``latency_f89`` sets the cycle from the
+bench's side. Lines 2 and 3 (weights 140 and 100, costs 468 and 655) form
+group 2 and are held. Frames of 93 and 64 bytes at F = 89 leave line 3 with
+two descriptors and a charge of 83,185 against line 2's 45,864. The
+difference, 37,321, lies between the trial charges of 64 bytes (31,824) and
+89 bytes (43,524). Group 2's next first fragment then waits for line 2 and
+is retried every 4 cycles. Group 6 (line 6) has a 130-byte frame cut at
+F = 64, paused at the host one beat short of the unit that crosses into its
+last fragment. Line 2 is released, and the beat follows 95 cycles later. Its
+request for the next fragment comes 5 cycles after the beat, in the cycle in
+which line 2 takes the first fragment. On the design the check charges
+89 bytes, picks line 3 and fails until line 3 moves. On the copy it charges
+64 bytes, picks line 2 and passes, and group 2's first fragment starts and
+runs dry at its crossing, since its next fragment can't be dealt to line 3.
+The part makes four trials, each from both resets, with both releases moved
+by 0 to 3 cycles, so that one trial meets each cycle of the retry. On the
+copy the second trial fails. A scratch probe on the dealer, not kept, printed
+the landing and the check that follows it in the second trial of the part run
+alone, on the design and then on the copy (``HIT`` marks a request of another
+length in the landing cycle):
+
+::
+
+   P 2426 FIRSTLAND g2 line2 len89 | req v1 op3 g6 len64 | ch2 45864 ch3 83185 ch6 44540 | used 0 28 | dok 11110111 cost2 468 HIT
+   P 2431 CHECK g2 line2 pick3 ok0 trial 89388 | used 23 28 dok 11110011
+
+   P 2357 FIRSTLAND g2 line2 len89 | req v1 op3 g6 len64 | ch2 45864 ch3 83185 ch6 44540 | used 0 28 | dok 11110111 cost2 468 HIT
+   P 2362 CHECK g2 line2 pick2 ok1 trial 77688 | used 23 28 dok 11110011
+
+In ``latency_f89`` with seed 1 the copy then fails with::
+
+   ERROR [cycle 136904] line 2: line_tx_valid fell inside a codeword or fragment (octet 15, fragment octet 76); last 32 cycles, newest right: valid 11111111111111111111111111111110 ready 11111111111111111111111111111111
+
+The copy also fails when the beat follows the release by 93, 94 or 96 cycles,
+and passes from 89 to 92 and from 97 to 100. ``latency_f89`` was run in the
+project's simulator with two threads and, with the part, also in Verilator
+5.046, which gave the same cycles. Every failure of the copy is line 2
+running dry in the second trial, the first error of its run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench, seed
+     - Copy
+     - Design
+   * - before the part, 1
+     - PASS, 133,948 cycles
+     - PASS, 133,948 cycles
+   * - with the part, 1
+     - FAIL at cycle 136,904
+     - PASS, 140,965 cycles
+   * - with the part, 2
+     - FAIL at cycle 135,335
+     - PASS, 139,400 cycles
+   * - with the part, 3
+     - FAIL at cycle 137,057
+     - PASS, 141,116 cycles
+
+The part adds 7,017 cycles to ``latency_f89`` with seed 1, its reset
+included. The twelve runs then take 1,286,124 cycles against 1,279,107, all
+passing with seed 1. Run one at a time in the project's simulator with eight
+threads and the build kept, on a machine loaded by other jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Time (s)
+   * - ``workload``
+     - 239,122
+     - 11.0
+   * - ``rx_eight_groups``
+     - 79,553
+     - 2.8
+   * - ``line_loss``
+     - 178,161
+     - 6.5
+   * - ``tx_lines``
+     - 343,612
+     - 9.4
+   * - ``resets``
+     - 33,746
+     - 1.8
+   * - ``keys``
+     - 99,814
+     - 4.0
+   * - ``latency_f89``
+     - 140,965
+     - 4.7
+   * - ``ready_high``
+     - 31,031
+     - 1.5
+   * - ``bist``
+     - 31,080
+     - 1.4
+   * - ``backpressure``
+     - 54,667
+     - 2.8
+   * - ``registers``
+     - 6,518
+     - 0.5
+   * - ``checked_stages``
+     - 47,855
+     - 3.3
+   * - total
+     - 1,286,124
+     - 49.7
+
+An earlier pass of the same twelve runs took 41.7 s. ``latency_f89`` alone
+took 5.5 s before the part and 5.9 to 6.7 s with it, run in turn.
 
 Open
 ----
 
-- Mutant 93 is not caught. A phase that catches it at every seed needs a way
-  to present a request in the cycle in which a first fragment lands, which was
-  not found.
+- Sign-off's mutant check was not run on the extended bench, so the mutant's
+  verdict there is still to be seen.
+- ``tx_next_line_check`` holds only while the two latencies that it times
+  stay within a cycle or two of each other (document "Top-level
+  testbench").
 - Sign-off's mutant check lists 102 as a survivor, 29 of 30 and 15 of 20. It
   changes no output (above); the project's proof of ``m101`` stands for it.
-- Only ``line_loss`` was run at seeds 2 and 3. The scratch runs of 93 were
-  made in the build folder and are not kept.
+- Only ``line_loss`` and ``latency_f89`` were run at seeds 2 and 3. The
+  scratch runs and probes of 93 were made in the build folder and are not
+  kept.

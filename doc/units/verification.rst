@@ -836,9 +836,9 @@ On the RTL of release 1.3 the check catches 29 of 30 and 15 of 20. Its
 survivors are 3 and 90 from the draw of release 1.1 and four new ones, each
 run on a copy of its file with the one change, beside the design, in the
 project's simulator with seed 1 (run record "Surviving mutants of release
-1.3"). One is caught by a phase added to ``line_loss``. Two change only
-timing that the specification leaves open, and one breaks a rule in scratch
-runs too rarely for a phase of the length that the runs allow.
+1.3"). One is caught by a phase added to ``line_loss`` and one by the part
+``tx_next_line_check`` added to ``latency_f89``. Two change only timing that
+the specification leaves open.
 
 .. list-table::
    :header-rows: 1
@@ -862,13 +862,14 @@ runs too rarely for a phase of the length that the runs allow.
        release 1.1's mutant 97.
    * - 93, ``tx_splitter``, the dealer's fragment length loaded in every
        state
-     - Not caught. A first fragment dealt with another length is given back
-       before a header can use it. When a request of another length comes
-       in the cycle in which a first fragment lands, the check of the next
-       line runs with that length, and the first fragment can start while
-       the line of its next fragment has no room, so that it runs dry.
-       Scratch runs showed this in two settings at one seed each, once in
-       40 to 120 frames, and no phase was added.
+     - Not caught by sign-off's draw. A first fragment dealt with another
+       length is given back before a header can use it. When a request of
+       another length comes in the cycle in which a first fragment lands, the
+       check of the next line runs with that length, and the first fragment
+       can start while the line of its next fragment has no room, so that it
+       runs dry. ``tx_next_line_check`` in ``latency_f89`` presents such a
+       request from the bench's side and fails on a copy with the change at
+       seeds 1 to 3.
 
 Not covered
 -----------

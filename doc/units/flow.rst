@@ -29,8 +29,10 @@ the stage before and writes its own database and DEF under
      - timing-driven global placement, scan chains, legal placement, placed
        timing and one global route for the congestion map
    * - cts
-     - ``flow/cts.tcl``, ``flow/buffer_tree.tcl``, ``flow/clock_checks.tcl``
-     - scan enable and reset trees, port buffers, clock trees, memory clocks
+     - ``flow/cts.tcl``, ``flow/buffer_tree.tcl``, ``flow/clock_checks.tcl``,
+       ``flow/clock_halves.tcl``
+     - scan enable and reset trees, port buffers, clock trees in two halves
+       round the key island, memory clocks
    * - repair
      - ``flow/repair.tcl``
      - slew, load, fanout, setup and hold at both corners
@@ -472,10 +474,25 @@ the same way, level by level, up to the net's driver. The leaves are
 ``sg13g2_buf_16``, and repair resizes them later. Loads that took the inverted
 signal get a tree of their own behind one inverter. Every input and output
 port that switches then gets a buffer. ``test_mode`` gets none, because the
-constraints hold it in every mode.
+constraints hold it in every mode. The nets from ``rst_core_n`` and
+``rst_fabric_n`` to their buffers are kept from repair, which once took the
+buffer of ``rst_core_n`` out and hung the synchronizer's first stage on the
+port net.
 
 One tree is built for each clock, of ``sg13g2_buf_4``, ``_8`` and ``_16``,
-and routed on Metal4 and Metal5. The cells' fanout limit of 8 holds on clock
+and routed on Metal4 and Metal5. The sinks of ``clk_core`` are first split at
+the key island's middle line, and each half is hung behind a buffer
+(``sg13g2_buf_16``) of its own, placed west of the island: the north one 20
+um above the island's top edge, the south one 40 um below its bottom edge. A
+clock gate goes with the half that holds most of its registers, because the
+tree builder moves a gate towards them. The builder balances the two halves
+as it balances branches behind gates. Built as one tree, its branch points
+over the island fell inside the memories or the walled channel and were
+moved to the nearer edge, north or south, so that down one branch four nets
+in a row crossed the island. No wire crosses the island upright, since
+Metal4 is blocked over the memories, so each such net was routed through
+the gap or round the island's ends, and the registers below came out 0.72
+ns after the mean on the extracted wires (run record "Release 1.3.2"). The cells' fanout limit of 8 holds on clock
 nets too, so a leaf cluster takes eight sinks at most. The tree builder is
 held to a skew of 0.15 ns (set in the tool layer), so that it does not move
 registers off the mean arrival on purpose. While the trees are built, the

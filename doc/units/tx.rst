@@ -267,8 +267,9 @@ held until the job register is free and no issue is under way, at most two
 blocks are out or in the block FIFO (the room an ordinary unit needs), no
 frame has all its units issued while its tag job is not, no tag that is
 due inside its own first fragment waits to be written, and no aborted frame
-with all its units issued waits for its abort item. With F of 75 or more it
-also waits until any tag in the tag register has been written. While a lead
+with all its units issued waits for its abort item. While ``FRAG_SIZE`` is
+75 or more, or any frame in the engine took a size of 75 or more at its
+set-up, it also waits until any tag in the tag register has been written. While a lead
 waits only for this, no other unit is chosen, but tag jobs are. While a
 started first fragment has units left, neither other units nor tag jobs
 without bytes in a first fragment are chosen. While ``tx_gh_urgent`` is high

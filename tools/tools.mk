@@ -8,3 +8,4 @@ SIMULATOR = poppy sim -nospecify --seed 1 --threads 8 --build-threads 8
 LAYOUT_HOOKS := $(TOOLS)/layout_hooks.tcl
 export LAYOUT_HOOKS
 NETLIST_COMPARE = $(TOOLS)/eqcheck_netlists.sh
+PLACE_COMPARE = $(TOOLS)/eqcheck_place.sh

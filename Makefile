@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan pins scan grid place cts repair groute route eco antenna fill final gds views \
 	equivalence equivalence-synth early check-floorplan checks check-scan check-reset check-clocks check-top-metal \
-	check-feed-points check-spare-ties signoff ci ci-first picture layout-picture unit-sizes unit-table views-commit clean FORCE
+	check-feed-points check-spare-ties signoff ci equivalence-place picture layout-picture unit-sizes unit-table views-commit clean FORCE
 .DELETE_ON_ERROR:
 
 # A stage is redone only when the content of its inputs changes: each stage
@@ -450,10 +450,12 @@ $(MUTANT_DIR)/%/result: FORCE
 		tail -5 $(@D)/sby.log; echo "$*: expected $(if $(filter %_wrong,$*),FAIL,PASS)"; exit 1; fi
 	@mv $@.new $@
 
+equivalence-place: $(BUILD)/place/place.odb
+	$(PLACE_COMPARE) $(BUILD)/equivalence/place_synth $(BUILD)/synth/shendi_bef.v $(BUILD)/place/shendi_bef.v
+
 # landing checks
-# The equivalence of the placed netlist runs alone, after the others: its search
-# took 1,270 s alone and ran out of a 3,600 s budget beside the function and
-# coverage checks (landing run of b922ea2).
-ci-first: function coverage place check-floorplan early
-ci: ci-first
-	$(MAKE) equivalence
+# The placed netlist is compared with the synthesized one, register by
+# register. The comparison with the RTL (make equivalence) is left to the
+# sign-off run: its search time varies from 1,270 s to over 5,400 s on the same
+# inputs, and it ran out of its budget on two landing runs.
+ci: function coverage place check-floorplan equivalence-place early

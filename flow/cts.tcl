@@ -23,6 +23,13 @@ foreach net [reset_roots] {
 buffer_ports -inputs -outputs
 detailed_placement
 
+# reset ports kept behind their buffers
+# Repair once took rst_core_n's buffer out and hung the synchronizer's first
+# stage on the port net, which the sign-off's port buffer check fails. Only
+# the reset ports are held: held on every port, the scan_en buffer drove its
+# tree's top level unrepaired (3.5 ns of slew).
+set_dont_touch [get_nets [lmap port {rst_core_n rst_fabric_n} { [[$block findBTerm $port] getNet] getName }]]
+
 # clock trees
 # The cells' fanout limit of 8 holds on clock nets too, so leaf clusters take
 # eight sinks at most. The tool layer may add options of its own builder.

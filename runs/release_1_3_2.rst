@@ -1,0 +1,124 @@
+Release 1.3.2
+=============
+
+Release 1.3.2 mends the last fault of the ``FRAG_SIZE`` pattern that release
+1.3 left: the lead's tag wait read ``FRAG_SIZE`` as written. With it the
+layout's clock tree had crossed the key island on one branch, so the tree
+stage now builds ``clk_core`` in two halves. Every other RTL file, the
+constraints, the floorplan and the pin order are those of release 1.3.1.
+
+Tag wait
+--------
+
+A lead whose frame may have its tag in its own first fragment waits until
+the tag register has been written. ``tag_first_size`` in ``tx_ingress`` read
+``cfg_frag_size >= 75``, the size as written, while each frame keeps the size
+it took at its first beat (interface specification, register table,
+``FRAG_SIZE``). Across a write from 76 to 89 down to 64 to 74, a frame that
+had taken the larger size started without the wait, and its line ran dry at
+the word of its first tag byte. The wait now applies while ``FRAG_SIZE`` is 75
+or more or any frame in the engine took 75 or more (``job_size`` of each
+group). The bench part ``tx_tag_size_write`` is again the last part of
+``latency_f89``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make tag-size-write``
+     - RTL of release 1.3.1
+     - RTL of release 1.3.2
+   * - seed 1
+     - FAIL, cycle 13,138, line 3 dry at fragment octet 76
+     - pass
+   * - seed 2
+     - FAIL, cycle 15,652, line 2
+     - pass
+   * - seed 3
+     - FAIL, cycle 18,936, line 0
+     - pass
+
+The twelve runs pass at seed 1 with the part in ``latency_f89``.
+
+Clock tree in two halves
+------------------------
+
+Laid out with release 1.3.1's flow, this RTL gave a tree whose branch points
+over the key island had been moved to its north or south edge in turn. One
+chain, read on the extracted wires of that build:
+
+.. code-block:: text
+
+   3.140 u_cfg.pn_init_lo[24]$_DFFE_PP0P_/CLK (1370,1191)
+      clkbuf_leaf_109_clk_core  (1368,1164) north
+      clkbuf_9_13__f_clk_core   (1364,733)  south
+      clkbuf_8_5_0_clk_core     (1165,1153) north
+      clkbuf_5_4__f_clk_core    (1232,722)  south
+      clkbuf_4_1_0_clk_core     (1035,1153) north
+      clkbuf_3_1_0_clk_core     (1431,631)  south
+
+Each edge of that chain crosses the island, which no tree wire can cross
+upright (Metal4 is blocked over the memories), and the 16 registers below
+arrived 0.72 ns after the mean of 2.417 ns at the slow corner. The ECO
+stage's clock balance brought the worst in by 0.003 ns only.
+
+``flow/clock_halves.tcl`` now splits the sinks of ``clk_core`` at the island's
+middle line (y = 938.2 um) before the tree is built. Each half hangs on an
+``sg13g2_buf_16`` west of the island, and a clock gate goes with the half of
+most of its registers. The tree builder balances the halves as it balances
+gated branches. Tried first, moving tree buffers after the build to the side
+of most of their loads left 8 of 10 crossings, because most crossing buffers
+had one load on each side. Trees built on the two halves as separate nets
+came out 0.24 ns apart with the gated trees unbalanced, and a split that
+placed each clock gate by its own position put a gate whose registers lay
+south on the north half, since the builder then moved the gate to its
+registers (1.42 ns off the mean after routing).
+
+.. code-block:: text
+
+   clock halves: clk_core split at y 938.2 um, 3833 sinks north, 3180 south
+   [INFO CTS-0901]  Latency 2141.4 - 2277.7 ps, skew 136.3 ps, largest slew at a register 258.7 ps, wire 633288 um
+   eco: clock before: clk_core slow registers 17815, 2.322 to 2.626 ns, mean 2.473, 0.153 ns off the mean at most
+   eco: clock after: clk_core slow registers 17815, 2.322 to 2.615 ns, mean 2.473, 0.150 ns off the mean at most
+
+One further change came from the first layout of the halves: repair took
+``rst_core_n``'s port buffer out and hung the reset synchronizer's first
+stage on the port net, which the sign-off command's port buffer check failed
+(``signoff run --only electrical``, 18 of 19). The nets from the two reset
+ports to their buffers are now kept from repair. Kept on every port, they
+left ``scan_en``'s tree top at 3.5 ns of slew, so only the reset ports are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (project builds, flow extraction)
+     - One tree
+     - Two halves
+   * - global route after repair, setup slow (ns)
+     - -0.250 after three rounds
+     - +0.076 after two rounds
+   * - clk_core slow before the ECO stage: range, off the mean (ns)
+     - 2.181 to 3.139, 0.725
+     - 2.322 to 2.626, 0.153
+   * - clk_core slow after the ECO stage, off the mean (ns)
+     - 0.722
+     - 0.150
+   * - clk_core fast after the ECO stage, off the mean (ns)
+     - 0.446
+     - 0.077
+   * - final setup slow / hold fast (ns)
+     - +0.105 / +0.006
+     - +0.091 / +0.077
+
+The ECO stage leaves one slew of 2.097 ns against its own 2.0 ns
+(``load_slew56944/A``) through all rounds; the cells' limit is 2.507 ns. On
+the project build ``signoff run --only slack,clocks,electrical`` passed slack
+36 of 36, clocks 16 of 16 and electrical 19 of 19 (setup +0.339 ns, hold
++0.097 ns in its figures), and every own check passed (clk_core 0.150
+ns off the mean at slow, 0.077 ns at fast). Run again from the floorplan
+stage (the stamps of an absolute build path differ), the flow gave the same
+final figures.
+
+Release run
+-----------
+
+Not yet recorded.

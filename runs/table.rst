@@ -437,3 +437,30 @@ and macros over the core, fill left out.
      - 0
      - router 0
      - own clock check 0.722 ns off the mean at the slow corner
+   * - layout of the per-frame tag wait with ``clk_core`` split in two halves, clock gates placed by their own position (project build)
+     - Release 1.3.2
+     - eco stage; no sign-off run
+     - flow +0.038 at global route, +0.062 after the eco stage
+     - flow 0
+     - flow +0.072
+     - 0
+     - router 0
+     - own clock 1.297 ns off the mean at the slow corner (a gate moved to its registers across the island)
+   * - the same with each clock gate in the half of most of its registers (project build)
+     - Release 1.3.2
+     - final; sign-off ``--only slack,clocks,electrical``: electrical 18 of 19 (``rst_core_n`` without a port buffer)
+     - flow -0.047 at global route, +0.053 after the eco stage
+     - flow 0
+     - flow +0.077
+     - 0
+     - router 0
+     - own clock 0.164 ns off the mean at the slow corner
+   * - release 1.3.2 (``6e8d961``'s flow: the same with the reset port nets kept from repair), project build
+     - Release 1.3.2
+     - final, GDS and views; sign-off ``--only slack,clocks,electrical``: 36 of 36, 16 of 16, 19 of 19
+     - flow +0.076 at global route, +0.091 final; sign-off +0.339
+     - flow 0; sign-off 0
+     - flow +0.077; sign-off +0.097
+     - 0
+     - router 0
+     - 65.4% of the core; own clock 0.150 ns off the mean at the slow corner

@@ -22,7 +22,7 @@ proc split_clock_by_side {block port master} {
     set counts {north 0 south 0}
     foreach side {north south} {
         set inst [odb::dbInst_create $block $cell ${port}_${side}]
-        set net [odb::dbNet_create $block ${port}_${side}]
+        set net [odb::dbNet_create $block ${port}_${side}_net]
         $net setSigType CLOCK
         [$inst findITerm A] connect $root
         [$inst findITerm X] connect $net

@@ -2,73 +2,97 @@ Shendi-BEF integration
 ======================
 
 Shendi-BEF is delivered to the chip as one hard block, ``shendi_bef``, on IHP
-SG13G2. Release 1.3.1 is the RTL and constraints of release 1.3 laid out again
-by a flow whose routed ECO stage moves late clock subtrees. It is built from
-synthesis on the outline, pin order, power grid and macro places of the earlier
-releases. The die is 2,800.64 x 1,875.98 um with its lower left corner at
-(0, 0). It holds the ten SRAM macros of the design and the 134,825 standard
-cells of its final netlist, fill left out. Synthesis gave 105,669 standard
-cells (100,782 without buffers), of which 17,903 are flops. Signal pins are on
-Metal2 to Metal5 at the four edges, the supply is on TopMetal1 straps, and
-TopMetal2 is left to the chip. The ports, registers and protocols are given in
-the interface specification. This document gives what the chip needs to
-place, connect, clock, supply and test the block.
+SG13G2. Release 1.3.2 mends the lead's tag wait of release 1.3.1 in the RTL
+and is laid out again from synthesis, with the ``clk_core`` tree built in two
+halves round the key island. It keeps the outline, pin order, power grid and
+macro places of the earlier releases. The die is 2,800.64 x 1,875.98 um with
+its lower left corner at (0, 0). It holds the ten SRAM macros of the design
+and the 134,752 standard cells of its final netlist, fill left out. Synthesis
+gave 105,610 standard cells (100,607 without buffers), of which 17,903 are
+flops. Signal pins are on Metal2 to Metal5 at the four edges, the supply is on
+TopMetal1 straps, and TopMetal2 is left to the chip. The ports, registers and
+protocols are given in the interface specification. This document gives what
+the chip needs to place, connect, clock, supply and test the block.
 
-Release 1.3.1 is commit ``f5a3485``, at which its views were committed. Each
-figure names the run it comes from:
+Release 1.3.2 is commit ``6e8d961``, at which its views were committed. Each
+figure names the run or build it comes from:
 
-- the release run of ``f5a3485``, which made every stage from synthesis, ran
-  the sign-off command whole and then the own checks (``make signoff``),
-  recorded in the run record "Release 1.3.1";
-- the own checks of that run (``make -k checks`` on its final layout);
-- the hand-off views committed at ``f5a3485``, which the release run's rebuilt
+- the release run of ``6e8d961``, which makes every stage from synthesis on a
+  clean clone, runs the sign-off command whole and then the own checks
+  (``make signoff``), recorded in the run record "Release 1.3.2";
+- the project build of the same RTL and flow, from which the views were
+  committed, with its own checks (``make -k checks``) and the sign-off
+  command's slack, clocks and electrical groups (``signoff run --only
+  slack,clocks,electrical``);
+- the hand-off views committed at ``6e8d961``, which the release run's rebuilt
   check compares with the views of its own build.
 
-Release 1.3.1 against release 1.3
----------------------------------
+The release run's final DEF is the project build's (``fd7856e0...``), so the
+figures of the project build are those of the released layout. Figures that
+only a whole sign-off run gives (the rebuilt check, static drop, power, DRC
+and the sign-off verdict) are still those of release 1.3.1's release run where
+this document says so. Release 1.3.2's are in the run record "Release 1.3.2".
 
-Release 1.3.1 has the RTL, constraints and sign-off configuration of release
-1.3 (``d8273d6``). Its synthesis and its layout up to detailed routing are the
-same files as release 1.3's in the two release runs. The routed ECO stage now
-finds clock subtrees whose registers arrive more than 0.15 ns after the mean
-at the slow corner, hangs the top buffer of each on a nearer tree net reached
-closer to the time it needs, and routes the two nets again before the repair
-rounds (``ce89d4f``, one pass since ``d0fca9d``). In the release run it moved
-one subtree, the 740 registers below ``clkbuf_5_4__f_clk_core`` (0.336 ns
-late), onto ``clknet_4_2__f_clk_core``. The ``clk_core`` registers now arrive
-within 0.178 ns of their mean at the slow corner and 0.076 ns at the fast one
-(own clock check of the release run), against 0.401 and 0.246 ns in the
-release run of ``d8273d6`` (run record "Release 1.3").
+Release 1.3.2 against release 1.3.1
+-----------------------------------
 
-Against release 1.3's views (committed at ``d8273d6``), the LEF, the
-constraints of both modes and the pin order are the same byte for byte. The
-timing models keep their 1,124 arcs, pin for pin, with new values in 2,355 of
-the 3,166 tables of the slow model and 2,306 of the fast one
-(``flow/lib_delta.py``). The largest changes are on the ``clk_core`` pin. Its
-clock tree path now spans 1.45 to 2.48 ns slow and 0.69 to 1.11 ns fast at a
-clock slew of 0, against 1.49 to 2.73 and 0.70 to 1.29 ns, so the latest path
-is 0.25 ns (slow) and 0.18 ns (fast) shorter, and 0.30 ns on the falling edge
-at the slow corner. Its minimum period grew from 8.441 to 8.473 ns slow and
-from 3.485 to 3.566 ns fast. The ``clk_fabric`` arcs are unchanged. At the
-port loads of the constraints, with clock and data slews up to 0.33 ns, the
-clock to output at the slow corner came 0.093 ns earlier on ``ahb_irq``, 0.090
-ns on ``host_tx_tready`` and up to 0.094 ns on ``scan_out[3]`` to
-``scan_out[6]``, and went up to 0.075 ns later on 35 of the BIST read data
-outputs (``mbist_dout[51]``). The setup arcs of the BIST inputs grew by up to
-0.152 ns (``mbist_din[62]``) and their hold arcs fell by as much. At the fast
-corner no port's figure moved by more than 0.042 ns. Some tables are given at
-other slews or loads than before (eight clock-to-output tables of the slow
-model have a row more or less, which ``lib_delta.py`` reports as a change of
-size), so these figures compare the two models at the points that both tables
-hold.
+Release 1.3.2 changes one RTL file against release 1.3.1 (``f5a3485``). In
+``tx_ingress`` a lead whose tag may fall in its first fragment waits for a tag
+still to be written while ``FRAG_SIZE``, or the size that any frame in the
+engine took at its first beat, is 75 or more. Release 1.3.1 read ``FRAG_SIZE``
+as written, so after ``FRAG_SIZE`` was written down a line could run dry at the
+word of the first tag byte. The bench part ``tx_tag_size_write`` (``make
+tag-size-write``) passes at seeds 1 to 3 on the RTL of ``6e8d961`` and is again
+the last part of the bench run ``latency_f89``. The constraints of both modes,
+the pin order, the floorplan and the sign-off configuration are those of
+release 1.3.1, and the constraint and pin order views are the same files byte
+for byte. Synthesis gives 105,610 cells against 105,669, so the layout is new
+from placement on.
+
+The tree stage now splits the ``clk_core`` sinks at the key island's middle
+line and hangs each half on a buffer west of the island (layout document,
+section Clock trees). On this RTL the tree builder had hung branches across the
+island, which no tree wire can cross upright, and the registers below them
+arrived 0.72 ns after the mean at the slow corner (a build with one tree, run
+record "Release 1.3.2"). The nets from ``rst_core_n`` and ``rst_fabric_n`` to
+their port buffers are kept from repair, which had taken a reset port's buffer
+out. The ``clk_core`` registers now arrive later and, at the slow corner,
+closer to their mean. The own clock check puts their mean insertion delay at
+2.473 ns slow and 1.079 ns fast, against 2.343 and 1.042 ns, and their largest
+distance from the mean at 0.150 and 0.077 ns, against 0.178 and 0.076 ns
+(project build, and release run of ``f5a3485``). The port registers moved the
+other way. Their mean arrival in sign-off's clocks group is 2.332 ns slow and
+1.001 ns fast, against 2.347 and 1.046 ns, and they lie within 0.171 ns of it,
+against 0.116 ns. The ``clk_fabric`` registers arrive 0.040 ns (slow) and
+0.039 ns (fast) later.
+
+Against release 1.3.1's views (committed at ``f5a3485``), the LEF keeps its
+outline, pins, obstructions and supply shapes and differs only in the antenna
+figures of 428 of the 564 signal pins. The timing models keep their 1,124
+arcs, pin for pin, with new values in every one of the 3,166 tables of each
+model (``flow/lib_delta.py``). Only 10 tables of each model keep their slew
+and load indexes, so the figures below compare the two models at the clock
+and data slews up to 0.33 ns that both tables hold and at the port loads of
+the constraints. The ``clk_core`` clock tree path now spans 1.65 to 2.56 ns
+slow and 0.77 to 1.15 ns fast at a clock slew of 0, against 1.45 to 2.48 and
+0.69 to 1.11 ns. Its minimum period is 8.410 ns slow and 3.661 ns fast,
+against 8.473 and 3.566 ns, and that of ``clk_fabric`` grew from 3.793 to
+4.627 ns slow and from 1.674 to 1.945 ns fast. With the new placement every
+data port moved. At the slow corner the latest clock to output ranges from
+1.33 ns earlier (``host_rx_tdata[20]``) to 1.52 ns later (``mbist_dout[33]``),
+and the setup arcs from 1.10 ns smaller (``mbist_ren``) to 1.15 ns larger
+(``mbist_men``). At the fast corner no data port's hold arc or earliest clock
+to output moved by more than 0.52 ns (hold of ``mbist_ren``). The setup arc
+of ``rst_core_n`` grew by 1.42 ns and that of ``rst_fabric_n`` fell by
+1.56 ns at the slow corner, and ``ahb_irq`` leaves 0.20 ns later.
 
 Software sees the behaviour of release 1.3, which changed four rules against
 release 1.2 (interface specification). Each frame takes ``FRAG_SIZE`` at its
 set-up, and a start fragment with SN = E ends the frame in assembly, which is
 dropped and counted in ``RX_INVALID_DROPS``. A ``LINE_CFG`` write that keeps a
 line in its group keeps it usable, and the page reserve owner's empty frame
-counts for the loss timer. The lead's tag wait does not yet follow the first
-of these rules (see Sign-off).
+counts for the loss timer. In release 1.3.2 the lead's tag wait follows the
+first of these rules as well.
 
 Release 1.2's ECO scripts and views (``eco/``, ``flow/eco1.tcl``,
 ``signoff/shendi_bef_eco1.toml`` and ``views/eco1/``) stay in the tree only to
@@ -680,18 +704,22 @@ the abstract alone leaves the block empty.
 Sign-off
 --------
 
-Release 1.3.1 (commit ``f5a3485``) goes through the sign-off command twice.
-Its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
-clone) ended SIGNOFF PASS for ``shendi_bef`` with 30 groups passed, and
-frozen, levels, faults and record not applicable. Every own check passed, the
-clock skew check among them (see Clocks), and ``make signoff`` exited with 0
-after 7,623 s. The release-bar run (``signoff run signoff/shendi_bef.toml
---release`` on the same build) follows it: SIGNOFF PASS, 31 groups, record 27 of 27, nothing open, 5,560 s.
+Release 1.3.2 (commit ``6e8d961``) goes through the sign-off command twice,
+in its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
+clone) and in the release-bar run on the same build (``signoff run
+signoff/shendi_bef.toml --release``). Their verdicts, groups and times are in
+the run record "Release 1.3.2". On the project build the slack, clocks and
+electrical groups passed 36 of 36, 16 of 16 and 19 of 19 items, the port
+buffer check among them, and every own check passed, the clock skew check
+included (see Clocks).
 
-Release 1.3 (tag ``v1.3``) was signed off at commit ``d8273d6`` (run record
-"Release 1.3"), release 1.2 (tag ``v1.2``) at ``b9488d0`` and release 1.1
-(tag ``v1.1``) at ``a6819eb``. Release 1.0 (tag ``v1.0``, commit ``7bfc140``)
-was not signed off.
+Release 1.3.1 (tag ``v1.3.1``) was signed off at commit ``f5a3485`` (run record
+"Release 1.3.1"). Its release run ended SIGNOFF PASS with 30 groups passed and
+exit 0 after 7,623 s, and its release-bar run SIGNOFF PASS with 31 groups,
+record 27 of 27 and nothing open. Release 1.3 (tag ``v1.3``) was signed off at
+commit ``d8273d6`` (run record "Release 1.3"), release 1.2 (tag ``v1.2``) at
+``b9488d0`` and release 1.1 (tag ``v1.1``) at ``a6819eb``. Release 1.0 (tag
+``v1.0``, commit ``7bfc140``) was not signed off.
 
 Items that stay open without being sign-off items:
 
@@ -705,26 +733,18 @@ Items that stay open without being sign-off items:
    * - density
      - not checked in the block, and no fill shapes in its GDS (see Fill and
        density)
-     - DRC notes of the release run
+     - DRC notes of the release runs
    * - starting utilization
-     - synthesized cells and macros take 55.1% of the core against the
+     - synthesized cells and macros take 55.2% of the core against the
        specification's 53%, because the die keeps its outline (pending row
        ``utilization-start``)
-     - floorplan stage of the release run
+     - floorplan stage of the release run of ``6e8d961``
    * - cycles per block
      - 10.004 at worst against the specification's 10.0, at seed 1 of the
        bonded load, and 9.997 to 10.004 over seeds 1 to 8 of both loads
        (pending row ``cycles-per-block``)
-     - ``make throughput`` on the RTL of ``d8273d6``, which release 1.3.1
-       keeps
-   * - tag wait after a ``FRAG_SIZE`` write
-     - the lead's tag wait reads ``FRAG_SIZE`` as written rather than the size
-       that each frame took at its set-up. When the size is written down
-       while frames whose tag falls in their first fragment start behind a
-       longer frame on one-line groups, a line runs dry at the word of the
-       first tag byte. A listed miss.
-     - bench part ``tx_tag_size_write`` (``make tag-size-write``), fails at
-       seeds 1 to 3 on the RTL of release 1.3
+     - ``make throughput`` on the RTL of ``6e8d961``, the same figures as on
+       that of release 1.3
    * - loss timer setting
      - software must set ``RX_LOSS_TIMER`` below the far end's ``TX_TIMEOUT``
        by the margin that the interface specification gives, because both

@@ -105,7 +105,8 @@ Views
 the two timing models, the constraints of each mode and the pin order are also
 committed under ``views/`` (copied by ``make views-commit``), and the sign-off
 command's rebuilt check holds each committed file equal to the one that a
-build makes. In the release run of ``f5a3485`` all six were equal. The first
+build makes. In release 1.3.1's release run all six were equal to those of
+its build, and the release run of ``6e8d961`` makes the same check. The first
 line of each of these views names the views stage, and the tools that made
 them are listed with their versions in the document "Tools".
 
@@ -153,10 +154,9 @@ hold no arc for ``test_mode`` and ``scan_en``, which the functional mode holds
 at 0, and none for ``ahb_htrans[0]``, which the logic does not read. The shift
 mode has no timing model and is given by its constraints only.
 
-The LEF committed at ``f5a3485``, the same file as release 1.3's, carries
-``ANTENNAGATEAREA`` on the 333 inputs
-that reach a gate and ``ANTENNADIFFAREA`` on the 230 outputs and on the 3
-inputs that have an antenna diode (``mbist_men``, ``scan_in[6]`` and
+The LEF committed at ``6e8d961`` carries ``ANTENNAGATEAREA`` on the 333
+inputs that reach a gate and ``ANTENNADIFFAREA`` on the 230 outputs and on the
+3 inputs that have an antenna diode (``scan_in[1]``, ``scan_in[6]`` and
 ``test_mode``). It also gives the partial metal and cut areas of the block's
 own wires at each pin and their cumulative ratios, to which the chip's check
 adds its own wires. The gate and diffusion areas equal the sums over the cell
@@ -192,7 +192,7 @@ The views are checked by ``flow/check_views.py`` against the final DEF:
 
 Each prints ``check <name>: ok`` or ``check <name>: FAIL`` with a detail, and
 exits with 1 when any item fails, when a file is missing or when a line cannot
-be read. In the own checks of the release run (``make check-views``) every
+be read. In the own checks of the project build (``make check-views``) every
 item passed, the outline among them:
 
 .. code-block:: text
@@ -227,94 +227,97 @@ each other.
      -
      - constraints
    * - mean arrival at the port registers
-     - 2.347 ns
-     - 1.136 ns
+     - 2.332 ns
+     - 1.178 ns
      - slow
-     - release run, clocks group
+     - project build, clocks group
    * -
-     - 1.524 ns
-     - 0.763 ns
+     - 1.485 ns
+     - 0.808 ns
      - typical
-     - release run, clocks group
+     - project build, clocks group
    * -
-     - 1.046 ns
-     - 0.547 ns
+     - 1.001 ns
+     - 0.587 ns
      - fast
-     - release run, clocks group
+     - project build, clocks group
    * - registers' arrival, earliest to latest
-     - 2.205 to 2.521 ns
-     - 1.126 to 1.131 ns
+     - 2.322 to 2.615 ns
+     - 1.167 to 1.172 ns
      - slow
-     - own clock check
+     - project build, own clock check
    * -
-     - 0.980 to 1.118 ns
-     - 0.541 to 0.543 ns
+     - 1.003 to 1.156 ns
+     - 0.579 to 0.582 ns
      - fast
-     - own clock check
+     - project build, own clock check
    * - largest distance from the mean
-     - 0.178 ns
-     - 0.003 ns
+     - 0.150 ns
+     - 0.002 ns
      - slow
-     - own clock check (0.3 ns allowed)
+     - project build, own clock check (0.3 ns allowed)
    * -
-     - 0.076 ns
-     - 0.001 ns
+     - 0.077 ns
+     - 0.002 ns
      - fast
-     - own clock check (0.3 ns allowed)
+     - project build, own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
-     - 0.116 ns (1,157 registers)
+     - 0.171 ns (1,156 registers)
      - 0.002 ns (80 registers)
      - slow
-     - release run, clocks group (0.5 ns allowed)
+     - project build, clocks group (0.5 ns allowed)
    * -
-     - 0.052 ns
-     - 0.001 ns
+     - 0.085 ns
+     - 0.002 ns
      - fast
-     - release run, clocks group (0.5 ns allowed)
+     - project build, clocks group (0.5 ns allowed)
    * - minimum period in the timing model
-     - 8.473 ns
-     - 3.793 ns
+     - 8.410 ns
+     - 4.627 ns
      - slow
-     - views committed at ``f5a3485``
+     - views committed at ``6e8d961``
    * -
-     - 3.566 ns
-     - 1.674 ns
+     - 3.661 ns
+     - 1.945 ns
      - fast
-     - views committed at ``f5a3485``
+     - views committed at ``6e8d961``
 
-The own clock check (``make check-clocks`` in the release run) counts the
+The own clock check (``make check-clocks`` on the project build) counts the
 17,815 ``clk_core`` and 88 ``clk_fabric`` registers and puts their mean
-insertion delay at 2.343 and 1.129 ns at the slow corner and 1.042 and 0.542 ns
-at the fast one. The clocks group of the release run reports a clock slew of at
-most 70.4 ps at the typical corner (150 ps allowed). Both modes take a clock
-uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5% early
-and 5% late on cells and nets. The memory clock pins are left out of the
+insertion delay at 2.473 and 1.169 ns at the slow corner and 1.079 and 0.581 ns
+at the fast one. The clocks group on the project build reports a clock slew of
+at most 105.9 ps at the typical corner (150 ps allowed). Both modes take a
+clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5%
+early and 5% late on cells and nets. The memory clock pins are left out of the
 insertion figures, and the own clock check holds each of them to be clocked no
-later than the mean of its capture flops at both corners, which it did in the
-release run. The timing models committed at ``f5a3485`` also give the clock
-tree path from each clock pin (``clk_core`` 1.45 to 2.48 ns slow and 0.69 to
-1.11 ns fast at a clock slew of 0).
+later than the mean of its capture flops at both corners, which it did on the
+project build. The timing models committed at ``6e8d961`` also give the clock
+tree path from each clock pin (``clk_core`` 1.65 to 2.56 ns slow and 0.77 to
+1.15 ns fast at a clock slew of 0).
 
 The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
-about 2.34 ns (slow) and 1.04 ns (fast) ahead of the chip's registers at its
-ports. Timed from the pin itself, the BIST read data leaves the block up to
-5.62 ns after the clock edge at the slow corner (slow model committed at
-``f5a3485``, an estimate, see Port budgets), which does not fit the 4.25 ns
-left by its budget. The chip's timing with the models
-gives the same figures, and the clock tree path arcs of the models give the
-chip's clock tree builder the lead to keep.
+about 2.47 ns (slow) and 1.08 ns (fast) ahead of the chip's registers at its
+ports. The block's own port registers arrive on average 0.14 ns (slow) and
+0.08 ns (fast) before that mean, which the arcs of the models include. Timed
+from the pin itself, the BIST read data leaves the block up to 5.88 ns after
+the clock edge at the slow corner (slow model committed at ``6e8d961``, an
+estimate, see Port budgets), which does not fit the 4.25 ns left by its
+budget. The chip's timing with the models gives the same figures, and the
+clock tree path arcs of the models give the chip's clock tree builder the lead
+to keep.
 
-The ``clk_core`` registers arrive within 0.178 ns of their mean at the slow
-corner and 0.076 ns at the fast one, inside the own check's 0.3 ns, since the
-routed ECO stage moved the late subtree (see Release 1.3.1 against release
-1.3). The port registers, which set the port budgets, arrive within 0.116 ns
-of their mean, inside the 0.5 ns of sign-off's clocks group. Each clock gate
-and its registers are kept to one side of the key island, so that no gated
-clock net passes it (layout document, section Gated clock groups), and the
-placement of the release run found no gated clock net with loads on both
-sides.
+The ``clk_core`` registers arrive within 0.150 ns of their mean at the slow
+corner and 0.077 ns at the fast one, inside the own check's 0.3 ns. The tree is
+built in two halves, north and south of the key island, so that no tree net
+crosses it (see Release 1.3.2 against release 1.3.1). On the project build the
+routed ECO stage moved one late subtree, 8 registers at 0.153 ns after the
+mean. The port registers, which set the port budgets, arrive within 0.171 ns of
+their mean, inside the 0.5 ns of sign-off's clocks group. Each clock gate and
+its registers are kept to one side of the key island, so that no gated clock
+net passes it (layout document, section Gated clock groups), and the placement
+of the release run found no gated clock net with loads on both sides.
 
 Resets
 ------
@@ -384,23 +387,23 @@ carry 10 fF, and the line and BIST outputs 20 fF.
    * - ``host_*``
      - ``clk_core``
      - 3.0 ns
-     - 3.427 (5.250), -0.481 (-0.050)
-     - 2.675 (5.250), 0.275 (0.050)
+     - 3.870 (5.250), -0.310 (-0.050)
+     - 2.368 (5.250), 0.279 (0.050)
    * - ``line_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.420 (4.000), -0.263 (-0.050)
-     - 1.325 (4.000), 0.298 (0.050)
+     - 3.689 (4.000), -0.328 (-0.050)
+     - 1.643 (4.000), 0.231 (0.050)
    * - ``mbist_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.292 (4.000), -0.727 (-0.050)
-     - 3.276 (4.000), 0.773 (0.050), estimates
+     - 3.615 (4.000), -0.527 (-0.050)
+     - 3.403 (4.000), 0.734 (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
-     - 1.956 (8.917), -0.171 (-0.050)
-     - 0.899 (8.917), 0.176 (0.050)
+     - 2.195 (8.917), -0.212 (-0.050)
+     - 1.186 (8.917), 0.183 (0.050)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
      - ``clk_core``
      - 4.25 ns
@@ -412,27 +415,27 @@ carry 10 fF, and the line and BIST outputs 20 fF.
      -
      -
 
-The block's figures, in ns, are read from the timing models of release 1.3.1 by
-``check_views.py liberty`` in the own checks of the release run (``make
+The block's figures, in ns, are read from the timing models of release 1.3.2 by
+``check_views.py liberty`` in the own checks of the project build (``make
 check-views``), setup and the latest output from the slow model and hold and
 the earliest output from the fast one. An input's figure is its largest setup
 or hold value with the clock and data slews from 0 to 0.33 ns, plus the clock's
 mean insertion delay. An output's figure is its latest or earliest clock to
 output delay at its load with the clock slew from 0 to 0.33 ns, less the mean
 insertion delay. The insertion delays are those of the own clock check of the
-same run, ``clk_core`` 2.343 ns slow and 1.042 ns fast and ``clk_fabric`` 1.129
-ns and 0.542 ns. The setup limits are the period less the budget and the 0.25
-ns setup uncertainty, and the hold limits keep the 0.05 ns hold uncertainty.
-For setup the line inputs are the tightest, with 0.580 ns to spare
-(``line_tx_ready[0]``), and for hold the AHB inputs, with 0.121 ns
-(``ahb_haddr[1]``). The BIST read data figures are estimates, because they rest
-on the kit's memory timing models, whose fast views are at -55 C.
+same build, ``clk_core`` 2.473 ns slow and 1.079 ns fast and ``clk_fabric``
+1.169 ns and 0.581 ns. The setup limits are the period less the budget and the
+0.25 ns setup uncertainty, and the hold limits keep the 0.05 ns hold
+uncertainty. For setup the line inputs are the tightest, with 0.311 ns to spare
+(``line_tx_ready[1]``), and for hold the AHB outputs, with 0.133 ns
+(``ahb_hrdata[11]``). The BIST read data figures are estimates, because they
+rest on the kit's memory timing models, whose fast views are at -55 C.
 
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
 must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
-period. The slow model committed at ``f5a3485`` gives it 2.81 ns from the
-``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.471 ns after
+period. The slow model committed at ``6e8d961`` gives it 3.01 ns from the
+``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.541 ns after
 the mean ``clk_core`` arrival at the registers. The scan ports keep
 their budgets in the functional mode, where ``scan_en`` at 0 leaves them
 unused, and the timing models do not cover them in shift. In shift every port
@@ -444,9 +447,8 @@ Pin order
 Signal pins are on Metal3 on the west and east edges, and alternately on
 Metal2 and Metal4 on the north and south edges. An edge is closed to pins
 wherever a macro with its halo stands within 100 um of it, and for 20 um at
-each corner. The spans below are those of the pin order view of the release
-run, which is the same file as the one committed at ``f5a3485`` and as that of
-releases 1.1, 1.2 and 1.3.
+each corner. The spans below are those of the pin order view committed at
+``6e8d961``, which is the same file as that of releases 1.1 to 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -494,15 +496,16 @@ The chip's TopMetal2 straps are taken to run west to east. Every crossing of a
 chip strap with a block strap of the same net is a feed point, 75.6 um apart
 along the chip strap. The own feed-point check takes chip straps of each net
 200 um apart, VDD first at 100 um above the die's south edge and VSS 100 um
-above each VDD strap. In the release run (``make check-feed-points``) it found
-333 feed points on 9 straps for each net, none more than 200 um from the next
-along its strap.
+above each VDD strap. On the project build (``make check-feed-points``) it
+found 333 feed points on 9 straps for each net, none more than 200 um from the
+next along its strap.
 
 The static drop is limited to 2% of the supply on each rail. Sign-off measures
 the block's own part of it, from ideal supplies on all 37 TopMetal1 pin shapes
 of the net. The drop of the chip's grid down to the feed points comes on top
 of it and must fit in the rest, about 1.85% on each rail by the figures
-below.
+below, which are those of release 1.3.1. The power grid is the same, and
+release 1.3.2's figures are in the run record "Release 1.3.2".
 
 .. list-table::
    :header-rows: 1
@@ -514,31 +517,30 @@ below.
    * - VDD
      - 0.101% (1.22 mV)
      - 2%
-     - release run, estimate
+     - release run of ``f5a3485``, estimate
    * - VSS
      - 0.151% (1.81 mV)
      - 2%
-     - release run, estimate
+     - release run of ``f5a3485``, estimate
 
 Both figures are estimates. They rest on the power of the workload at the
-typical corner only (87.5 mW at 1.2 V, power group of the release run; the
-memories' share comes from their typical models) and on supplies spread along
-the whole straps rather than at the feed points.
+typical corner only (87.5 mW at 1.2 V, power group of the release run of
+``f5a3485``; the memories' share comes from their typical models) and on
+supplies spread along the whole straps rather than at the feed points.
 
 TopMetal2
 ---------
 
-The block has no shape on TopMetal2 or TopVia2 (``make check-top-metal`` on
-the GDS of the release run), and its LEF has no
-obstruction or pin there. The chip may route over the whole block on
-TopMetal2. Straps over the block must keep the spacing of rule TM2.bR of the
-SG13G2 layout rules (section 5.25, TopMetal2): 5.0 um between TopMetal2 lines
-where at least one of them is wider than 5.0 um and they run in parallel for
-more than 50 um. Every strap that crosses the block runs more than 50 um
-beside its neighbours, so wide straps over the block need 5.0 um, not the
-2.0 um of TM2.b. The chip's TopVia2 on the 2.2 um straps must keep the 0.5 um
-TopMetal1 enclosure of TV2.c, which leaves room for one 0.9 um via (TV2.a)
-across the strap.
+The block has no shape on TopMetal2 or TopVia2 (``make check-top-metal`` on the
+GDS of the project build), and its LEF has no obstruction or pin there. The
+chip may route over the whole block on TopMetal2. Straps over the block must
+keep the spacing of rule TM2.bR of the SG13G2 layout rules (section 5.25,
+TopMetal2): 5.0 um between TopMetal2 lines where at least one of them is wider
+than 5.0 um and they run in parallel for more than 50 um. Every strap that
+crosses the block runs more than 50 um beside its neighbours, so wide straps
+over the block need 5.0 um, not the 2.0 um of TM2.b. The chip's TopVia2 on the
+2.2 um straps must keep the 0.5 um TopMetal1 enclosure of TV2.c, which leaves
+room for one 0.9 um via (TV2.a) across the strap.
 
 Memory BIST
 -----------
@@ -597,15 +599,9 @@ chain n and its last flop drives ``scan_out[n]``.
    * - Chain
      - Clock
      - Flops
-   * - 0, 3, 5, 6, 7
+   * - 0 to 3, 5 to 7
      - ``clk_core``
      - 2,227 each
-   * - 1
-     - ``clk_core``
-     - 2,229
-   * - 2
-     - ``clk_core``
-     - 2,225
    * - 4
      - ``clk_core``
      - 2,226
@@ -616,9 +612,9 @@ chain n and its last flop drives ``scan_out[n]``.
 The lengths are those of the chains stitched by the placement of the release
 run, 17,903 flops in all. The own scan check (``make check-scan``), which
 traces every chain in the final netlist and shifts patterns through it at
-25 MHz with the kit's cell models, passed in the release run with 0 wrong
-bits in each of the nine chains (2,485 to 2,489 bits compared in chains 0 to
-7, 4,626 in chain 8).
+25 MHz with the kit's cell models, passed on the project build with 0 wrong
+bits in each of the nine chains (2,483 to 2,484 bits compared in chains 0 to
+7, 4,622 in chain 8).
 
 In scan test ``test_mode`` is 1, so that each reset is taken from its pin and
 the memories' functional and BIST enables are held low. ``scan_en`` is 1 for
@@ -628,15 +624,15 @@ captures. Shift runs at 25 MHz (40 ns on both clocks), with both resets held
 high, and the shift constraints hold ``scan_en``, ``test_mode`` and both
 resets at 1. Clock gates open in shift, because their test enable is on
 ``scan_en``. In functional operation ``scan_en`` and ``test_mode`` are held
-low. The release run timed shift with setup slack of 6.62 ns and more and
-hold slack of 0.091 ns at the fast corner.
+low. The slack group on the project build timed shift with setup slack of
+6.43 ns and more and hold slack of 0.097 ns at the fast corner.
 
 Spare cells
 -----------
 
 The layout carries spare gates for metal-only repairs. The placement of the
 release run put 99 clusters of 13 cells, 1,287 cells in all, on a square
-lattice of 188.3 um pitch, about 1% of the 105,669 synthesized cells. None
+lattice of 188.3 um pitch, about 1% of the 105,610 synthesized cells. None
 of them is in use. Each cluster is one row of ten gates and three
 ``sg13g2_tielo`` cells that hold every input low, and no gate output is
 connected. NAND and NOR gates with inverters build any small function, the
@@ -675,10 +671,10 @@ The cluster number n runs from 0 to 98 and the last number is the cell's place
 in its row, west to east. Each tie net drives at most eight inputs, the cells'
 fanout limit, and is kept from repair, so every spare input hangs straight on
 its tie cell. The own spare-ties check (``make check-spare-ties``) found 1,683
-spare inputs on 297 tie nets in the final netlist of the release run, each net
-driven by its tie cell, and 0 spare gates in use. A gate taken into use is cut
-from its tie net. A search for the instance pattern ``spare_*`` in the final
-DEF or netlist finds every spare.
+spare inputs on 297 tie nets in the final netlist of the project build, each
+net driven by its tie cell, and 0 spare gates in use. A gate taken into use is
+cut from its tie net. A search for the instance pattern ``spare_*`` in the
+final DEF or netlist finds every spare.
 
 The clusters are fixed before placement, clear of the macros and their halos,
 the key channel, its mouths and the 140 um gap between the key island's
@@ -690,16 +686,17 @@ Fill and density
 ----------------
 
 The block's rows are filled with the kit's plain filler cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out because
-they break Metal1 spacing beside some cells. The GDS has no metal, active or
-poly fill shapes. Sign-off's DRC runs the kit's main rules without its density
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out because they
+break Metal1 spacing beside some cells. The GDS has no metal, active or poly
+fill shapes. Sign-off's DRC runs the kit's main rules without its density
 rules, which are an option for a filled layout, and says so (``note: density
-was not checked``). In the release run it ran 862 rules, the extra rules
-among them, with no marker. The chip's fill step
-must therefore cover the block's area on the merged GDS, keeping out of the
-block's cells and wires, and the chip's density check covers the block. The
-LEF blocks Metal1 to Metal5 over the whole die, so a fill step that follows
-the abstract alone leaves the block empty.
+was not checked``). In the release run of ``f5a3485`` it ran 862 rules, the
+extra rules among them, with no marker, and release 1.3.2's DRC is in the run
+record "Release 1.3.2". The chip's fill step must therefore cover the block's
+area on the merged GDS, keeping out of the block's cells and wires, and the
+chip's density check covers the block. The LEF blocks Metal1 to Metal5 over the
+whole die, so a fill step that follows the abstract alone leaves the block
+empty.
 
 Sign-off
 --------

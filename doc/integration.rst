@@ -29,9 +29,9 @@ figure names the run or build it comes from:
 
 The release run's final DEF is the project build's (``fd7856e0...``), so the
 figures of the project build are those of the released layout. Figures that
-only a whole sign-off run gives (the rebuilt check, static drop, power, DRC
-and the sign-off verdict) are still those of release 1.3.1's release run where
-this document says so. Release 1.3.2's are in the run record "Release 1.3.2".
+only a whole sign-off run gives (static drop, power, DRC and the sign-off
+verdict) are still those of release 1.3.1's release run where this document
+says so. Release 1.3.2's are in the run record "Release 1.3.2".
 
 Release 1.3.2 against release 1.3.1
 -----------------------------------
@@ -105,8 +105,7 @@ Views
 the two timing models, the constraints of each mode and the pin order are also
 committed under ``views/`` (copied by ``make views-commit``), and the sign-off
 command's rebuilt check holds each committed file equal to the one that a
-build makes. In release 1.3.1's release run all six were equal to those of
-its build, and the release run of ``6e8d961`` makes the same check. The first
+build makes. In the release run of ``6e8d961`` all six were equal. The first
 line of each of these views names the views stage, and the tools that made
 them are listed with their versions in the document "Tools".
 
@@ -701,14 +700,20 @@ empty.
 Sign-off
 --------
 
-Release 1.3.2 (commit ``6e8d961``) goes through the sign-off command twice,
-in its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
+Release 1.3.2 (commit ``6e8d961``) goes through the sign-off command twice, in
+its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
 clone) and in the release-bar run on the same build (``signoff run
 signoff/shendi_bef.toml --release``). Their verdicts, groups and times are in
-the run record "Release 1.3.2". On the project build the slack, clocks and
-electrical groups passed 36 of 36, 16 of 16 and 19 of 19 items, the port
-buffer check among them, and every own check passed, the clock skew check
-included (see Clocks).
+the run record "Release 1.3.2". In the release run the groups that read the
+final netlist (rtl, equiv, structure and crossings) stopped with an error,
+because the netlist gives the buffer of each ``clk_core`` half and the net that
+it drives one name (``clk_core_north``, ``clk_core_south``), which Verilog does
+not allow. The final netlist of the views (``shendi_bef.v``) carries the same
+names, so a netlist reader of the chip can refuse it too, and the release run
+cannot end SIGNOFF PASS. On the project build the slack, clocks and electrical
+groups passed 36 of 36, 16 of 16 and 19 of 19 items, the port buffer check
+among them, and every own check passed, the clock skew check included (see
+Clocks).
 
 Release 1.3.1 (tag ``v1.3.1``) was signed off at commit ``f5a3485`` (run record
 "Release 1.3.1"). Its release run ended SIGNOFF PASS with 30 groups passed and

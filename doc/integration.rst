@@ -2,73 +2,97 @@ Shendi-BEF integration
 ======================
 
 Shendi-BEF is delivered to the chip as one hard block, ``shendi_bef``, on IHP
-SG13G2. Release 1.3.1 is the RTL and constraints of release 1.3 laid out again
-by a flow whose routed ECO stage moves late clock subtrees. It is built from
-synthesis on the outline, pin order, power grid and macro places of the earlier
-releases. The die is 2,800.64 x 1,875.98 um with its lower left corner at
-(0, 0). It holds the ten SRAM macros of the design and the 134,825 standard
-cells of its final netlist, fill left out. Synthesis gave 105,669 standard
-cells (100,782 without buffers), of which 17,903 are flops. Signal pins are on
-Metal2 to Metal5 at the four edges, the supply is on TopMetal1 straps, and
-TopMetal2 is left to the chip. The ports, registers and protocols are given in
-the interface specification. This document gives what the chip needs to
-place, connect, clock, supply and test the block.
+SG13G2. Release 1.3.2 mends the lead's tag wait of release 1.3.1 in the RTL
+and is laid out again from synthesis, with the ``clk_core`` tree built in two
+halves round the key island. It keeps the outline, pin order, power grid and
+macro places of the earlier releases. The die is 2,800.64 x 1,875.98 um with
+its lower left corner at (0, 0). It holds the ten SRAM macros of the design
+and the 134,752 standard cells of its final netlist, fill left out. Synthesis
+gave 105,610 standard cells (100,607 without buffers), of which 17,903 are
+flops. Signal pins are on Metal2 to Metal5 at the four edges, the supply is on
+TopMetal1 straps, and TopMetal2 is left to the chip. The ports, registers and
+protocols are given in the interface specification. This document gives what
+the chip needs to place, connect, clock, supply and test the block.
 
-Release 1.3.1 is commit ``f5a3485``, at which its views were committed. Each
-figure names the run it comes from:
+Release 1.3.2 is commit ``6e8d961``, at which its views were committed. Each
+figure names the run or build it comes from:
 
-- the release run of ``f5a3485``, which made every stage from synthesis, ran
-  the sign-off command whole and then the own checks (``make signoff``),
-  recorded in the run record "Release 1.3.1";
-- the own checks of that run (``make -k checks`` on its final layout);
-- the hand-off views committed at ``f5a3485``, which the release run's rebuilt
+- the release run of ``6e8d961``, which makes every stage from synthesis on a
+  clean clone, runs the sign-off command whole and then the own checks
+  (``make signoff``), recorded in the run record "Release 1.3.2";
+- the project build of the same RTL and flow, from which the views were
+  committed, with its own checks (``make -k checks``) and the sign-off
+  command's slack, clocks and electrical groups (``signoff run --only
+  slack,clocks,electrical``);
+- the hand-off views committed at ``6e8d961``, which the release run's rebuilt
   check compares with the views of its own build.
 
-Release 1.3.1 against release 1.3
----------------------------------
+The release run's final DEF is the project build's (``fd7856e0...``), so the
+figures of the project build are those of the released layout. Figures that
+only a whole sign-off run gives (static drop, power, DRC and the sign-off
+verdict) are still those of release 1.3.1's release run where this document
+says so. Release 1.3.2's are in the run record "Release 1.3.2".
 
-Release 1.3.1 has the RTL, constraints and sign-off configuration of release
-1.3 (``d8273d6``). Its synthesis and its layout up to detailed routing are the
-same files as release 1.3's in the two release runs. The routed ECO stage now
-finds clock subtrees whose registers arrive more than 0.15 ns after the mean
-at the slow corner, hangs the top buffer of each on a nearer tree net reached
-closer to the time it needs, and routes the two nets again before the repair
-rounds (``ce89d4f``, one pass since ``d0fca9d``). In the release run it moved
-one subtree, the 740 registers below ``clkbuf_5_4__f_clk_core`` (0.336 ns
-late), onto ``clknet_4_2__f_clk_core``. The ``clk_core`` registers now arrive
-within 0.178 ns of their mean at the slow corner and 0.076 ns at the fast one
-(own clock check of the release run), against 0.401 and 0.246 ns in the
-release run of ``d8273d6`` (run record "Release 1.3").
+Release 1.3.2 against release 1.3.1
+-----------------------------------
 
-Against release 1.3's views (committed at ``d8273d6``), the LEF, the
-constraints of both modes and the pin order are the same byte for byte. The
-timing models keep their 1,124 arcs, pin for pin, with new values in 2,355 of
-the 3,166 tables of the slow model and 2,306 of the fast one
-(``flow/lib_delta.py``). The largest changes are on the ``clk_core`` pin. Its
-clock tree path now spans 1.45 to 2.48 ns slow and 0.69 to 1.11 ns fast at a
-clock slew of 0, against 1.49 to 2.73 and 0.70 to 1.29 ns, so the latest path
-is 0.25 ns (slow) and 0.18 ns (fast) shorter, and 0.30 ns on the falling edge
-at the slow corner. Its minimum period grew from 8.441 to 8.473 ns slow and
-from 3.485 to 3.566 ns fast. The ``clk_fabric`` arcs are unchanged. At the
-port loads of the constraints, with clock and data slews up to 0.33 ns, the
-clock to output at the slow corner came 0.093 ns earlier on ``ahb_irq``, 0.090
-ns on ``host_tx_tready`` and up to 0.094 ns on ``scan_out[3]`` to
-``scan_out[6]``, and went up to 0.075 ns later on 35 of the BIST read data
-outputs (``mbist_dout[51]``). The setup arcs of the BIST inputs grew by up to
-0.152 ns (``mbist_din[62]``) and their hold arcs fell by as much. At the fast
-corner no port's figure moved by more than 0.042 ns. Some tables are given at
-other slews or loads than before (eight clock-to-output tables of the slow
-model have a row more or less, which ``lib_delta.py`` reports as a change of
-size), so these figures compare the two models at the points that both tables
-hold.
+Release 1.3.2 changes one RTL file against release 1.3.1 (``f5a3485``). In
+``tx_ingress`` a lead whose tag may fall in its first fragment waits for a tag
+still to be written while ``FRAG_SIZE``, or the size that any frame in the
+engine took at its first beat, is 75 or more. Release 1.3.1 read ``FRAG_SIZE``
+as written, so after ``FRAG_SIZE`` was written down a line could run dry at the
+word of the first tag byte. The bench part ``tx_tag_size_write`` (``make
+tag-size-write``) passes at seeds 1 to 3 on the RTL of ``6e8d961`` and is again
+the last part of the bench run ``latency_f89``. The constraints of both modes,
+the pin order, the floorplan and the sign-off configuration are those of
+release 1.3.1, and the constraint and pin order views are the same files byte
+for byte. Synthesis gives 105,610 cells against 105,669, so the layout is new
+from placement on.
+
+The tree stage now splits the ``clk_core`` sinks at the key island's middle
+line and hangs each half on a buffer west of the island (layout document,
+section Clock trees). On this RTL the tree builder had hung branches across the
+island, which no tree wire can cross upright, and the registers below them
+arrived 0.72 ns after the mean at the slow corner (a build with one tree, run
+record "Release 1.3.2"). The nets from ``rst_core_n`` and ``rst_fabric_n`` to
+their port buffers are kept from repair, which had taken a reset port's buffer
+out. The ``clk_core`` registers now arrive later and, at the slow corner,
+closer to their mean. The own clock check puts their mean insertion delay at
+2.473 ns slow and 1.079 ns fast, against 2.343 and 1.042 ns, and their largest
+distance from the mean at 0.150 and 0.077 ns, against 0.178 and 0.076 ns
+(project build, and release run of ``f5a3485``). The port registers moved the
+other way. Their mean arrival in sign-off's clocks group is 2.332 ns slow and
+1.001 ns fast, against 2.347 and 1.046 ns, and they lie within 0.171 ns of it,
+against 0.116 ns. The ``clk_fabric`` registers arrive 0.040 ns (slow) and
+0.039 ns (fast) later.
+
+Against release 1.3.1's views (committed at ``f5a3485``), the LEF keeps its
+outline, pins, obstructions and supply shapes and differs only in the antenna
+figures of 428 of the 564 signal pins. The timing models keep their 1,124
+arcs, pin for pin, with new values in every one of the 3,166 tables of each
+model (``flow/lib_delta.py``). Only 10 tables of each model keep their slew
+and load indexes, so the figures below compare the two models at the clock
+and data slews up to 0.33 ns that both tables hold and at the port loads of
+the constraints. The ``clk_core`` clock tree path now spans 1.65 to 2.56 ns
+slow and 0.77 to 1.15 ns fast at a clock slew of 0, against 1.45 to 2.48 and
+0.69 to 1.11 ns. Its minimum period is 8.410 ns slow and 3.661 ns fast,
+against 8.473 and 3.566 ns, and that of ``clk_fabric`` grew from 3.793 to
+4.627 ns slow and from 1.674 to 1.945 ns fast. With the new placement every
+data port moved. At the slow corner the latest clock to output ranges from
+1.33 ns earlier (``host_rx_tdata[20]``) to 1.52 ns later (``mbist_dout[33]``),
+and the setup arcs from 1.10 ns smaller (``mbist_ren``) to 1.15 ns larger
+(``mbist_men``). At the fast corner no data port's hold arc or earliest clock
+to output moved by more than 0.52 ns (hold of ``mbist_ren``). The setup arc
+of ``rst_core_n`` grew by 1.42 ns and that of ``rst_fabric_n`` fell by
+1.56 ns at the slow corner, and ``ahb_irq`` leaves 0.20 ns later.
 
 Software sees the behaviour of release 1.3, which changed four rules against
 release 1.2 (interface specification). Each frame takes ``FRAG_SIZE`` at its
 set-up, and a start fragment with SN = E ends the frame in assembly, which is
 dropped and counted in ``RX_INVALID_DROPS``. A ``LINE_CFG`` write that keeps a
 line in its group keeps it usable, and the page reserve owner's empty frame
-counts for the loss timer. The lead's tag wait does not yet follow the first
-of these rules (see Sign-off).
+counts for the loss timer. In release 1.3.2 the lead's tag wait follows the
+first of these rules as well.
 
 Release 1.2's ECO scripts and views (``eco/``, ``flow/eco1.tcl``,
 ``signoff/shendi_bef_eco1.toml`` and ``views/eco1/``) stay in the tree only to
@@ -81,7 +105,7 @@ Views
 the two timing models, the constraints of each mode and the pin order are also
 committed under ``views/`` (copied by ``make views-commit``), and the sign-off
 command's rebuilt check holds each committed file equal to the one that a
-build makes. In the release run of ``f5a3485`` all six were equal. The first
+build makes. In the release run of ``6e8d961`` all six were equal. The first
 line of each of these views names the views stage, and the tools that made
 them are listed with their versions in the document "Tools".
 
@@ -129,10 +153,9 @@ hold no arc for ``test_mode`` and ``scan_en``, which the functional mode holds
 at 0, and none for ``ahb_htrans[0]``, which the logic does not read. The shift
 mode has no timing model and is given by its constraints only.
 
-The LEF committed at ``f5a3485``, the same file as release 1.3's, carries
-``ANTENNAGATEAREA`` on the 333 inputs
-that reach a gate and ``ANTENNADIFFAREA`` on the 230 outputs and on the 3
-inputs that have an antenna diode (``mbist_men``, ``scan_in[6]`` and
+The LEF committed at ``6e8d961`` carries ``ANTENNAGATEAREA`` on the 333
+inputs that reach a gate and ``ANTENNADIFFAREA`` on the 230 outputs and on the
+3 inputs that have an antenna diode (``scan_in[1]``, ``scan_in[6]`` and
 ``test_mode``). It also gives the partial metal and cut areas of the block's
 own wires at each pin and their cumulative ratios, to which the chip's check
 adds its own wires. The gate and diffusion areas equal the sums over the cell
@@ -168,7 +191,7 @@ The views are checked by ``flow/check_views.py`` against the final DEF:
 
 Each prints ``check <name>: ok`` or ``check <name>: FAIL`` with a detail, and
 exits with 1 when any item fails, when a file is missing or when a line cannot
-be read. In the own checks of the release run (``make check-views``) every
+be read. In the own checks of the project build (``make check-views``) every
 item passed, the outline among them:
 
 .. code-block:: text
@@ -203,94 +226,97 @@ each other.
      -
      - constraints
    * - mean arrival at the port registers
-     - 2.347 ns
-     - 1.136 ns
+     - 2.332 ns
+     - 1.178 ns
      - slow
-     - release run, clocks group
+     - project build, clocks group
    * -
-     - 1.524 ns
-     - 0.763 ns
+     - 1.485 ns
+     - 0.808 ns
      - typical
-     - release run, clocks group
+     - project build, clocks group
    * -
-     - 1.046 ns
-     - 0.547 ns
+     - 1.001 ns
+     - 0.587 ns
      - fast
-     - release run, clocks group
+     - project build, clocks group
    * - registers' arrival, earliest to latest
-     - 2.205 to 2.521 ns
-     - 1.126 to 1.131 ns
+     - 2.322 to 2.615 ns
+     - 1.167 to 1.172 ns
      - slow
-     - own clock check
+     - project build, own clock check
    * -
-     - 0.980 to 1.118 ns
-     - 0.541 to 0.543 ns
+     - 1.003 to 1.156 ns
+     - 0.579 to 0.582 ns
      - fast
-     - own clock check
+     - project build, own clock check
    * - largest distance from the mean
-     - 0.178 ns
-     - 0.003 ns
+     - 0.150 ns
+     - 0.002 ns
      - slow
-     - own clock check (0.3 ns allowed)
+     - project build, own clock check (0.3 ns allowed)
    * -
-     - 0.076 ns
-     - 0.001 ns
+     - 0.077 ns
+     - 0.002 ns
      - fast
-     - own clock check (0.3 ns allowed)
+     - project build, own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
-     - 0.116 ns (1,157 registers)
+     - 0.171 ns (1,156 registers)
      - 0.002 ns (80 registers)
      - slow
-     - release run, clocks group (0.5 ns allowed)
+     - project build, clocks group (0.5 ns allowed)
    * -
-     - 0.052 ns
-     - 0.001 ns
+     - 0.085 ns
+     - 0.002 ns
      - fast
-     - release run, clocks group (0.5 ns allowed)
+     - project build, clocks group (0.5 ns allowed)
    * - minimum period in the timing model
-     - 8.473 ns
-     - 3.793 ns
+     - 8.410 ns
+     - 4.627 ns
      - slow
-     - views committed at ``f5a3485``
+     - views committed at ``6e8d961``
    * -
-     - 3.566 ns
-     - 1.674 ns
+     - 3.661 ns
+     - 1.945 ns
      - fast
-     - views committed at ``f5a3485``
+     - views committed at ``6e8d961``
 
-The own clock check (``make check-clocks`` in the release run) counts the
+The own clock check (``make check-clocks`` on the project build) counts the
 17,815 ``clk_core`` and 88 ``clk_fabric`` registers and puts their mean
-insertion delay at 2.343 and 1.129 ns at the slow corner and 1.042 and 0.542 ns
-at the fast one. The clocks group of the release run reports a clock slew of at
-most 70.4 ps at the typical corner (150 ps allowed). Both modes take a clock
-uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5% early
-and 5% late on cells and nets. The memory clock pins are left out of the
+insertion delay at 2.473 and 1.169 ns at the slow corner and 1.079 and 0.581 ns
+at the fast one. The clocks group on the project build reports a clock slew of
+at most 105.9 ps at the typical corner (150 ps allowed). Both modes take a
+clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5%
+early and 5% late on cells and nets. The memory clock pins are left out of the
 insertion figures, and the own clock check holds each of them to be clocked no
-later than the mean of its capture flops at both corners, which it did in the
-release run. The timing models committed at ``f5a3485`` also give the clock
-tree path from each clock pin (``clk_core`` 1.45 to 2.48 ns slow and 0.69 to
-1.11 ns fast at a clock slew of 0).
+later than the mean of its capture flops at both corners, which it did on the
+project build. The timing models committed at ``6e8d961`` also give the clock
+tree path from each clock pin (``clk_core`` 1.65 to 2.56 ns slow and 0.77 to
+1.15 ns fast at a clock slew of 0).
 
 The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
-about 2.34 ns (slow) and 1.04 ns (fast) ahead of the chip's registers at its
-ports. Timed from the pin itself, the BIST read data leaves the block up to
-5.62 ns after the clock edge at the slow corner (slow model committed at
-``f5a3485``, an estimate, see Port budgets), which does not fit the 4.25 ns
-left by its budget. The chip's timing with the models
-gives the same figures, and the clock tree path arcs of the models give the
-chip's clock tree builder the lead to keep.
+about 2.47 ns (slow) and 1.08 ns (fast) ahead of the chip's registers at its
+ports. The block's own port registers arrive on average 0.14 ns (slow) and
+0.08 ns (fast) before that mean, which the arcs of the models include. Timed
+from the pin itself, the BIST read data leaves the block up to 5.88 ns after
+the clock edge at the slow corner (slow model committed at ``6e8d961``, an
+estimate, see Port budgets), which does not fit the 4.25 ns left by its
+budget. The chip's timing with the models gives the same figures, and the
+clock tree path arcs of the models give the chip's clock tree builder the lead
+to keep.
 
-The ``clk_core`` registers arrive within 0.178 ns of their mean at the slow
-corner and 0.076 ns at the fast one, inside the own check's 0.3 ns, since the
-routed ECO stage moved the late subtree (see Release 1.3.1 against release
-1.3). The port registers, which set the port budgets, arrive within 0.116 ns
-of their mean, inside the 0.5 ns of sign-off's clocks group. Each clock gate
-and its registers are kept to one side of the key island, so that no gated
-clock net passes it (layout document, section Gated clock groups), and the
-placement of the release run found no gated clock net with loads on both
-sides.
+The ``clk_core`` registers arrive within 0.150 ns of their mean at the slow
+corner and 0.077 ns at the fast one, inside the own check's 0.3 ns. The tree is
+built in two halves, north and south of the key island, so that no tree net
+crosses it (see Release 1.3.2 against release 1.3.1). On the project build the
+routed ECO stage moved one late subtree, 8 registers at 0.153 ns after the
+mean. The port registers, which set the port budgets, arrive within 0.171 ns of
+their mean, inside the 0.5 ns of sign-off's clocks group. Each clock gate and
+its registers are kept to one side of the key island, so that no gated clock
+net passes it (layout document, section Gated clock groups), and the placement
+of the release run found no gated clock net with loads on both sides.
 
 Resets
 ------
@@ -360,23 +386,23 @@ carry 10 fF, and the line and BIST outputs 20 fF.
    * - ``host_*``
      - ``clk_core``
      - 3.0 ns
-     - 3.427 (5.250), -0.481 (-0.050)
-     - 2.675 (5.250), 0.275 (0.050)
+     - 3.870 (5.250), -0.310 (-0.050)
+     - 2.368 (5.250), 0.279 (0.050)
    * - ``line_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.420 (4.000), -0.263 (-0.050)
-     - 1.325 (4.000), 0.298 (0.050)
+     - 3.689 (4.000), -0.328 (-0.050)
+     - 1.643 (4.000), 0.231 (0.050)
    * - ``mbist_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.292 (4.000), -0.727 (-0.050)
-     - 3.276 (4.000), 0.773 (0.050), estimates
+     - 3.615 (4.000), -0.527 (-0.050)
+     - 3.403 (4.000), 0.734 (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
-     - 1.956 (8.917), -0.171 (-0.050)
-     - 0.899 (8.917), 0.176 (0.050)
+     - 2.195 (8.917), -0.212 (-0.050)
+     - 1.186 (8.917), 0.183 (0.050)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
      - ``clk_core``
      - 4.25 ns
@@ -388,27 +414,27 @@ carry 10 fF, and the line and BIST outputs 20 fF.
      -
      -
 
-The block's figures, in ns, are read from the timing models of release 1.3.1 by
-``check_views.py liberty`` in the own checks of the release run (``make
+The block's figures, in ns, are read from the timing models of release 1.3.2 by
+``check_views.py liberty`` in the own checks of the project build (``make
 check-views``), setup and the latest output from the slow model and hold and
 the earliest output from the fast one. An input's figure is its largest setup
 or hold value with the clock and data slews from 0 to 0.33 ns, plus the clock's
 mean insertion delay. An output's figure is its latest or earliest clock to
 output delay at its load with the clock slew from 0 to 0.33 ns, less the mean
 insertion delay. The insertion delays are those of the own clock check of the
-same run, ``clk_core`` 2.343 ns slow and 1.042 ns fast and ``clk_fabric`` 1.129
-ns and 0.542 ns. The setup limits are the period less the budget and the 0.25
-ns setup uncertainty, and the hold limits keep the 0.05 ns hold uncertainty.
-For setup the line inputs are the tightest, with 0.580 ns to spare
-(``line_tx_ready[0]``), and for hold the AHB inputs, with 0.121 ns
-(``ahb_haddr[1]``). The BIST read data figures are estimates, because they rest
-on the kit's memory timing models, whose fast views are at -55 C.
+same build, ``clk_core`` 2.473 ns slow and 1.079 ns fast and ``clk_fabric``
+1.169 ns and 0.581 ns. The setup limits are the period less the budget and the
+0.25 ns setup uncertainty, and the hold limits keep the 0.05 ns hold
+uncertainty. For setup the line inputs are the tightest, with 0.311 ns to spare
+(``line_tx_ready[1]``), and for hold the AHB outputs, with 0.133 ns
+(``ahb_hrdata[11]``). The BIST read data figures are estimates, because they
+rest on the kit's memory timing models, whose fast views are at -55 C.
 
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
 must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
-period. The slow model committed at ``f5a3485`` gives it 2.81 ns from the
-``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.471 ns after
+period. The slow model committed at ``6e8d961`` gives it 3.01 ns from the
+``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.541 ns after
 the mean ``clk_core`` arrival at the registers. The scan ports keep
 their budgets in the functional mode, where ``scan_en`` at 0 leaves them
 unused, and the timing models do not cover them in shift. In shift every port
@@ -420,9 +446,8 @@ Pin order
 Signal pins are on Metal3 on the west and east edges, and alternately on
 Metal2 and Metal4 on the north and south edges. An edge is closed to pins
 wherever a macro with its halo stands within 100 um of it, and for 20 um at
-each corner. The spans below are those of the pin order view of the release
-run, which is the same file as the one committed at ``f5a3485`` and as that of
-releases 1.1, 1.2 and 1.3.
+each corner. The spans below are those of the pin order view committed at
+``6e8d961``, which is the same file as that of releases 1.1 to 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -470,15 +495,16 @@ The chip's TopMetal2 straps are taken to run west to east. Every crossing of a
 chip strap with a block strap of the same net is a feed point, 75.6 um apart
 along the chip strap. The own feed-point check takes chip straps of each net
 200 um apart, VDD first at 100 um above the die's south edge and VSS 100 um
-above each VDD strap. In the release run (``make check-feed-points``) it found
-333 feed points on 9 straps for each net, none more than 200 um from the next
-along its strap.
+above each VDD strap. On the project build (``make check-feed-points``) it
+found 333 feed points on 9 straps for each net, none more than 200 um from the
+next along its strap.
 
 The static drop is limited to 2% of the supply on each rail. Sign-off measures
 the block's own part of it, from ideal supplies on all 37 TopMetal1 pin shapes
 of the net. The drop of the chip's grid down to the feed points comes on top
 of it and must fit in the rest, about 1.85% on each rail by the figures
-below.
+below, which are those of release 1.3.1. The power grid is the same, and
+release 1.3.2's figures are in the run record "Release 1.3.2".
 
 .. list-table::
    :header-rows: 1
@@ -490,31 +516,30 @@ below.
    * - VDD
      - 0.101% (1.22 mV)
      - 2%
-     - release run, estimate
+     - release run of ``f5a3485``, estimate
    * - VSS
      - 0.151% (1.81 mV)
      - 2%
-     - release run, estimate
+     - release run of ``f5a3485``, estimate
 
 Both figures are estimates. They rest on the power of the workload at the
-typical corner only (87.5 mW at 1.2 V, power group of the release run; the
-memories' share comes from their typical models) and on supplies spread along
-the whole straps rather than at the feed points.
+typical corner only (87.5 mW at 1.2 V, power group of the release run of
+``f5a3485``; the memories' share comes from their typical models) and on
+supplies spread along the whole straps rather than at the feed points.
 
 TopMetal2
 ---------
 
-The block has no shape on TopMetal2 or TopVia2 (``make check-top-metal`` on
-the GDS of the release run), and its LEF has no
-obstruction or pin there. The chip may route over the whole block on
-TopMetal2. Straps over the block must keep the spacing of rule TM2.bR of the
-SG13G2 layout rules (section 5.25, TopMetal2): 5.0 um between TopMetal2 lines
-where at least one of them is wider than 5.0 um and they run in parallel for
-more than 50 um. Every strap that crosses the block runs more than 50 um
-beside its neighbours, so wide straps over the block need 5.0 um, not the
-2.0 um of TM2.b. The chip's TopVia2 on the 2.2 um straps must keep the 0.5 um
-TopMetal1 enclosure of TV2.c, which leaves room for one 0.9 um via (TV2.a)
-across the strap.
+The block has no shape on TopMetal2 or TopVia2 (``make check-top-metal`` on the
+GDS of the project build), and its LEF has no obstruction or pin there. The
+chip may route over the whole block on TopMetal2. Straps over the block must
+keep the spacing of rule TM2.bR of the SG13G2 layout rules (section 5.25,
+TopMetal2): 5.0 um between TopMetal2 lines where at least one of them is wider
+than 5.0 um and they run in parallel for more than 50 um. Every strap that
+crosses the block runs more than 50 um beside its neighbours, so wide straps
+over the block need 5.0 um, not the 2.0 um of TM2.b. The chip's TopVia2 on the
+2.2 um straps must keep the 0.5 um TopMetal1 enclosure of TV2.c, which leaves
+room for one 0.9 um via (TV2.a) across the strap.
 
 Memory BIST
 -----------
@@ -573,15 +598,9 @@ chain n and its last flop drives ``scan_out[n]``.
    * - Chain
      - Clock
      - Flops
-   * - 0, 3, 5, 6, 7
+   * - 0 to 3, 5 to 7
      - ``clk_core``
      - 2,227 each
-   * - 1
-     - ``clk_core``
-     - 2,229
-   * - 2
-     - ``clk_core``
-     - 2,225
    * - 4
      - ``clk_core``
      - 2,226
@@ -592,9 +611,9 @@ chain n and its last flop drives ``scan_out[n]``.
 The lengths are those of the chains stitched by the placement of the release
 run, 17,903 flops in all. The own scan check (``make check-scan``), which
 traces every chain in the final netlist and shifts patterns through it at
-25 MHz with the kit's cell models, passed in the release run with 0 wrong
-bits in each of the nine chains (2,485 to 2,489 bits compared in chains 0 to
-7, 4,626 in chain 8).
+25 MHz with the kit's cell models, passed on the project build with 0 wrong
+bits in each of the nine chains (2,483 to 2,484 bits compared in chains 0 to
+7, 4,622 in chain 8).
 
 In scan test ``test_mode`` is 1, so that each reset is taken from its pin and
 the memories' functional and BIST enables are held low. ``scan_en`` is 1 for
@@ -604,15 +623,15 @@ captures. Shift runs at 25 MHz (40 ns on both clocks), with both resets held
 high, and the shift constraints hold ``scan_en``, ``test_mode`` and both
 resets at 1. Clock gates open in shift, because their test enable is on
 ``scan_en``. In functional operation ``scan_en`` and ``test_mode`` are held
-low. The release run timed shift with setup slack of 6.62 ns and more and
-hold slack of 0.091 ns at the fast corner.
+low. The slack group on the project build timed shift with setup slack of
+6.43 ns and more and hold slack of 0.097 ns at the fast corner.
 
 Spare cells
 -----------
 
 The layout carries spare gates for metal-only repairs. The placement of the
 release run put 99 clusters of 13 cells, 1,287 cells in all, on a square
-lattice of 188.3 um pitch, about 1% of the 105,669 synthesized cells. None
+lattice of 188.3 um pitch, about 1% of the 105,610 synthesized cells. None
 of them is in use. Each cluster is one row of ten gates and three
 ``sg13g2_tielo`` cells that hold every input low, and no gate output is
 connected. NAND and NOR gates with inverters build any small function, the
@@ -651,10 +670,10 @@ The cluster number n runs from 0 to 98 and the last number is the cell's place
 in its row, west to east. Each tie net drives at most eight inputs, the cells'
 fanout limit, and is kept from repair, so every spare input hangs straight on
 its tie cell. The own spare-ties check (``make check-spare-ties``) found 1,683
-spare inputs on 297 tie nets in the final netlist of the release run, each net
-driven by its tie cell, and 0 spare gates in use. A gate taken into use is cut
-from its tie net. A search for the instance pattern ``spare_*`` in the final
-DEF or netlist finds every spare.
+spare inputs on 297 tie nets in the final netlist of the project build, each
+net driven by its tie cell, and 0 spare gates in use. A gate taken into use is
+cut from its tie net. A search for the instance pattern ``spare_*`` in the
+final DEF or netlist finds every spare.
 
 The clusters are fixed before placement, clear of the macros and their halos,
 the key channel, its mouths and the 140 um gap between the key island's
@@ -666,32 +685,43 @@ Fill and density
 ----------------
 
 The block's rows are filled with the kit's plain filler cells
-(``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out because
-they break Metal1 spacing beside some cells. The GDS has no metal, active or
-poly fill shapes. Sign-off's DRC runs the kit's main rules without its density
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out because they
+break Metal1 spacing beside some cells. The GDS has no metal, active or poly
+fill shapes. Sign-off's DRC runs the kit's main rules without its density
 rules, which are an option for a filled layout, and says so (``note: density
-was not checked``). In the release run it ran 862 rules, the extra rules
-among them, with no marker. The chip's fill step
-must therefore cover the block's area on the merged GDS, keeping out of the
-block's cells and wires, and the chip's density check covers the block. The
-LEF blocks Metal1 to Metal5 over the whole die, so a fill step that follows
-the abstract alone leaves the block empty.
+was not checked``). In the release run of ``f5a3485`` it ran 862 rules, the
+extra rules among them, with no marker, and release 1.3.2's DRC is in the run
+record "Release 1.3.2". The chip's fill step must therefore cover the block's
+area on the merged GDS, keeping out of the block's cells and wires, and the
+chip's density check covers the block. The LEF blocks Metal1 to Metal5 over the
+whole die, so a fill step that follows the abstract alone leaves the block
+empty.
 
 Sign-off
 --------
 
-Release 1.3.1 (commit ``f5a3485``) goes through the sign-off command twice.
-Its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
-clone) ended SIGNOFF PASS for ``shendi_bef`` with 30 groups passed, and
-frozen, levels, faults and record not applicable. Every own check passed, the
-clock skew check among them (see Clocks), and ``make signoff`` exited with 0
-after 7,623 s. The release-bar run (``signoff run signoff/shendi_bef.toml
---release`` on the same build) follows it: SIGNOFF PASS, 31 groups, record 27 of 27, nothing open, 5,560 s.
+Release 1.3.2 (commit ``6e8d961``) goes through the sign-off command twice, in
+its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
+clone) and in the release-bar run on the same build (``signoff run
+signoff/shendi_bef.toml --release``). Their verdicts, groups and times are in
+the run record "Release 1.3.2". In the release run the groups that read the
+final netlist (rtl, equiv, structure and crossings) stopped with an error,
+because the netlist gives the buffer of each ``clk_core`` half and the net that
+it drives one name (``clk_core_north``, ``clk_core_south``), which Verilog does
+not allow. The final netlist of the views (``shendi_bef.v``) carries the same
+names, so a netlist reader of the chip can refuse it too, and the release run
+cannot end SIGNOFF PASS. On the project build the slack, clocks and electrical
+groups passed 36 of 36, 16 of 16 and 19 of 19 items, the port buffer check
+among them, and every own check passed, the clock skew check included (see
+Clocks).
 
-Release 1.3 (tag ``v1.3``) was signed off at commit ``d8273d6`` (run record
-"Release 1.3"), release 1.2 (tag ``v1.2``) at ``b9488d0`` and release 1.1
-(tag ``v1.1``) at ``a6819eb``. Release 1.0 (tag ``v1.0``, commit ``7bfc140``)
-was not signed off.
+Release 1.3.1 (tag ``v1.3.1``) was signed off at commit ``f5a3485`` (run record
+"Release 1.3.1"). Its release run ended SIGNOFF PASS with 30 groups passed and
+exit 0 after 7,623 s, and its release-bar run SIGNOFF PASS with 31 groups,
+record 27 of 27 and nothing open. Release 1.3 (tag ``v1.3``) was signed off at
+commit ``d8273d6`` (run record "Release 1.3"), release 1.2 (tag ``v1.2``) at
+``b9488d0`` and release 1.1 (tag ``v1.1``) at ``a6819eb``. Release 1.0 (tag
+``v1.0``, commit ``7bfc140``) was not signed off.
 
 Items that stay open without being sign-off items:
 
@@ -705,26 +735,18 @@ Items that stay open without being sign-off items:
    * - density
      - not checked in the block, and no fill shapes in its GDS (see Fill and
        density)
-     - DRC notes of the release run
+     - DRC notes of the release runs
    * - starting utilization
-     - synthesized cells and macros take 55.1% of the core against the
+     - synthesized cells and macros take 55.2% of the core against the
        specification's 53%, because the die keeps its outline (pending row
        ``utilization-start``)
-     - floorplan stage of the release run
+     - floorplan stage of the release run of ``6e8d961``
    * - cycles per block
      - 10.004 at worst against the specification's 10.0, at seed 1 of the
        bonded load, and 9.997 to 10.004 over seeds 1 to 8 of both loads
        (pending row ``cycles-per-block``)
-     - ``make throughput`` on the RTL of ``d8273d6``, which release 1.3.1
-       keeps
-   * - tag wait after a ``FRAG_SIZE`` write
-     - the lead's tag wait reads ``FRAG_SIZE`` as written rather than the size
-       that each frame took at its set-up. When the size is written down
-       while frames whose tag falls in their first fragment start behind a
-       longer frame on one-line groups, a line runs dry at the word of the
-       first tag byte. A listed miss.
-     - bench part ``tx_tag_size_write`` (``make tag-size-write``), fails at
-       seeds 1 to 3 on the RTL of release 1.3
+     - ``make throughput`` on the RTL of ``6e8d961``, the same figures as on
+       that of release 1.3
    * - loss timer setting
      - software must set ``RX_LOSS_TIMER`` below the far end's ``TX_TIMEOUT``
        by the margin that the interface specification gives, because both

@@ -118,6 +118,27 @@ ns off the mean at slow, 0.077 ns at fast). Run again from the floorplan
 stage (the stamps of an absolute build path differ), the flow gave the same
 final figures.
 
+Two more faults were found before the release run. The half buffers and
+their output nets had first been given one name each (``clk_core_north``),
+which the final netlist cannot carry: a first release run, on ``6e8d961``,
+stopped in the rtl, equiv, structure and crossings groups at the netlist
+reader ("Cannot add cell ... because a signal with the same name was already
+created"). The nets are now ``clk_core_north_net`` and ``clk_core_south_net``;
+the layout and the views were otherwise the same. The landing run on
+``6e8d961`` then failed the floorplan check:
+
+.. code-block:: text
+
+   check scan_chains: FAIL, ... u_rst_core.stage1$_DFF_PN0_ is not followed by the one flop it feeds
+
+Timing-driven global placement had put an inverter pair on the long net
+from the first to the second stage of ``rst_core_n``'s synchronizer (the
+stages stood 1,960 um apart), and the stitching, which looks through buffers
+for the one flop that a flop feeds, did not look through inverters, so the
+first stage was stitched ahead of an unrelated flop. The stitching and the
+check now look through inverters too. That change reorders the chains, so
+the layout is new from the placement on.
+
 Release run
 -----------
 

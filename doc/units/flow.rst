@@ -576,8 +576,11 @@ over the memories and Metal5 runs east to west, so a tree net from north of
 the island to a buffer south of it is routed round the island and reaches
 that buffer late, with a slow edge. On the extracted wires, the tree buffers
 are taken from the root down, and each one whose registers' mean arrival at
-the slow corner is more than 0.15 ns after the clock's mean is hung on
-another tree net. That net is the one, among those with fewer than eight
+the slow corner is more than 0.25 ns after the clock's mean is hung on
+another tree net. From 0.15 ns, as in release 1.3.1, the stage moved six
+subtrees of release 1.3.2's layout that were 0.15 to 0.17 ns late, and their
+new nets, routed longer than estimated, took the clock from 0.228 to 0.567 ns
+off the mean. That net is the one, among those with fewer than eight
 loads and outside every subtree moved so far, whose buffer-input pin within
 400 um is reached nearest the arrival that the buffer needs, if nearer than
 half the lateness. Where no net serves, the buffers below are tried. Only

@@ -9,7 +9,9 @@ proc driver_of {net} {
     return ""
 }
 
-# data pins read from a net, through buffers, leaving out scan inputs
+# data pins read from a net, through buffers and inverters, leaving out scan
+# inputs; timing-driven placement puts inverter pairs on long nets, such as
+# the one between the two stages of rst_core_n's synchronizer
 proc functional_loads {net} {
     set found {}
     set nets [list $net]
@@ -20,8 +22,11 @@ proc functional_loads {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf* $master]} {
                 lappend nets [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_inv* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
             } elseif {[[$iterm getMTerm] getName] ni {SCD}} {
                 lappend found $iterm
             }

@@ -70,15 +70,17 @@ file copy -force [file dirname $::env(STAGE_IN)]/drc.rpt $stage_dir/drc.rpt
 memory_hold_margin
 
 # Late clock subtrees first, since the repair rounds time against the tree.
-# A subtree more than 0.15 ns late at the slow corner is moved; the own check
-# allows 0.3 ns off the mean. Pins within 400 um are tried, and the cells'
+# A subtree more than 0.25 ns late at the slow corner is moved; the own check
+# allows 0.3 ns off the mean. Moving subtrees from 0.15 ns late took one
+# layout from 0.228 to 0.567 ns off the mean, since their new nets routed
+# longer than their estimates. Pins within 400 um are tried, and the cells'
 # fanout limit of 8 holds. One pass only: further passes on a fresh
 # extraction moved more subtrees each time and did not converge.
 extract_wires eco_clock
 report_clock_spread clk_core slow "eco: clock before"
 report_clock_spread clk_core fast "eco: clock before"
 global_route -start_incremental
-set touched [balance_clock_subtrees clk_core slow 0.15 400 8]
+set touched [balance_clock_subtrees clk_core slow 0.25 400 8]
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -75,10 +75,10 @@ registers (1.42 ns off the mean after routing).
 
 .. code-block:: text
 
-   clock halves: clk_core split at y 938.2 um, 3833 sinks north, 3180 south
-   [INFO CTS-0901]  Latency 2141.4 - 2277.7 ps, skew 136.3 ps, largest slew at a register 258.7 ps, wire 633288 um
-   eco: clock before: clk_core slow registers 17815, 2.322 to 2.626 ns, mean 2.473, 0.153 ns off the mean at most
-   eco: clock after: clk_core slow registers 17815, 2.322 to 2.615 ns, mean 2.473, 0.150 ns off the mean at most
+   clock halves: clk_core split at y 938.2 um, 3836 sinks north, 3177 south
+   [INFO CTS-0901]  Latency 1877.4 - 2037.9 ps, skew 160.6 ps, largest slew at a register 256.4 ps, wire 636819 um
+   eco: clock before: clk_core slow registers 17815, 1.994 to 2.382 ns, mean 2.155, 0.228 ns off the mean at most
+   eco: clock after: clk_core slow registers 17815, 1.994 to 2.382 ns, mean 2.155, 0.227 ns off the mean at most
 
 One further change came from the first layout of the halves: repair took
 ``rst_core_n``'s port buffer out and hung the reset synchronizer's first
@@ -92,33 +92,31 @@ left ``scan_en``'s tree top at 3.5 ns of slew, so only the reset ports are.
 
    * - Figure (project builds, flow extraction)
      - One tree
-     - Two halves
+     - Two halves, release 1.3.2
    * - global route after repair, setup slow (ns)
      - -0.250 after three rounds
-     - +0.076 after two rounds
+     - +0.066 after two rounds
    * - clk_core slow before the ECO stage: range, off the mean (ns)
      - 2.181 to 3.139, 0.725
-     - 2.322 to 2.626, 0.153
+     - 1.994 to 2.382, 0.228
    * - clk_core slow after the ECO stage, off the mean (ns)
      - 0.722
-     - 0.150
+     - 0.227
    * - clk_core fast after the ECO stage, off the mean (ns)
      - 0.446
-     - 0.077
+     - 0.071
    * - final setup slow / hold fast (ns)
      - +0.105 / +0.006
-     - +0.091 / +0.077
+     - +0.098 / +0.067
 
-The ECO stage leaves one slew of 2.097 ns against its own 2.0 ns
-(``load_slew56944/A``) through all rounds; the cells' limit is 2.507 ns. On
-the project build ``signoff run --only slack,clocks,electrical`` passed slack
-36 of 36, clocks 16 of 16 and electrical 19 of 19 (setup +0.339 ns, hold
-+0.097 ns in its figures), and every own check passed (clk_core 0.150
-ns off the mean at slow, 0.077 ns at fast). Run again from the floorplan
-stage (the stamps of an absolute build path differ), the flow gave the same
-final figures.
+The first layout of the halves, before the three changes below, came out
+0.150 ns off the mean after the ECO stage, and the sign-off command's slack,
+clocks and electrical groups passed on it once the reset port nets were
+kept.
 
-Two more faults were found before the release run. The half buffers and
+@QUICK@
+
+Three more changes came before the release run. The half buffers and
 their output nets had first been given one name each (``clk_core_north``),
 which the final netlist cannot carry: a first release run, on ``6e8d961``,
 stopped in the rtl, equiv, structure and crossings groups at the netlist
@@ -138,6 +136,12 @@ for the one flop that a flop feeds, did not look through inverters, so the
 first stage was stitched ahead of an unrelated flop. The stitching and the
 check now look through inverters too. That change reorders the chains, so
 the layout is new from the placement on.
+
+On that new layout the ECO stage's clock balance, which then moved any
+subtree more than 0.15 ns late, moved six subtrees 0.15 to 0.17 ns late, and
+their new nets, routed longer than their estimates, took the clock from
+0.228 to 0.567 ns off the mean at the slow corner. It now moves a subtree
+only from 0.25 ns late, which on this layout moves none.
 
 Release run
 -----------

@@ -114,7 +114,15 @@ The first layout of the halves, before the three changes below, came out
 clocks and electrical groups passed on it once the reset port nets were
 kept.
 
-@QUICK@
+On the project build of the released layout, ``signoff run --only
+slack,clocks,electrical,structure,crossings`` passed 36 of 36, 16 of 16, 19
+of 19, 7 of 7 and 10 of 10 items (func setup +0.168 ns slow, +0.690 ns
+typical, +0.796 ns fast; hold +0.087 ns fast; shift setup +6.367 ns; clock
+skew 0.393 ns, port skew 0.178 ns, clock slew 131.2 ps), and every own check
+passed (``make checks``, clk_core 0.227 ns off the mean at slow and 0.071 ns
+at fast; ``make check-floorplan``, the chains included, with the listed
+starting utilization miss at 55.2%). The ECO stage met every limit after one
+round.
 
 Three more changes came before the release run. The half buffers and
 their output nets had first been given one name each (``clk_core_north``),

@@ -7,31 +7,33 @@ and is laid out again from synthesis, with the ``clk_core`` tree built in two
 halves round the key island. It keeps the outline, pin order, power grid and
 macro places of the earlier releases. The die is 2,800.64 x 1,875.98 um with
 its lower left corner at (0, 0). It holds the ten SRAM macros of the design
-and the 134,752 standard cells of its final netlist, fill left out. Synthesis
+and the 134,472 standard cells of its final netlist, fill left out. Synthesis
 gave 105,610 standard cells (100,607 without buffers), of which 17,903 are
 flops. Signal pins are on Metal2 to Metal5 at the four edges, the supply is on
 TopMetal1 straps, and TopMetal2 is left to the chip. The ports, registers and
 protocols are given in the interface specification. This document gives what
 the chip needs to place, connect, clock, supply and test the block.
 
-Release 1.3.2 is commit ``b1cbcb6``, which holds its committed views. Each
-figure names the run or build it comes from:
+Release 1.3.2 is commit ``2013ee9``, and its views were committed at
+``3f0c9ba`` just before it. Each figure names the run or build it comes from:
 
-- the release run of ``b1cbcb6``, which makes every stage from synthesis on a
+- the release run of ``2013ee9``, which makes every stage from synthesis on a
   clean clone, runs the sign-off command whole and then the own checks
   (``make signoff``), recorded in the run record "Release 1.3.2";
 - the project build of the same RTL and flow, from which the views were
   committed, with its own checks (``make -k checks``) and the sign-off
-  command's slack, clocks and electrical groups (``signoff run --only
-  slack,clocks,electrical``);
-- the hand-off views committed at ``b1cbcb6``, which the release run's rebuilt
+  command's slack, clocks, electrical, structure and crossings groups
+  (``signoff run --only slack,clocks,electrical,structure,crossings``);
+- the hand-off views committed at ``3f0c9ba``, which the release run's rebuilt
   check compares with the views of its own build.
 
-The release run's final DEF is the project build's (``2003d4cc...``), so the
-figures of the project build are those of the released layout. Figures that
-only a whole sign-off run gives (static drop, power, DRC and the sign-off
-verdict) are still those of release 1.3.1's release run where this document
-says so. Release 1.3.2's are in the run record "Release 1.3.2".
+The project build's final DEF has the sha256 ``989a0075...``. The release
+run's final DEF has not yet been compared with it, so the figures of the
+project build stand for the released layout until the run record "Release
+1.3.2" gives that comparison. Figures that only a whole sign-off run gives (static drop,
+power, DRC and the sign-off verdict) are still those of release 1.3.1's
+release run where this document says so. Release 1.3.2's are in the run
+record "Release 1.3.2".
 
 Release 1.3.2 against release 1.3.1
 -----------------------------------
@@ -42,7 +44,7 @@ still to be written while ``FRAG_SIZE``, or the size that any frame in the
 engine took at its first beat, is 75 or more. Release 1.3.1 read ``FRAG_SIZE``
 as written, so after ``FRAG_SIZE`` was written down a line could run dry at the
 word of the first tag byte. The bench part ``tx_tag_size_write`` (``make
-tag-size-write``) passes at seeds 1 to 3 on the RTL of ``b1cbcb6`` and is again
+tag-size-write``) passes at seeds 1 to 3 on the RTL of ``2013ee9`` and is again
 the last part of the bench run ``latency_f89``. The constraints of both modes,
 the pin order, the floorplan and the sign-off configuration are those of
 release 1.3.1, and the constraint and pin order views are the same files byte
@@ -105,7 +107,9 @@ Views
 the two timing models, the constraints of each mode and the pin order are also
 committed under ``views/`` (copied by ``make views-commit``), and the sign-off
 command's rebuilt check holds each committed file equal to the one that a
-build makes. In the release run of ``b1cbcb6`` all six were equal. The first
+build makes. The six files committed at ``3f0c9ba`` are those of the project
+build, and the rebuilt check of the release run of ``2013ee9`` is in the run
+record "Release 1.3.2". The first
 line of each of these views names the views stage, and the tools that made
 them are listed with their versions in the document "Tools".
 
@@ -153,7 +157,7 @@ hold no arc for ``test_mode`` and ``scan_en``, which the functional mode holds
 at 0, and none for ``ahb_htrans[0]``, which the logic does not read. The shift
 mode has no timing model and is given by its constraints only.
 
-The LEF committed at ``b1cbcb6`` carries ``ANTENNAGATEAREA`` on the 333
+The LEF committed at ``3f0c9ba`` carries ``ANTENNAGATEAREA`` on the 333
 inputs that reach a gate and ``ANTENNADIFFAREA`` on the 230 outputs and on the
 3 inputs that have an antenna diode (``scan_in[1]``, ``scan_in[6]`` and
 ``test_mode``). It also gives the partial metal and cut areas of the block's
@@ -274,12 +278,12 @@ each other.
      - 8.410 ns
      - 4.627 ns
      - slow
-     - views committed at ``b1cbcb6``
+     - views committed at ``3f0c9ba``
    * -
      - 3.661 ns
      - 1.945 ns
      - fast
-     - views committed at ``b1cbcb6``
+     - views committed at ``3f0c9ba``
 
 The own clock check (``make check-clocks`` on the project build) counts the
 17,815 ``clk_core`` and 88 ``clk_fabric`` registers and puts their mean
@@ -290,7 +294,7 @@ clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5%
 early and 5% late on cells and nets. The memory clock pins are left out of the
 insertion figures, and the own clock check holds each of them to be clocked no
 later than the mean of its capture flops at both corners, which it did on the
-project build. The timing models committed at ``b1cbcb6`` also give the clock
+project build. The timing models committed at ``3f0c9ba`` also give the clock
 tree path from each clock pin (``clk_core`` 1.65 to 2.56 ns slow and 0.77 to
 1.15 ns fast at a clock slew of 0).
 
@@ -301,7 +305,7 @@ about 2.47 ns (slow) and 1.08 ns (fast) ahead of the chip's registers at its
 ports. The block's own port registers arrive on average 0.14 ns (slow) and
 0.08 ns (fast) before that mean, which the arcs of the models include. Timed
 from the pin itself, the BIST read data leaves the block up to 5.88 ns after
-the clock edge at the slow corner (slow model committed at ``b1cbcb6``, an
+the clock edge at the slow corner (slow model committed at ``3f0c9ba``, an
 estimate, see Port budgets), which does not fit the 4.25 ns left by its
 budget. The chip's timing with the models gives the same figures, and the
 clock tree path arcs of the models give the chip's clock tree builder the lead
@@ -433,7 +437,7 @@ rest on the kit's memory timing models, whose fast views are at -55 C.
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
 must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
-period. The slow model committed at ``b1cbcb6`` gives it 3.01 ns from the
+period. The slow model committed at ``3f0c9ba`` gives it 3.01 ns from the
 ``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.541 ns after
 the mean ``clk_core`` arrival at the registers. The scan ports keep
 their budgets in the functional mode, where ``scan_en`` at 0 leaves them
@@ -447,7 +451,7 @@ Signal pins are on Metal3 on the west and east edges, and alternately on
 Metal2 and Metal4 on the north and south edges. An edge is closed to pins
 wherever a macro with its halo stands within 100 um of it, and for 20 um at
 each corner. The spans below are those of the pin order view committed at
-``b1cbcb6``, which is the same file as that of releases 1.1 to 1.3.1.
+``3f0c9ba``, which is the same file as that of releases 1.1 to 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -700,7 +704,7 @@ empty.
 Sign-off
 --------
 
-Release 1.3.2 (commit ``b1cbcb6``) goes through the sign-off command twice, in
+Release 1.3.2 (commit ``2013ee9``) goes through the sign-off command twice, in
 its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
 clone) and in the release-bar run on the same build (``signoff run
 signoff/shendi_bef.toml --release``). Their verdicts, groups and times are in
@@ -734,12 +738,12 @@ Items that stay open without being sign-off items:
      - synthesized cells and macros take 55.2% of the core against the
        specification's 53%, because the die keeps its outline (pending row
        ``utilization-start``)
-     - floorplan stage of the release run of ``b1cbcb6``
+     - floorplan stage of the project build
    * - cycles per block
      - 10.004 at worst against the specification's 10.0, at seed 1 of the
        bonded load, and 9.997 to 10.004 over seeds 1 to 8 of both loads
        (pending row ``cycles-per-block``)
-     - ``make throughput`` on the RTL of ``b1cbcb6``, the same figures as on
+     - ``make throughput`` on the RTL of ``2013ee9``, the same figures as on
        that of release 1.3
    * - loss timer setting
      - software must set ``RX_LOSS_TIMER`` below the far end's ``TX_TIMEOUT``

@@ -27,10 +27,9 @@ Release 1.3.2 is commit ``2013ee9``, and its views were committed at
 - the hand-off views committed at ``3f0c9ba``, which the release run's rebuilt
   check compares with the views of its own build.
 
-The project build's final DEF has the sha256 ``989a0075...``. The release
-run's final DEF has not yet been compared with it, so the figures of the
-project build stand for the released layout until the run record "Release
-1.3.2" gives that comparison. Figures that only a whole sign-off run gives (static drop,
+The release run's final DEF is the project build's (sha256 ``989a0075...``
+for both), so the figures of the project build are those of the released
+layout. Figures that only a whole sign-off run gives (static drop,
 power, DRC and the sign-off verdict) are still those of release 1.3.1's
 release run where this document says so. Release 1.3.2's are in the run
 record "Release 1.3.2".

@@ -158,7 +158,7 @@ mode has no timing model and is given by its constraints only.
 
 The LEF committed at ``3f0c9ba`` carries ``ANTENNAGATEAREA`` on the 333
 inputs that reach a gate and ``ANTENNADIFFAREA`` on the 230 outputs and on the
-3 inputs that have an antenna diode (``scan_in[1]``, ``scan_in[6]`` and
+3 inputs that have an antenna diode (``scan_in[1]``, ``scan_in[8]`` and
 ``test_mode``). It also gives the partial metal and cut areas of the block's
 own wires at each pin and their cumulative ratios, to which the chip's check
 adds its own wires. The gate and diffusion areas equal the sums over the cell
@@ -244,22 +244,22 @@ each other.
      - fast
      - project build, clocks group
    * - registers' arrival, earliest to latest
-     - 2.322 to 2.615 ns
-     - 1.167 to 1.172 ns
+     - 1.994 to 2.382 ns
+     - 1.214 to 1.218 ns
      - slow
      - project build, own clock check
    * -
-     - 1.003 to 1.156 ns
-     - 0.579 to 0.582 ns
+     - 0.882 to 1.025 ns
+     - 0.604 to 0.608 ns
      - fast
      - project build, own clock check
    * - largest distance from the mean
-     - 0.150 ns
+     - 0.227 ns
      - 0.002 ns
      - slow
      - project build, own clock check (0.3 ns allowed)
    * -
-     - 0.077 ns
+     - 0.071 ns
      - 0.002 ns
      - fast
      - project build, own clock check (0.3 ns allowed)
@@ -274,19 +274,19 @@ each other.
      - fast
      - project build, clocks group (0.5 ns allowed)
    * - minimum period in the timing model
-     - 8.410 ns
-     - 4.627 ns
+     - 8.403 ns
+     - 3.773 ns
      - slow
      - views committed at ``3f0c9ba``
    * -
-     - 3.661 ns
-     - 1.945 ns
+     - 3.573 ns
+     - 1.669 ns
      - fast
      - views committed at ``3f0c9ba``
 
 The own clock check (``make check-clocks`` on the project build) counts the
 17,815 ``clk_core`` and 88 ``clk_fabric`` registers and puts their mean
-insertion delay at 2.473 and 1.169 ns at the slow corner and 1.079 and 0.581 ns
+insertion delay at 2.155 and 1.216 ns at the slow corner and 0.953 and 0.606 ns
 at the fast one. The clocks group on the project build reports a clock slew of
 at most 105.9 ps at the typical corner (150 ps allowed). Both modes take a
 clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5%
@@ -294,29 +294,30 @@ early and 5% late on cells and nets. The memory clock pins are left out of the
 insertion figures, and the own clock check holds each of them to be clocked no
 later than the mean of its capture flops at both corners, which it did on the
 project build. The timing models committed at ``3f0c9ba`` also give the clock
-tree path from each clock pin (``clk_core`` 1.65 to 2.56 ns slow and 0.77 to
-1.15 ns fast at a clock slew of 0).
+tree path from each clock pin (``clk_core`` 1.39 to 2.35 ns slow and 0.65 to
+1.02 ns fast at a clock slew of 0).
 
 The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
-about 2.47 ns (slow) and 1.08 ns (fast) ahead of the chip's registers at its
+about 2.16 ns (slow) and 0.95 ns (fast) ahead of the chip's registers at its
 ports. The block's own port registers arrive on average 0.14 ns (slow) and
 0.08 ns (fast) before that mean, which the arcs of the models include. Timed
-from the pin itself, the BIST read data leaves the block up to 5.88 ns after
+from the pin itself, the BIST read data leaves the block up to 5.46 ns after
 the clock edge at the slow corner (slow model committed at ``3f0c9ba``, an
 estimate, see Port budgets), which does not fit the 4.25 ns left by its
 budget. The chip's timing with the models gives the same figures, and the
 clock tree path arcs of the models give the chip's clock tree builder the lead
 to keep.
 
-The ``clk_core`` registers arrive within 0.150 ns of their mean at the slow
-corner and 0.077 ns at the fast one, inside the own check's 0.3 ns. The tree is
+The ``clk_core`` registers arrive within 0.227 ns of their mean at the slow
+corner and 0.071 ns at the fast one, inside the own check's 0.3 ns. The tree is
 built in two halves, north and south of the key island, so that no tree net
-crosses it (see Release 1.3.2 against release 1.3.1). On the project build the
-routed ECO stage moved one late subtree, 8 registers at 0.153 ns after the
-mean. The port registers, which set the port budgets, arrive within 0.171 ns of
-their mean, inside the 0.5 ns of sign-off's clocks group. Each clock gate and
+crosses it (see Release 1.3.2 against release 1.3.1). The routed ECO stage
+moves a late subtree only when it arrives more than 0.25 ns after the mean at
+the slow corner, and on the project build it moved none. The port registers,
+which set the port budgets, arrive within 0.171 ns of their mean, inside the
+0.5 ns of sign-off's clocks group. Each clock gate and
 its registers are kept to one side of the key island, so that no gated clock
 net passes it (layout document, section Gated clock groups), and the placement
 of the release run found no gated clock net with loads on both sides.
@@ -389,23 +390,23 @@ carry 10 fF, and the line and BIST outputs 20 fF.
    * - ``host_*``
      - ``clk_core``
      - 3.0 ns
-     - 3.870 (5.250), -0.310 (-0.050)
-     - 2.368 (5.250), 0.279 (0.050)
+     - 3.571 (5.250), -0.276 (-0.050)
+     - 2.571 (5.250), 0.363 (0.050)
    * - ``line_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.689 (4.000), -0.328 (-0.050)
-     - 1.643 (4.000), 0.231 (0.050)
+     - 3.308 (4.000), -0.254 (-0.050)
+     - 1.550 (4.000), 0.242 (0.050)
    * - ``mbist_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.615 (4.000), -0.527 (-0.050)
-     - 3.403 (4.000), 0.734 (0.050), estimates
+     - 3.828 (4.000), -0.709 (-0.050)
+     - 3.301 (4.000), 0.746 (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
-     - 2.195 (8.917), -0.212 (-0.050)
-     - 1.186 (8.917), 0.183 (0.050)
+     - 2.215 (8.917), -0.220 (-0.050)
+     - 1.259 (8.917), 0.180 (0.050)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
      - ``clk_core``
      - 4.25 ns
@@ -425,19 +426,19 @@ or hold value with the clock and data slews from 0 to 0.33 ns, plus the clock's
 mean insertion delay. An output's figure is its latest or earliest clock to
 output delay at its load with the clock slew from 0 to 0.33 ns, less the mean
 insertion delay. The insertion delays are those of the own clock check of the
-same build, ``clk_core`` 2.473 ns slow and 1.079 ns fast and ``clk_fabric``
-1.169 ns and 0.581 ns. The setup limits are the period less the budget and the
+same build, ``clk_core`` 2.155 ns slow and 0.953 ns fast and ``clk_fabric``
+1.216 ns and 0.606 ns. The setup limits are the period less the budget and the
 0.25 ns setup uncertainty, and the hold limits keep the 0.05 ns hold
-uncertainty. For setup the line inputs are the tightest, with 0.311 ns to spare
-(``line_tx_ready[1]``), and for hold the AHB outputs, with 0.133 ns
-(``ahb_hrdata[11]``). The BIST read data figures are estimates, because they
+uncertainty. For setup the BIST inputs are the tightest, with 0.172 ns to spare
+(``mbist_sel[2]``), and for hold the AHB outputs, with 0.130 ns
+(``ahb_hrdata[9]``). The BIST read data figures are estimates, because they
 rest on the kit's memory timing models, whose fast views are at -55 C.
 
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
 must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
-period. The slow model committed at ``3f0c9ba`` gives it 3.01 ns from the
-``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.541 ns after
+period. The slow model committed at ``3f0c9ba`` gives it 2.71 ns from the
+``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.553 ns after
 the mean ``clk_core`` arrival at the registers. The scan ports keep
 their budgets in the functional mode, where ``scan_en`` at 0 leaves them
 unused, and the timing models do not cover them in shift. In shift every port

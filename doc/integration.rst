@@ -57,35 +57,41 @@ island, which no tree wire can cross upright, and the registers below them
 arrived 0.72 ns after the mean at the slow corner (a build with one tree, run
 record "Release 1.3.2"). The nets from ``rst_core_n`` and ``rst_fabric_n`` to
 their port buffers are kept from repair, which had taken a reset port's buffer
-out. The ``clk_core`` registers now arrive later and, at the slow corner,
-closer to their mean. The own clock check puts their mean insertion delay at
-2.473 ns slow and 1.079 ns fast, against 2.343 and 1.042 ns, and their largest
-distance from the mean at 0.150 and 0.077 ns, against 0.178 and 0.076 ns
+out. Two further flow changes came with this layout. Scan stitching looks
+through inverters as well as buffers for the one flop that a flop feeds,
+because placement had put an inverter pair between the two stages of
+``rst_core_n``'s synchronizer, and the chains were reordered (layout document,
+section Scan). The routed ECO stage moves a late ``clk_core`` subtree only
+from 0.25 ns after the mean, where release 1.3.1 moved it from 0.15 ns. The
+``clk_core`` registers now arrive earlier and, at the slow corner, further
+from their mean. The own clock check puts their mean insertion delay at
+2.155 ns slow and 0.953 ns fast, against 2.343 and 1.042 ns, and their largest
+distance from the mean at 0.227 and 0.071 ns, against 0.178 and 0.076 ns
 (project build, and release run of ``f5a3485``). The port registers moved the
 other way. Their mean arrival in sign-off's clocks group is 2.332 ns slow and
 1.001 ns fast, against 2.347 and 1.046 ns, and they lie within 0.171 ns of it,
-against 0.116 ns. The ``clk_fabric`` registers arrive 0.040 ns (slow) and
-0.039 ns (fast) later.
+against 0.116 ns. The ``clk_fabric`` registers arrive 0.087 ns (slow) and
+0.064 ns (fast) later.
 
 Against release 1.3.1's views (committed at ``f5a3485``), the LEF keeps its
 outline, pins, obstructions and supply shapes and differs only in the antenna
-figures of 428 of the 564 signal pins. The timing models keep their 1,124
+figures of 404 of the 564 signal pins. The timing models keep their 1,124
 arcs, pin for pin, with new values in every one of the 3,166 tables of each
-model (``flow/lib_delta.py``). Only 10 tables of each model keep their slew
-and load indexes, so the figures below compare the two models at the clock
+model (``flow/lib_delta.py``). Only 24 tables of the slow model and 34 of the
+fast one keep their slew and load indexes, so the figures below compare the two models at the clock
 and data slews up to 0.33 ns that both tables hold and at the port loads of
-the constraints. The ``clk_core`` clock tree path now spans 1.65 to 2.56 ns
-slow and 0.77 to 1.15 ns fast at a clock slew of 0, against 1.45 to 2.48 and
-0.69 to 1.11 ns. Its minimum period is 8.410 ns slow and 3.661 ns fast,
-against 8.473 and 3.566 ns, and that of ``clk_fabric`` grew from 3.793 to
-4.627 ns slow and from 1.674 to 1.945 ns fast. With the new placement every
-data port moved. At the slow corner the latest clock to output ranges from
-1.33 ns earlier (``host_rx_tdata[20]``) to 1.52 ns later (``mbist_dout[33]``),
-and the setup arcs from 1.10 ns smaller (``mbist_ren``) to 1.15 ns larger
-(``mbist_men``). At the fast corner no data port's hold arc or earliest clock
-to output moved by more than 0.52 ns (hold of ``mbist_ren``). The setup arc
-of ``rst_core_n`` grew by 1.42 ns and that of ``rst_fabric_n`` fell by
-1.56 ns at the slow corner, and ``ahb_irq`` leaves 0.20 ns later.
+the constraints. The ``clk_core`` clock tree path now spans 1.39 to 2.35 ns
+slow and 0.65 to 1.02 ns fast at a clock slew of 0, against 1.45 to 2.48 and
+0.69 to 1.11 ns. Its minimum period is 8.403 ns slow and 3.573 ns fast,
+against 8.473 and 3.566 ns, and that of ``clk_fabric`` is 3.773 and 1.669 ns,
+against 3.793 and 1.674 ns. With the new placement every data port moved. At
+the slow corner the latest clock to output ranges from 1.40 ns earlier
+(``host_rx_tdata[20]``) to 0.97 ns later (``host_rx_tdata[27]``), and the
+setup arcs from 1.14 ns smaller (``mbist_ren``) to 1.65 ns larger
+(``mbist_sel[2]``). At the fast corner no data port's hold arc or earliest
+clock to output moved by more than 0.47 ns (hold of ``mbist_ren``). At the
+slow corner the setup arc of ``rst_core_n`` grew by 1.92 ns and that of
+``rst_fabric_n`` by 0.12 ns, and ``ahb_irq`` leaves 0.11 ns earlier.
 
 Software sees the behaviour of release 1.3, which changed four rules against
 release 1.2 (interface specification). Each frame takes ``FRAG_SIZE`` at its

@@ -67,9 +67,9 @@ from 0.25 ns after the mean, where release 1.3.1 moved it from 0.15 ns. The
 from their mean. The own clock check puts their mean insertion delay at
 2.155 ns slow and 0.953 ns fast, against 2.343 and 1.042 ns, and their largest
 distance from the mean at 0.227 and 0.071 ns, against 0.178 and 0.076 ns
-(project build, and release run of ``f5a3485``). The port registers moved the
-other way. Their mean arrival in sign-off's clocks group is 2.332 ns slow and
-1.001 ns fast, against 2.347 and 1.046 ns, and they lie within 0.171 ns of it,
+(project build, and release run of ``f5a3485``). The port registers arrive
+earlier too. Their mean arrival in sign-off's clocks group is 2.157 ns slow and
+0.957 ns fast, against 2.347 and 1.046 ns, and they lie within 0.178 ns of it,
 against 0.116 ns. The ``clk_fabric`` registers arrive 0.087 ns (slow) and
 0.064 ns (fast) later.
 
@@ -235,18 +235,18 @@ each other.
      -
      - constraints
    * - mean arrival at the port registers
-     - 2.332 ns
-     - 1.178 ns
+     - 2.157 ns
+     - 1.223 ns
      - slow
      - project build, clocks group
    * -
-     - 1.485 ns
-     - 0.808 ns
+     - 1.394 ns
+     - 0.841 ns
      - typical
      - project build, clocks group
    * -
-     - 1.001 ns
-     - 0.587 ns
+     - 0.957 ns
+     - 0.611 ns
      - fast
      - project build, clocks group
    * - registers' arrival, earliest to latest
@@ -270,12 +270,12 @@ each other.
      - fast
      - project build, own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
-     - 0.171 ns (1,156 registers)
+     - 0.178 ns (1,156 registers)
      - 0.002 ns (80 registers)
      - slow
      - project build, clocks group (0.5 ns allowed)
    * -
-     - 0.085 ns
+     - 0.073 ns
      - 0.002 ns
      - fast
      - project build, clocks group (0.5 ns allowed)
@@ -294,7 +294,7 @@ The own clock check (``make check-clocks`` on the project build) counts the
 17,815 ``clk_core`` and 88 ``clk_fabric`` registers and puts their mean
 insertion delay at 2.155 and 1.216 ns at the slow corner and 0.953 and 0.606 ns
 at the fast one. The clocks group on the project build reports a clock slew of
-at most 105.9 ps at the typical corner (150 ps allowed). Both modes take a
+at most 131.2 ps at the typical corner (150 ps allowed). Both modes take a
 clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5%
 early and 5% late on cells and nets. The memory clock pins are left out of the
 insertion figures, and the own clock check holds each of them to be clocked no
@@ -307,8 +307,8 @@ The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
 about 2.16 ns (slow) and 0.95 ns (fast) ahead of the chip's registers at its
-ports. The block's own port registers arrive on average 0.14 ns (slow) and
-0.08 ns (fast) before that mean, which the arcs of the models include. Timed
+ports. The block's own port registers arrive on average 0.002 ns (slow) and
+0.004 ns (fast) after that mean, which the arcs of the models include. Timed
 from the pin itself, the BIST read data leaves the block up to 5.46 ns after
 the clock edge at the slow corner (slow model committed at ``3f0c9ba``, an
 estimate, see Port budgets), which does not fit the 4.25 ns left by its
@@ -322,7 +322,7 @@ built in two halves, north and south of the key island, so that no tree net
 crosses it (see Release 1.3.2 against release 1.3.1). The routed ECO stage
 moves a late subtree only when it arrives more than 0.25 ns after the mean at
 the slow corner, and on the project build it moved none. The port registers,
-which set the port budgets, arrive within 0.171 ns of their mean, inside the
+which set the port budgets, arrive within 0.178 ns of their mean, inside the
 0.5 ns of sign-off's clocks group. Each clock gate and
 its registers are kept to one side of the key island, so that no gated clock
 net passes it (layout document, section Gated clock groups), and the placement
@@ -634,7 +634,7 @@ high, and the shift constraints hold ``scan_en``, ``test_mode`` and both
 resets at 1. Clock gates open in shift, because their test enable is on
 ``scan_en``. In functional operation ``scan_en`` and ``test_mode`` are held
 low. The slack group on the project build timed shift with setup slack of
-6.43 ns and more and hold slack of 0.097 ns at the fast corner.
+6.37 ns and more and hold slack of 0.087 ns at the fast corner.
 
 Spare cells
 -----------
@@ -714,10 +714,10 @@ Release 1.3.2 (commit ``2013ee9``) goes through the sign-off command twice, in
 its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
 clone) and in the release-bar run on the same build (``signoff run
 signoff/shendi_bef.toml --release``). Their verdicts, groups and times are in
-the run record "Release 1.3.2". On the project build the slack, clocks and electrical
-groups passed 36 of 36, 16 of 16 and 19 of 19 items, the port buffer check
-among them, and every own check passed, the clock skew check included (see
-Clocks).
+the run record "Release 1.3.2". On the project build the slack, clocks,
+electrical, structure and crossings groups passed 36 of 36, 16 of 16, 19 of
+19, 7 of 7 and 10 of 10 items, the port buffer check among them, and every own
+check passed, the clock skew check included (see Clocks).
 
 Release 1.3.1 (tag ``v1.3.1``) was signed off at commit ``f5a3485`` (run record
 "Release 1.3.1"). Its release run ended SIGNOFF PASS with 30 groups passed and

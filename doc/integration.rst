@@ -27,12 +27,11 @@ Release 1.3.2 is commit ``2013ee9``, and its views were committed at
 - the hand-off views committed at ``3f0c9ba``, which the release run's rebuilt
   check compares with the views of its own build.
 
-The release run's final DEF is the project build's (sha256 ``989a0075...``
-for both), so the figures of the project build are those of the released
-layout. Figures that only a whole sign-off run gives (static drop,
-power, DRC and the sign-off verdict) are still those of release 1.3.1's
-release run where this document says so. Release 1.3.2's are in the run
-record "Release 1.3.2".
+The release run's final DEF is the project build's (sha256 ``989a0075...`` for
+both), so the figures of the project build are those of the released layout.
+Figures that only a whole sign-off run gives (static drop, power, DRC and the
+sign-off verdict) are still those of release 1.3.1's release run where this
+document says so. Release 1.3.2's are in the run record "Release 1.3.2".
 
 Release 1.3.2 against release 1.3.1
 -----------------------------------
@@ -75,22 +74,22 @@ against 0.116 ns. The ``clk_fabric`` registers arrive 0.087 ns (slow) and
 
 Against release 1.3.1's views (committed at ``f5a3485``), the LEF keeps its
 outline, pins, obstructions and supply shapes and differs only in the antenna
-figures of 404 of the 564 signal pins. The timing models keep their 1,124
-arcs, pin for pin, with new values in every one of the 3,166 tables of each
-model (``flow/lib_delta.py``). Only 24 tables of the slow model and 34 of the
-fast one keep their slew and load indexes, so the figures below compare the two models at the clock
-and data slews up to 0.33 ns that both tables hold and at the port loads of
-the constraints. The ``clk_core`` clock tree path now spans 1.39 to 2.35 ns
-slow and 0.65 to 1.02 ns fast at a clock slew of 0, against 1.45 to 2.48 and
-0.69 to 1.11 ns. Its minimum period is 8.403 ns slow and 3.573 ns fast,
-against 8.473 and 3.566 ns, and that of ``clk_fabric`` is 3.773 and 1.669 ns,
-against 3.793 and 1.674 ns. With the new placement every data port moved. At
-the slow corner the latest clock to output ranges from 1.40 ns earlier
-(``host_rx_tdata[20]``) to 0.97 ns later (``host_rx_tdata[27]``), and the
-setup arcs from 1.14 ns smaller (``mbist_ren``) to 1.65 ns larger
+figures of 404 of the 564 signal pins. The timing models keep their 1,124 arcs,
+pin for pin, with new values in every one of the 3,166 tables of each model
+(``flow/lib_delta.py``). Only 24 tables of the slow model and 34 of the fast
+one keep their slew and load indexes, so the figures below compare the two
+models at the clock and data slews up to 0.33 ns that both tables hold and at
+the port loads of the constraints. The ``clk_core`` clock tree path now spans
+1.39 to 2.35 ns slow and 0.65 to 1.02 ns fast at a clock slew of 0, against
+1.45 to 2.48 and 0.69 to 1.11 ns. Its minimum period is 8.403 ns slow and 3.573
+ns fast, against 8.473 and 3.566 ns, and that of ``clk_fabric`` is 3.773 and
+1.669 ns, against 3.793 and 1.674 ns. With the new placement every data port
+moved. At the slow corner the latest clock to output ranges from 1.40 ns
+earlier (``host_rx_tdata[20]``) to 0.97 ns later (``host_rx_tdata[27]``), and
+the setup arcs from 1.14 ns smaller (``mbist_ren``) to 1.65 ns larger
 (``mbist_sel[2]``). At the fast corner no data port's hold arc or earliest
-clock to output moved by more than 0.47 ns (hold of ``mbist_ren``). At the
-slow corner the setup arc of ``rst_core_n`` grew by 1.92 ns and that of
+clock to output moved by more than 0.47 ns (hold of ``mbist_ren``). At the slow
+corner the setup arc of ``rst_core_n`` grew by 1.92 ns and that of
 ``rst_fabric_n`` by 0.12 ns, and ``ahb_irq`` leaves 0.11 ns earlier.
 
 Software sees the behaviour of release 1.3, which changed four rules against

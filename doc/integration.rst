@@ -110,12 +110,12 @@ Views
 ``make all`` writes the views from the final database of the layout. The LEF,
 the two timing models, the constraints of each mode and the pin order are also
 committed under ``views/`` (copied by ``make views-commit``), and the sign-off
-command's rebuilt check holds each committed file equal to the one that a
-build makes. The six files committed at ``3f0c9ba`` are those of the project
-build, and the rebuilt check of the release run of ``2013ee9`` is in the run
-record "Release 1.3.2". The first
-line of each of these views names the views stage, and the tools that made
-them are listed with their versions in the document "Tools".
+command's rebuilt check holds each committed file equal to the one that a build
+makes. The six files committed at ``3f0c9ba`` are those of the project build,
+and the rebuilt check of the release run of ``2013ee9`` is in the run record
+"Release 1.3.2". The first line of each of these views names the views stage,
+and the tools that made them are listed with their versions in the document
+"Tools".
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +322,10 @@ crosses it (see Release 1.3.2 against release 1.3.1). The routed ECO stage
 moves a late subtree only when it arrives more than 0.25 ns after the mean at
 the slow corner, and on the project build it moved none. The port registers,
 which set the port budgets, arrive within 0.178 ns of their mean, inside the
-0.5 ns of sign-off's clocks group. Each clock gate and
-its registers are kept to one side of the key island, so that no gated clock
-net passes it (layout document, section Gated clock groups), and the placement
-of the release run found no gated clock net with loads on both sides.
+0.5 ns of sign-off's clocks group. Each clock gate and its registers are kept
+to one side of the key island, so that no gated clock net passes it (layout
+document, section Gated clock groups), and the placement of the release run
+found no gated clock net with loads on both sides.
 
 Resets
 ------

@@ -30,8 +30,7 @@ Release 1.3.2 is commit ``2013ee9``, and its views were committed at
 The release run's final DEF is the project build's (sha256 ``989a0075...`` for
 both), so the figures of the project build are those of the released layout.
 Figures that only a whole sign-off run gives (static drop, power, DRC and the
-sign-off verdict) are still those of release 1.3.1's release run where this
-document says so. Release 1.3.2's are in the run record "Release 1.3.2".
+sign-off verdict) are those of the release run of ``2013ee9``.
 
 Release 1.3.2 against release 1.3.1
 -----------------------------------
@@ -112,8 +111,8 @@ the two timing models, the constraints of each mode and the pin order are also
 committed under ``views/`` (copied by ``make views-commit``), and the sign-off
 command's rebuilt check holds each committed file equal to the one that a build
 makes. The six files committed at ``3f0c9ba`` are those of the project build,
-and the rebuilt check of the release run of ``2013ee9`` is in the run record
-"Release 1.3.2". The first line of each of these views names the views stage,
+and in the release run of ``2013ee9`` all six were equal to those of its own
+build. The first line of each of these views names the views stage,
 and the tools that made them are listed with their versions in the document
 "Tools".
 
@@ -510,10 +509,8 @@ next along its strap.
 
 The static drop is limited to 2% of the supply on each rail. Sign-off measures
 the block's own part of it, from ideal supplies on all 37 TopMetal1 pin shapes
-of the net. The drop of the chip's grid down to the feed points comes on top
-of it and must fit in the rest, about 1.85% on each rail by the figures
-below, which are those of release 1.3.1. The power grid is the same, and
-release 1.3.2's figures are in the run record "Release 1.3.2".
+of the net. The drop of the chip's grid down to the feed points comes on top of
+it and must fit in the rest, about 1.92% on each rail by the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -523,17 +520,17 @@ release 1.3.2's figures are in the run record "Release 1.3.2".
      - Limit
      - Run
    * - VDD
-     - 0.101% (1.22 mV)
+     - 0.074% (0.88 mV)
      - 2%
-     - release run of ``f5a3485``, estimate
+     - release run of ``2013ee9``, estimate
    * - VSS
-     - 0.151% (1.81 mV)
+     - 0.071% (0.86 mV)
      - 2%
-     - release run of ``f5a3485``, estimate
+     - release run of ``2013ee9``, estimate
 
 Both figures are estimates. They rest on the power of the workload at the
-typical corner only (87.5 mW at 1.2 V, power group of the release run of
-``f5a3485``; the memories' share comes from their typical models) and on
+typical corner only (87.1 mW at 1.2 V, power group of the release run of
+``2013ee9``; the memories' share comes from their typical models) and on
 supplies spread along the whole straps rather than at the feed points.
 
 TopMetal2
@@ -698,13 +695,12 @@ The block's rows are filled with the kit's plain filler cells
 break Metal1 spacing beside some cells. The GDS has no metal, active or poly
 fill shapes. Sign-off's DRC runs the kit's main rules without its density
 rules, which are an option for a filled layout, and says so (``note: density
-was not checked``). In the release run of ``f5a3485`` it ran 862 rules, the
-extra rules among them, with no marker, and release 1.3.2's DRC is in the run
-record "Release 1.3.2". The chip's fill step must therefore cover the block's
-area on the merged GDS, keeping out of the block's cells and wires, and the
-chip's density check covers the block. The LEF blocks Metal1 to Metal5 over the
-whole die, so a fill step that follows the abstract alone leaves the block
-empty.
+was not checked``). In the release run of ``2013ee9`` it ran 862 rules, the
+extra rules among them, with no marker. The chip's fill step must therefore
+cover the block's area on the merged GDS, keeping out of the block's cells and
+wires, and the chip's density check covers the block. The LEF blocks Metal1 to
+Metal5 over the whole die, so a fill step that follows the abstract alone
+leaves the block empty.
 
 Sign-off
 --------
@@ -713,10 +709,12 @@ Release 1.3.2 (commit ``2013ee9``) goes through the sign-off command twice, in
 its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
 clone) and in the release-bar run on the same build (``signoff run
 signoff/shendi_bef.toml --release``). Their verdicts, groups and times are in
-the run record "Release 1.3.2". On the project build the slack, clocks,
-electrical, structure and crossings groups passed 36 of 36, 16 of 16, 19 of
-19, 7 of 7 and 10 of 10 items, the port buffer check among them, and every own
-check passed, the clock skew check included (see Clocks).
+the run record "Release 1.3.2". The release run ended SIGNOFF PASS with 30
+groups passed and exit 0 after 6,321 s, its rebuilt group among them (6 of 6).
+On the project build the slack, clocks, electrical, structure and crossings
+groups passed 36 of 36, 16 of 16, 19 of 19, 7 of 7 and 10 of 10 items, the port
+buffer check among them, and every own check passed, the clock skew check
+included (see Clocks).
 
 Release 1.3.1 (tag ``v1.3.1``) was signed off at commit ``f5a3485`` (run record
 "Release 1.3.1"). Its release run ended SIGNOFF PASS with 30 groups passed and

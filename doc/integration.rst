@@ -7,31 +7,30 @@ and is laid out again from synthesis, with the ``clk_core`` tree built in two
 halves round the key island. It keeps the outline, pin order, power grid and
 macro places of the earlier releases. The die is 2,800.64 x 1,875.98 um with
 its lower left corner at (0, 0). It holds the ten SRAM macros of the design
-and the 134,752 standard cells of its final netlist, fill left out. Synthesis
+and the 134,472 standard cells of its final netlist, fill left out. Synthesis
 gave 105,610 standard cells (100,607 without buffers), of which 17,903 are
 flops. Signal pins are on Metal2 to Metal5 at the four edges, the supply is on
 TopMetal1 straps, and TopMetal2 is left to the chip. The ports, registers and
 protocols are given in the interface specification. This document gives what
 the chip needs to place, connect, clock, supply and test the block.
 
-Release 1.3.2 is commit ``b1cbcb6``, which holds its committed views. Each
-figure names the run or build it comes from:
+Release 1.3.2 is commit ``2013ee9``, and its views were committed at
+``3f0c9ba`` just before it. Each figure names the run or build it comes from:
 
-- the release run of ``b1cbcb6``, which makes every stage from synthesis on a
+- the release run of ``2013ee9``, which makes every stage from synthesis on a
   clean clone, runs the sign-off command whole and then the own checks
   (``make signoff``), recorded in the run record "Release 1.3.2";
 - the project build of the same RTL and flow, from which the views were
   committed, with its own checks (``make -k checks``) and the sign-off
-  command's slack, clocks and electrical groups (``signoff run --only
-  slack,clocks,electrical``);
-- the hand-off views committed at ``b1cbcb6``, which the release run's rebuilt
+  command's slack, clocks, electrical, structure and crossings groups
+  (``signoff run --only slack,clocks,electrical,structure,crossings``);
+- the hand-off views committed at ``3f0c9ba``, which the release run's rebuilt
   check compares with the views of its own build.
 
-The release run's final DEF is the project build's (``2003d4cc...``), so the
-figures of the project build are those of the released layout. Figures that
-only a whole sign-off run gives (static drop, power, DRC and the sign-off
-verdict) are still those of release 1.3.1's release run where this document
-says so. Release 1.3.2's are in the run record "Release 1.3.2".
+The release run's final DEF is the project build's (sha256 ``989a0075...`` for
+both), so the figures of the project build are those of the released layout.
+Figures that only a whole sign-off run gives (static drop, power, DRC and the
+sign-off verdict) are those of the release run of ``2013ee9``.
 
 Release 1.3.2 against release 1.3.1
 -----------------------------------
@@ -42,7 +41,7 @@ still to be written while ``FRAG_SIZE``, or the size that any frame in the
 engine took at its first beat, is 75 or more. Release 1.3.1 read ``FRAG_SIZE``
 as written, so after ``FRAG_SIZE`` was written down a line could run dry at the
 word of the first tag byte. The bench part ``tx_tag_size_write`` (``make
-tag-size-write``) passes at seeds 1 to 3 on the RTL of ``b1cbcb6`` and is again
+tag-size-write``) passes at seeds 1 to 3 on the RTL of ``2013ee9`` and is again
 the last part of the bench run ``latency_f89``. The constraints of both modes,
 the pin order, the floorplan and the sign-off configuration are those of
 release 1.3.1, and the constraint and pin order views are the same files byte
@@ -56,35 +55,41 @@ island, which no tree wire can cross upright, and the registers below them
 arrived 0.72 ns after the mean at the slow corner (a build with one tree, run
 record "Release 1.3.2"). The nets from ``rst_core_n`` and ``rst_fabric_n`` to
 their port buffers are kept from repair, which had taken a reset port's buffer
-out. The ``clk_core`` registers now arrive later and, at the slow corner,
-closer to their mean. The own clock check puts their mean insertion delay at
-2.473 ns slow and 1.079 ns fast, against 2.343 and 1.042 ns, and their largest
-distance from the mean at 0.150 and 0.077 ns, against 0.178 and 0.076 ns
-(project build, and release run of ``f5a3485``). The port registers moved the
-other way. Their mean arrival in sign-off's clocks group is 2.332 ns slow and
-1.001 ns fast, against 2.347 and 1.046 ns, and they lie within 0.171 ns of it,
-against 0.116 ns. The ``clk_fabric`` registers arrive 0.040 ns (slow) and
-0.039 ns (fast) later.
+out. Two further flow changes came with this layout. Scan stitching looks
+through inverters as well as buffers for the one flop that a flop feeds,
+because placement had put an inverter pair between the two stages of
+``rst_core_n``'s synchronizer, and the chains were reordered (layout document,
+section Scan). The routed ECO stage moves a late ``clk_core`` subtree only
+from 0.25 ns after the mean, where release 1.3.1 moved it from 0.15 ns. The
+``clk_core`` registers now arrive earlier and, at the slow corner, further
+from their mean. The own clock check puts their mean insertion delay at
+2.155 ns slow and 0.953 ns fast, against 2.343 and 1.042 ns, and their largest
+distance from the mean at 0.227 and 0.071 ns, against 0.178 and 0.076 ns
+(project build, and release run of ``f5a3485``). The port registers arrive
+earlier too. Their mean arrival in sign-off's clocks group is 2.157 ns slow and
+0.957 ns fast, against 2.347 and 1.046 ns, and they lie within 0.178 ns of it,
+against 0.116 ns. The ``clk_fabric`` registers arrive 0.087 ns (slow) and
+0.064 ns (fast) later.
 
 Against release 1.3.1's views (committed at ``f5a3485``), the LEF keeps its
 outline, pins, obstructions and supply shapes and differs only in the antenna
-figures of 428 of the 564 signal pins. The timing models keep their 1,124
-arcs, pin for pin, with new values in every one of the 3,166 tables of each
-model (``flow/lib_delta.py``). Only 10 tables of each model keep their slew
-and load indexes, so the figures below compare the two models at the clock
-and data slews up to 0.33 ns that both tables hold and at the port loads of
-the constraints. The ``clk_core`` clock tree path now spans 1.65 to 2.56 ns
-slow and 0.77 to 1.15 ns fast at a clock slew of 0, against 1.45 to 2.48 and
-0.69 to 1.11 ns. Its minimum period is 8.410 ns slow and 3.661 ns fast,
-against 8.473 and 3.566 ns, and that of ``clk_fabric`` grew from 3.793 to
-4.627 ns slow and from 1.674 to 1.945 ns fast. With the new placement every
-data port moved. At the slow corner the latest clock to output ranges from
-1.33 ns earlier (``host_rx_tdata[20]``) to 1.52 ns later (``mbist_dout[33]``),
-and the setup arcs from 1.10 ns smaller (``mbist_ren``) to 1.15 ns larger
-(``mbist_men``). At the fast corner no data port's hold arc or earliest clock
-to output moved by more than 0.52 ns (hold of ``mbist_ren``). The setup arc
-of ``rst_core_n`` grew by 1.42 ns and that of ``rst_fabric_n`` fell by
-1.56 ns at the slow corner, and ``ahb_irq`` leaves 0.20 ns later.
+figures of 404 of the 564 signal pins. The timing models keep their 1,124 arcs,
+pin for pin, with new values in every one of the 3,166 tables of each model
+(``flow/lib_delta.py``). Only 24 tables of the slow model and 34 of the fast
+one keep their slew and load indexes, so the figures below compare the two
+models at the clock and data slews up to 0.33 ns that both tables hold and at
+the port loads of the constraints. The ``clk_core`` clock tree path now spans
+1.39 to 2.35 ns slow and 0.65 to 1.02 ns fast at a clock slew of 0, against
+1.45 to 2.48 and 0.69 to 1.11 ns. Its minimum period is 8.403 ns slow and 3.573
+ns fast, against 8.473 and 3.566 ns, and that of ``clk_fabric`` is 3.773 and
+1.669 ns, against 3.793 and 1.674 ns. With the new placement every data port
+moved. At the slow corner the latest clock to output ranges from 1.40 ns
+earlier (``host_rx_tdata[20]``) to 0.97 ns later (``host_rx_tdata[27]``), and
+the setup arcs from 1.14 ns smaller (``mbist_ren``) to 1.65 ns larger
+(``mbist_sel[2]``). At the fast corner no data port's hold arc or earliest
+clock to output moved by more than 0.47 ns (hold of ``mbist_ren``). At the slow
+corner the setup arc of ``rst_core_n`` grew by 1.92 ns and that of
+``rst_fabric_n`` by 0.12 ns, and ``ahb_irq`` leaves 0.11 ns earlier.
 
 Software sees the behaviour of release 1.3, which changed four rules against
 release 1.2 (interface specification). Each frame takes ``FRAG_SIZE`` at its
@@ -104,10 +109,12 @@ Views
 ``make all`` writes the views from the final database of the layout. The LEF,
 the two timing models, the constraints of each mode and the pin order are also
 committed under ``views/`` (copied by ``make views-commit``), and the sign-off
-command's rebuilt check holds each committed file equal to the one that a
-build makes. In the release run of ``b1cbcb6`` all six were equal. The first
-line of each of these views names the views stage, and the tools that made
-them are listed with their versions in the document "Tools".
+command's rebuilt check holds each committed file equal to the one that a build
+makes. The six files committed at ``3f0c9ba`` are those of the project build,
+and in the release run of ``2013ee9`` all six were equal to those of its own
+build. The first line of each of these views names the views stage,
+and the tools that made them are listed with their versions in the document
+"Tools".
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +160,9 @@ hold no arc for ``test_mode`` and ``scan_en``, which the functional mode holds
 at 0, and none for ``ahb_htrans[0]``, which the logic does not read. The shift
 mode has no timing model and is given by its constraints only.
 
-The LEF committed at ``b1cbcb6`` carries ``ANTENNAGATEAREA`` on the 333
+The LEF committed at ``3f0c9ba`` carries ``ANTENNAGATEAREA`` on the 333
 inputs that reach a gate and ``ANTENNADIFFAREA`` on the 230 outputs and on the
-3 inputs that have an antenna diode (``scan_in[1]``, ``scan_in[6]`` and
+3 inputs that have an antenna diode (``scan_in[1]``, ``scan_in[8]`` and
 ``test_mode``). It also gives the partial metal and cut areas of the block's
 own wires at each pin and their cumulative ratios, to which the chip's check
 adds its own wires. The gate and diffusion areas equal the sums over the cell
@@ -226,97 +233,98 @@ each other.
      -
      - constraints
    * - mean arrival at the port registers
-     - 2.332 ns
-     - 1.178 ns
+     - 2.157 ns
+     - 1.223 ns
      - slow
      - project build, clocks group
    * -
-     - 1.485 ns
-     - 0.808 ns
+     - 1.394 ns
+     - 0.841 ns
      - typical
      - project build, clocks group
    * -
-     - 1.001 ns
-     - 0.587 ns
+     - 0.957 ns
+     - 0.611 ns
      - fast
      - project build, clocks group
    * - registers' arrival, earliest to latest
-     - 2.322 to 2.615 ns
-     - 1.167 to 1.172 ns
+     - 1.994 to 2.382 ns
+     - 1.214 to 1.218 ns
      - slow
      - project build, own clock check
    * -
-     - 1.003 to 1.156 ns
-     - 0.579 to 0.582 ns
+     - 0.882 to 1.025 ns
+     - 0.604 to 0.608 ns
      - fast
      - project build, own clock check
    * - largest distance from the mean
-     - 0.150 ns
+     - 0.227 ns
      - 0.002 ns
      - slow
      - project build, own clock check (0.3 ns allowed)
    * -
-     - 0.077 ns
+     - 0.071 ns
      - 0.002 ns
      - fast
      - project build, own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
-     - 0.171 ns (1,156 registers)
+     - 0.178 ns (1,156 registers)
      - 0.002 ns (80 registers)
      - slow
      - project build, clocks group (0.5 ns allowed)
    * -
-     - 0.085 ns
+     - 0.073 ns
      - 0.002 ns
      - fast
      - project build, clocks group (0.5 ns allowed)
    * - minimum period in the timing model
-     - 8.410 ns
-     - 4.627 ns
+     - 8.403 ns
+     - 3.773 ns
      - slow
-     - views committed at ``b1cbcb6``
+     - views committed at ``3f0c9ba``
    * -
-     - 3.661 ns
-     - 1.945 ns
+     - 3.573 ns
+     - 1.669 ns
      - fast
-     - views committed at ``b1cbcb6``
+     - views committed at ``3f0c9ba``
 
 The own clock check (``make check-clocks`` on the project build) counts the
 17,815 ``clk_core`` and 88 ``clk_fabric`` registers and puts their mean
-insertion delay at 2.473 and 1.169 ns at the slow corner and 1.079 and 0.581 ns
+insertion delay at 2.155 and 1.216 ns at the slow corner and 0.953 and 0.606 ns
 at the fast one. The clocks group on the project build reports a clock slew of
-at most 105.9 ps at the typical corner (150 ps allowed). Both modes take a
+at most 131.2 ps at the typical corner (150 ps allowed). Both modes take a
 clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5%
 early and 5% late on cells and nets. The memory clock pins are left out of the
 insertion figures, and the own clock check holds each of them to be clocked no
 later than the mean of its capture flops at both corners, which it did on the
-project build. The timing models committed at ``b1cbcb6`` also give the clock
-tree path from each clock pin (``clk_core`` 1.65 to 2.56 ns slow and 0.77 to
-1.15 ns fast at a clock slew of 0).
+project build. The timing models committed at ``3f0c9ba`` also give the clock
+tree path from each clock pin (``clk_core`` 1.39 to 2.35 ns slow and 0.65 to
+1.02 ns fast at a clock slew of 0).
 
 The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
-about 2.47 ns (slow) and 1.08 ns (fast) ahead of the chip's registers at its
-ports. The block's own port registers arrive on average 0.14 ns (slow) and
-0.08 ns (fast) before that mean, which the arcs of the models include. Timed
-from the pin itself, the BIST read data leaves the block up to 5.88 ns after
-the clock edge at the slow corner (slow model committed at ``b1cbcb6``, an
+about 2.16 ns (slow) and 0.95 ns (fast) ahead of the chip's registers at its
+ports. The block's own port registers arrive on average 0.002 ns (slow) and
+0.004 ns (fast) after that mean, which the arcs of the models include. Timed
+from the pin itself, the BIST read data leaves the block up to 5.46 ns after
+the clock edge at the slow corner (slow model committed at ``3f0c9ba``, an
 estimate, see Port budgets), which does not fit the 4.25 ns left by its
 budget. The chip's timing with the models gives the same figures, and the
 clock tree path arcs of the models give the chip's clock tree builder the lead
 to keep.
 
-The ``clk_core`` registers arrive within 0.150 ns of their mean at the slow
-corner and 0.077 ns at the fast one, inside the own check's 0.3 ns. The tree is
+The ``clk_core`` registers arrive within 0.227 ns of their mean at the slow
+corner and 0.071 ns at the fast one, inside the own check's 0.3 ns. The tree is
 built in two halves, north and south of the key island, so that no tree net
-crosses it (see Release 1.3.2 against release 1.3.1). On the project build the
-routed ECO stage moved one late subtree, 8 registers at 0.153 ns after the
-mean. The port registers, which set the port budgets, arrive within 0.171 ns of
-their mean, inside the 0.5 ns of sign-off's clocks group. Each clock gate and
-its registers are kept to one side of the key island, so that no gated clock
-net passes it (layout document, section Gated clock groups), and the placement
-of the release run found no gated clock net with loads on both sides.
+crosses it (see Release 1.3.2 against release 1.3.1). The routed ECO stage
+moves a late subtree only when it arrives more than 0.25 ns after the mean at
+the slow corner, and on the project build it moved none. The port registers,
+which set the port budgets, arrive within 0.178 ns of their mean, inside the
+0.5 ns of sign-off's clocks group. Each clock gate and its registers are kept
+to one side of the key island, so that no gated clock net passes it (layout
+document, section Gated clock groups), and the placement of the release run
+found no gated clock net with loads on both sides.
 
 Resets
 ------
@@ -386,23 +394,23 @@ carry 10 fF, and the line and BIST outputs 20 fF.
    * - ``host_*``
      - ``clk_core``
      - 3.0 ns
-     - 3.870 (5.250), -0.310 (-0.050)
-     - 2.368 (5.250), 0.279 (0.050)
+     - 3.571 (5.250), -0.276 (-0.050)
+     - 2.571 (5.250), 0.363 (0.050)
    * - ``line_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.689 (4.000), -0.328 (-0.050)
-     - 1.643 (4.000), 0.231 (0.050)
+     - 3.308 (4.000), -0.254 (-0.050)
+     - 1.550 (4.000), 0.242 (0.050)
    * - ``mbist_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.615 (4.000), -0.527 (-0.050)
-     - 3.403 (4.000), 0.734 (0.050), estimates
+     - 3.828 (4.000), -0.709 (-0.050)
+     - 3.301 (4.000), 0.746 (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
-     - 2.195 (8.917), -0.212 (-0.050)
-     - 1.186 (8.917), 0.183 (0.050)
+     - 2.215 (8.917), -0.220 (-0.050)
+     - 1.259 (8.917), 0.180 (0.050)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
      - ``clk_core``
      - 4.25 ns
@@ -422,19 +430,19 @@ or hold value with the clock and data slews from 0 to 0.33 ns, plus the clock's
 mean insertion delay. An output's figure is its latest or earliest clock to
 output delay at its load with the clock slew from 0 to 0.33 ns, less the mean
 insertion delay. The insertion delays are those of the own clock check of the
-same build, ``clk_core`` 2.473 ns slow and 1.079 ns fast and ``clk_fabric``
-1.169 ns and 0.581 ns. The setup limits are the period less the budget and the
+same build, ``clk_core`` 2.155 ns slow and 0.953 ns fast and ``clk_fabric``
+1.216 ns and 0.606 ns. The setup limits are the period less the budget and the
 0.25 ns setup uncertainty, and the hold limits keep the 0.05 ns hold
-uncertainty. For setup the line inputs are the tightest, with 0.311 ns to spare
-(``line_tx_ready[1]``), and for hold the AHB outputs, with 0.133 ns
-(``ahb_hrdata[11]``). The BIST read data figures are estimates, because they
+uncertainty. For setup the BIST inputs are the tightest, with 0.172 ns to spare
+(``mbist_sel[2]``), and for hold the AHB outputs, with 0.130 ns
+(``ahb_hrdata[9]``). The BIST read data figures are estimates, because they
 rest on the kit's memory timing models, whose fast views are at -55 C.
 
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
 must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
-period. The slow model committed at ``b1cbcb6`` gives it 3.01 ns from the
-``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.541 ns after
+period. The slow model committed at ``3f0c9ba`` gives it 2.71 ns from the
+``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.553 ns after
 the mean ``clk_core`` arrival at the registers. The scan ports keep
 their budgets in the functional mode, where ``scan_en`` at 0 leaves them
 unused, and the timing models do not cover them in shift. In shift every port
@@ -447,7 +455,7 @@ Signal pins are on Metal3 on the west and east edges, and alternately on
 Metal2 and Metal4 on the north and south edges. An edge is closed to pins
 wherever a macro with its halo stands within 100 um of it, and for 20 um at
 each corner. The spans below are those of the pin order view committed at
-``b1cbcb6``, which is the same file as that of releases 1.1 to 1.3.1.
+``3f0c9ba``, which is the same file as that of releases 1.1 to 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -501,10 +509,8 @@ next along its strap.
 
 The static drop is limited to 2% of the supply on each rail. Sign-off measures
 the block's own part of it, from ideal supplies on all 37 TopMetal1 pin shapes
-of the net. The drop of the chip's grid down to the feed points comes on top
-of it and must fit in the rest, about 1.85% on each rail by the figures
-below, which are those of release 1.3.1. The power grid is the same, and
-release 1.3.2's figures are in the run record "Release 1.3.2".
+of the net. The drop of the chip's grid down to the feed points comes on top of
+it and must fit in the rest, about 1.92% on each rail by the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -514,17 +520,17 @@ release 1.3.2's figures are in the run record "Release 1.3.2".
      - Limit
      - Run
    * - VDD
-     - 0.101% (1.22 mV)
+     - 0.074% (0.88 mV)
      - 2%
-     - release run of ``f5a3485``, estimate
+     - release run of ``2013ee9``, estimate
    * - VSS
-     - 0.151% (1.81 mV)
+     - 0.071% (0.86 mV)
      - 2%
-     - release run of ``f5a3485``, estimate
+     - release run of ``2013ee9``, estimate
 
 Both figures are estimates. They rest on the power of the workload at the
-typical corner only (87.5 mW at 1.2 V, power group of the release run of
-``f5a3485``; the memories' share comes from their typical models) and on
+typical corner only (87.1 mW at 1.2 V, power group of the release run of
+``2013ee9``; the memories' share comes from their typical models) and on
 supplies spread along the whole straps rather than at the feed points.
 
 TopMetal2
@@ -624,7 +630,7 @@ high, and the shift constraints hold ``scan_en``, ``test_mode`` and both
 resets at 1. Clock gates open in shift, because their test enable is on
 ``scan_en``. In functional operation ``scan_en`` and ``test_mode`` are held
 low. The slack group on the project build timed shift with setup slack of
-6.43 ns and more and hold slack of 0.097 ns at the fast corner.
+6.37 ns and more and hold slack of 0.087 ns at the fast corner.
 
 Spare cells
 -----------
@@ -689,25 +695,26 @@ The block's rows are filled with the kit's plain filler cells
 break Metal1 spacing beside some cells. The GDS has no metal, active or poly
 fill shapes. Sign-off's DRC runs the kit's main rules without its density
 rules, which are an option for a filled layout, and says so (``note: density
-was not checked``). In the release run of ``f5a3485`` it ran 862 rules, the
-extra rules among them, with no marker, and release 1.3.2's DRC is in the run
-record "Release 1.3.2". The chip's fill step must therefore cover the block's
-area on the merged GDS, keeping out of the block's cells and wires, and the
-chip's density check covers the block. The LEF blocks Metal1 to Metal5 over the
-whole die, so a fill step that follows the abstract alone leaves the block
-empty.
+was not checked``). In the release run of ``2013ee9`` it ran 862 rules, the
+extra rules among them, with no marker. The chip's fill step must therefore
+cover the block's area on the merged GDS, keeping out of the block's cells and
+wires, and the chip's density check covers the block. The LEF blocks Metal1 to
+Metal5 over the whole die, so a fill step that follows the abstract alone
+leaves the block empty.
 
 Sign-off
 --------
 
-Release 1.3.2 (commit ``b1cbcb6``) goes through the sign-off command twice, in
+Release 1.3.2 (commit ``2013ee9``) goes through the sign-off command twice, in
 its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
 clone) and in the release-bar run on the same build (``signoff run
 signoff/shendi_bef.toml --release``). Their verdicts, groups and times are in
-the run record "Release 1.3.2". On the project build the slack, clocks and electrical
-groups passed 36 of 36, 16 of 16 and 19 of 19 items, the port buffer check
-among them, and every own check passed, the clock skew check included (see
-Clocks).
+the run record "Release 1.3.2". The release run ended SIGNOFF PASS with 30
+groups passed and exit 0 after 6,321 s, its rebuilt group among them (6 of 6).
+On the project build the slack, clocks, electrical, structure and crossings
+groups passed 36 of 36, 16 of 16, 19 of 19, 7 of 7 and 10 of 10 items, the port
+buffer check among them, and every own check passed, the clock skew check
+included (see Clocks).
 
 Release 1.3.1 (tag ``v1.3.1``) was signed off at commit ``f5a3485`` (run record
 "Release 1.3.1"). Its release run ended SIGNOFF PASS with 30 groups passed and
@@ -734,12 +741,12 @@ Items that stay open without being sign-off items:
      - synthesized cells and macros take 55.2% of the core against the
        specification's 53%, because the die keeps its outline (pending row
        ``utilization-start``)
-     - floorplan stage of the release run of ``b1cbcb6``
+     - floorplan stage of the project build
    * - cycles per block
      - 10.004 at worst against the specification's 10.0, at seed 1 of the
        bonded load, and 9.997 to 10.004 over seeds 1 to 8 of both loads
        (pending row ``cycles-per-block``)
-     - ``make throughput`` on the RTL of ``b1cbcb6``, the same figures as on
+     - ``make throughput`` on the RTL of ``2013ee9``, the same figures as on
        that of release 1.3
    * - loss timer setting
      - software must set ``RX_LOSS_TIMER`` below the far end's ``TX_TIMEOUT``

@@ -154,4 +154,61 @@ only from 0.25 ns late, which on this layout moves none.
 Release run
 -----------
 
-Not yet recorded.
+``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean clone of
+``2013ee9`` with the locked specification beside it (HOME set) rebuilt the
+layout from synthesis, ran the sign-off command on ``shendi_bef`` and the own
+checks, and ended with exit 0 in 6,321 s. Its final DEF (``989a0075...``)
+equals the project build's, and the rebuilt check found the six committed
+views equal.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 829 s
+   PASS  slack        36 of 36 items passed, 2237 s
+   PASS  clocks       16 of 16 items passed, 2853 s
+   PASS  lvs          13 of 13 items passed, 2958 s
+   PASS  bench        16 of 16 items passed, 3885 s
+   PASS  rtl          7 of 7 items passed, 4745 s
+   PASS  gatesim      24 of 24 items passed, 4824 s
+   PASS  mutants      2 of 2 items passed, 5440 s
+   PASS  drc          3 of 3 items passed, 5755 s
+   SIGNOFF PASS shendi_bef: 30 passed; not applicable: frozen, levels, faults, record
+
+The other groups passed as well. Every own check passed, clk_core 0.227 ns
+off the mean at slow and 0.071 ns at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.2
+     - Release 1.3.1
+   * - func setup slow / typical / fast (ns)
+     - +0.168 / +0.690 / +0.796
+     - +0.087 / +0.688 / +0.795
+   * - func hold fast (ns); shift setup slow (ns)
+     - +0.087; +6.367
+     - +0.091; +6.621
+   * - sign-off clock skew; port skew; clock slew
+     - 0.393 ns; 0.178 ns; 131.2 ps
+     - 0.313 ns; 0.116 ns; 70.4 ps
+   * - static drop, worst rail; power on the workload
+     - 0.074% (0.88 mV); 87.1 mW
+     - 0.151% (1.81 mV); 87.5 mW
+   * - mutants, all and control; survivors
+     - 29 of 30, 17 of 20; 3, 90, 98, 104
+     - 29 of 30, 15 of 20; 3, 90, 93, 98, 102, 104
+   * - coverage, lines and branches
+     - 99.28%, 98.66%
+     - 99.28%, 98.60%
+   * - synthesized cells; final netlist cells
+     - 105,610; 134,472
+     - 105,669; 134,825 placed
+   * - ``cycles_per_block``, TX latency at F = 64 and 89
+     - 9.997, 24 and 25
+     - 9.997, 24 and 25
+
+The release-bar run (``signoff run signoff/shendi_bef.toml --release``) was
+not made for this release, so its bars are unchecked. The landing checks on
+a clean clone of ``677c8d8`` (same RTL, constraints and flow; HOME unset;
+beside the release run) ended with exit 0 in 971 s.

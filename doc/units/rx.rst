@@ -484,7 +484,9 @@ the page's link word.
   start page of its oldest queued fragment, read from its descriptor, or to
   its commit pointer when the ring is empty. This consumes discarded and
   flushed fragments. A take counts a cycle late, and the line is not walked
-  until it has.
+  until it has. The line is marked settled when the walker picks it. A pop,
+  a descriptor write, a flush or the line's first page during the walk clears
+  the mark, so a head that is discarded meanwhile is walked again.
 - After a roll-back the walker frees the pages that the fragment took, the
   second one through the link word of the first.
 
@@ -1008,12 +1010,11 @@ a plusarg::
     rtl/rx_*.sv tb/unit/rx/rx_path_tb.sv
   build/rx/tb/rx_path_tb +test=all
 
-with ``KIT`` = ``$PDK_ROOT/ihp-sg13g2/libs.ref``. On the RTL of release 1.3
-the full run reports 704 checks passed and 9 failed, in Verilator and in the
-four-state simulator (seed 1). Before the ``LINE_CFG`` pulse was driven at
-falling edges the four-state simulator gave 8 failures. The failures are the
-end check of free pages in ``owner_pair`` in all nine settings (below), a
-listed miss. ``owner_stall`` fails on the RTL with the fixed reserve and 64 records, ``held`` fails with a 6-bit count of held fragments, and
+with ``KIT`` = ``$PDK_ROOT/ihp-sg13g2/libs.ref``. On the RTL of release
+1.3.3 the full run reports 713 checks passed and none failed in Verilator
+(seed 1). ``owner_pair`` fails its end check of free pages in all nine
+settings (106 or 107 of 108) when the free walker marks a line settled at the
+end of its walk instead of at the pick. ``owner_stall`` fails on the RTL with the fixed reserve and 64 records, ``held`` fails with a 6-bit count of held fragments, and
 ``owner_wait`` fails when the reserve keeps 38 pages for the next owner
 whatever the other frames still need.
 
@@ -1032,12 +1033,12 @@ every frame that does not arrive is counted lost:
    * - Test
      - Stimulus
      - Release 1.2
-     - Release 1.3
+     - Release 1.3.3
    * - ``owner_wait``
      - as above, in nine settings: lines 1 to 3 stop after 1,200, 1,400 or
        1,600 bytes, line 0 starts 1,000, 1,800 or 2,600 cycles late
      - pass in all nine, the same on release 1.1
-     - the same figures
+     - pass in all nine, longest stall 2,991 cycles
    * - ``owner_pair``
      - the same with each group on two lines, the far end holding only the
        owner's first line, so that its other line waits for a page
@@ -1045,13 +1046,15 @@ every frame that does not arrive is counted lost:
        that 108 pages are free at the end fails in all nine settings (106
        or 107), a listed miss; release 1.1 fails the bound in the six
        settings at 1,400 and 1,600 bytes
-     - the same figures, the same listed miss
+     - every stall ends within the bound with one frame lost (longest
+       3,530 cycles), and all 108 pages are free at the end in all nine
+       settings
    * - ``owner_empty``
      - the reserve owner's frame holds no fragment when the far end stops its
        line in its first fragment (the trace of the loopback model)
      - fails: a stall of 39,488 cycles, as on release 1.1 (design review
        row 38)
-     - pass: a stall of 4,499 cycles, one frame lost, its 26 fragments
+     - pass: a stall of 4,502 cycles, one frame lost, its 26 fragments
        counted stale, 2 reserve pages taken and none held after the owner
        left
 

@@ -183,9 +183,9 @@ A frame with L < 64 or L > 1600 is aborted: the fragment in progress ends at
 once with a corrupted TC-CRC (the correct value inverted), with the end bit
 set, no tag is sent, the rest of the frame is accepted and dropped, and
 ``TX_ABORTS`` counts it. For L > 1600 the abort happens at the 1,601st byte.
-An abort on a fragment boundary adds no fragment, except for a frame of
-L = F - 10, whose ``tlast`` ends its first fragment exactly: that fragment
-ends with the TC-CRC not inverted.
+An abort on a fragment boundary adds no fragment and corrupts none. A frame
+of L = F - 10, whose ``tlast`` ends its first fragment exactly, is sent as
+that fragment with its correct TC-CRC and the end bit 0.
 Its PN and sequence numbers are used. When the fragment in progress is the
 frame's first, its header has already been sent with the end bit 0, which
 then stays 0. A first fragment that would end inside its first codeword is
@@ -248,7 +248,7 @@ The sequence number counts fragments of the group modulo 2^14 and starts at 0
 after reset. The start bit is set on a frame's first fragment and the end bit
 on its last. The TC-CRC is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1,
 preset to FFFF, over bytes 0 to n + 1, most significant bit first, sent
-inverted (ones' complement). An aborted frame's last fragment carries the CRC
+inverted (ones' complement). The fragment that an abort ends carries the CRC
 not inverted.
 
 Codewords on the line

@@ -557,9 +557,9 @@ progress, with the end bit and the check octets not inverted, and the rest of
 the frame is dropped. No tag job is issued. The abort is committed only once
 the frame's header has gone to the splitter, so its abort item always follows
 the header. When the abort falls on a fragment boundary there is no fragment
-in progress and none is added, except for a frame of L = F - 10, whose
-``tlast`` ends its first fragment exactly: that fragment is closed by the
-abort item with the check octets not inverted. The
+in progress, none is added and none is corrupted. A frame of L = F - 10,
+whose ``tlast`` ends its first fragment exactly, is sent as that fragment
+with its correct check octets and the end bit 0. The
 first fragment of an aborted frame has already sent its header with the end
 bit clear. If it would end inside its first codeword, it is filled with zero
 octets to octet 62 and its check octets take octets 63 and 64, so that its

@@ -548,7 +548,7 @@ reading.
 - A frame aborted on a fragment boundary (more than 1,600 bytes at F = 70)
   sends no aborting fragment. The TX scoreboard ends it at the group's next
   start fragment. A frame of F - 10 bytes ends with its first fragment, which
-  must carry F bytes with the TC-CRC not inverted and the end bit 0.
+  must carry F bytes with its correct TC-CRC and the end bit 0.
 - A start fragment with SN = E taken while a frame is in assembly drops that
   frame and begins the next one. The specification does not name the counter
   of a frame dropped in assembly for a missing end, so the bench counts it in

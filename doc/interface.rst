@@ -320,7 +320,9 @@ RX path
 A line that is not a member of an enabled group keeps ``line_rx_ready`` high
 and drops what it receives, counted per fragment in ``RX_FOREIGN_FRAGMENTS``.
 Writing ``LINE_CFG[n]`` flushes line n's receive queue and drops the frames
-in assembly of its old and its new group.
+in assembly of its old and its new group. A fragment whose first octet
+reaches the line after the write's transfer has ended is received under the
+new configuration.
 
 Fragments with a bad TC-CRC or a bad codeword are dropped and counted in
 ``RX_BAD_FRAGMENTS``, and so are fragments with no payload or more than 89

@@ -207,15 +207,23 @@ and reads return them at once. With the divider free the new cost, its weight
 and the one-cycle ``cfg_line_cfg_wr[n]`` pulse come 18 core cycles after the
 write. Writes of other lines queue, lowest line first, and a new write of a
 line under division restarts it. The bench measured at most 28 cycles for
-back-to-back writes of all lines.
+back-to-back writes of all lines. These outputs serve the TX path alone.
 
 A write that leaves line n enabled in its group with a nonzero weight keeps it
 in ``cfg_line_member``, and the TX dealer goes on with the old weight and cost
 until the new ones are written. Any other write takes line n out of
 ``cfg_line_member`` until its cost is written, so a line never joins a group
 before its cost is known. The TX path always sees a weight together with the
-cost computed from it. While a line is out of its group the RX path treats it
-as a line in no group.
+cost computed from it.
+
+The RX path takes its flush and membership from the write itself:
+``cfg_rx_line_flush[n]`` pulses in the cycle after the register is written and
+``cfg_rx_line_member[n]`` follows the enable bit from the write. The RX
+effect is then in place at least two core edges before ``hreadyout`` can
+rise for any fabric clock below about 235 MHz, because the acknowledge
+crosses to the fabric through two flip-flops. A frame whose first octet
+reaches the line after the transfer has ended is received under the new
+configuration.
 
 Key commands
 ~~~~~~~~~~~~

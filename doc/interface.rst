@@ -173,6 +173,13 @@ The block holds ``host_tx_tready`` low while it can't take the beat presented,
 for whatever group it is; the host must not withdraw or change a presented
 beat.
 
+A frame is set up when the block starts it, and it then takes ``FRAG_SIZE``
+and ``TX_AN[g]`` for good. The block starts a frame in the cycle in which
+``host_tx`` takes its first beat or, while it still holds beats of earlier
+frames, later. A frame whose first beat is taken
+before a write of ``FRAG_SIZE`` or ``TX_AN`` has ended may take either value,
+and the host keeps the rules of both sizes for it.
+
 A frame is discarded at set-up, before any PN or sequence number is used, when
 its group has no usable line or its TX association ``{g, 0, TX_AN[g]}`` is not
 valid. Its beats are accepted and dropped, ``TX_DISCARDS`` counts it and
@@ -466,8 +473,8 @@ has wait states while it crosses to the core domain.
      - RW
      - 64
      - [6:0] F; a write outside 64 to 89 ends with ERROR and is not applied.
-       Each frame takes ``FRAG_SIZE`` at its set-up, and a write applies to
-       later frames.
+       Each frame takes ``FRAG_SIZE`` at its set-up (Host TX stream), and a
+       write applies to frames set up after it.
    * - 008
      - ``TX_TIMEOUT``
      - RW
@@ -493,7 +500,7 @@ has wait states while it crosses to the core domain.
      - ``TX_AN``
      - RW
      - 0
-     - [g] AN used by group g for TX
+     - [g] AN used by group g for TX, taken by each frame at its set-up
    * - 01C
      - ``TX_LINE_STATUS``
      - RO

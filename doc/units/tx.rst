@@ -134,10 +134,16 @@ frame's GHASH accumulator is context g of the crypto unit's multiplier.
      - two-entry fragment queue (line, lost, drop, first, size), bytes left
        in the fragment being written, partial word
 
-A frame takes ``cfg_frag_size`` at its first beat and carries that size to
-the engine side with its packet number, to the commit side with its first
-fragment, and on to the fragment queue and the line descriptors. A
-``FRAG_SIZE`` write therefore applies to later frames only.
+A frame takes ``cfg_frag_size`` and ``cfg_tx_an[g]`` at its first beat, as
+they stood in the cycle before the ingress takes that beat from the input
+buffer. The ready of the beat was worked out in that cycle, so admission,
+slot count, reserve and size all follow one value even when a write lands
+in between. The frame carries its size to the engine side with its packet
+number, to the commit side with its first fragment, and on to the fragment
+queue and the line descriptors. A ``FRAG_SIZE`` write therefore applies to
+later frames only. The input buffer can hold a first beat for some hundreds
+of cycles while earlier frames wait, so the port may take a beat well before
+its frame takes these values.
 
 The host may start the next frame of a group while the previous one is still
 in the engine. Its beats wait in the plaintext slots with the other parity and

@@ -373,20 +373,38 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff_coverage
 
 # Cycles per block of the workload's window at eight seeds, with the bench's
-# mixed load and with two groups of four lines and frames of whole blocks.
-# Outside CI: it prints the worst and fails above 10.0.
+# mixed load and with two groups of four lines and frames of whole blocks, and
+# the inverse slope of blocks against cycles under loads that keep the engine
+# supplied from both sides, at several FRAG_SIZE, with and without the host
+# changing group inside a frame. Outside CI: it prints the worst and fails
+# above 10.0.
 THROUGHPUT := $(BUILD)/throughput
 THROUGHPUT_SEEDS := 1 2 3 4 5 6 7 8
+THROUGHPUT_FRAG_SIZES := 64 68 71 77 83 89
+THROUGHPUT_SWITCHES := 30 0
+THROUGHPUT_SUPPLIED := +bonded +weight=100 +host_frames=4 +far_fragments=40 +window=150000 +sample=1000
+THROUGHPUT_RUNS := $(foreach seed,$(THROUGHPUT_SEEDS),mixed_seed$(seed) bonded_seed$(seed)) \
+  $(foreach seed,$(THROUGHPUT_SEEDS),$(foreach size,$(THROUGHPUT_FRAG_SIZES),$(foreach switch,$(THROUGHPUT_SWITCHES),\
+    supplied_f$(size)_switch$(switch)_random_seed$(seed)))) \
+  $(foreach seed,1 2 3 4,$(foreach size,64 77,$(foreach switch,$(THROUGHPUT_SWITCHES),\
+    supplied_f$(size)_switch$(switch)_turn_seed$(seed))))
+throughput_plusargs = $(patsubst seed%,+seed=%,$(patsubst f%,+frag_size=%,$(patsubst switch%,+host_switch=%,\
+  $(patsubst random,+deal=random,$(patsubst turn,+deal=turn,$(patsubst bonded,+bonded,\
+  $(patsubst supplied,$(THROUGHPUT_SUPPLIED),$(filter-out mixed,$(subst _, ,$(1))))))))))
+
+# The first run fills the simulator's cache and the rest share it. Four run at
+# a time, because each keeps about two cores busy on its one thread.
+THROUGHPUT_JOBS := 4
 throughput:
 	@rm -rf $(THROUGHPUT)
 	@mkdir -p $(THROUGHPUT)
-	for seed in $(THROUGHPUT_SEEDS); do \
-	  $(SIMULATOR) --cache $(THROUGHPUT)/cache -f tb/files.f --top shendi_bef_tb +test=workload +seed=$$seed \
-	    +period_ns=8.5 > $(THROUGHPUT)/mixed_seed$$seed.log 2>&1; \
-	  $(SIMULATOR) --cache $(THROUGHPUT)/cache -f tb/files.f --top shendi_bef_tb +test=workload +seed=$$seed \
-	    +bonded +period_ns=8.5 > $(THROUGHPUT)/bonded_seed$$seed.log 2>&1; \
-	done; true
+	@$(MAKE) --no-print-directory $(THROUGHPUT)/mixed_seed1.log
+	@$(MAKE) --no-print-directory -j $(THROUGHPUT_JOBS) $(addprefix $(THROUGHPUT)/,$(addsuffix .log,$(THROUGHPUT_RUNS)))
 	python3 tb/throughput.py $(THROUGHPUT)
+
+$(THROUGHPUT)/%.log:
+	@$(SIMULATOR_SINGLE) --cache $(THROUGHPUT)/cache -f tb/files.f --top shendi_bef_tb +test=workload \
+	  +period_ns=8.5 $(call throughput_plusargs,$*) > $@ 2>&1; true
 
 # FRAG_SIZE written down under frames whose tag falls in their first fragment,
 # alone at three seeds (latency_f89 runs it at the bench's seed)

@@ -29,22 +29,38 @@ proc clock_tree_sinks {net} {
     return $sinks
 }
 
-# tree buffers below a clock net, as {inst ...}, gates' outputs followed too
-proc clock_tree_buffers {net} {
-    set buffers {}
+# input and output pins of a tree buffer or a clock gate
+proc node_pins {inst} {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return [list [$inst findITerm A] [$inst findITerm X]]
+    }
+    list [$inst findITerm CLK] [$inst findITerm GCLK]
+}
+
+# tree buffers and clock gates below a clock net, root down, as
+# {{inst domain} ...}. The domain is the gate, or the root, below whose output
+# the element's input hangs through buffers alone: an element may only be
+# hung on a net of its own domain, or its registers would change gating.
+proc clock_tree_nodes {net {domain root}} {
+    set nodes {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set name [[$inst getMaster] getName]
-        if {![string match sg13g2_buf_* $name] && ![string match sg13g2_*lgcp_* $name]} continue
-        foreach other [$inst getITerms] {
-            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-                if {[string match sg13g2_buf_* $name]} { lappend buffers $inst }
-                lappend buffers {*}[clock_tree_buffers [$other getNet]]
-            }
+        if {[string match sg13g2_buf_* $name]} {
+            set below $domain
+        } elseif {[string match sg13g2_*lgcp_* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set below [$inst getName]
+        } else {
+            continue
+        }
+        lappend nodes [list $inst $domain]
+        set output [[lindex [node_pins $inst] 1] getNet]
+        if {$output ne "NULL"} {
+            lappend nodes {*}[clock_tree_nodes $output $below]
         }
     }
-    return $buffers
+    return $nodes
 }
 
 proc pin_location {iterm} {
@@ -57,12 +73,13 @@ proc pin_location {iterm} {
 
 # Hangs late subtrees of the clock on nearer-the-time tree nets. A subtree is
 # late when its registers' mean arrival at the corner is more than late_limit
-# ns after the mean of all the clock's registers. Buffers are taken from the
-# root down. A late one is hung on the tree net, with room under the fanout
-# limit, whose buffer-input pin within reach um is reached nearest the arrival
-# that its input needs, if that is nearer than half the lateness and the net
-# lies outside every subtree moved so far. Where no net serves, the buffers
-# below are tried. Returns the nets whose pins changed.
+# ns after the mean of all the clock's registers. Buffers and clock gates are
+# taken from the root down. A late one is hung on the tree net of its own
+# gating domain, with room under the fanout limit, whose element-input pin
+# within reach um is reached nearest the arrival that its input needs, if that
+# is nearer than half the lateness and the net lies outside every subtree
+# moved so far. Where no net serves, the elements below are tried. Returns the
+# nets whose pins changed.
 proc balance_clock_subtrees {clock corner late_limit reach fanout} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -84,13 +101,15 @@ proc balance_clock_subtrees {clock corner late_limit reach fanout} {
     set mean [expr {$sum / $count}]
     puts [format "clock_balance: %s %s mean %.3f ns over %d registers" $clock $corner $mean $count]
 
-    set buffers [clock_tree_buffers $root]
+    set nodes [clock_tree_nodes $root]
     set moved {}
     set frozen {}
     set touched {}
-    foreach buffer $buffers {
-        if {[$buffer getName] in $moved} continue
-        set output [[$buffer findITerm X] getNet]
+    foreach node $nodes {
+        lassign $node element domain
+        if {[$element getName] in $moved} continue
+        lassign [node_pins $element] input output_pin
+        set output [$output_pin getNet]
         set below {}
         foreach name [clock_tree_sinks $output] {
             if {[info exists arrival($name)]} { lappend below $arrival($name) }
@@ -99,22 +118,24 @@ proc balance_clock_subtrees {clock corner late_limit reach fanout} {
         set lateness [expr {[tcl::mathop::+ {*}$below] / [llength $below] - $mean}]
         if {$lateness <= $late_limit} continue
 
-        set input [$buffer findITerm A]
         set own [$input getNet]
-        set now [clock_arrival [get_pins [$buffer getName]/A] $corner]
+        set now [clock_arrival [get_pins [$element getName]/[[$input getMTerm] getName]] $corner]
         set want [expr {$now - $lateness}]
         lassign [pin_location $input] bx by
-        set inner [clock_tree_buffers $output]
-        set subtree [list $output {*}[lmap cell $inner { [$cell findITerm X] getNet }]]
+        set inner [lmap item [clock_tree_nodes $output] { lindex $item 0 }]
+        set subtree [list $output {*}[lmap cell $inner { [[lindex [node_pins $cell] 1] getNet] }]]
         set best ""
-        foreach candidate $buffers {
-            if {$candidate eq $buffer || [$candidate getName] in $moved} continue
-            set net [[$candidate findITerm A] getNet]
+        foreach other $nodes {
+            lassign $other candidate candidate_domain
+            if {$candidate_domain ne $domain} continue
+            if {$candidate eq $element || [$candidate getName] in $moved} continue
+            set candidate_input [lindex [node_pins $candidate] 0]
+            set net [$candidate_input getNet]
             if {$net eq $own || $net in $subtree || $net in $frozen || [net_fanout $net] >= $fanout} continue
-            lassign [pin_location [$candidate findITerm A]] cx cy
+            lassign [pin_location $candidate_input] cx cy
             set distance [expr {(abs($cx - $bx) + abs($cy - $by)) / double($dbu)}]
             if {$distance > $reach} continue
-            set value [clock_arrival [get_pins [$candidate getName]/A] $corner]
+            set value [clock_arrival [get_pins [$candidate getName]/[[$candidate_input getMTerm] getName]] $corner]
             if {$value eq ""} continue
             set error [expr {abs($value - $want)}]
             if {$best eq "" || $error < [lindex $best 0]} {
@@ -122,18 +143,18 @@ proc balance_clock_subtrees {clock corner late_limit reach fanout} {
             }
         }
         if {$best eq "" || [lindex $best 0] >= $lateness / 2} {
-            puts [format "clock_balance: %s (%d registers, %.3f ns late) left, no tree net near %.3f ns within %d um" \
-                [$buffer getName] [llength $below] $lateness $want $reach]
+            puts [format "clock_balance: %s (%d registers, %.3f ns late) left, no tree net of its domain near %.3f ns within %d um" \
+                [$element getName] [llength $below] $lateness $want $reach]
             continue
         }
         lassign $best error net candidate value distance
         puts [format "clock_balance: %s (%d registers, %.3f ns late, input at %.3f ns) hung on %s, whose pin %s \
-            %.0f um away is reached at %.3f ns" [$buffer getName] [llength $below] $lateness $now [$net getName] \
+            %.0f um away is reached at %.3f ns" [$element getName] [llength $below] $lateness $now [$net getName] \
             [$candidate getName] $distance $value]
         $input disconnect
         $input connect $net
         lappend touched $own $net
-        lappend moved [$buffer getName] {*}[lmap cell $inner { $cell getName }]
+        lappend moved [$element getName] {*}[lmap cell $inner { $cell getName }]
         lappend frozen {*}$subtree
     }
     return [lsort -unique $touched]

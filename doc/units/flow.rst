@@ -350,8 +350,9 @@ Nine chains are stitched after the first global placement: chains 0 to 7 hold
 the flops of ``clk_core`` and chain 8 those of ``clk_fabric``, so no chain
 crosses clocks. Each clock's flops are ordered in a serpentine through bands
 of 40 um and cut into chains whose lengths differ by one flop at most. A flop
-whose output feeds nothing but the D pin of one other flop goes straight ahead
-of that flop. So every synchronizer stage feeds its next stage alone, and no
+whose output feeds nothing but the D pin of one other flop, directly or
+through buffers and inverters that placement may have put on the net, goes
+straight ahead of that flop. So every synchronizer stage feeds its next stage alone, and no
 chain ends on a first stage. ``scan_in[n]`` feeds the first flop of chain n and
 the last flop drives ``scan_out[n]``.
 
@@ -574,14 +575,17 @@ The eco stage works on the routed database. It first moves late clock
 subtrees. The tree builder does not see the key island: Metal4 is blocked
 over the memories and Metal5 runs east to west, so a tree net from north of
 the island to a buffer south of it is routed round the island and reaches
-that buffer late, with a slow edge. On the extracted wires, the tree buffers
-are taken from the root down, and each one whose registers' mean arrival at
-the slow corner is more than 0.25 ns after the clock's mean is hung on
-another tree net. From 0.15 ns, as in release 1.3.1, the stage moved six
+that buffer late, with a slow edge. A clock gate's subtree is three buffer
+levels deeper than its neighbours' and can come late in the same way. On the
+extracted wires, the tree buffers and clock gates are taken from the root
+down, and each one whose registers' mean arrival at the slow corner is more
+than 0.25 ns after the clock's mean is hung on another tree net of its own
+gating domain (below the same gate, or below no gate), so that no register
+changes gating. From 0.15 ns, as in release 1.3.1, the stage moved six
 subtrees of release 1.3.2's layout that were 0.15 to 0.17 ns late, and their
 new nets, routed longer than estimated, took the clock from 0.228 to 0.567 ns
 off the mean. That net is the one, among those with fewer than eight
-loads and outside every subtree moved so far, whose buffer-input pin within
+loads and outside every subtree moved so far, whose input pin of a buffer or gate within
 400 um is reached nearest the arrival that the buffer needs, if nearer than
 half the lateness. Where no net serves, the buffers below are tried. Only
 the nets whose pins changed are routed again. One pass is made, because

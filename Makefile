@@ -361,7 +361,7 @@ clean:
 	$(BUILD)/views $(BUILD)/check $(BUILD)/equivalence
 
 # function checks of the sign-off command, each with its own output folder
-.PHONY: function function-eco1 coverage throughput tag-size-write start-reserve model proof mutant-proofs ci
+.PHONY: function function-eco1 coverage throughput tag-size-write size-admit start-reserve model proof mutant-proofs ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
 
@@ -417,6 +417,19 @@ tag-size-write:
 	    +seed=$$seed +period_ns=8.5 > $(TAG_SIZE_WRITE)/seed$$seed.log 2>&1; \
 	  if grep -q "^BENCH PASS" $(TAG_SIZE_WRITE)/seed$$seed.log; then echo "seed $$seed: pass"; \
 	  else status=1; echo "seed $$seed: FAIL"; grep -m1 "ERROR" $(TAG_SIZE_WRITE)/seed$$seed.log; fi; \
+	done; exit $$status
+
+# FRAG_SIZE toggled between 74 and 75 under a full host queue, alone at eight
+# seeds (latency_f89 runs it at the bench's seed)
+SIZE_ADMIT := $(BUILD)/size_admit
+size-admit:
+	@rm -rf $(SIZE_ADMIT)
+	@mkdir -p $(SIZE_ADMIT)
+	@status=0; for seed in 1 2 3 4 5 6 7 8; do \
+	  $(SIMULATOR) --cache $(SIZE_ADMIT)/cache -f tb/files.f --top shendi_bef_tb +test=tx_size_admit \
+	    +seed=$$seed +period_ns=8.5 > $(SIZE_ADMIT)/seed$$seed.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(SIZE_ADMIT)/seed$$seed.log; then echo "seed $$seed: pass"; \
+	  else status=1; echo "seed $$seed: FAIL"; grep -m1 "ERROR" $(SIZE_ADMIT)/seed$$seed.log; fi; \
 	done; exit $$status
 
 # A start at E on the reserve owner's line after the far end aborted its frame,

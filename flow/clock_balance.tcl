@@ -71,15 +71,65 @@ proc pin_location {iterm} {
     list $x $y
 }
 
+# Sizes up late tree buffers. A tree buffer whose registers' mean arrival at
+# the corner is more than late_limit ns after the clock's mean, and which is
+# not of the largest size, is swapped for the next size up; the buffers below
+# it are then left alone. A late branch is late mostly in its buffers' own
+# delays where they drive heavy loads, and a larger buffer takes the whole
+# branch earlier without a new wire. Returns the buffers swapped.
+proc size_up_clock_buffers {clock corner late_limit} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $clock] getNet]
+    set sizes {1 2 4 8 16}
+    array set arrival {}
+    set sum 0.0
+    foreach name [clock_tree_sinks $root] {
+        set pin [get_pins -quiet $name/CLK]
+        if {![llength $pin]} continue
+        set value [clock_arrival $pin $corner]
+        if {$value eq ""} continue
+        set arrival($name) $value
+        set sum [expr {$sum + $value}]
+    }
+    if {![array size arrival]} { error "clock_balance: $clock reaches no register" }
+    set mean [expr {$sum / [array size arrival]}]
+    set swapped {}
+    set done {}
+    foreach node [clock_tree_nodes $root] {
+        set element [lindex $node 0]
+        if {[$element getName] in $done} continue
+        set master [[$element getMaster] getName]
+        if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]} continue
+        set output [[lindex [node_pins $element] 1] getNet]
+        set below {}
+        foreach name [clock_tree_sinks $output] {
+            if {[info exists arrival($name)]} { lappend below $arrival($name) }
+        }
+        if {[llength $below] < 8} continue
+        set lateness [expr {[tcl::mathop::+ {*}$below] / [llength $below] - $mean}]
+        if {$lateness <= $late_limit} continue
+        set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+        if {$next eq ""} continue
+        $element swapMaster [[ord::get_db] findMaster sg13g2_buf_$next]
+        puts [format "clock_balance: %s (%d registers, %.3f ns late) sized up from %s to sg13g2_buf_%s" \
+            [$element getName] [llength $below] $lateness $master $next]
+        lappend swapped [$element getName]
+        lappend done {*}[lmap item [clock_tree_nodes $output] { [lindex $item 0] getName }]
+    }
+    return $swapped
+}
+
 # Hangs late subtrees of the clock on nearer-the-time tree nets. A subtree is
 # late when its registers' mean arrival at the corner is more than late_limit
 # ns after the mean of all the clock's registers. Buffers and clock gates are
 # taken from the root down. A late one is hung on the tree net of its own
 # gating domain, with room under the fanout limit, whose element-input pin
 # within reach um is reached nearest the arrival that its input needs, if that
-# is nearer than half the lateness and the net lies outside every subtree
-# moved so far. Where no net serves, the elements below are tried. Returns the
-# nets whose pins changed.
+# is nearer than half the lateness. The net must lie outside every subtree
+# moved so far, must not have taken a subtree already, and must feed no
+# register later than the clock's mean, since the pin and wire that a move
+# adds make the net's own registers later. Where no net serves, the elements
+# below are tried. Returns the nets whose pins changed.
 proc balance_clock_subtrees {clock corner late_limit reach fanout} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -105,6 +155,9 @@ proc balance_clock_subtrees {clock corner late_limit reach fanout} {
     set moved {}
     set frozen {}
     set touched {}
+    set taken {}
+    # latest arrival of the registers below each net tried, at the start
+    set latest [dict create]
     foreach node $nodes {
         lassign $node element domain
         if {[$element getName] in $moved} continue
@@ -123,7 +176,7 @@ proc balance_clock_subtrees {clock corner late_limit reach fanout} {
         set want [expr {$now - $lateness}]
         lassign [pin_location $input] bx by
         set inner [lmap item [clock_tree_nodes $output] { lindex $item 0 }]
-        set subtree [list $output {*}[lmap cell $inner { [[lindex [node_pins $cell] 1] getNet] }]]
+        set subtree [list $output {*}[lmap cell $inner { [lindex [node_pins $cell] 1] getNet }]]
         set best ""
         foreach other $nodes {
             lassign $other candidate candidate_domain
@@ -131,10 +184,19 @@ proc balance_clock_subtrees {clock corner late_limit reach fanout} {
             if {$candidate eq $element || [$candidate getName] in $moved} continue
             set candidate_input [lindex [node_pins $candidate] 0]
             set net [$candidate_input getNet]
-            if {$net eq $own || $net in $subtree || $net in $frozen || [net_fanout $net] >= $fanout} continue
+            if {$net eq $own || $net in $subtree || $net in $frozen || $net in $taken || [net_fanout $net] >= $fanout} continue
             lassign [pin_location $candidate_input] cx cy
             set distance [expr {(abs($cx - $bx) + abs($cy - $by)) / double($dbu)}]
             if {$distance > $reach} continue
+            if {![dict exists $latest $net]} {
+                set most ""
+                foreach name [clock_tree_sinks $net] {
+                    if {[info exists arrival($name)] && ($most eq "" || $arrival($name) > $most)} { set most $arrival($name) }
+                }
+                dict set latest $net $most
+            }
+            set most [dict get $latest $net]
+            if {$most eq "" || $most > $mean} continue
             set value [clock_arrival [get_pins [$candidate getName]/[[$candidate_input getMTerm] getName]] $corner]
             if {$value eq ""} continue
             set error [expr {abs($value - $want)}]
@@ -154,6 +216,7 @@ proc balance_clock_subtrees {clock corner late_limit reach fanout} {
         $input disconnect
         $input connect $net
         lappend touched $own $net
+        lappend taken $net
         lappend moved [$element getName] {*}[lmap cell $inner { $cell getName }]
         lappend frozen {*}$subtree
     }

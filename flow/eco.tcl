@@ -69,27 +69,33 @@ set_max_transition 2.0 [current_design]
 file copy -force [file dirname $::env(STAGE_IN)]/drc.rpt $stage_dir/drc.rpt
 memory_hold_margin
 
-# Late clock subtrees first, since the repair rounds time against the tree.
-# A subtree more than 0.25 ns late at the slow corner is moved; the own check
-# allows 0.3 ns off the mean. Moving subtrees from 0.15 ns late took one
-# layout from 0.228 to 0.567 ns off the mean, since their new nets routed
-# longer than their estimates. Pins within 400 um are tried, and the cells'
-# fanout limit of 8 holds. One pass only: further passes on a fresh
+# Late clock branches first, since the repair rounds time against the tree.
+# A tree buffer whose registers are more than 0.2 ns late at the slow corner
+# is sized up, since a late branch is late mostly in the delays of buffers
+# that drive heavy loads. Then a subtree still more than 0.25 ns late is
+# moved, not from less, since a new net routes longer than its estimate; the
+# own check allows 0.3 ns off the mean. Pins within 400 um are tried, and the
+# cells' fanout limit of 8 holds. One pass only: further passes on a fresh
 # extraction moved more subtrees each time and did not converge.
 extract_wires eco_clock
 report_clock_spread clk_core slow "eco: clock before"
 report_clock_spread clk_core fast "eco: clock before"
 global_route -start_incremental
+set sized [size_up_clock_buffers clk_core slow 0.2]
 set touched [balance_clock_subtrees clk_core slow 0.25 400 8]
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+if {[llength $sized]} {
+    detailed_placement
+    check_placement
+}
 global_route -end_incremental
-if {[llength $touched]} {
+if {[llength $touched] || [llength $sized]} {
     detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 }
-puts "eco: [llength $touched] clock nets routed again"
+puts "eco: [llength $sized] clock buffers sized up, [llength $touched] clock nets routed again"
 
 for {set round 0} {1} {incr round} {
     extract_wires eco_$round

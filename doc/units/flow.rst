@@ -571,26 +571,30 @@ extraction. The stage fails on any violation that the router leaves, and
 stops before the first extraction if the first route is not clean, because
 extraction refuses a layout with shorts.
 
-The eco stage works on the routed database. It first moves late clock
-subtrees. The tree builder does not see the key island: Metal4 is blocked
+The eco stage works on the routed database. It first takes in late clock
+branches. The tree builder does not see the key island: Metal4 is blocked
 over the memories and Metal5 runs east to west, so a tree net from north of
 the island to a buffer south of it is routed round the island and reaches
-that buffer late, with a slow edge. A clock gate's subtree is three buffer
-levels deeper than its neighbours' and can come late in the same way. On the
-extracted wires, the tree buffers and clock gates are taken from the root
-down, and each one whose registers' mean arrival at the slow corner is more
-than 0.25 ns after the clock's mean is hung on another tree net of its own
-gating domain (below the same gate, or below no gate), so that no register
-changes gating. From 0.15 ns, as in release 1.3.1, the stage moved six
-subtrees of release 1.3.2's layout that were 0.15 to 0.17 ns late, and their
-new nets, routed longer than estimated, took the clock from 0.228 to 0.567 ns
-off the mean. That net is the one, among those with fewer than eight
-loads and outside every subtree moved so far, whose input pin of a buffer or gate within
-400 um is reached nearest the arrival that the buffer needs, if nearer than
-half the lateness. Where no net serves, the buffers below are tried. Only
-the nets whose pins changed are routed again. One pass is made, because
-further passes on fresh extractions moved more subtrees each time and did
-not converge (run record "Release 1.3.1").
+that buffer late, with a slow edge; and a buffer that drives a clock gate and
+large buffers is slower than its estimate. A clock gate's subtree is three
+buffer levels deeper than its neighbours' and can come late in the same way.
+On the extracted wires, the tree buffers are taken from the root down, and
+each one whose registers' mean arrival at the slow corner is more than 0.2 ns
+after the clock's mean, and which is not of the largest size, is swapped for
+the next size up; the buffers below it are then left alone. Then each tree buffer or clock gate whose registers are
+still more than 0.25 ns late is hung on another tree net of its own gating
+domain (below the same gate, or below no gate), so that no register changes
+gating. That net is the one, among those with fewer than eight loads,
+outside every subtree moved so far, that has taken no subtree yet and that
+feeds no register later than the clock's mean, whose input pin of a buffer
+or gate within 400 um is reached nearest the arrival that the buffer needs,
+if nearer than half the lateness. The pin and wire that a move adds make the
+net's own registers later, and a new net routes longer than its estimate,
+so subtrees are moved only from 0.25 ns late, and where no net serves, the
+buffers below are tried. The nets whose pins changed, and those of the cells
+that the larger buffers displaced, are routed again. One pass is made,
+because further passes on fresh extractions moved more subtrees each time
+and did not converge (run records "Release 1.3.1" and "Release 1.3.3").
 
 The stage then extracts the wires afresh, and while a setup or hold path misses or a pin is over a slew, load or fanout
 limit, it repairs, routes the changed nets again and extracts afresh, three

@@ -598,3 +598,188 @@ frame and waits for the tag pass of the next one; a few are TX cut-through
 order and GHASH busy. Filling those slots needs the next frame's PN read
 ahead of its first beat or keystream for a frame still in its tag pass, a
 change of the TX set-up or the RX release that release 1.3 does not make.
+
+Supplied loads (release 1.3.3)
+------------------------------
+
+The mixed and bonded loads are two particular loads, and their worst, 10.004,
+is not the rate that the engine reaches under every legal load that keeps it
+supplied. ``make throughput`` now also runs a grid of supplied loads:
+groups 0 and 1 of four lines each at weight 100, ``host_rx_tready`` and every
+``line_tx_ready`` high, host frames of whole blocks (half of them 1,600 bytes,
+the rest 4 to 100 blocks), four frames queued per group and presented without
+gaps, far-end frames of the same lengths with up to 40 fragments queued on
+each line, 15,000 cycles of warm-up and a 150,000-cycle window
+(``+bonded +weight=100 +host_frames=4 +far_fragments=40 +window=150000
++sample=1000``). The figure of each run is the inverse slope of a
+least-squares line through the blocks credited at the ports, sampled every
+1,000 cycles, which the edges of the window do not move. The grid takes
+``FRAG_SIZE`` 64, 68, 71, 77, 83 and 89, the host changing group at 30% of
+the points where it may or never inside a frame, and the far end's fragments
+dealt to the group's lines at random (seeds 1 to 8) or in turn (F = 64 and
+77, seeds 1 to 4). ``tb/throughput.py`` recomputes every slope from the
+samples, checks it against the bench's, and exits non-zero above 10.0.
+
+``make throughput`` on ``02ec1d1`` (RTL of release 1.3.3), 290 s, exit 2
+(the miss):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - F
+     - Host changes group
+     - Dealing
+     - Seeds
+     - Mean
+     - Worst (seed)
+   * - bonded
+     - 64
+     - --
+     - --
+     - 8
+     - 10.003
+     - 10.004 (8)
+   * - mixed
+     - 64
+     - --
+     - --
+     - 8
+     - 10.000
+     - 10.004 (4)
+   * - supplied
+     - 64
+     - never
+     - random
+     - 8
+     - 10.001
+     - 10.003 (7)
+   * - supplied
+     - 64
+     - never
+     - in turn
+     - 4
+     - 10.000
+     - 10.000 (2)
+   * - supplied
+     - 64
+     - 30%
+     - random
+     - 8
+     - 10.007
+     - 10.011 (1)
+   * - supplied
+     - 64
+     - 30%
+     - in turn
+     - 4
+     - 10.005
+     - 10.007 (1)
+   * - supplied
+     - 68
+     - never
+     - random
+     - 8
+     - 10.000
+     - 10.001 (3)
+   * - supplied
+     - 68
+     - 30%
+     - random
+     - 8
+     - 10.005
+     - 10.008 (4)
+   * - supplied
+     - 71
+     - never
+     - random
+     - 8
+     - 10.001
+     - 10.002 (7)
+   * - supplied
+     - 71
+     - 30%
+     - random
+     - 8
+     - 10.004
+     - 10.006 (7)
+   * - supplied
+     - 77
+     - never
+     - random
+     - 8
+     - 10.044
+     - 10.051 (4)
+   * - supplied
+     - 77
+     - never
+     - in turn
+     - 4
+     - 10.030
+     - 10.035 (2)
+   * - supplied
+     - 77
+     - 30%
+     - random
+     - 8
+     - 10.009
+     - 10.012 (6)
+   * - supplied
+     - 77
+     - 30%
+     - in turn
+     - 4
+     - 10.010
+     - 10.012 (1)
+   * - supplied
+     - 83
+     - never
+     - random
+     - 8
+     - 10.053
+     - 10.064 (1)
+   * - supplied
+     - 83
+     - 30%
+     - random
+     - 8
+     - 10.009
+     - 10.017 (6)
+   * - supplied
+     - 89
+     - never
+     - random
+     - 8
+     - 10.023
+     - 10.034 (4)
+   * - supplied
+     - 89
+     - 30%
+     - random
+     - 8
+     - 10.012
+     - 10.014 (8)
+
+The worst figure that these legal loads reach is **10.064** cycles a block:
+the supplied load at seed 1 with ``FRAG_SIZE`` 83, the host never changing
+group inside a frame, and the fragments dealt at random. It misses the
+specification's 10.0 by 0.6%, and it is the figure of the pending row
+``cycles-per-block`` and of the README's targets table. The loads with
+``FRAG_SIZE`` of 75 or more and no group change inside a frame are the
+worst; below 75 every load reads 10.011 or less.
+
+The engine idle probe on the same load (Verilator build with the probe,
+seed 1, RTL of ``02ec1d1``) gives the same slope and counts 846 idle
+engine cycles in the 150,000-cycle window (0.6%), 57 slots missed while the
+engine ran; the engine took 9,835 TX and 5,080 RX jobs against 9,837.4 and
+5,082.0 blocks credited. In every idle cycle TX was held by its cut-through
+order: 784 charged to "lead waits, flag a cycle late" (a frame's lead unit
+waits for the pipeline to clear, and the flag that lets it go comes a cycle
+after the pipeline is clear), 61 to "lead waits, a job out", one to a set-up
+or PN read. RX at the same time waited for its next frame (560, of which 540
+in the GHASH tag pass) or had no work (285). So the slots are lost where a
+frame's first fragment, under the larger fragment sizes, must wait for the
+pipeline before its lead unit, while the release has no block to fill the
+slot. Filling them needs the lead's clear flag a cycle earlier or RX
+keystream for a frame still in its tag pass, a change of the TX ingress or
+the RX release that release 1.3.3 does not make; the miss stays listed.

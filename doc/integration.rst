@@ -2,102 +2,104 @@ Shendi-BEF integration
 ======================
 
 Shendi-BEF is delivered to the chip as one hard block, ``shendi_bef``, on IHP
-SG13G2. Release 1.3.2 mends the lead's tag wait of release 1.3.1 in the RTL
-and is laid out again from synthesis, with the ``clk_core`` tree built in two
-halves round the key island. It keeps the outline, pin order, power grid and
-macro places of the earlier releases. The die is 2,800.64 x 1,875.98 um with
-its lower left corner at (0, 0). It holds the ten SRAM macros of the design
-and the 134,472 standard cells of its final netlist, fill left out. Synthesis
-gave 105,610 standard cells (100,607 without buffers), of which 17,903 are
-flops. Signal pins are on Metal2 to Metal5 at the four edges, the supply is on
-TopMetal1 straps, and TopMetal2 is left to the chip. The ports, registers and
-protocols are given in the interface specification. This document gives what
-the chip needs to place, connect, clock, supply and test the block.
+SG13G2. Release 1.3.3 mends three faults of release 1.3.2 in the RTL and is
+laid out again from synthesis, with the ``clk_core`` tree built in two halves
+round the key island. It keeps the outline, pin order, power grid and macro
+places of the earlier releases. The die is 2,800.64 x 1,875.98 um with its
+lower left corner at (0, 0). It holds the ten SRAM macros of the design and
+the 132,618 standard cells of its final netlist, fill left out
+(release run of ``79fcbe7``). Synthesis gave 105,582 standard cells (100,749
+without buffers), of which 17,925 are flops. Signal pins are on Metal2 to
+Metal5 at the four edges, the supply is on TopMetal1 straps, and TopMetal2 is
+left to the chip. The ports, registers and protocols are given in the
+interface specification. This document gives what the chip needs to place,
+connect, clock, supply and test the block.
 
-Release 1.3.2 is commit ``2013ee9``, and its views were committed at
-``3f0c9ba`` just before it. Each figure names the run or build it comes from:
+Release 1.3.3 is commit ``79fcbe7``, and its views were committed at
+``a90394c`` just before it. Each figure names the run or build it comes from:
 
-- the release run of ``2013ee9``, which makes every stage from synthesis on a
+- the release run of ``79fcbe7``, which makes every stage from synthesis on a
   clean clone, runs the sign-off command whole and then the own checks
-  (``make signoff``), recorded in the run record "Release 1.3.2";
-- the project build of the same RTL and flow, from which the views were
-  committed, with its own checks (``make -k checks``) and the sign-off
-  command's slack, clocks, electrical, structure and crossings groups
-  (``signoff run --only slack,clocks,electrical,structure,crossings``);
-- the hand-off views committed at ``3f0c9ba``, which the release run's rebuilt
+  (``make signoff``), recorded in the run record "Release 1.3.3";
+- the project build of the RTL and flow of ``79fcbe7``, from which the views
+  were committed, with its own checks (``make -k checks``);
+- the hand-off views committed at ``a90394c``, which the release run's rebuilt
   check compares with the views of its own build.
 
-The release run's final DEF is the project build's (sha256 ``989a0075...`` for
-both), so the figures of the project build are those of the released layout.
-Figures that only a whole sign-off run gives (static drop, power, DRC and the
-sign-off verdict) are those of the release run of ``2013ee9``.
+The release run's final DEF is the project build's (sha256 ``a0f4d1bd...``
+for both), so the figures of the project build are those of the released
+layout. Figures that only the sign-off command gives (its clocks
+and slack groups, static drop, power, DRC and the sign-off verdict) are those
+of the release run of ``79fcbe7``.
 
-Release 1.3.2 against release 1.3.1
+Release 1.3.3 against release 1.3.2
 -----------------------------------
 
-Release 1.3.2 changes one RTL file against release 1.3.1 (``f5a3485``). In
-``tx_ingress`` a lead whose tag may fall in its first fragment waits for a tag
-still to be written while ``FRAG_SIZE``, or the size that any frame in the
-engine took at its first beat, is 75 or more. Release 1.3.1 read ``FRAG_SIZE``
-as written, so after ``FRAG_SIZE`` was written down a line could run dry at the
-word of the first tag byte. The bench part ``tx_tag_size_write`` (``make
-tag-size-write``) passes at seeds 1 to 3 on the RTL of ``2013ee9`` and is again
-the last part of the bench run ``latency_f89``. The constraints of both modes,
-the pin order, the floorplan and the sign-off configuration are those of
-release 1.3.1, and the constraint and pin order views are the same files byte
-for byte. Synthesis gives 105,610 cells against 105,669, so the layout is new
-from placement on.
+Release 1.3.3 mends three faults of the RTL of release 1.3.2 (``2013ee9``),
+and each shows at the ports. In ``tx_ingress`` the first beat of a frame on
+``host_tx`` takes its engine slots, reserve, fragment size and AN from
+``FRAG_SIZE`` and ``TX_AN`` as they stood a cycle before the beat was taken,
+which are the values that its ready was worked out from. Release 1.3.2 took
+the live values, so a write landing between the two could start a frame on
+the wrong slots or association and leave ``host_tx_tready`` low. The RX path
+now takes a ``LINE_CFG`` write's flush and membership from the register write
+itself, one core edge after it and ahead of ``hreadyout`` rising for any
+fabric clock below 235 MHz. A fragment that
+begins after the write's transfer has ended is therefore received under the
+new configuration, where release 1.3.2 applied the write about ten core
+cycles after the transfer's end at a 60 MHz fabric clock. In ``rx_buffer``
+the free walker marks a line settled when it picks it, so the pages of a
+fragment discarded during the walk are freed at once rather than when the
+next fragment arrives on that line. The interface specification states the
+first two rules (sections Host TX stream and RX path).
 
-The tree stage now splits the ``clk_core`` sinks at the key island's middle
-line and hangs each half on a buffer west of the island (layout document,
-section Clock trees). On this RTL the tree builder had hung branches across the
-island, which no tree wire can cross upright, and the registers below them
-arrived 0.72 ns after the mean at the slow corner (a build with one tree, run
-record "Release 1.3.2"). The nets from ``rst_core_n`` and ``rst_fabric_n`` to
-their port buffers are kept from repair, which had taken a reset port's buffer
-out. Two further flow changes came with this layout. Scan stitching looks
-through inverters as well as buffers for the one flop that a flop feeds,
-because placement had put an inverter pair between the two stages of
-``rst_core_n``'s synchronizer, and the chains were reordered (layout document,
-section Scan). The routed ECO stage moves a late ``clk_core`` subtree only
-from 0.25 ns after the mean, where release 1.3.1 moved it from 0.15 ns. The
-``clk_core`` registers now arrive earlier and, at the slow corner, further
-from their mean. The own clock check puts their mean insertion delay at
-2.155 ns slow and 0.953 ns fast, against 2.343 and 1.042 ns, and their largest
-distance from the mean at 0.227 and 0.071 ns, against 0.178 and 0.076 ns
-(project build, and release run of ``f5a3485``). The port registers arrive
-earlier too. Their mean arrival in sign-off's clocks group is 2.157 ns slow and
-0.957 ns fast, against 2.347 and 1.046 ns, and they lie within 0.178 ns of it,
-against 0.116 ns. The ``clk_fabric`` registers arrive 0.087 ns (slow) and
-0.064 ns (fast) later.
+The constraints of both modes, the pin order, the floorplan and the sign-off
+configuration are those of release 1.3.2, and the constraint and pin order
+views are the same files byte for byte. Synthesis gives 105,582 cells against
+105,610, so the layout is new from synthesis on. The routed ECO stage now
+sizes up late ``clk_core`` tree buffers before it moves any subtree (see
+Clocks). The ``clk_core`` registers arrive later and further from their mean.
+The own clock check puts their mean insertion delay at 2.310 ns slow and
+1.015 ns fast, against 2.155 and 0.953 ns, and their largest distance from
+the mean at 0.241 and 0.089 ns, against 0.227 and 0.071 ns (project builds of
+``79fcbe7`` and ``2013ee9``). The port registers' mean arrival in sign-off's clocks group is 2.315 ns
+slow and 1.019 ns fast, against 2.157 and 0.957 ns, and they lie within
+0.243 ns of it, against 0.178 ns (release runs of ``79fcbe7`` and
+``2013ee9``). The ``clk_fabric`` registers
+arrive 0.053 ns (slow) and 0.001 ns (fast) later, and at the slow corner up
+to 0.053 ns from their mean, against 0.002 ns.
 
-Against release 1.3.1's views (committed at ``f5a3485``), the LEF keeps its
+Against release 1.3.2's views (committed at ``3f0c9ba``), the LEF keeps its
 outline, pins, obstructions and supply shapes and differs only in the antenna
-figures of 404 of the 564 signal pins. The timing models keep their 1,124 arcs,
-pin for pin, with new values in every one of the 3,166 tables of each model
-(``flow/lib_delta.py``). Only 24 tables of the slow model and 34 of the fast
-one keep their slew and load indexes, so the figures below compare the two
-models at the clock and data slews up to 0.33 ns that both tables hold and at
-the port loads of the constraints. The ``clk_core`` clock tree path now spans
-1.39 to 2.35 ns slow and 0.65 to 1.02 ns fast at a clock slew of 0, against
-1.45 to 2.48 and 0.69 to 1.11 ns. Its minimum period is 8.403 ns slow and 3.573
-ns fast, against 8.473 and 3.566 ns, and that of ``clk_fabric`` is 3.773 and
-1.669 ns, against 3.793 and 1.674 ns. With the new placement every data port
-moved. At the slow corner the latest clock to output ranges from 1.40 ns
-earlier (``host_rx_tdata[20]``) to 0.97 ns later (``host_rx_tdata[27]``), and
-the setup arcs from 1.14 ns smaller (``mbist_ren``) to 1.65 ns larger
-(``mbist_sel[2]``). At the fast corner no data port's hold arc or earliest
-clock to output moved by more than 0.47 ns (hold of ``mbist_ren``). At the slow
-corner the setup arc of ``rst_core_n`` grew by 1.92 ns and that of
-``rst_fabric_n`` by 0.12 ns, and ``ahb_irq`` leaves 0.11 ns earlier.
+figures of 427 of the 564 signal pins. The timing models keep their 1,124
+arcs, pin for pin, with new values in every one of the 3,166 tables of each
+model (``flow/lib_delta.py``). Only 16 tables of each model keep their slew
+and load indexes, so the figures below compare the two models at the clock
+and data slews up to 0.33 ns that both tables hold and at the port loads of
+the constraints. The ``clk_core`` clock tree path now spans 1.32 to 2.51 ns
+slow and 0.61 to 1.10 ns fast at a clock slew of 0, against 1.39 to 2.35 and
+0.65 to 1.02 ns. Its minimum period is 8.429 ns slow and 3.518 ns fast,
+against 8.403 and 3.573 ns, and that of ``clk_fabric`` is 6.279 and 2.673 ns,
+against 3.773 and 1.669 ns. With the new placement every data port moved. At
+the slow corner the latest clock to output of the host, line, AHB and BIST
+ports ranges from 1.25 ns earlier (``host_rx_tdata[11]``) to 1.26 ns later
+(``host_rx_tdata[2]``), and their setup arcs from 1.34 ns smaller
+(``mbist_men``) to 0.87 ns larger (``host_tx_tvalid``). At the fast corner
+none of their hold arcs or earliest clocks to output moved by more than
+0.39 ns (hold of ``mbist_sel[0]``). The ports of scan chain 8 moved most, as
+``scan_out[8]`` leaves 1.82 ns later and the setup arc of ``scan_in[8]`` is
+2.60 ns smaller at the slow corner. There the setup arc of ``rst_core_n`` fell
+by 2.01 ns and that of ``rst_fabric_n`` by 4.23 ns, and ``ahb_irq`` leaves
+0.17 ns later.
 
 Software sees the behaviour of release 1.3, which changed four rules against
 release 1.2 (interface specification). Each frame takes ``FRAG_SIZE`` at its
 set-up, and a start fragment with SN = E ends the frame in assembly, which is
 dropped and counted in ``RX_INVALID_DROPS``. A ``LINE_CFG`` write that keeps a
 line in its group keeps it usable, and the page reserve owner's empty frame
-counts for the loss timer. In release 1.3.2 the lead's tag wait follows the
-first of these rules as well.
+counts for the loss timer. Release 1.3.3 adds no rule. Its mends make the
+block keep the rules of the interface specification where release 1.3.2
+could miss them.
 
 Release 1.2's ECO scripts and views (``eco/``, ``flow/eco1.tcl``,
 ``signoff/shendi_bef_eco1.toml`` and ``views/eco1/``) stay in the tree only to
@@ -110,8 +112,8 @@ Views
 the two timing models, the constraints of each mode and the pin order are also
 committed under ``views/`` (copied by ``make views-commit``), and the sign-off
 command's rebuilt check holds each committed file equal to the one that a build
-makes. The six files committed at ``3f0c9ba`` are those of the project build,
-and in the release run of ``2013ee9`` all six were equal to those of its own
+makes. The six files committed at ``a90394c`` are those of the project build,
+and in the release run of ``79fcbe7`` all six were equal to those of its own
 build. The first line of each of these views names the views stage,
 and the tools that made them are listed with their versions in the document
 "Tools".
@@ -160,10 +162,10 @@ hold no arc for ``test_mode`` and ``scan_en``, which the functional mode holds
 at 0, and none for ``ahb_htrans[0]``, which the logic does not read. The shift
 mode has no timing model and is given by its constraints only.
 
-The LEF committed at ``3f0c9ba`` carries ``ANTENNAGATEAREA`` on the 333
+The LEF committed at ``a90394c`` carries ``ANTENNAGATEAREA`` on the 333
 inputs that reach a gate and ``ANTENNADIFFAREA`` on the 230 outputs and on the
-3 inputs that have an antenna diode (``scan_in[1]``, ``scan_in[8]`` and
-``test_mode``). It also gives the partial metal and cut areas of the block's
+4 inputs that have an antenna diode (``mbist_men``, ``mbist_sel[2]``,
+``scan_in[1]`` and ``test_mode``). It also gives the partial metal and cut areas of the block's
 own wires at each pin and their cumulative ratios, to which the chip's check
 adds its own wires. The gate and diffusion areas equal the sums over the cell
 pins that each port's net reaches in the DEF, taken from the kit's cell and
@@ -233,95 +235,99 @@ each other.
      -
      - constraints
    * - mean arrival at the port registers
-     - 2.157 ns
-     - 1.223 ns
+     - 2.315 ns
+     - 1.274 ns
      - slow
-     - project build, clocks group
+     - release run, clocks group
    * -
-     - 1.394 ns
-     - 0.841 ns
+     - 1.493 ns
+     - 0.854 ns
      - typical
-     - project build, clocks group
+     - release run, clocks group
    * -
-     - 0.957 ns
-     - 0.611 ns
+     - 1.019 ns
+     - 0.610 ns
      - fast
-     - project build, clocks group
+     - release run, clocks group
    * - registers' arrival, earliest to latest
-     - 1.994 to 2.382 ns
-     - 1.214 to 1.218 ns
+     - 2.138 to 2.551 ns
+     - 1.256 to 1.322 ns
      - slow
      - project build, own clock check
    * -
-     - 0.882 to 1.025 ns
-     - 0.604 to 0.608 ns
+     - 0.943 to 1.104 ns
+     - 0.600 to 0.639 ns
      - fast
      - project build, own clock check
    * - largest distance from the mean
-     - 0.227 ns
-     - 0.002 ns
+     - 0.241 ns
+     - 0.053 ns
      - slow
      - project build, own clock check (0.3 ns allowed)
    * -
-     - 0.071 ns
-     - 0.002 ns
+     - 0.089 ns
+     - 0.033 ns
      - fast
      - project build, own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
-     - 0.178 ns (1,156 registers)
-     - 0.002 ns (80 registers)
+     - 0.243 ns (1,157 registers)
+     - 0.059 ns (80 registers)
      - slow
-     - project build, clocks group (0.5 ns allowed)
+     - release run, clocks group (0.5 ns allowed)
    * -
-     - 0.073 ns
-     - 0.002 ns
+     - 0.089 ns
+     - 0.036 ns
      - fast
-     - project build, clocks group (0.5 ns allowed)
+     - release run, clocks group (0.5 ns allowed)
    * - minimum period in the timing model
-     - 8.403 ns
-     - 3.773 ns
+     - 8.429 ns
+     - 6.279 ns
      - slow
-     - views committed at ``3f0c9ba``
+     - views committed at ``a90394c``
    * -
-     - 3.573 ns
-     - 1.669 ns
+     - 3.518 ns
+     - 2.673 ns
      - fast
-     - views committed at ``3f0c9ba``
+     - views committed at ``a90394c``
 
 The own clock check (``make check-clocks`` on the project build) counts the
-17,815 ``clk_core`` and 88 ``clk_fabric`` registers and puts their mean
-insertion delay at 2.155 and 1.216 ns at the slow corner and 0.953 and 0.606 ns
-at the fast one. The clocks group on the project build reports a clock slew of
-at most 131.2 ps at the typical corner (150 ps allowed). Both modes take a
+17,837 ``clk_core`` and 88 ``clk_fabric`` registers and puts their mean
+insertion delay at 2.310 and 1.269 ns at the slow corner and 1.015 and 0.607 ns
+at the fast one. The clocks group of the release run reports a clock slew of
+at most 61.6 ps at the typical corner (150 ps allowed). Both modes take a
 clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5%
 early and 5% late on cells and nets. The memory clock pins are left out of the
 insertion figures, and the own clock check holds each of them to be clocked no
 later than the mean of its capture flops at both corners, which it did on the
-project build. The timing models committed at ``3f0c9ba`` also give the clock
-tree path from each clock pin (``clk_core`` 1.39 to 2.35 ns slow and 0.65 to
-1.02 ns fast at a clock slew of 0).
+project build. The timing models committed at ``a90394c`` also give the clock
+tree path from each clock pin (``clk_core`` 1.32 to 2.51 ns slow and 0.61 to
+1.10 ns fast at a clock slew of 0).
 
 The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
-about 2.16 ns (slow) and 0.95 ns (fast) ahead of the chip's registers at its
-ports. The block's own port registers arrive on average 0.002 ns (slow) and
-0.004 ns (fast) after that mean, which the arcs of the models include. Timed
-from the pin itself, the BIST read data leaves the block up to 5.46 ns after
-the clock edge at the slow corner (slow model committed at ``3f0c9ba``, an
+about 2.31 ns (slow) and 1.02 ns (fast) ahead of the chip's registers at its
+ports. The block's own port registers arrive on average 0.005 ns (slow) and
+0.004 ns (fast) after that mean (release run's clocks group against the own
+clock check), which the arcs of the models include. Timed
+from the pin itself, the BIST read data leaves the block up to 5.62 ns after
+the clock edge at the slow corner (slow model committed at ``a90394c``, an
 estimate, see Port budgets), which does not fit the 4.25 ns left by its
 budget. The chip's timing with the models gives the same figures, and the
 clock tree path arcs of the models give the chip's clock tree builder the lead
 to keep.
 
-The ``clk_core`` registers arrive within 0.227 ns of their mean at the slow
-corner and 0.071 ns at the fast one, inside the own check's 0.3 ns. The tree is
+The ``clk_core`` registers arrive within 0.241 ns of their mean at the slow
+corner and 0.089 ns at the fast one, inside the own check's 0.3 ns. The tree is
 built in two halves, north and south of the key island, so that no tree net
-crosses it (see Release 1.3.2 against release 1.3.1). The routed ECO stage
-moves a late subtree only when it arrives more than 0.25 ns after the mean at
-the slow corner, and on the project build it moved none. The port registers,
-which set the port budgets, arrive within 0.178 ns of their mean, inside the
-0.5 ns of sign-off's clocks group. Each clock gate and its registers are kept
+crosses it (layout document, section Clock trees). The routed ECO stage first
+swaps each tree buffer whose registers arrive more than 0.2 ns after the mean
+at the slow corner for the next size up, and then moves a subtree only when
+it is still more than 0.25 ns late (layout document, section Timing repair
+and routing). On the project build it sized up six buffers and moved no
+subtree. The port registers, which set the port budgets, arrive
+within 0.243 ns of their mean, inside the 0.5 ns of sign-off's clocks group
+(release run of ``79fcbe7``). Each clock gate and its registers are kept
 to one side of the key island, so that no gated clock net passes it (layout
 document, section Gated clock groups), and the placement of the release run
 found no gated clock net with loads on both sides.
@@ -394,23 +400,23 @@ carry 10 fF, and the line and BIST outputs 20 fF.
    * - ``host_*``
      - ``clk_core``
      - 3.0 ns
-     - 3.571 (5.250), -0.276 (-0.050)
-     - 2.571 (5.250), 0.363 (0.050)
+     - 3.550 (5.250), -0.428 (-0.050)
+     - 2.631 (5.250), 0.235 (0.050)
    * - ``line_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.308 (4.000), -0.254 (-0.050)
-     - 1.550 (4.000), 0.242 (0.050)
+     - 3.669 (4.000), -0.324 (-0.050)
+     - 1.264 (4.000), 0.255 (0.050)
    * - ``mbist_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.828 (4.000), -0.709 (-0.050)
-     - 3.301 (4.000), 0.746 (0.050), estimates
+     - 3.205 (4.000), -0.556 (-0.050)
+     - 3.311 (4.000), 0.680 (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
-     - 2.215 (8.917), -0.220 (-0.050)
-     - 1.259 (8.917), 0.180 (0.050)
+     - 2.200 (8.917), -0.200 (-0.050)
+     - 1.391 (8.917), 0.204 (0.050)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
      - ``clk_core``
      - 4.25 ns
@@ -422,7 +428,7 @@ carry 10 fF, and the line and BIST outputs 20 fF.
      -
      -
 
-The block's figures, in ns, are read from the timing models of release 1.3.2 by
+The block's figures, in ns, are read from the timing models committed at ``a90394c`` by
 ``check_views.py liberty`` in the own checks of the project build (``make
 check-views``), setup and the latest output from the slow model and hold and
 the earliest output from the fast one. An input's figure is its largest setup
@@ -430,19 +436,19 @@ or hold value with the clock and data slews from 0 to 0.33 ns, plus the clock's
 mean insertion delay. An output's figure is its latest or earliest clock to
 output delay at its load with the clock slew from 0 to 0.33 ns, less the mean
 insertion delay. The insertion delays are those of the own clock check of the
-same build, ``clk_core`` 2.155 ns slow and 0.953 ns fast and ``clk_fabric``
-1.216 ns and 0.606 ns. The setup limits are the period less the budget and the
+same build, ``clk_core`` 2.310 ns slow and 1.015 ns fast and ``clk_fabric``
+1.269 ns and 0.607 ns. The setup limits are the period less the budget and the
 0.25 ns setup uncertainty, and the hold limits keep the 0.05 ns hold
-uncertainty. For setup the BIST inputs are the tightest, with 0.172 ns to spare
-(``mbist_sel[2]``), and for hold the AHB outputs, with 0.130 ns
-(``ahb_hrdata[9]``). The BIST read data figures are estimates, because they
+uncertainty. For setup the line inputs are the tightest, with 0.331 ns to spare
+(``line_tx_ready[5]``), and for hold the AHB inputs, with 0.150 ns
+(``ahb_hsel``). The BIST read data figures are estimates, because they
 rest on the kit's memory timing models, whose fast views are at -55 C.
 
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
 must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
-period. The slow model committed at ``3f0c9ba`` gives it 2.71 ns from the
-``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.553 ns after
+period. The slow model committed at ``a90394c`` gives it 2.88 ns from the
+``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.571 ns after
 the mean ``clk_core`` arrival at the registers. The scan ports keep
 their budgets in the functional mode, where ``scan_en`` at 0 leaves them
 unused, and the timing models do not cover them in shift. In shift every port
@@ -455,7 +461,7 @@ Signal pins are on Metal3 on the west and east edges, and alternately on
 Metal2 and Metal4 on the north and south edges. An edge is closed to pins
 wherever a macro with its halo stands within 100 um of it, and for 20 um at
 each corner. The spans below are those of the pin order view committed at
-``3f0c9ba``, which is the same file as that of releases 1.1 to 1.3.1.
+``a90394c``, which is the same file as that of releases 1.1 to 1.3.2.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +516,7 @@ next along its strap.
 The static drop is limited to 2% of the supply on each rail. Sign-off measures
 the block's own part of it, from ideal supplies on all 37 TopMetal1 pin shapes
 of the net. The drop of the chip's grid down to the feed points comes on top of
-it and must fit in the rest, about 1.92% on each rail by the figures below.
+it and must fit in the rest, about 1.89% on each rail by the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -520,17 +526,17 @@ it and must fit in the rest, about 1.92% on each rail by the figures below.
      - Limit
      - Run
    * - VDD
-     - 0.074% (0.88 mV)
+     - 0.107% (1.29 mV)
      - 2%
-     - release run of ``2013ee9``, estimate
+     - release run of ``79fcbe7``, estimate
    * - VSS
-     - 0.071% (0.86 mV)
+     - 0.078% (0.94 mV)
      - 2%
-     - release run of ``2013ee9``, estimate
+     - release run of ``79fcbe7``, estimate
 
 Both figures are estimates. They rest on the power of the workload at the
-typical corner only (87.1 mW at 1.2 V, power group of the release run of
-``2013ee9``; the memories' share comes from their typical models) and on
+typical corner only (86.5 mW at 1.2 V, power group of the release run of
+``79fcbe7``; the memories' share comes from their typical models) and on
 supplies spread along the whole straps rather than at the feed points.
 
 TopMetal2
@@ -604,22 +610,22 @@ chain n and its last flop drives ``scan_out[n]``.
    * - Chain
      - Clock
      - Flops
-   * - 0 to 3, 5 to 7
+   * - 0, 2, 3, 5, 7
      - ``clk_core``
-     - 2,227 each
-   * - 4
+     - 2,230 each
+   * - 1, 4, 6
      - ``clk_core``
-     - 2,226
+     - 2,229 each
    * - 8
      - ``clk_fabric``
      - 88
 
 The lengths are those of the chains stitched by the placement of the release
-run, 17,903 flops in all. The own scan check (``make check-scan``), which
+run of ``79fcbe7``, 17,925 flops in all. The own scan check (``make check-scan``), which
 traces every chain in the final netlist and shifts patterns through it at
 25 MHz with the kit's cell models, passed on the project build with 0 wrong
-bits in each of the nine chains (2,483 to 2,484 bits compared in chains 0 to
-7, 4,622 in chain 8).
+bits in each of the nine chains (2,486 to 2,487 bits compared in chains 0 to
+7, 4,628 in chain 8).
 
 In scan test ``test_mode`` is 1, so that each reset is taken from its pin and
 the memories' functional and BIST enables are held low. ``scan_en`` is 1 for
@@ -629,15 +635,16 @@ captures. Shift runs at 25 MHz (40 ns on both clocks), with both resets held
 high, and the shift constraints hold ``scan_en``, ``test_mode`` and both
 resets at 1. Clock gates open in shift, because their test enable is on
 ``scan_en``. In functional operation ``scan_en`` and ``test_mode`` are held
-low. The slack group on the project build timed shift with setup slack of
-6.37 ns and more and hold slack of 0.087 ns at the fast corner.
+low. The slack group of the release run of ``79fcbe7`` timed
+shift with setup slack of 6.30 ns and more and hold slack of 0.080 ns at the
+fast corner.
 
 Spare cells
 -----------
 
 The layout carries spare gates for metal-only repairs. The placement of the
-release run put 99 clusters of 13 cells, 1,287 cells in all, on a square
-lattice of 188.3 um pitch, about 1% of the 105,610 synthesized cells. None
+release run of ``79fcbe7`` put 99 clusters of 13 cells, 1,287 cells in all, on
+a square lattice of 183.6 um pitch, about 1% of the 105,582 synthesized cells. None
 of them is in use. Each cluster is one row of ten gates and three
 ``sg13g2_tielo`` cells that hold every input low, and no gate output is
 connected. NAND and NOR gates with inverters build any small function, the
@@ -695,7 +702,7 @@ The block's rows are filled with the kit's plain filler cells
 break Metal1 spacing beside some cells. The GDS has no metal, active or poly
 fill shapes. Sign-off's DRC runs the kit's main rules without its density
 rules, which are an option for a filled layout, and says so (``note: density
-was not checked``). In the release run of ``2013ee9`` it ran 862 rules, the
+was not checked``). In the release run of ``79fcbe7`` it ran 862 rules, the
 extra rules among them, with no marker. The chip's fill step must therefore
 cover the block's area on the merged GDS, keeping out of the block's cells and
 wires, and the chip's density check covers the block. The LEF blocks Metal1 to
@@ -705,22 +712,25 @@ leaves the block empty.
 Sign-off
 --------
 
-Release 1.3.2 (commit ``2013ee9``) goes through the sign-off command twice, in
-its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
-clone) and in the release-bar run on the same build (``signoff run
-signoff/shendi_bef.toml --release``). Their verdicts, groups and times are in
-the run record "Release 1.3.2". The release run ended SIGNOFF PASS with 30
-groups passed and exit 0 after 6,321 s, its rebuilt group among them (6 of 6).
-On the project build the slack, clocks, electrical, structure and crossings
-groups passed 36 of 36, 16 of 16, 19 of 19, 7 of 7 and 10 of 10 items, the port
-buffer check among them, and every own check passed, the clock skew check
-included (see Clocks).
+Release 1.3.3 (commit ``79fcbe7``) goes through the sign-off command twice,
+in its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
+clone) and in the release-bar run that follows it on the same build
+(``signoff run signoff/shendi_bef.toml --release``). Their verdicts, groups
+and times are in the run record "Release 1.3.3". The release run ended SIGNOFF PASS with 30 groups passed
+and exit 0 after 6,742 s, its rebuilt group among them (6 of 6), and every
+own check passed, the clock skew check included (see Clocks).
 
-Release 1.3.1 (tag ``v1.3.1``) was signed off at commit ``f5a3485`` (run record
-"Release 1.3.1"). Its release run ended SIGNOFF PASS with 30 groups passed and
-exit 0 after 7,623 s, and its release-bar run SIGNOFF PASS with 31 groups,
-record 27 of 27 and nothing open. Release 1.3 (tag ``v1.3``) was signed off at
-commit ``d8273d6`` (run record "Release 1.3"), release 1.2 (tag ``v1.2``) at
+The release-bar run on the same build ended SIGNOFF PASS with 31 groups
+passed, record 27 of 27 and nothing open, exit 0 after 4,527 s.
+
+Release 1.3.2 was signed off at commit ``2013ee9`` (run record "Release
+1.3.2"). Its release run ended SIGNOFF PASS with 30 groups passed and exit 0
+after 6,321 s, and no release-bar run was made for it. Release 1.3.1 (tag
+``v1.3.1``) was signed off at commit ``f5a3485`` (run record "Release
+1.3.1"). Its release run ended SIGNOFF PASS with 30 groups passed and exit 0
+after 7,623 s, and its release-bar run SIGNOFF PASS with 31 groups, record 27
+of 27 and nothing open. Release 1.3 (tag ``v1.3``) was signed off at commit
+``d8273d6`` (run record "Release 1.3"), release 1.2 (tag ``v1.2``) at
 ``b9488d0`` and release 1.1 (tag ``v1.1``) at ``a6819eb``. Release 1.0 (tag
 ``v1.0``, commit ``7bfc140``) was not signed off.
 
@@ -738,16 +748,18 @@ Items that stay open without being sign-off items:
        density)
      - DRC notes of the release runs
    * - starting utilization
-     - synthesized cells and macros take 55.2% of the core against the
+     - synthesized cells and macros take 55.1% of the core against the
        specification's 53%, because the die keeps its outline (pending row
        ``utilization-start``)
      - floorplan stage of the project build
    * - cycles per block
-     - 10.004 at worst against the specification's 10.0, at seed 1 of the
-       bonded load, and 9.997 to 10.004 over seeds 1 to 8 of both loads
-       (pending row ``cycles-per-block``)
-     - ``make throughput`` on the RTL of ``2013ee9``, the same figures as on
-       that of release 1.3
+     - 10.064 at worst against the specification's 10.0, on the supplied
+       load at seed 1 with ``FRAG_SIZE`` 83, the host never changing group
+       inside a frame and fragments dealt at random. The grid of supplied
+       loads reads 10.000 to 10.064, and the mixed and bonded loads 10.004
+       at worst (pending row ``cycles-per-block``)
+     - ``make throughput`` on the RTL of ``79fcbe7`` (run on ``02ec1d1``,
+       the same RTL)
    * - loss timer setting
      - software must set ``RX_LOSS_TIMER`` below the far end's ``TX_TIMEOUT``
        by the margin that the interface specification gives, because both

@@ -464,3 +464,21 @@ and macros over the core, fill left out.
      - 0
      - router 0
      - 65.4% of the core; own clock 0.150 ns off the mean at the slow corner
+   * - release 1.3.3's RTL with the subtree moves of ``c4abe23`` (the net list mended), project build
+     - Release 1.3.3
+     - final, GDS and views; own checks
+     - flow +0.034 at global route, +0.055 final
+     - flow 0
+     - flow +0.083
+     - 0
+     - router 0
+     - own clock check failed: 0.386 ns off the mean at the slow corner
+   * - release 1.3.3 (``3e60c36``'s flow: late tree buffers sized up first), project build
+     - Release 1.3.3
+     - final, GDS and views; own checks passed
+     - flow +0.034 at global route, +0.071 final
+     - flow 0
+     - flow +0.056
+     - 0
+     - router 0
+     - 55.1% at synthesis; own clock 0.241 ns off the mean at the slow corner

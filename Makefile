@@ -361,7 +361,7 @@ clean:
 	$(BUILD)/views $(BUILD)/check $(BUILD)/equivalence
 
 # function checks of the sign-off command, each with its own output folder
-.PHONY: function function-eco1 coverage throughput tag-size-write size-admit start-reserve model proof mutant-proofs ci
+.PHONY: function function-eco1 coverage throughput tag-size-write size-admit start-reserve reset-fill model proof mutant-proofs ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
 
@@ -443,6 +443,27 @@ start-reserve:
 	grep -E "^  setting .*drained" $(START_RESERVE)/run.log; \
 	if grep -q "^BENCH PASS" $(START_RESERVE)/run.log; then echo "pass"; \
 	else grep -m1 "ERROR" $(START_RESERVE)/run.log; echo "FAIL"; exit 1; fi
+
+# Bench part tx_reset_idle_fill on the RTL, where it must pass, and on a copy
+# whose line encoder keeps its fill state through a reset
+# (tb/mutants/encoder_reset_fill.patch), where it must fail. Outside CI and the
+# sign-off runs; the part itself runs in resets.
+RESET_FILL := $(BUILD)/reset_fill
+reset-fill:
+	@rm -rf $(RESET_FILL)
+	@mkdir -p $(RESET_FILL)/copy
+	@cp -r rtl tb tests $(RESET_FILL)/copy/
+	@patch -s -p1 -F0 -d $(RESET_FILL)/copy < tb/mutants/encoder_reset_fill.patch
+	@$(SIMULATOR) --cache $(RESET_FILL)/cache -f tb/files.f --top shendi_bef_tb +test=tx_reset_idle_fill \
+	  +period_ns=8.5 > $(RESET_FILL)/rtl.log 2>&1; true
+	@cd $(RESET_FILL)/copy && $(SIMULATOR) --cache ../cache_copy -f tb/files.f --top shendi_bef_tb \
+	  +test=tx_reset_idle_fill +period_ns=8.5 > ../fault.log 2>&1; true
+	@status=0; \
+	if grep -q "^BENCH PASS" $(RESET_FILL)/rtl.log; then echo "RTL: pass"; \
+	else status=1; echo "RTL: FAIL"; grep -m1 "ERROR" $(RESET_FILL)/rtl.log; fi; \
+	if grep -q "^BENCH FAIL" $(RESET_FILL)/fault.log; then echo "faulty copy: fails as it must"; \
+	  grep -m2 "ERROR" $(RESET_FILL)/fault.log; \
+	else status=1; echo "faulty copy: no BENCH FAIL"; tail -3 $(RESET_FILL)/fault.log; fi; exit $$status
 
 # protocol models and the formal proofs run outside CI
 model:

@@ -278,7 +278,10 @@ with all its units issued waits for its abort item. While ``FRAG_SIZE`` is
 set-up, it also waits until any tag in the tag register has been written. While a lead
 waits only for this, no other unit is chosen, but tag jobs are. While a
 started first fragment has units left, neither other units nor tag jobs
-without bytes in a first fragment are chosen. While ``tx_gh_urgent`` is high
+without bytes in a first fragment are chosen. An urgent unit belongs to a
+started first fragment when no lead of its group is ahead of it in arrival
+order, so a lead of the group's next frame that arrives behind it does not
+end the hold. While ``tx_gh_urgent`` is high
 (a frame whose tag may fall in its first fragment), no ordinary unit is
 chosen. The reasons are given under Cut-through.
 

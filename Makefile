@@ -361,7 +361,7 @@ clean:
 	$(BUILD)/views $(BUILD)/check $(BUILD)/equivalence
 
 # function checks of the sign-off command, each with its own output folder
-.PHONY: function function-eco1 coverage throughput tag-size-write size-admit start-reserve reset-fill model proof mutant-proofs ci
+.PHONY: function function-eco1 coverage throughput tag-size-write size-admit start-reserve reset-fill cut-through-dry model proof mutant-proofs ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
 
@@ -464,6 +464,28 @@ reset-fill:
 	if grep -q "^BENCH FAIL" $(RESET_FILL)/fault.log; then echo "faulty copy: fails as it must"; \
 	  grep -m2 "ERROR" $(RESET_FILL)/fault.log; \
 	else status=1; echo "faulty copy: no BENCH FAIL"; tail -3 $(RESET_FILL)/fault.log; fi; exit $$status
+
+# Bench part tx_cut_through_dry on the RTL, where it must pass, and on a copy
+# with the ingress of release 1.3.3, whose lead of a group's next frame lets
+# ordinary jobs ahead of the urgent units of a started first fragment
+# (tb/mutants/ingress_lead_hides_urgent.patch), where it must fail. Outside CI
+# and the sign-off runs; the part itself runs in ready_high.
+CUT_THROUGH_DRY := $(BUILD)/cut_through_dry
+cut-through-dry:
+	@rm -rf $(CUT_THROUGH_DRY)
+	@mkdir -p $(CUT_THROUGH_DRY)/copy
+	@cp -r rtl tb tests $(CUT_THROUGH_DRY)/copy/
+	@patch -s -p1 -F0 -d $(CUT_THROUGH_DRY)/copy < tb/mutants/ingress_lead_hides_urgent.patch
+	@$(SIMULATOR) --cache $(CUT_THROUGH_DRY)/cache -f tb/files.f --top shendi_bef_tb +test=tx_cut_through_dry \
+	  +period_ns=8.5 > $(CUT_THROUGH_DRY)/rtl.log 2>&1; true
+	@cd $(CUT_THROUGH_DRY)/copy && $(SIMULATOR) --cache ../cache_copy -f tb/files.f --top shendi_bef_tb \
+	  +test=tx_cut_through_dry +period_ns=8.5 > ../fault.log 2>&1; true
+	@status=0; \
+	if grep -q "^BENCH PASS" $(CUT_THROUGH_DRY)/rtl.log; then echo "RTL: pass"; \
+	else status=1; echo "RTL: FAIL"; grep -m1 "ERROR" $(CUT_THROUGH_DRY)/rtl.log; fi; \
+	if grep -q "^BENCH FAIL" $(CUT_THROUGH_DRY)/fault.log; then echo "faulty copy: fails as it must"; \
+	  grep -m2 "ERROR" $(CUT_THROUGH_DRY)/fault.log; \
+	else status=1; echo "faulty copy: no BENCH FAIL"; tail -3 $(CUT_THROUGH_DRY)/fault.log; fi; exit $$status
 
 # protocol models and the formal proofs run outside CI
 model:

@@ -113,6 +113,58 @@ if {[timing_misses]} {
     report_slacks eco_last
 }
 
+# A wire that the router took on a long detour round the key island can
+# still break a load or slew limit, because the repair places its buffers by
+# the estimated route. Its driver, where it is a buffer, is sized up two
+# steps (sg13g2_buf_2 to _8 takes the load limit from 0.6 to 2.4 pF), and
+# only the nets at its pins are routed again.
+with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+}
+set drivers {}
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst ne "NULL" && [lsearch -exact $drivers $inst] < 0} { lappend drivers $inst }
+    }
+}
+set sized_drivers {}
+global_route -start_incremental
+foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]} {
+        puts "eco: [$inst getName] ($master) drives a net over a limit and is not a buffer; left as it is"
+        continue
+    }
+    set next [expr {min($size * 4, 16)}]
+    if {$next == $size} {
+        puts "eco: [$inst getName] ($master) drives a net over a limit and is of the largest size; left as it is"
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$next]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [$inst getName] sized up from $master to sg13g2_buf_$next for a net over a limit"
+    lappend sized_drivers $inst
+}
+if {[llength $sized_drivers]} {
+    detailed_placement
+    check_placement
+}
+global_route -end_incremental
+if {[llength $sized_drivers]} {
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    extract_wires eco_limits
+    report_slacks eco_limits
+}
+puts "eco: [llength $sized_drivers] drivers of nets over a limit sized up, [limit_misses] pins over a limit left"
+
 report_clock_spread clk_core slow "eco: clock after"
 report_clock_spread clk_core fast "eco: clock after"
 set violations [route_violations]

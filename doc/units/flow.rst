@@ -604,6 +604,16 @@ scale, or else plain repair with 0.05 ns in hand. Slews are held to 2.0 ns in
 this stage, 80% of the cells' limit, because a long wire's slew is mended only
 by a buffer on the wire, not by a larger driver.
 
+The repair places its buffers by the estimated route, so a net that the
+router takes on a long detour round the key island can still be over a load
+or slew limit after the rounds. Each buffer that drives such a net on the
+extracted wires is then sized up two steps (``sg13g2_buf_2`` to ``_8``, whose
+load limit is 2.4 pF against 0.6 pF), ``sg13g2_buf_16`` at most, and only the
+nets at its pins are routed again. A driver that is not a buffer, or is of
+the largest size, is reported and left for sign-off to fail. In the layout of
+release 1.3.4 this took one buffer, whose 375 um net had been routed over
+3,457 um (run record "Release 1.3.4").
+
 The antenna stage checks every net against the technology LEF's antenna
 rules, gives the nets still over a ratio a diode and routes them again, twice
 at most, and fails if any remains. The fill stage fills every gap

@@ -11,19 +11,19 @@ shendi_bef,bench_payload_gbps_384,1.424
 shendi_bef,bench_payload_gbps_64,1.323
 shendi_bef,bench_tx_latency_cycles,24
 shendi_bef,bench_tx_latency_cycles_f89,25
-shendi_bef,cell_area_um2,2.23872e+06
+shendi_bef,cell_area_um2,2.251e+06
 shendi_bef,core_area_um2,5.16081e+06
 shendi_bef,die_area_um2,5.25394e+06
-shendi_bef,excepted_endpoints,341
+shendi_bef,excepted_endpoints,343
 shendi_bef,exceptions,16
-shendi_bef,hold_slack_ns,0.080348
+shendi_bef,hold_slack_ns,0.09346
 shendi_bef,max_delays_ns,8.5
 shendi_bef,period_ns,8.5
-shendi_bef,power_mw,86.5234
-shendi_bef,setup_slack_ns,0.213688
-shendi_bef,synth_cells,105582
-shendi_bef,timed_endpoints,81815
-shendi_bef,wire_length_um,1.17732e+07
+shendi_bef,power_mw,87.2512
+shendi_bef,setup_slack_ns,0.191717
+shendi_bef,synth_cells,105961
+shendi_bef,timed_endpoints,81816
+shendi_bef,wire_length_um,1.22514e+07
 shendi_bef_eco1,bench_cycles_per_block,9.985
 shendi_bef_eco1,bench_cycles_per_block_1600,10.023
 shendi_bef_eco1,bench_cycles_per_block_384,10.023

@@ -482,3 +482,21 @@ and macros over the core, fill left out.
      - 0
      - router 0
      - 55.1% at synthesis; own clock 0.241 ns off the mean at the slow corner
+   * - release 1.3.4's RTL (``ef13aae``) with release 1.3.3's flow, project build
+     - Release 1.3.4
+     - final, GDS and views; sign-off ``--only slack,electrical``: 36 of 36, 13 of 19
+     - flow -0.039 at global route, +0.208 final; sign-off +0.192
+     - flow 0; sign-off 0
+     - flow +0.086; sign-off +0.093
+     - 0
+     - router 0
+     - 55.2% at synthesis; one net over its load and slew limits (736.9 fF, 3.216 ns)
+   * - release 1.3.4 (``0731968``'s flow: drivers of nets over a limit sized up), project build
+     - Release 1.3.4
+     - final, GDS and views; sign-off ``--only slack,electrical``: 36 of 36, 19 of 19; own checks passed
+     - flow -0.039 at global route, +0.208 final; sign-off +0.192
+     - flow 0; sign-off 0
+     - flow +0.086; sign-off +0.093
+     - 0
+     - router 0
+     - 55.2% at synthesis, 63.0% placed; own clock 0.196 ns off the mean at the slow corner

@@ -2,104 +2,105 @@ Shendi-BEF integration
 ======================
 
 Shendi-BEF is delivered to the chip as one hard block, ``shendi_bef``, on IHP
-SG13G2. Release 1.3.3 mends three faults of release 1.3.2 in the RTL and is
-laid out again from synthesis, with the ``clk_core`` tree built in two halves
-round the key island. It keeps the outline, pin order, power grid and macro
-places of the earlier releases. The die is 2,800.64 x 1,875.98 um with its
-lower left corner at (0, 0). It holds the ten SRAM macros of the design and
-the 132,618 standard cells of its final netlist, fill left out
-(release run of ``79fcbe7``). Synthesis gave 105,582 standard cells (100,749
-without buffers), of which 17,925 are flops. Signal pins are on Metal2 to
-Metal5 at the four edges, the supply is on TopMetal1 straps, and TopMetal2 is
-left to the chip. The ports, registers and protocols are given in the
-interface specification. This document gives what the chip needs to place,
-connect, clock, supply and test the block.
+SG13G2. Release 1.3.4 mends one fault of release 1.3.3 in the RTL and is laid
+out again from synthesis, with the ``clk_core`` tree built in two halves round
+the key island. It keeps the outline, pin order, power grid and macro places
+of the earlier releases. The die is 2,800.64 x 1,875.98 um with its lower left
+corner at (0, 0). It holds the ten SRAM macros of the design and the 134,120
+standard cells of its final netlist, fill left out (release run of
+``02daa08``). Synthesis gave 105,961 standard cells (101,075 without buffers),
+of which 17,925 are flops (project build of ``3cf0187``). Signal pins are on
+Metal2 to Metal5 at the four edges, the supply is on TopMetal1 straps, and
+TopMetal2 is left to the chip. The ports, registers and protocols are given in
+the interface specification. This document gives what the chip needs to
+place, connect, clock, supply and test the block.
 
-Release 1.3.3 is commit ``79fcbe7``, and its views were committed at
-``a90394c`` just before it. Each figure names the run or build it comes from:
+Release 1.3.4 is commit ``02daa08``, and its views were committed at
+``3cf0187`` just before it. The two commits differ only in the text of the
+pending rows, so they build the same layout. Each figure names the run or
+build it comes from:
 
-- the release run of ``79fcbe7``, which makes every stage from synthesis on a
+- the release run of ``02daa08``, which makes every stage from synthesis on a
   clean clone, runs the sign-off command whole and then the own checks
-  (``make signoff``), recorded in the run record "Release 1.3.3";
-- the project build of the RTL and flow of ``79fcbe7``, from which the views
-  were committed, with its own checks (``make -k checks``);
-- the hand-off views committed at ``a90394c``, which the release run's rebuilt
+  (``make signoff``), recorded in the run record "Release 1.3.4";
+- the project build of the RTL and flow of ``3cf0187``, from which the views
+  were committed, with its own checks (``make checks``);
+- the hand-off views committed at ``3cf0187``, which the release run's rebuilt
   check compares with the views of its own build.
 
-The release run's final DEF is the project build's (sha256 ``a0f4d1bd...``
+The release run's final DEF is the project build's (sha256 ``6d880df0...``
 for both), so the figures of the project build are those of the released
-layout. Figures that only the sign-off command gives (its clocks
-and slack groups, static drop, power, DRC and the sign-off verdict) are those
-of the release run of ``79fcbe7``.
+layout. Figures that only the sign-off command gives (its clocks and
+slack groups, static drop, power, DRC and the sign-off verdict) are those of
+the release run of ``02daa08``.
 
-Release 1.3.3 against release 1.3.2
+Release 1.3.4 against release 1.3.3
 -----------------------------------
 
-Release 1.3.3 mends three faults of the RTL of release 1.3.2 (``2013ee9``),
-and each shows at the ports. In ``tx_ingress`` the first beat of a frame on
-``host_tx`` takes its engine slots, reserve, fragment size and AN from
-``FRAG_SIZE`` and ``TX_AN`` as they stood a cycle before the beat was taken,
-which are the values that its ready was worked out from. Release 1.3.2 took
-the live values, so a write landing between the two could start a frame on
-the wrong slots or association and leave ``host_tx_tready`` low. The RX path
-now takes a ``LINE_CFG`` write's flush and membership from the register write
-itself, one core edge after it and ahead of ``hreadyout`` rising for any
-fabric clock below 235 MHz. A fragment that
-begins after the write's transfer has ended is therefore received under the
-new configuration, where release 1.3.2 applied the write about ten core
-cycles after the transfer's end at a 60 MHz fabric clock. In ``rx_buffer``
-the free walker marks a line settled when it picks it, so the pages of a
-fragment discarded during the walk are freed at once rather than when the
-next fragment arrives on that line. The interface specification states the
-first two rules (sections Host TX stream and RX path).
+Release 1.3.4 mends one fault of the RTL of release 1.3.3 (``79fcbe7``), in
+``tx_ingress``, and it shows at the ports. While a first fragment that has
+started on its lines still has urgent units left, no ordinary unit takes the
+job register, even when the lead of the group's next frame has already
+arrived. In release 1.3.3 that lead ended the hold, so an ordinary unit of
+another group could get ahead of the fragment's last unit. Under a saturating
+bonded load at ``FRAG_SIZE`` 64, 65 and 68, ``line_tx_valid`` of a TX line
+then fell inside the first codeword, at octet 62. With release 1.3.4 a TX line
+no longer runs dry inside a codeword under that load (bench part
+``tx_cut_through_dry`` in ``ready_high``, run record "Release 1.3.4").
 
-The constraints of both modes, the pin order, the floorplan and the sign-off
-configuration are those of release 1.3.2, and the constraint and pin order
-views are the same files byte for byte. Synthesis gives 105,582 cells against
-105,610, so the layout is new from synthesis on. The routed ECO stage now
-sizes up late ``clk_core`` tree buffers before it moves any subtree (see
-Clocks). The ``clk_core`` registers arrive later and further from their mean.
-The own clock check puts their mean insertion delay at 2.310 ns slow and
-1.015 ns fast, against 2.155 and 0.953 ns, and their largest distance from
-the mean at 0.241 and 0.089 ns, against 0.227 and 0.071 ns (project builds of
-``79fcbe7`` and ``2013ee9``). The port registers' mean arrival in sign-off's clocks group is 2.315 ns
-slow and 1.019 ns fast, against 2.157 and 0.957 ns, and they lie within
-0.243 ns of it, against 0.178 ns (release runs of ``79fcbe7`` and
-``2013ee9``). The ``clk_fabric`` registers
-arrive 0.053 ns (slow) and 0.001 ns (fast) later, and at the slow corner up
-to 0.053 ns from their mean, against 0.002 ns.
+The constraints of both modes, the pin order, the floorplan, the power grid,
+the macro places and the sign-off configuration are those of release 1.3.3,
+and the constraint and pin order views are the same files byte for byte.
+Synthesis gives 105,961 standard cells against 105,582 (release runs of
+``02daa08`` and ``79fcbe7``), so the layout is new from synthesis on. The
+routed ECO stage has one new step. After the repair rounds, each buffer that
+still drives a net over a load or slew limit on the extracted wires is sized
+up two steps (layout document, section Timing repair and routing). In this
+layout it took ``load_slew56181`` from ``sg13g2_buf_2`` to ``sg13g2_buf_8``,
+because the router had taken its 375 um net round the key island over
+3,457 um. The ``clk_core`` registers arrive
+later than in release 1.3.3. The own clock check puts their mean insertion
+delay at 2.378 ns slow and 1.062 ns fast, against 2.310 and 1.015 ns, and
+their largest distance from the mean at 0.196 and 0.143 ns, against 0.241 and
+0.089 ns. The ``clk_fabric`` registers arrive 0.124 ns (slow) and 0.049 ns
+(fast) earlier, and at the slow corner within 0.004 ns of their mean, against
+0.053 ns (own clock check, project builds of ``3cf0187`` and ``79fcbe7``).
+The port registers' mean arrival in sign-off's clocks group is 2.385 ns slow
+and 1.067 ns fast, against 2.315 and 1.019 ns, and they lie within 0.158 ns
+of it, against 0.243 ns (release runs of ``02daa08`` and ``79fcbe7``).
 
-Against release 1.3.2's views (committed at ``3f0c9ba``), the LEF keeps its
+Against release 1.3.3's views (committed at ``a90394c``), the LEF keeps its
 outline, pins, obstructions and supply shapes and differs only in the antenna
-figures of 427 of the 564 signal pins. The timing models keep their 1,124
+figures of 450 of the 564 signal pins. The timing models keep their 1,124
 arcs, pin for pin, with new values in every one of the 3,166 tables of each
-model (``flow/lib_delta.py``). Only 16 tables of each model keep their slew
-and load indexes, so the figures below compare the two models at the clock
-and data slews up to 0.33 ns that both tables hold and at the port loads of
-the constraints. The ``clk_core`` clock tree path now spans 1.32 to 2.51 ns
-slow and 0.61 to 1.10 ns fast at a clock slew of 0, against 1.39 to 2.35 and
-0.65 to 1.02 ns. Its minimum period is 8.429 ns slow and 3.518 ns fast,
-against 8.403 and 3.573 ns, and that of ``clk_fabric`` is 6.279 and 2.673 ns,
-against 3.773 and 1.669 ns. With the new placement every data port moved. At
-the slow corner the latest clock to output of the host, line, AHB and BIST
-ports ranges from 1.25 ns earlier (``host_rx_tdata[11]``) to 1.26 ns later
-(``host_rx_tdata[2]``), and their setup arcs from 1.34 ns smaller
-(``mbist_men``) to 0.87 ns larger (``host_tx_tvalid``). At the fast corner
-none of their hold arcs or earliest clocks to output moved by more than
-0.39 ns (hold of ``mbist_sel[0]``). The ports of scan chain 8 moved most, as
-``scan_out[8]`` leaves 1.82 ns later and the setup arc of ``scan_in[8]`` is
-2.60 ns smaller at the slow corner. There the setup arc of ``rst_core_n`` fell
-by 2.01 ns and that of ``rst_fabric_n`` by 4.23 ns, and ``ahb_irq`` leaves
-0.17 ns later.
+model (``flow/lib_delta.py``). Only 18 tables of the slow model and 26 of the
+fast one keep their slew and load indexes, so the figures below compare the
+two models at the clock and data slews up to 0.33 ns that both tables hold
+and at the port loads of the constraints. The ``clk_core`` clock tree path now
+spans 1.42 to 2.53 ns slow and 0.69 to 1.20 ns fast at a clock slew of 0,
+against 1.32 to 2.51 and 0.61 to 1.10 ns. Its minimum period is 8.292 ns slow
+and 3.601 ns fast, against 8.429 and 3.518 ns, and that of ``clk_fabric`` is
+3.834 and 1.700 ns, against 6.279 and 2.673 ns. With the new placement the
+tables of every data port changed. At the slow corner the latest clock to
+output of the host, line, AHB and BIST ports ranges from 1.19 ns earlier
+(``host_rx_tdata[18]``) to 1.17 ns later (``host_rx_tkeep[0]``), and their
+setup arcs from 1.12 ns smaller (``host_tx_tvalid``) to 0.82 ns larger
+(``host_tx_tdest[2]``). At the fast corner none of their hold arcs or earliest
+clocks to output moved by more than 0.47 ns (earliest output of
+``mbist_dout[40]``). Among the scan ports, ``scan_out[3]`` leaves 1.42 ns
+earlier and the setup arc of ``scan_in[8]`` is 1.83 ns larger at the slow
+corner. There the setup arc of ``rst_core_n`` grew by 1.52 ns and that of
+``rst_fabric_n`` by 2.87 ns, and ``ahb_irq`` leaves 0.41 ns later.
 
 Software sees the behaviour of release 1.3, which changed four rules against
 release 1.2 (interface specification). Each frame takes ``FRAG_SIZE`` at its
 set-up, and a start fragment with SN = E ends the frame in assembly, which is
 dropped and counted in ``RX_INVALID_DROPS``. A ``LINE_CFG`` write that keeps a
 line in its group keeps it usable, and the page reserve owner's empty frame
-counts for the loss timer. Release 1.3.3 adds no rule. Its mends make the
-block keep the rules of the interface specification where release 1.3.2
-could miss them.
+counts for the loss timer. Release 1.3.4 adds no rule. Its mend makes the
+block keep the rule that ``line_tx_valid`` falls only between codewords
+(interface specification, section Codewords on the line), which release 1.3.3
+could miss.
 
 Release 1.2's ECO scripts and views (``eco/``, ``flow/eco1.tcl``,
 ``signoff/shendi_bef_eco1.toml`` and ``views/eco1/``) stay in the tree only to
@@ -112,8 +113,8 @@ Views
 the two timing models, the constraints of each mode and the pin order are also
 committed under ``views/`` (copied by ``make views-commit``), and the sign-off
 command's rebuilt check holds each committed file equal to the one that a build
-makes. The six files committed at ``a90394c`` are those of the project build,
-and in the release run of ``79fcbe7`` all six were equal to those of its own
+makes. The six files committed at ``3cf0187`` are those of the project build,
+and in the release run of ``02daa08`` all six were equal to those of its own
 build. The first line of each of these views names the views stage,
 and the tools that made them are listed with their versions in the document
 "Tools".
@@ -162,10 +163,10 @@ hold no arc for ``test_mode`` and ``scan_en``, which the functional mode holds
 at 0, and none for ``ahb_htrans[0]``, which the logic does not read. The shift
 mode has no timing model and is given by its constraints only.
 
-The LEF committed at ``a90394c`` carries ``ANTENNAGATEAREA`` on the 333
+The LEF committed at ``3cf0187`` carries ``ANTENNAGATEAREA`` on the 333
 inputs that reach a gate and ``ANTENNADIFFAREA`` on the 230 outputs and on the
-4 inputs that have an antenna diode (``mbist_men``, ``mbist_sel[2]``,
-``scan_in[1]`` and ``test_mode``). It also gives the partial metal and cut areas of the block's
+3 inputs that have an antenna diode (``scan_in[1]``, ``scan_in[8]`` and
+``test_mode``). It also gives the partial metal and cut areas of the block's
 own wires at each pin and their cumulative ratios, to which the chip's check
 adds its own wires. The gate and diffusion areas equal the sums over the cell
 pins that each port's net reaches in the DEF, taken from the kit's cell and
@@ -235,102 +236,103 @@ each other.
      -
      - constraints
    * - mean arrival at the port registers
-     - 2.315 ns
-     - 1.274 ns
+     - 2.385 ns
+     - 1.151 ns
      - slow
      - release run, clocks group
    * -
-     - 1.493 ns
-     - 0.854 ns
+     - 1.551 ns
+     - 0.780 ns
      - typical
      - release run, clocks group
    * -
-     - 1.019 ns
-     - 0.610 ns
+     - 1.067 ns
+     - 0.561 ns
      - fast
      - release run, clocks group
    * - registers' arrival, earliest to latest
-     - 2.138 to 2.551 ns
-     - 1.256 to 1.322 ns
+     - 2.225 to 2.574 ns
+     - 1.142 to 1.149 ns
      - slow
      - project build, own clock check
    * -
-     - 0.943 to 1.104 ns
-     - 0.600 to 0.639 ns
+     - 0.963 to 1.205 ns
+     - 0.555 to 0.560 ns
      - fast
      - project build, own clock check
    * - largest distance from the mean
-     - 0.241 ns
-     - 0.053 ns
+     - 0.196 ns
+     - 0.004 ns
      - slow
      - project build, own clock check (0.3 ns allowed)
    * -
-     - 0.089 ns
-     - 0.033 ns
+     - 0.143 ns
+     - 0.003 ns
      - fast
      - project build, own clock check (0.3 ns allowed)
    * - port registers, largest distance from the mean
-     - 0.243 ns (1,157 registers)
-     - 0.059 ns (80 registers)
+     - 0.158 ns (1,156 registers)
+     - 0.006 ns (80 registers)
      - slow
      - release run, clocks group (0.5 ns allowed)
    * -
-     - 0.089 ns
-     - 0.036 ns
+     - 0.129 ns
+     - 0.003 ns
      - fast
      - release run, clocks group (0.5 ns allowed)
    * - minimum period in the timing model
-     - 8.429 ns
-     - 6.279 ns
+     - 8.292 ns
+     - 3.834 ns
      - slow
-     - views committed at ``a90394c``
+     - views committed at ``3cf0187``
    * -
-     - 3.518 ns
-     - 2.673 ns
+     - 3.601 ns
+     - 1.700 ns
      - fast
-     - views committed at ``a90394c``
+     - views committed at ``3cf0187``
 
 The own clock check (``make check-clocks`` on the project build) counts the
 17,837 ``clk_core`` and 88 ``clk_fabric`` registers and puts their mean
-insertion delay at 2.310 and 1.269 ns at the slow corner and 1.015 and 0.607 ns
+insertion delay at 2.378 and 1.145 ns at the slow corner and 1.062 and 0.558 ns
 at the fast one. The clocks group of the release run reports a clock slew of
-at most 61.6 ps at the typical corner (150 ps allowed). Both modes take a
+at most 75.3 ps at the typical corner (150 ps allowed). Both modes take a
 clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of 5%
 early and 5% late on cells and nets. The memory clock pins are left out of the
 insertion figures, and the own clock check holds each of them to be clocked no
 later than the mean of its capture flops at both corners, which it did on the
-project build. The timing models committed at ``a90394c`` also give the clock
-tree path from each clock pin (``clk_core`` 1.32 to 2.51 ns slow and 0.61 to
-1.10 ns fast at a clock slew of 0).
+project build. The timing models committed at ``3cf0187`` also give the clock
+tree path from each clock pin (``clk_core`` 1.42 to 2.53 ns slow and 0.69 to
+1.20 ns fast at a clock slew of 0).
 
 The port budgets of the constraints count from the mean arrival at the block's
 registers. The chip meets them when the registers that face the block's ports
 are clocked at that mean arrival, so ``clk_core`` must reach the block's pin
-about 2.31 ns (slow) and 1.02 ns (fast) ahead of the chip's registers at its
-ports. The block's own port registers arrive on average 0.005 ns (slow) and
-0.004 ns (fast) after that mean (release run's clocks group against the own
+about 2.38 ns (slow) and 1.06 ns (fast) ahead of the chip's registers at its
+ports. The block's own port registers arrive on average 0.007 ns (slow) and
+0.005 ns (fast) after that mean (release run's clocks group against the own
 clock check), which the arcs of the models include. Timed
-from the pin itself, the BIST read data leaves the block up to 5.62 ns after
-the clock edge at the slow corner (slow model committed at ``a90394c``, an
+from the pin itself, the BIST read data leaves the block up to 5.65 ns after
+the clock edge at the slow corner (slow model committed at ``3cf0187``, an
 estimate, see Port budgets), which does not fit the 4.25 ns left by its
 budget. The chip's timing with the models gives the same figures, and the
 clock tree path arcs of the models give the chip's clock tree builder the lead
 to keep.
 
-The ``clk_core`` registers arrive within 0.241 ns of their mean at the slow
-corner and 0.089 ns at the fast one, inside the own check's 0.3 ns. The tree is
+The ``clk_core`` registers arrive within 0.196 ns of their mean at the slow
+corner and 0.143 ns at the fast one, inside the own check's 0.3 ns. The tree is
 built in two halves, north and south of the key island, so that no tree net
 crosses it (layout document, section Clock trees). The routed ECO stage first
 swaps each tree buffer whose registers arrive more than 0.2 ns after the mean
 at the slow corner for the next size up, and then moves a subtree only when
 it is still more than 0.25 ns late (layout document, section Timing repair
-and routing). On the project build it sized up six buffers and moved no
-subtree. The port registers, which set the port budgets, arrive
-within 0.243 ns of their mean, inside the 0.5 ns of sign-off's clocks group
-(release run of ``79fcbe7``). Each clock gate and its registers are kept
-to one side of the key island, so that no gated clock net passes it (layout
-document, section Gated clock groups), and the placement of the release run
-found no gated clock net with loads on both sides.
+and routing). On the project build it sized up one buffer, whose 8
+registers were 0.204 ns late, and moved no subtree. The port registers, which
+set the port budgets, arrive within 0.158 ns of their mean, inside the 0.5 ns
+of sign-off's clocks group (release run of ``02daa08``). Each clock gate and
+its registers are kept to one side of the key island, so that no gated clock
+net passes it (layout document, section Gated clock groups), and the
+placement of the release run of ``02daa08`` found no gated clock net with
+loads on both sides.
 
 Resets
 ------
@@ -400,23 +402,23 @@ carry 10 fF, and the line and BIST outputs 20 fF.
    * - ``host_*``
      - ``clk_core``
      - 3.0 ns
-     - 3.550 (5.250), -0.428 (-0.050)
-     - 2.631 (5.250), 0.235 (0.050)
+     - 3.785 (5.250), -0.494 (-0.050)
+     - 2.344 (5.250), 0.363 (0.050)
    * - ``line_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.669 (4.000), -0.324 (-0.050)
-     - 1.264 (4.000), 0.255 (0.050)
+     - 3.367 (4.000), -0.297 (-0.050)
+     - 1.469 (4.000), 0.193 (0.050)
    * - ``mbist_*``
      - ``clk_core``
      - 4.25 ns
-     - 3.205 (4.000), -0.556 (-0.050)
-     - 3.311 (4.000), 0.680 (0.050), estimates
+     - 3.232 (4.000), -0.657 (-0.050)
+     - 3.276 (4.000), 0.760 (0.050), estimates
    * - ``ahb_*`` but ``ahb_irq``
      - ``clk_fabric``
      - 7.5 ns
-     - 2.200 (8.917), -0.200 (-0.050)
-     - 1.391 (8.917), 0.204 (0.050)
+     - 2.210 (8.917), -0.214 (-0.050)
+     - 0.851 (8.917), 0.182 (0.050)
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
      - ``clk_core``
      - 4.25 ns
@@ -428,7 +430,7 @@ carry 10 fF, and the line and BIST outputs 20 fF.
      -
      -
 
-The block's figures, in ns, are read from the timing models committed at ``a90394c`` by
+The block's figures, in ns, are read from the timing models committed at ``3cf0187`` by
 ``check_views.py liberty`` in the own checks of the project build (``make
 check-views``), setup and the latest output from the slow model and hold and
 the earliest output from the fast one. An input's figure is its largest setup
@@ -436,19 +438,19 @@ or hold value with the clock and data slews from 0 to 0.33 ns, plus the clock's
 mean insertion delay. An output's figure is its latest or earliest clock to
 output delay at its load with the clock slew from 0 to 0.33 ns, less the mean
 insertion delay. The insertion delays are those of the own clock check of the
-same build, ``clk_core`` 2.310 ns slow and 1.015 ns fast and ``clk_fabric``
-1.269 ns and 0.607 ns. The setup limits are the period less the budget and the
+same build, ``clk_core`` 2.378 ns slow and 1.062 ns fast and ``clk_fabric``
+1.145 ns and 0.558 ns. The setup limits are the period less the budget and the
 0.25 ns setup uncertainty, and the hold limits keep the 0.05 ns hold
-uncertainty. For setup the line inputs are the tightest, with 0.331 ns to spare
-(``line_tx_ready[5]``), and for hold the AHB inputs, with 0.150 ns
-(``ahb_hsel``). The BIST read data figures are estimates, because they
+uncertainty. For setup the line inputs are the tightest, with 0.633 ns to spare
+(``line_tx_ready[0]``), and for hold the AHB outputs, with 0.132 ns
+(``ahb_hrdata[6]``). The BIST read data figures are estimates, because they
 rest on the kit's memory timing models, whose fast views are at -55 C.
 
 ``ahb_irq`` comes from a ``clk_core`` register and is a level that the receiver
 must synchronize. It is not held to the bus budget. In the functional
 constraints its path is a crossing into ``clk_fabric`` bounded by one core
-period. The slow model committed at ``a90394c`` gives it 2.88 ns from the
-``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.571 ns after
+period. The slow model committed at ``3cf0187`` gives it 3.29 ns from the
+``clk_core`` pin (clock slew up to 0.33 ns, 10 fF), which is 0.914 ns after
 the mean ``clk_core`` arrival at the registers. The scan ports keep
 their budgets in the functional mode, where ``scan_en`` at 0 leaves them
 unused, and the timing models do not cover them in shift. In shift every port
@@ -461,7 +463,7 @@ Signal pins are on Metal3 on the west and east edges, and alternately on
 Metal2 and Metal4 on the north and south edges. An edge is closed to pins
 wherever a macro with its halo stands within 100 um of it, and for 20 um at
 each corner. The spans below are those of the pin order view committed at
-``a90394c``, which is the same file as that of releases 1.1 to 1.3.2.
+``3cf0187``, which is the same file as that of releases 1.1 to 1.3.3.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +518,7 @@ next along its strap.
 The static drop is limited to 2% of the supply on each rail. Sign-off measures
 the block's own part of it, from ideal supplies on all 37 TopMetal1 pin shapes
 of the net. The drop of the chip's grid down to the feed points comes on top of
-it and must fit in the rest, about 1.89% on each rail by the figures below.
+it and must fit in the rest, about 1.85% on each rail by the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -526,17 +528,17 @@ it and must fit in the rest, about 1.89% on each rail by the figures below.
      - Limit
      - Run
    * - VDD
-     - 0.107% (1.29 mV)
+     - 0.153% (1.83 mV)
      - 2%
-     - release run of ``79fcbe7``, estimate
+     - release run of ``02daa08``, estimate
    * - VSS
-     - 0.078% (0.94 mV)
+     - 0.067% (0.80 mV)
      - 2%
-     - release run of ``79fcbe7``, estimate
+     - release run of ``02daa08``, estimate
 
 Both figures are estimates. They rest on the power of the workload at the
-typical corner only (86.5 mW at 1.2 V, power group of the release run of
-``79fcbe7``; the memories' share comes from their typical models) and on
+typical corner only (87.3 mW at 1.2 V, power group of the release run of
+``02daa08``; the memories' share comes from their typical models) and on
 supplies spread along the whole straps rather than at the feed points.
 
 TopMetal2
@@ -621,11 +623,11 @@ chain n and its last flop drives ``scan_out[n]``.
      - 88
 
 The lengths are those of the chains stitched by the placement of the release
-run of ``79fcbe7``, 17,925 flops in all. The own scan check (``make check-scan``), which
-traces every chain in the final netlist and shifts patterns through it at
-25 MHz with the kit's cell models, passed on the project build with 0 wrong
-bits in each of the nine chains (2,486 to 2,487 bits compared in chains 0 to
-7, 4,628 in chain 8).
+run of ``02daa08``, 17,925 flops in all. The own scan check (``make
+check-scan``), which traces every chain in the final netlist and shifts
+patterns through it at 25 MHz with the kit's cell models, passed on the
+project build and in the release run with 0 wrong bits in each of the nine
+chains (2,486 to 2,487 bits compared in chains 0 to 7, 4,628 in chain 8).
 
 In scan test ``test_mode`` is 1, so that each reset is taken from its pin and
 the memories' functional and BIST enables are held low. ``scan_en`` is 1 for
@@ -635,19 +637,18 @@ captures. Shift runs at 25 MHz (40 ns on both clocks), with both resets held
 high, and the shift constraints hold ``scan_en``, ``test_mode`` and both
 resets at 1. Clock gates open in shift, because their test enable is on
 ``scan_en``. In functional operation ``scan_en`` and ``test_mode`` are held
-low. The slack group of the release run of ``79fcbe7`` timed
-shift with setup slack of 6.30 ns and more and hold slack of 0.080 ns at the
-fast corner.
+low. The slack group of the release run of ``02daa08`` timed shift with
+setup slack of 6.38 ns and more and hold slack of 0.093 ns at the fast corner.
 
 Spare cells
 -----------
 
 The layout carries spare gates for metal-only repairs. The placement of the
-release run of ``79fcbe7`` put 99 clusters of 13 cells, 1,287 cells in all, on
-a square lattice of 183.6 um pitch, about 1% of the 105,582 synthesized cells. None
-of them is in use. Each cluster is one row of ten gates and three
-``sg13g2_tielo`` cells that hold every input low, and no gate output is
-connected. NAND and NOR gates with inverters build any small function, the
+release run of ``02daa08`` put 99 clusters of 13 cells, 1,287 cells in all, on
+a square lattice of 188.3 um pitch, about 1% of the 105,961 synthesized
+standard cells. None of them is in use. Each cluster is one row of ten gates
+and three ``sg13g2_tielo`` cells that hold every input low, and no gate output
+is connected. NAND and NOR gates with inverters build any small function, the
 buffers mend a slew or a hold path, and the mux and XOR cover a changed select
 or parity with one cell each.
 
@@ -702,7 +703,7 @@ The block's rows are filled with the kit's plain filler cells
 break Metal1 spacing beside some cells. The GDS has no metal, active or poly
 fill shapes. Sign-off's DRC runs the kit's main rules without its density
 rules, which are an option for a filled layout, and says so (``note: density
-was not checked``). In the release run of ``79fcbe7`` it ran 862 rules, the
+was not checked``). In the release run of ``02daa08`` it ran 862 rules, the
 extra rules among them, with no marker. The chip's fill step must therefore
 cover the block's area on the merged GDS, keeping out of the block's cells and
 wires, and the chip's density check covers the block. The LEF blocks Metal1 to
@@ -712,20 +713,23 @@ leaves the block empty.
 Sign-off
 --------
 
-Release 1.3.3 (commit ``79fcbe7``) goes through the sign-off command twice,
-in its release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean
-clone) and in the release-bar run that follows it on the same build
-(``signoff run signoff/shendi_bef.toml --release``). Their verdicts, groups
-and times are in the run record "Release 1.3.3". The release run ended SIGNOFF PASS with 30 groups passed
-and exit 0 after 6,742 s, its rebuilt group among them (6 of 6), and every
-own check passed, the clock skew check included (see Clocks).
+Release 1.3.4 (commit ``02daa08``) goes through the sign-off command in its
+release run (``make signoff SIGNOFF_ARGS="-j 6 --record"`` on a clean clone
+with the locked specification beside it) and its release-bar run, whose
+verdicts, groups and times are in the run record "Release 1.3.4". The release run ended SIGNOFF PASS with 30
+groups passed and exit 0 after 8,394 s, its rebuilt group among them (6 of
+6), and every own check passed, the clock skew check included (see Clocks).
+Its release-bar run (``signoff run signoff/shendi_bef.toml --release`` on
+the release run's build) ended SIGNOFF PASS with 31 groups, record 27 of 27
+and nothing open, exit 0 after 4,217 s.
 
-The release-bar run on the same build ended SIGNOFF PASS with 31 groups
-passed, record 27 of 27 and nothing open, exit 0 after 4,527 s.
-
-Release 1.3.2 was signed off at commit ``2013ee9`` (run record "Release
-1.3.2"). Its release run ended SIGNOFF PASS with 30 groups passed and exit 0
-after 6,321 s, and no release-bar run was made for it. Release 1.3.1 (tag
+Release 1.3.3 was signed off at commit ``79fcbe7`` (run record "Release
+1.3.3"). Its release run ended SIGNOFF PASS with 30 groups passed and exit 0
+after 6,742 s, and its release-bar run SIGNOFF PASS with 31 groups, record 27
+of 27 and nothing open, exit 0 after 4,527 s. Release 1.3.2 was signed off
+at commit ``2013ee9`` (run record "Release 1.3.2"). Its release run ended
+SIGNOFF PASS with 30 groups passed and exit 0 after 6,321 s, and no
+release-bar run was made for it. Release 1.3.1 (tag
 ``v1.3.1``) was signed off at commit ``f5a3485`` (run record "Release
 1.3.1"). Its release run ended SIGNOFF PASS with 30 groups passed and exit 0
 after 7,623 s, and its release-bar run SIGNOFF PASS with 31 groups, record 27
@@ -748,7 +752,7 @@ Items that stay open without being sign-off items:
        density)
      - DRC notes of the release runs
    * - starting utilization
-     - synthesized cells and macros take 55.1% of the core against the
+     - synthesized cells and macros take 55.2% of the core against the
        specification's 53%, because the die keeps its outline (pending row
        ``utilization-start``)
      - floorplan stage of the project build
@@ -758,8 +762,8 @@ Items that stay open without being sign-off items:
        inside a frame and fragments dealt at random. The grid of supplied
        loads reads 10.000 to 10.064, and the mixed and bonded loads 10.004
        at worst (pending row ``cycles-per-block``)
-     - ``make throughput`` on the RTL of ``79fcbe7`` (run on ``02ec1d1``,
-       the same RTL)
+     - ``make throughput`` on the RTL of ``ef13aae``, which is that of
+       ``02daa08``
    * - loss timer setting
      - software must set ``RX_LOSS_TIMER`` below the far end's ``TX_TIMEOUT``
        by the margin that the interface specification gives, because both
